@@ -77,7 +77,7 @@ With C(d) the block sums:
 * The subpixel offset is 0 when dB is 0 or 63. Otherwise, with c0 = C(dB - 1),
   c1 = C(dB) and c2 = C(dB + 1), it is 8 x (c0 - c2) / (c0 + c2 - 2 x c1),
   truncated toward zero. The divisor is at least 1, because c0 > c1 and c2 >= c1,
-  so the offset lies from -8 to 8.
+  so the offset lies from -7 to 8.
 * The subpixel disparity is Q = 16 x dB + offset, in 1/16 pixel.
 
 2.6 Coarse depth
@@ -87,13 +87,16 @@ The focal-length-times-baseline constant K (24 bits) is f x B x 64, with the
 focal length f in pixels and the baseline B in mm, so that K / Q is a depth in
 0.25 mm units. The coarse depth of a block is floor(K / Q). It is invalid when
 Q = 0 or floor(K / Q) > 65,535. An invalid block has coarse depth 0xFFFF. The
-block is confident when it is unique and valid.
+block is confident when it is unique and valid. An invalid block's pixels are
+still unwrapped against G = 0xFFFF (normally giving n = 3) and carry
+confidence 0.
 
 2.7 Unwrap
 ----------
 
 The left phase p of each pixel is 12 bits, a fraction of one modulation cycle.
-R is the unambiguous range in 0.25 mm units (14 bits, 10,000 for 2.5 m). The
+R is the unambiguous range in 0.25 mm units (14 bits, 10,000 for 2.5 m). Every
+value of R is accepted, and R = 0 gives depth 0 with n = 0. The
 candidate depth for wrap count n from 0 to 3 is
 
     D(n) = ((4096 n + p) x R + 2048) >> 12 = n x R + ((p x R + 2048) >> 12)
@@ -120,12 +123,14 @@ transfer i of a frame form pixel i, at x = i mod W and y = i / W.
   transfer is left on its port until both ports hold one, and the two are then
   taken in the same cycle as pixel 0 of a new frame. A frame starts only when
   the core is idle and an active setting exists.
-* In a frame, pixel i is checked on both streams before either transfer is
+* Pixel 0 is taken on TUSER alone, and its TLAST is not checked.
+* In a frame, pixel i (i > 0) is checked on both streams before either transfer is
   taken: TUSER must be 0, and TLAST must be 1 exactly when x = W - 1.
 * A failed check on either stream ends the frame early at pixel i. Neither
   transfer of pixel i is taken. The frame error count rises by one, and both
   streams discard up to their next TUSER, so that an early TUSER transfer
-  starts the next frame.
+  starts the next frame. A frame that ended early counts both as a frame
+  ended and as a frame ended early.
 
 A frame that ended early still gives W x H output transfers. Pixel (x, y) of
 block (bx, by) is complete when the pixels received before the error include

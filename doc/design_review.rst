@@ -1,0 +1,155 @@
+.. ===========================================================================
+.. design_review.rst    review findings on the plan and their cover
+.. ===========================================================================
+
+==========================
+tikopia_suu design review
+==========================
+
+1. Findings
+===========
+
+The plan was reviewed before design work by working concrete cases through it.
+The table below keeps each finding with its failing case, its severity, the fix
+now in the specification and the test or run that covers it. A second reading
+of the plan added findings S1 to S4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - One fixed unwrap delay D cannot serve every width. The coarse-store
+       window moves with P = W + 2, so a D chosen for W = 640 reads each entry
+       of a 64-wide frame nine block rows late.
+     - Serious
+     - D is derived from the active W at each frame start, inside the window
+       of specification 3.4.
+     - Coarse-store order assertion in the unwrap, on every entry, in the
+       bench runs at W = 64 and W = 640.
+   * - R2
+     - At 32 lanes a radix-2 depth divider needs 17 to 19 cycles for a block
+       that arrives every 8, so the winner falls behind by about 1,500 cycles
+       a block row.
+     - Serious
+     - Every winner stage accepts a block every 4S cycles. The subpixel
+       division is its own stage and the depth divider retires several
+       quotient bits a cycle.
+     - Hold-off assertion in the winner, and simulations at LANES = 8 and 32
+       outside the sign-off bench.
+   * - R3
+     - Nothing realigned the streams. A right line one pixel short pairs left x
+       with right x + 1 for the rest of the run.
+     - Serious
+     - Each stream discards to its own TUSER between frames, both TUSER
+       transfers are taken together, TUSER and TLAST are checked on both
+       streams before a pair is taken, and an error ends the frame early with
+       fill.
+     - Bench runs stream_errors and core_reset.
+   * - R4
+     - A two-edge synchronizer on hresetn lost the first AHB-Lite transfer
+       after reset.
+     - Serious
+     - The slave uses hresetn directly, with recovery and removal timed in the
+       hclk domain.
+     - Bench run ahb_after_reset.
+   * - R5
+     - An asynchronous reset could tear the settings while the core samples
+       them.
+     - Serious
+     - Data crosses from a snapshot register without reset, and resets clear
+       only the handshake.
+     - Bench run handshake_resets.
+   * - R6
+     - Census borders and far-left disparities read storage that the frame
+       never wrote.
+     - Serious
+     - Counters force every out-of-frame neighbour to bit 0 and every
+       disparity past the left edge to cost 24.
+     - Bench run frame_sizes (320 then 640), and gate simulation from random
+       starts.
+   * - R7
+     - The planned cell area left under 4 um2 a logic cell.
+     - Serious
+     - Starting utilization counts scan flops, and the outline is sized from
+       the first synthesis.
+     - First synthesis report and the floorplan check script.
+   * - R8
+     - 100 um channels could not hold the SRAM I/O flops and hold cells.
+     - Serious
+     - 200 um channels, keep-outs of 10 um on pin edges and 30 um elsewhere,
+       SRAM clocks taken early.
+     - Placed utilization per channel, hold repair counts at the first routed
+       run.
+   * - R9
+     - Row-end virtual slots waited for input, so a single frame never
+       drained.
+     - Serious
+     - Virtual slots need only output FIFO room.
+     - Bench run single_frame.
+   * - R10
+     - L left out the front of the pipeline, and the lower bound on D was one
+       slot short.
+     - Minor
+     - L counts from the slot that takes a block's last input pixel, and the
+       lower bound is 5P + 6 + L.
+     - The R1 assertion.
+   * - R11
+     - A small workload frame at 8 lanes reads below 9.2 Mpixel/s.
+     - Minor
+     - The workload streams three frames of 128 x 32.
+     - FIGURE mpixel_per_s of the workload run.
+   * - R12
+     - Zero disparity divides by zero, a small disparity overflows 16 bits,
+       and the parabola at d = 0 or 63 reads outside the costs.
+     - Minor
+     - Offset 0 at d = 0 and 63, and depth 0xFFFF with confidence 0 on a zero
+       divisor or overflow.
+     - Case winner_edges.
+   * - R13
+     - A W or H that is not a multiple of 4 leaves a partial block.
+     - Minor
+     - W and H are multiples of 4 within range, and a commit out of range is
+       rejected with a status bit.
+     - Bench run frame_sizes and config.
+   * - R14
+     - The SRAM read budget was optimistic at the real clock slew and load.
+     - Minor
+     - 1.1 ns at zero skew, about 1.6 ns with the SRAM clock early.
+     - Slow-corner timing of every A_DOUT path at the first routed run.
+   * - S1
+     - A core reset or an early TUSER on one stream can leave the streams
+       paired one frame apart for good, because a TUSER transfer consumed on
+       one side makes that side's next TUSER one frame later.
+     - Serious
+     - TREADY rises only after a registered copy of the port is checked, and
+       a TUSER transfer stays on its port until both ports hold one.
+     - Bench runs stream_errors and core_reset.
+   * - S2
+     - A frame can start with half of a new calibration set, for example new
+       W and H with the old focal-length constant after a change of scale.
+     - Serious
+     - Staging registers and a COMMIT register that publishes the whole set.
+       No frame starts after hresetn until the first commit.
+     - Bench run config.
+   * - S3
+     - After a stream error the first filled pixel was undefined. Under one
+       reading the unwrap reads a stale coarse-store row and outputs wrong
+       depths with confidence 1.
+     - Serious
+     - Every pixel of a block that had not received all its census inputs is
+       filled with depth 0, wrap count 0 and confidence 0.
+     - Case stream_errors, errors in several rows and columns.
+   * - S4
+     - hresetn clearing the acknowledge let the snapshot reload reset values
+       just as the core captured it.
+     - Serious
+     - The snapshot loads only on a registered one-cycle pulse started by the
+       synchronized request, and no new pulse starts while the acknowledge is
+       high.
+     - Bench run handshake_resets.
