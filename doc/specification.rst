@@ -162,6 +162,11 @@ conditions come from registers, so neither m_depth_tready nor an input TVALID
 reaches a stage enable or an SRAM enable through logic. After an error the
 rest of the frame's slots are virtual.
 
+out_room in a cycle counts every slot started up to the cycle before, and a
+slot may start one or two cycles after out_room is seen, so the unwrap keeps
+room for two more pixels than it holds. A coarse-store entry changes at the
+clock edge that ends its coarse_write cycle.
+
 Every unit follows a fixed schedule counted from the slot's first cycle and
 never stalls inside a slot. Units pass results to the next unit with a
 one-cycle strobe, and the data stays valid until the next strobe.
@@ -281,5 +286,7 @@ The two phase SRAMs are used together as one 128-bit word of ten 12-bit
 phases. They form a first-in first-out delay of the frame's pixels, written in
 input order and read D slots later, with one write and one read every ten
 pixels. At most 6P + 1 slots lie between a write and its read, so 3,853 phases
-(386 words) are held at W = 640. The pointers restart at every frame start, and
-the last partial word of a frame is written at its last pixel.
+(386 words) are held at W = 640. The pointers restart at every frame start. The
+last partial word of a frame is written at its last pixel, and also at the
+first slot after an error, because complete pixels of the last rows can still
+sit in it.
