@@ -53,7 +53,7 @@ scan_out          out   8            Chains 0 to 6 on clk, chain 7 on hclk
 1.1 Streams
 -----------
 
-Each input stream accepts at most one transfer every two cycles. Its TREADY is
+Each input stream accepts at most one transfer every three cycles. Its TREADY is
 raised only after a registered copy of the port has been checked, so TREADY
 depends on no input in the same cycle. The two streams are taken in pairs
 (specification 2.9). While the core is in reset, s_left_tready, s_right_tready
@@ -74,58 +74,365 @@ not in the map read 0 and ignore writes.
 2. Registers
 ============
 
-The register map is listed below. Offsets are byte addresses on haddr.
+The registers sit in the hclk domain and keep working while the core is in
+reset. Every register is 32 bits wide, and offsets are byte addresses on haddr.
+The register map is listed below, with the value that each register reads
+after hresetn.
 
-====== ===================== ====== ============================================
-Offset Name                  Access Fields
-====== ===================== ====== ============================================
-0x000  ID                    RO     0x5355_0100
-0x004  STATUS                mixed  See 2.1
-0x008  FRAME_COUNT           RO     Frames ended [15:0], frames ended early [23:16]
-0x010  FRAME_SIZE            RW     W [9:0], H [24:16]; staging
-0x014  RANGE                 RW     R [13:0]; staging
-0x018  FOCAL_BASELINE        RW     K [23:0]; staging
-0x01C  COMMIT                WO     Write 1 to bit 0 to publish the staging set
-0x020  ACTIVE_FRAME_SIZE     RO     Published W and H
-0x024  ACTIVE_RANGE          RO     Published R
-0x028  ACTIVE_FOCAL_BASELINE RO     Published K
-====== ===================== ====== ============================================
+====== ===================== ====== =========== ===================================
+Offset Name                  Access Reset       Fields
+====== ===================== ====== =========== ===================================
+0x000  ID                    RO     0x5355_0100 Identification
+0x004  STATUS                mixed  0x0000_0001 See 2.3
+0x008  FRAME_COUNT           RO     0x0000_0000 See 2.4
+0x010  FRAME_SIZE            RW     0x0000_0000 W [9:0], H [24:16], staging
+0x014  RANGE                 RW     0x0000_0000 R [13:0], staging
+0x018  FOCAL_BASELINE        RW     0x0000_0000 K [23:0], staging
+0x01C  COMMIT                WO     0x0000_0000 Write 1 to bit 0 to publish the staging set
+0x020  ACTIVE_FRAME_SIZE     RO     0x0000_0000 Published W [9:0] and H [24:16]
+0x024  ACTIVE_RANGE          RO     0x0000_0000 Published R [13:0]
+0x028  ACTIVE_FOCAL_BASELINE RO     0x0000_0000 Published K [23:0]
+====== ===================== ====== =========== ===================================
 
-Staging registers reset to 0. Writes to them have no effect on the core until
-a commit. A commit publishes the whole staging set in one hclk cycle when W and
-H are in range (specification 2.1), and otherwise leaves the published set as
-it was and sets STATUS.CONFIG_ERROR. After hresetn no set is published, and
-the core starts no frame until the first accepted commit.
+COMMIT reads 0. Writes to ID, FRAME_COUNT and the ACTIVE registers are
+ignored. Offset 0x00C and every offset above 0x028 lie outside the map.
 
-2.1 STATUS
+2.1 Byte lanes
+--------------
+
+A write changes only the bytes that its size and address select, as listed
+below. Sizes above a word are not legal on the 32-bit bus and are taken as
+words. haddr[0] is ignored for halfwords.
+
+===================== ============ ==============================
+hsize                 haddr[1:0]   Bytes written (hwdata bits)
+===================== ============ ==============================
+0 (byte)              n            Byte n (bits 8n + 7 to 8n)
+1 (halfword)          0x, 1x       Bits 15 to 0, bits 31 to 16
+2 and above (word)    any          Bits 31 to 0
+===================== ============ ==============================
+
+A field that spans two bytes (W, H, R and K) takes each of its bytes from the
+write that covers it, so a field can be assembled from byte writes. The lanes
+also apply to STATUS and COMMIT: a STATUS write clears its bits only when byte 1
+is written, and a COMMIT write counts only when byte 0 is written.
+
+2.2 Calibration set
+-------------------
+
+W, H, R and K are written into staging registers, which the core never reads.
+A write of 1 to COMMIT bit 0 checks the staging W and H and, when both are in
+range (W a multiple of 4 from 64 to 640, H a multiple of 4 from 8 to 480),
+copies the whole staging set into the published set at the end of the COMMIT
+data phase. ACTIVE_FRAME_SIZE, ACTIVE_RANGE and ACTIVE_FOCAL_BASELINE read the
+published set. A commit out of range leaves the published set as it was and
+sets STATUS.CONFIG_ERROR. R and K are not checked.
+
+After hresetn the published set is 0 and STATUS.ACTIVE_VALID is 0. The core
+takes the published set at each fetch (section 3) together with ACTIVE_VALID,
+and starts no frame until it has fetched a set with ACTIVE_VALID 1, that is,
+until the first accepted commit after hresetn.
+
+2.3 STATUS
 ----------
 
-STATUS has the fields below.
+STATUS has the fields below. The other bits read 0 and ignore writes.
 
-=== ================ ====== ===================================================
-Bit Name             Access Meaning
-=== ================ ====== ===================================================
-0   CORE_RESET       RO     The core is in reset, as seen through a synchronizer
-1   BUSY             RO     A frame is in progress, as last reported by the core
-2   ACTIVE_VALID     RO     A published set exists
-8   FRAME_ERROR      W1C    A frame ended early since the bit was last cleared
-9   CONFIG_ERROR     W1C    A commit was rejected since the bit was last cleared
-=== ================ ====== ===================================================
+=== ================ ====== ===== ==============================================
+Bit Name             Access Reset Meaning
+=== ================ ====== ===== ==============================================
+0   CORE_RESET       RO     1     The core is in reset, as seen through a
+                                  two-flop synchronizer in hclk
+1   BUSY             RO     0     A frame is in progress, as last reported by
+                                  the core
+2   ACTIVE_VALID     RO     0     A published set exists
+8   FRAME_ERROR      W1C    0     A frame ended early since the bit was last
+                                  cleared
+9   CONFIG_ERROR     W1C    0     A commit was rejected since the bit was last
+                                  cleared
+=== ================ ====== ===== ==============================================
 
-FRAME_ERROR is set when the frames-ended-early count received from the core
-differs from the previous received value and is not 0. A set and a clear in the
-same hclk cycle leave the bit set.
+CORE_RESET reads 1 in the first two hclk cycles after hresetn ends, while its
+synchronizer fills, and then follows the core. BUSY and FRAME_COUNT are
+refreshed by the status handshake of section 3.2.
+
+FRAME_ERROR is set when a frames-ended-early count received from the core
+differs from the count received before it and is not 0. A count that returns to
+0 after a core reset therefore sets nothing. The first count received after
+hresetn only becomes the reference and sets nothing either.
+
+2.4 FRAME_COUNT
+---------------
+
+FRAME_COUNT holds the core's count of frames ended (bits 15 to 0, early ends
+included) and of frames ended early (bits 23 to 16). Both counts wrap and are
+cleared by a core reset. The register shows the core's counters as they were
+at most 330 ns earlier (section 3.4).
+
+2.5 Requests that meet
+----------------------
+
+The outcome wherever two requests meet on one register or resource is listed
+below. A read returns the registers as they are during its data phase, so it
+sees every write and update made at the edge that starts the data phase and
+none made at the edge that ends it.
+
+=================================================== ==========================================
+Requests                                            Outcome
+=================================================== ==========================================
+Staging write, then COMMIT in the next transfer     The commit publishes the new value
+COMMIT, then staging write in the next transfer     The write stays in staging for the next
+                                                    commit
+COMMIT data phase and snapshot load (same edge)     The snapshot takes the set published
+                                                    before that edge, and the new set goes to
+                                                    the next fetch
+Staging write and snapshot load                     No interaction, since the snapshot loads
+                                                    from the published set
+FRAME_ERROR set and W1C clear                       The bit is set
+CONFIG_ERROR set and W1C clear                      Cannot meet, since both come from bus
+                                                    writes
+STATUS or FRAME_COUNT read and status capture       The read shows the value held during its
+                                                    data phase
+Any transfer and hresetn                            The transfer is lost and the registers
+                                                    reset
+=================================================== ==========================================
 
 3. Settings and status crossing
 ===============================
 
-At every frame start the core fetches the published set through a four-phase
-request and acknowledge handshake. The core raises its request, the hclk side
-loads a snapshot register from the published set on a registered one-cycle
-pulse and then raises the acknowledge, and the core copies the snapshot into
-its shadow registers once the synchronized acknowledge is seen. The snapshot
-has no reset and loads only on that pulse, and no new pulse can start while the
-acknowledge is high, so its outputs are stable whenever the core samples them.
-Status returns from the core to the hclk side by a second handshake of the
-same form, which the hclk side repeats continuously.
+Two handshakes cross between the clocks, and both have the same form. The side
+that asks raises a request. The side that answers sees it through a two-flop
+synchronizer, loads a snapshot register on a registered one-cycle pulse, and
+raises its acknowledge at the edge that ends the pulse. The side that asks sees
+the acknowledge through its own synchronizer, captures the snapshot in the
+cycle where both its request and the synchronized acknowledge are high, and
+drops the request. The acknowledge falls once the answering side sees the
+request low. The snapshot registers have no reset and load only on the pulse,
+and a pulse starts only while the synchronized request is high and the
+acknowledge is low, so a snapshot never changes while it is captured.
 
+3.1 Settings fetch
+------------------
+
+The core asks for the published set through settings_sync, and ahb_registers
+answers. The core side has the signals below.
+
+=============== ===== ===== ====================================================
+Signal          Dir   Width Meaning
+=============== ===== ===== ====================================================
+fetch           in    1     One-cycle pulse that asks for the published set
+fetched         out   1     One-cycle pulse, active_* hold the fetched set
+active_valid    out   1     ACTIVE_VALID of the fetched set
+active_width    out   10    W of the fetched set
+active_height   out   9     H
+active_range    out   14    R
+active_focal    out   24    K
+status_busy     in    1     BUSY for STATUS
+status_frames   in    16    Frames ended for FRAME_COUNT
+status_errors   in    8     Frames ended early for FRAME_COUNT
+=============== ===== ===== ====================================================
+
+The core fetches while it is idle, before each frame, and starts the frame only
+after fetched with active_valid set. A start of frame that arrives during a
+drain therefore waits until the drain has ended and the fetch is done. fetched
+is high in the cycle after the capture edge, and active_* then hold the set
+until the next capture. The fetched set is the one published just before the
+hclk edge that loads the snapshot, which lies after the edge that takes fetch
+and before the capture.
+
+From an idle crossing the capture edge comes 10 to 14 clk cycles after the edge
+that takes fetch (section 3.4). The request stays low for at least 16 clk
+cycles after a capture, and until the synchronized acknowledge is low, so a
+fetch during that time, or while a request is up, waits. A fetch that comes
+before the waiting request has risen is served by that request, with one
+fetched for both. A fetch that comes while the request is up is served by the
+next handshake, with its own fetched.
+
+3.2 Status
+----------
+
+ahb_registers asks for the core's status continuously, and settings_sync
+answers with a snapshot of status_busy, status_frames and status_errors, all
+taken in the same clk cycle. The hclk side captures it into STATUS.BUSY and
+FRAME_COUNT. Its request stays low for at least 8 hclk cycles after each
+capture, and a new capture follows every 12 or 13 hclk cycles.
+
+3.3 Crossing signals
+--------------------
+
+The signals that cross between clk and hclk are listed below. Nothing else
+crosses, and hresetn does not reach the clk domain. The two-flop synchronizers
+are instances of sync_2ff. Each group of qualified data is captured by flops
+behind a clock gate whose enable is the capturing side's request and its
+synchronized acknowledge, both high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 36 16
+
+   * - Signal
+     - From
+     - To
+     - Scheme
+   * - settings_request
+     - settings_sync (clk)
+     - ahb_registers u_settings_request_sync
+     - Synchronizer
+   * - settings_acknowledge
+     - ahb_registers (hclk)
+     - settings_sync u_settings_acknowledge_sync
+     - Synchronizer
+   * - settings_snapshot_valid, settings_snapshot_width[9:0],
+       settings_snapshot_height[8:0], settings_snapshot_range[13:0],
+       settings_snapshot_focal[23:0]
+     - ahb_registers (hclk)
+     - settings_sync active_valid, active_width, active_height,
+       active_range, active_focal (gate u_active_gate)
+     - Qualified data
+   * - status_request
+     - ahb_registers (hclk)
+     - settings_sync u_status_request_sync
+     - Synchronizer
+   * - status_acknowledge
+     - settings_sync (clk)
+     - ahb_registers u_status_acknowledge_sync
+     - Synchronizer
+   * - status_snapshot_busy, status_snapshot_frames[15:0],
+       status_snapshot_errors[7:0]
+     - settings_sync (clk)
+     - ahb_registers core_busy, frames, errors (gate u_status_gate)
+     - Qualified data
+   * - core_reset_n
+     - Core reset synchronizer (clk)
+     - ahb_registers u_core_reset_sync
+     - Synchronizer
+
+Every path between the clocks is bounded at one clk period, d = 8.51 ns, and
+the margins in 3.4 rest on that bound. Each request and acknowledge comes
+straight from a flop, and core_reset_n from the reset synchronizer's flop
+through its scan bypass, whose select is static in functional mode, so none of
+them glitches.
+
+3.4 Timing of the handshakes
+----------------------------
+
+The bounds below use T = 8.51 ns (clk), Th = 20 ns (hclk) and d = 8.51 ns. A
+synchronizer's first stage can resolve either way at the edge where its input
+changes, so the first edge certain to take a change comes up to one period
+after the change arrives. The table gives each bound, the time that the design
+allows for it, and the margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 24 24 12
+
+   * - Bound
+     - Needed
+     - Allowed
+     - Margin
+   * - Snapshot settled at the core's capture
+     - Load + d = 8.5 ns
+     - Load + 2T = 17.0 ns
+     - 8.5 ns
+   * - Status snapshot settled at the hclk capture
+     - Load + d = 8.5 ns
+     - Load + 2Th = 40.0 ns
+     - 31.5 ns
+   * - Acknowledge fallen and seen before the next settings request
+     - Capture + 2d + 3Th + 3T = 102.6 ns
+     - Capture + 16T = 136.2 ns
+     - 33.6 ns
+   * - Acknowledge fallen and seen before the next status request
+     - Capture + 2d + 3T + 3Th = 102.6 ns
+     - Capture + 8Th = 160.0 ns
+     - 57.4 ns
+   * - Core capture on an acknowledge that hresetn has cleared
+     - hresetn + d + 2T = 25.5 ns
+     - Next snapshot load, hresetn + 3Th = 60.0 ns
+     - 34.5 ns
+   * - hclk capture on an acknowledge that rst_n has cleared
+     - rst_n + d + 2Th = 48.5 ns
+     - Next status load, rst_n + 17T = 144.7 ns
+     - 96.2 ns
+
+The first two rows hold because the snapshot loads at the edge that raises the
+acknowledge, and the capturing side needs two edges of its own clock after the
+acknowledge arrives. The next two rows are the reason for the minimum low time
+of each request. A reset clears the asking side's synchronized acknowledge, and
+that side cannot tell a cleared acknowledge from one that has fallen. After its
+own reset, or after a capture, it therefore keeps its request low until the
+acknowledge of the previous handshake has certainly fallen and been seen to
+fall, so that the only acknowledge it ever acts on is the answer to its present
+request. The last two rows cover a reset of the answering side, which clears
+the acknowledge while the asking side may still act on its synchronized copy.
+After hresetn the snapshot loads again at the fourth hclk edge at the
+earliest, at least 3Th after hresetn falls. settings_sync holds its first
+status pulse after rst_n back by 15 cycles, so its next load comes 17 clk
+cycles after rst_n ends.
+
+The capture edge of a fetch comes 10 to 14 clk cycles after the edge that takes
+fetch: at least 3Th + 2T = 77.0 ns and at most 2d + 4Th + 3T = 122.6 ns,
+rounded to clk edges. A status capture comes 4 or 5 hclk cycles after the
+status request rises, so STATUS.BUSY and FRAME_COUNT are refreshed every 12 or
+13 hclk cycles. Their value is at most d + 3Th + 13Th = 328.5 ns old when read.
+
+With clk at 8.51 ns every bound of the table holds for an hclk period from
+8.51 ns to 31.2 ns, the upper end being set by the settings request's low time.
+
+3.5 Resets
+----------
+
+Each reset acts on its own domain only, and the handshakes recover from a reset
+of either side, or of both, in any of their phases. The table below lists what
+each reset clears and what the other domain sees.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Reset
+     - Clears
+     - Seen by the other domain
+   * - hresetn
+     - Every hclk register except the settings snapshot: the address phase,
+       the staging and published sets, STATUS, FRAME_COUNT, the settings
+       pulse and acknowledge, the status request and its low-time count, and
+       the three synchronizers.
+     - The settings acknowledge and the status request fall. A fetch in
+       progress completes with the set loaded before the reset or, if the
+       core had not yet seen the acknowledge, with the set published after the
+       reset (ACTIVE_VALID 0 until a commit). A frame in progress keeps its
+       set.
+   * - rst_n
+     - In settings_sync: the settings request, a waiting fetch, the request
+       low-time count, fetched, active_valid, the status pulse, acknowledge and
+       hold-off count, and the two synchronizers. active_width, active_height,
+       active_range, active_focal and the status snapshot are kept.
+     - CORE_RESET reads 1. The settings request and the status acknowledge
+       fall. BUSY and FRAME_COUNT read 0 after the next status capture, and
+       FRAME_ERROR is not set by it. The registers and the published set are
+       kept.
+
+After hresetn the first transfer is taken in the first cycle after the release,
+because the slave uses hresetn directly and the bus releases it in step with
+hclk. The status request rises 8 hclk cycles after the release. After rst_n the
+core can raise its first settings request 16 clk cycles after the release, and
+the first status answer comes after the hold-off of 17 clk cycles. active_valid
+is 0 after rst_n, because a core reset in the capture cycle can leave active_*
+partly loaded.
+
+The minimum length of each reset follows from what it must clear.
+
+* hresetn must be low for at least one hclk period (20 ns), spanning a rising
+  edge of hclk. Every hclk register that holds state clears asynchronously, and
+  the crossing needs no length of its own (rows 4 and 5 of 3.4 hold for any
+  length), so the bus's release in step with hclk sets the figure.
+* rst_n must be low at the port for at least three clk cycles (25.5 ns). Its
+  synchronizer releases the core two clk edges after the port, so the core
+  reset lasts at least 4T = 34.0 ns. After up to d of skew between its fall
+  and its rise at hclk, 25.5 ns of it remain, more than one hclk period, so
+  CORE_RESET is seen for every core reset. The crossing needs no length of its
+  own (rows 3 and 6 of 3.4).
+
+Both resets together clear both sides, and the handshakes restart once both
+have ended, as after each reset alone.

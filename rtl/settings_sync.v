@@ -1,0 +1,177 @@
+// ===========================================================================
+// settings_sync.v    core side of the settings and status crossing
+// ===========================================================================
+
+module settings_sync (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        scan_en,
+
+    input  wire        fetch,
+    output reg         fetched,
+    output reg         active_valid,
+    output reg  [9:0]  active_width,
+    output reg  [8:0]  active_height,
+    output reg  [13:0] active_range,
+    output reg  [23:0] active_focal,
+
+    input  wire        status_busy,
+    input  wire [15:0] status_frames,
+    input  wire [7:0]  status_errors,
+
+    output reg         settings_request,
+    input  wire        settings_acknowledge,
+    input  wire        settings_snapshot_valid,
+    input  wire [9:0]  settings_snapshot_width,
+    input  wire [8:0]  settings_snapshot_height,
+    input  wire [13:0] settings_snapshot_range,
+    input  wire [23:0] settings_snapshot_focal,
+
+    input  wire        status_request,
+    output reg         status_acknowledge,
+    output reg         status_snapshot_busy,
+    output reg  [15:0] status_snapshot_frames,
+    output reg  [7:0]  status_snapshot_errors
+);
+
+    // The request stays low for 16 cycles after it falls or after rst_n, so
+    // that an acknowledge still high from an earlier request (after a reset of
+    // either side) has fallen and been seen to fall before the next request.
+    // 16 x 8.51 ns covers the 102.6 ns that the round trip needs at most.
+    localparam [3:0] RELEASE_CYCLES = 4'd15;
+
+    // After rst_n the first status snapshot waits 17 cycles (144.7 ns), far
+    // beyond the 48.5 ns in which the hclk side can still capture on an
+    // acknowledge that the reset has just cleared
+    localparam [3:0] HOLDOFF_CYCLES = 4'd15;
+
+    // =======================================================================
+    // Settings request
+    // =======================================================================
+
+    wire       settings_acknowledge_sync;
+    wire       capture;
+    wire       request_start;
+    reg        fetch_pending;
+    reg  [3:0] release_count;
+
+    sync_2ff u_settings_acknowledge_sync (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     (settings_acknowledge),
+        .q     (settings_acknowledge_sync)
+    );
+
+    assign capture       = settings_request & settings_acknowledge_sync;
+    assign request_start = (fetch | fetch_pending) & ~settings_request & ~settings_acknowledge_sync & (release_count == 4'd0);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            settings_request <= 1'b0;
+            fetch_pending    <= 1'b0;
+            release_count    <= RELEASE_CYCLES;
+            fetched          <= 1'b0;
+        end else begin
+            fetched <= capture;
+
+            // Four-phase request
+            if (request_start)
+                settings_request <= 1'b1;
+            else if (capture)
+                settings_request <= 1'b0;
+
+            // A fetch during a handshake waits for the next one
+            if (request_start)
+                fetch_pending <= 1'b0;
+            else if (fetch)
+                fetch_pending <= 1'b1;
+
+            // Request low time
+            if (capture)
+                release_count <= RELEASE_CYCLES;
+            else if (release_count != 4'd0)
+                release_count <= release_count - 4'd1;
+        end
+    end
+
+    // =======================================================================
+    // Shadow registers
+    // =======================================================================
+
+    wire active_clk;
+
+    clock_gate u_active_gate (
+        .clk       (clk),
+        .enable    (capture),
+        .scan_en   (scan_en),
+        .gated_clk (active_clk)
+    );
+
+    always @(posedge active_clk) begin
+        active_width  <= settings_snapshot_width;
+        active_height <= settings_snapshot_height;
+        active_range  <= settings_snapshot_range;
+        active_focal  <= settings_snapshot_focal;
+    end
+
+    // A core reset during a capture can leave the set partly loaded, so the
+    // valid bit is cleared with it
+    always @(posedge active_clk or negedge rst_n) begin
+        if (!rst_n)
+            active_valid <= 1'b0;
+        else
+            active_valid <= settings_snapshot_valid;
+    end
+
+    // =======================================================================
+    // Status answer
+    // =======================================================================
+
+    wire       status_request_sync;
+    wire       status_load;
+    reg        status_pulse;
+    reg  [3:0] holdoff_count;
+
+    sync_2ff u_status_request_sync (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     (status_request),
+        .q     (status_request_sync)
+    );
+
+    assign status_load = status_request_sync & ~status_acknowledge & ~status_pulse & (holdoff_count == 4'd0);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            status_pulse       <= 1'b0;
+            status_acknowledge <= 1'b0;
+            holdoff_count      <= HOLDOFF_CYCLES;
+        end else begin
+            status_pulse       <= status_load;
+            status_acknowledge <= status_request_sync & (status_acknowledge | status_pulse);
+
+            if (holdoff_count != 4'd0)
+                holdoff_count <= holdoff_count - 4'd1;
+        end
+    end
+
+    // =======================================================================
+    // Status snapshot
+    // =======================================================================
+
+    wire status_clk;
+
+    clock_gate u_status_gate (
+        .clk       (clk),
+        .enable    (status_pulse),
+        .scan_en   (scan_en),
+        .gated_clk (status_clk)
+    );
+
+    always @(posedge status_clk) begin
+        status_snapshot_busy   <= status_busy;
+        status_snapshot_frames <= status_frames;
+        status_snapshot_errors <= status_errors;
+    end
+
+endmodule
