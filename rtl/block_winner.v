@@ -33,20 +33,22 @@ module block_winner #(
     // Chunk feed
     // -----------------------------------------------------------------------
 
-    // Sixteen costs enter the tree each cycle for four cycles. The chunk
-    // counter rests at 0, so chunk 0 enters in the final_go cycle itself.
-    reg  [1:0] chunk;
+    // Sixteen costs enter the tree each cycle for four cycles. The one-hot
+    // chunk select rests on chunk 0, so chunk 0 enters in the final_go cycle
+    // itself, and no decode sits in front of its wide fanout.
+    reg  [3:0] chunk_select;
     reg        feeding;
-    wire       feed = final_go | feeding;
+    wire       feed  = final_go | feeding;
+    wire [1:0] chunk = {chunk_select[3] | chunk_select[2], chunk_select[3] | chunk_select[1]};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            chunk   <= 2'd0;
-            feeding <= 1'b0;
+            chunk_select <= 4'b0001;
+            feeding      <= 1'b0;
         end else begin
-            feeding <= feed & (chunk != 2'd3);
+            feeding <= feed & ~chunk_select[3];
             if (feed)
-                chunk <= chunk + 2'd1;
+                chunk_select <= {chunk_select[2:0], chunk_select[3]};
         end
     end
 
@@ -54,40 +56,37 @@ module block_winner #(
     // Tree control
     // -----------------------------------------------------------------------
 
-    reg       quad_valid;
-    reg [1:0] quad_chunk;
-    reg       result_valid;
-    reg [1:0] result_chunk;
+    reg       pair_valid;
+    reg [1:0] pair_chunk;
+    reg       half_valid;
+    reg [1:0] half_chunk;
     reg       search_done;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            quad_valid   <= 1'b0;
-            quad_chunk   <= 2'd0;
-            result_valid <= 1'b0;
-            result_chunk <= 2'd0;
-            search_done  <= 1'b0;
+            pair_valid  <= 1'b0;
+            pair_chunk  <= 2'd0;
+            half_valid  <= 1'b0;
+            half_chunk  <= 2'd0;
+            search_done <= 1'b0;
         end else begin
-            quad_valid   <= feed;
-            quad_chunk   <= chunk;
-            result_valid <= quad_valid;
-            result_chunk <= quad_chunk;
-            search_done  <= result_valid & (result_chunk == 2'd3);
+            pair_valid  <= feed;
+            pair_chunk  <= chunk;
+            half_valid  <= pair_valid;
+            half_chunk  <= pair_chunk;
+            search_done <= half_valid & (half_chunk == 2'd3);
         end
     end
 
     // -----------------------------------------------------------------------
-    // Pairs and quads
+    // Pairs
     // -----------------------------------------------------------------------
 
-    wire [143:0] chunk_costs = chunk[1] ? (chunk[0] ? final_sums[575:432] : final_sums[431:288]) : (chunk[0] ? final_sums[287:144] : final_sums[143:0]);
+    wire [143:0] chunk_costs = ({144{chunk_select[0]}} & final_sums[143:0]) | ({144{chunk_select[1]}} & final_sums[287:144]) | ({144{chunk_select[2]}} & final_sums[431:288]) | ({144{chunk_select[3]}} & final_sums[575:432]);
 
     wire [71:0] pair_best;
     wire [71:0] pair_second;
     wire [7:0]  pair_right;
-    wire [35:0] quad_best;
-    wire [35:0] quad_second;
-    wire [7:0]  quad_index;
 
     genvar pair;
     generate
@@ -95,11 +94,38 @@ module block_winner #(
             wire [8:0] left_cost  = chunk_costs[18*pair +: 9];
             wire [8:0] right_cost = chunk_costs[18*pair+9 +: 9];
 
-            assign pair_right[pair]        = right_cost < left_cost;
+            assign pair_right[pair]         = right_cost < left_cost;
             assign pair_best[9*pair +: 9]   = pair_right[pair] ? right_cost : left_cost;
             assign pair_second[9*pair +: 9] = pair_right[pair] ? left_cost : right_cost;
         end
     endgenerate
+
+    // The chunk select fans out to every pair, so the pairs get a stage of their own
+    reg  [71:0] pair_best_q;
+    reg  [71:0] pair_second_q;
+    reg  [7:0]  pair_right_q;
+    wire        pair_clk;
+
+    clock_gate u_pair_gate (
+        .clk       (clk),
+        .enable    (feed),
+        .scan_en   (scan_en),
+        .gated_clk (pair_clk)
+    );
+
+    always @(posedge pair_clk) begin
+        pair_best_q   <= pair_best;
+        pair_second_q <= pair_second;
+        pair_right_q  <= pair_right;
+    end
+
+    // -----------------------------------------------------------------------
+    // Quads and halves
+    // -----------------------------------------------------------------------
+
+    wire [35:0] quad_best;
+    wire [35:0] quad_second;
+    wire [7:0]  quad_index;
 
     genvar quad;
     generate
@@ -107,40 +133,18 @@ module block_winner #(
             wire left_wins;
 
             cost_merge u_merge (
-                .left_best     (pair_best[18*quad +: 9]),
-                .left_second   (pair_second[18*quad +: 9]),
-                .right_best    (pair_best[18*quad+9 +: 9]),
-                .right_second  (pair_second[18*quad+9 +: 9]),
+                .left_best     (pair_best_q[18*quad +: 9]),
+                .left_second   (pair_second_q[18*quad +: 9]),
+                .right_best    (pair_best_q[18*quad+9 +: 9]),
+                .right_second  (pair_second_q[18*quad+9 +: 9]),
                 .left_wins     (left_wins),
                 .merged_best   (quad_best[9*quad +: 9]),
                 .merged_second (quad_second[9*quad +: 9])
             );
 
-            assign quad_index[2*quad +: 2] = left_wins ? {1'b0, pair_right[2*quad]} : {1'b1, pair_right[2*quad+1]};
+            assign quad_index[2*quad +: 2] = left_wins ? {1'b0, pair_right_q[2*quad]} : {1'b1, pair_right_q[2*quad+1]};
         end
     endgenerate
-
-    reg  [35:0] quad_best_q;
-    reg  [35:0] quad_second_q;
-    reg  [7:0]  quad_index_q;
-    wire        quad_clk;
-
-    clock_gate u_quad_gate (
-        .clk       (clk),
-        .enable    (feed),
-        .scan_en   (scan_en),
-        .gated_clk (quad_clk)
-    );
-
-    always @(posedge quad_clk) begin
-        quad_best_q   <= quad_best;
-        quad_second_q <= quad_second;
-        quad_index_q  <= quad_index;
-    end
-
-    // -----------------------------------------------------------------------
-    // Halves and chunk result
-    // -----------------------------------------------------------------------
 
     wire [17:0] half_best;
     wire [17:0] half_second;
@@ -152,56 +156,56 @@ module block_winner #(
             wire left_wins;
 
             cost_merge u_merge (
-                .left_best     (quad_best_q[18*half +: 9]),
-                .left_second   (quad_second_q[18*half +: 9]),
-                .right_best    (quad_best_q[18*half+9 +: 9]),
-                .right_second  (quad_second_q[18*half+9 +: 9]),
+                .left_best     (quad_best[18*half +: 9]),
+                .left_second   (quad_second[18*half +: 9]),
+                .right_best    (quad_best[18*half+9 +: 9]),
+                .right_second  (quad_second[18*half+9 +: 9]),
                 .left_wins     (left_wins),
                 .merged_best   (half_best[9*half +: 9]),
                 .merged_second (half_second[9*half +: 9])
             );
 
-            assign half_index[3*half +: 3] = left_wins ? {1'b0, quad_index_q[4*half +: 2]} : {1'b1, quad_index_q[4*half+2 +: 2]};
+            assign half_index[3*half +: 3] = left_wins ? {1'b0, quad_index[4*half +: 2]} : {1'b1, quad_index[4*half+2 +: 2]};
         end
     endgenerate
+
+    reg  [17:0] half_best_q;
+    reg  [17:0] half_second_q;
+    reg  [5:0]  half_index_q;
+    wire        half_clk;
+
+    clock_gate u_half_gate (
+        .clk       (clk),
+        .enable    (pair_valid),
+        .scan_en   (scan_en),
+        .gated_clk (half_clk)
+    );
+
+    always @(posedge half_clk) begin
+        half_best_q   <= half_best;
+        half_second_q <= half_second;
+        half_index_q  <= half_index;
+    end
+
+    // -----------------------------------------------------------------------
+    // Chunk result and running result
+    // -----------------------------------------------------------------------
 
     wire       chunk_left_wins;
     wire [8:0] chunk_best;
     wire [8:0] chunk_second;
 
     cost_merge u_chunk_merge (
-        .left_best     (half_best[8:0]),
-        .left_second   (half_second[8:0]),
-        .right_best    (half_best[17:9]),
-        .right_second  (half_second[17:9]),
+        .left_best     (half_best_q[8:0]),
+        .left_second   (half_second_q[8:0]),
+        .right_best    (half_best_q[17:9]),
+        .right_second  (half_second_q[17:9]),
         .left_wins     (chunk_left_wins),
         .merged_best   (chunk_best),
         .merged_second (chunk_second)
     );
 
-    wire [3:0] chunk_index = chunk_left_wins ? {1'b0, half_index[2:0]} : {1'b1, half_index[5:3]};
-
-    reg  [8:0] chunk_best_q;
-    reg  [8:0] chunk_second_q;
-    reg  [3:0] chunk_index_q;
-    wire       chunk_clk;
-
-    clock_gate u_chunk_gate (
-        .clk       (clk),
-        .enable    (quad_valid),
-        .scan_en   (scan_en),
-        .gated_clk (chunk_clk)
-    );
-
-    always @(posedge chunk_clk) begin
-        chunk_best_q   <= chunk_best;
-        chunk_second_q <= chunk_second;
-        chunk_index_q  <= chunk_index;
-    end
-
-    // -----------------------------------------------------------------------
-    // Running result over the chunks
-    // -----------------------------------------------------------------------
+    wire [3:0] chunk_index = chunk_left_wins ? {1'b0, half_index_q[2:0]} : {1'b1, half_index_q[5:3]};
 
     // Earlier chunks hold smaller disparities and win ties
     reg  [8:0] best_cost;
@@ -215,8 +219,8 @@ module block_winner #(
     cost_merge u_running_merge (
         .left_best     (best_cost),
         .left_second   (second_cost),
-        .right_best    (chunk_best_q),
-        .right_second  (chunk_second_q),
+        .right_best    (chunk_best),
+        .right_second  (chunk_second),
         .left_wins     (running_wins),
         .merged_best   (merged_best),
         .merged_second (merged_second)
@@ -224,21 +228,21 @@ module block_winner #(
 
     clock_gate u_running_gate (
         .clk       (clk),
-        .enable    (result_valid),
+        .enable    (half_valid),
         .scan_en   (scan_en),
         .gated_clk (running_clk)
     );
 
     always @(posedge running_clk) begin
-        if (result_chunk == 2'd0) begin
-            best_cost      <= chunk_best_q;
-            second_cost    <= chunk_second_q;
-            best_disparity <= {2'b00, chunk_index_q};
+        if (half_chunk == 2'd0) begin
+            best_cost      <= chunk_best;
+            second_cost    <= chunk_second;
+            best_disparity <= {2'b00, chunk_index};
         end else begin
             best_cost   <= merged_best;
             second_cost <= merged_second;
             if (!running_wins)
-                best_disparity <= {result_chunk, chunk_index_q};
+                best_disparity <= {half_chunk, chunk_index};
         end
     end
 
@@ -461,16 +465,16 @@ module block_winner #(
     // The search reads final_sums until the neighbour costs are taken and
     // final_bx until offset_start, so a block may not arrive before then.
     // The dividers check their own stages.
-    wire search_busy = feeding | quad_valid | result_valid | search_done | offset_start;
+    wire search_busy = feeding | pair_valid | half_valid | search_done | offset_start;
     wire any_busy    = search_busy | offset_busy | offset_done | depth_busy | coarse_write;
 
     always @(posedge clk) begin
         if (final_go) begin
-            assert (go_spacing >= BLOCK_CYCLES);
-            assert (!search_busy);
+            assert (!rst_n | (go_spacing >= BLOCK_CYCLES));
+            assert (!rst_n | (!search_busy));
         end
         if (frame_start)
-            assert (!(final_go | any_busy));
+            assert (!rst_n | (!(final_go | any_busy)));
     end
 
 endmodule

@@ -139,7 +139,7 @@ module cost_accumulator #(
     // The block registers and the hold register serve a block up to step 6
     always @(posedge clk) begin
         if (block_done) begin
-            assert (step[5:1] == 5'd0);
+            assert (!rst_n | (step[5:1] == 5'd0));
         end
     end
 

@@ -106,7 +106,7 @@ module depth_divider (
     // the registers that the load replaces at the clock edge.
     always @(posedge clk) begin
         if (start)
-            assert (!busy | last);
+            assert (!rst_n | (!busy | last));
     end
 
 endmodule

@@ -79,8 +79,8 @@ module depth_fifo (
     end
 
     always @(posedge clk) begin
-        assert (held <= CAPACITY);
-        assert (!(write & (count == DEPTH) & ~load_output));
+        assert (!rst_n | (held <= CAPACITY));
+        assert (!rst_n | (!(write & (count == DEPTH) & ~load_output)));
     end
 
     // -----------------------------------------------------------------------

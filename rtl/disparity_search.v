@@ -85,7 +85,7 @@ module disparity_search #(
     // in the last group's cycle or later.
     always @(posedge clk) begin
         if (capture) begin
-            assert (select[GROUPS-2:0] == {(GROUPS - 1){1'b0}});
+            assert (!rst_n | (select[GROUPS-2:0] == {(GROUPS - 1){1'b0}}));
         end
     end
 

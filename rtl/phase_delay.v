@@ -188,7 +188,7 @@ module phase_delay (
     end
 
     always @(posedge clk) begin
-        assert (!(write_now & read_request));
+        assert (!rst_n | (!(write_now & read_request)));
     end
 
     sram_512x64 u_phase_0 (

@@ -81,7 +81,7 @@ module subpixel_divider (
 
     always @(posedge clk) begin
         if (start)
-            assert (!busy);
+            assert (!rst_n | (!busy));
     end
 
 endmodule

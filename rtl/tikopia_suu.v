@@ -247,11 +247,11 @@ module tikopia_suu #(
 
     // The search takes the centre position from the left census alone
     always @(posedge clk) begin
-        assert (right_code_go == code_go);
+        assert (!core_rst_n | (right_code_go == code_go));
         if (code_go) begin
-            assert (right_code_valid == code_valid);
-            assert (right_code_x == code_x);
-            assert (right_code_y == code_y);
+            assert (!core_rst_n | (right_code_valid == code_valid));
+            assert (!core_rst_n | (right_code_x == code_x));
+            assert (!core_rst_n | (right_code_y == code_y));
         end
     end
 

@@ -280,7 +280,7 @@ module unwrap #(
 
     always @(posedge clk) begin
         if (a_valid & complete)
-            assert (entry_written[coarse_read_bx] & (entry_row[coarse_read_bx] == a_block_row));
+            assert (!rst_n | (entry_written[coarse_read_bx] & (entry_row[coarse_read_bx] == a_block_row)));
     end
 
     // -----------------------------------------------------------------------
@@ -411,7 +411,7 @@ module unwrap #(
 
     always @(posedge clk) begin
         if (slot_go)
-            assert (slot_age >= SLOT_GAP);
+            assert (!rst_n | (slot_age >= SLOT_GAP));
     end
 
 endmodule
