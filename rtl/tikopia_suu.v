@@ -3,7 +3,7 @@
 // ===========================================================================
 
 module tikopia_suu #(
-    parameter LANES = 16
+    parameter LANES = 8
 ) (
     input  wire        clk,
     input  wire        rst_n,
