@@ -87,13 +87,13 @@ module stream_input (
     reg        in_frame;
     reg [9:0]  pixel_x;
     reg [8:0]  pixel_y;
-    reg [9:0]  last_column;
-    reg [8:0]  last_row;
+    reg [9:0]  penultimate_column;
+    reg [8:0]  penultimate_row;
+    reg        column_end;
+    reg        row_end;
     reg        head_full;
     reg        tail_full;
 
-    wire column_end = (pixel_x == last_column);
-    wire row_end    = (pixel_y == last_row);
 
     // =======================================================================
     // Checks and decisions
@@ -141,24 +141,31 @@ module stream_input (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            in_frame <= 1'b0;
-            pixel_x  <= 10'd0;
-            pixel_y  <= 9'd0;
+            in_frame   <= 1'b0;
+            pixel_x    <= 10'd0;
+            pixel_y    <= 9'd0;
+            column_end <= 1'b0;
+            row_end    <= 1'b0;
         end else if (start_take) begin
-            in_frame <= 1'b1;
-            pixel_x  <= 10'd1;
-            pixel_y  <= 9'd0;
+            in_frame   <= 1'b1;
+            pixel_x    <= 10'd1;
+            pixel_y    <= 9'd0;
+            column_end <= 1'b0;
+            row_end    <= 1'b0;
         end else if (frame_bad) begin
             in_frame <= 1'b0;
         end else if (frame_take) begin
             if (column_end) begin
-                pixel_x <= 10'd0;
-                pixel_y <= pixel_y + 9'd1;
+                pixel_x    <= 10'd0;
+                pixel_y    <= pixel_y + 9'd1;
+                column_end <= 1'b0;
+                row_end    <= (pixel_y == penultimate_row);
                 if (row_end) begin
                     in_frame <= 1'b0;
                 end
             end else begin
-                pixel_x <= pixel_x + 10'd1;
+                pixel_x    <= pixel_x + 10'd1;
+                column_end <= (pixel_x == penultimate_column);
             end
         end
     end
@@ -175,11 +182,11 @@ module stream_input (
 
     always @(posedge limits_clk or negedge rst_n) begin
         if (!rst_n) begin
-            last_column <= 10'd0;
-            last_row    <= 9'd0;
+            penultimate_column <= 10'd0;
+            penultimate_row    <= 9'd0;
         end else begin
-            last_column <= frame_width - 10'd1;
-            last_row    <= frame_height - 9'd1;
+            penultimate_column <= frame_width - 10'd2;
+            penultimate_row    <= frame_height - 9'd2;
         end
     end
 
