@@ -60,6 +60,8 @@ depends on no input in the same cycle. The two streams are taken in pairs
 and m_depth_tvalid are 0.
 
 m_depth_tvalid, m_depth_tdata, m_depth_tuser and m_depth_tlast come from flops.
+While m_depth_tvalid is 0 the other three hold the last transfer, and after
+rst_n they are undefined until the first transfer.
 Output backpressure stops new slots once the output FIFO cannot take every
 pixel that started slots can still produce.
 
@@ -68,8 +70,9 @@ pixel that started slots can still produce.
 
 The slave has zero wait states and always answers OKAY. A transfer is taken
 when hsel, hready and htrans[1] are 1. Writes honour hsize and haddr[1:0] as
-byte lanes. Reads return the register selected in the address phase. Addresses
-not in the map read 0 and ignore writes.
+byte lanes. Reads return the register selected in the address phase. hrdata is
+0 outside the data phase of a read, that is in write data phases, idle cycles
+and cycles with hready low. Addresses not in the map read 0 and ignore writes.
 
 2. Registers
 ============

@@ -18,6 +18,7 @@ runs=(
     "+test=stream_errors"
     "+test=core_reset"
     "+test=handshake_resets"
+    "+test=fetch_resets +hclk_ns=31"
     "+test=ahb_after_reset"
     "+test=min_resets +seed=2"
     "+test=config"

@@ -39,7 +39,6 @@ module tikopia_suu_tb;
     localparam real RST_N_MIN_NS   = 25.6;
     localparam real HRESETN_MIN_NS = 20.0;
 
-    localparam real HCLK_PERIOD_NS      = 20.0;
     localparam real DRIVE_DELAY_NS      = 1.0;
     localparam real WATCHDOG_QUIET_NS   = 200_000.0;
     localparam real WATCHDOG_TOTAL_NS   = 40_000_000.0;
@@ -55,6 +54,7 @@ module tikopia_suu_tb;
     string       case_root;
     int          seed;
     real         clk_period_ns;
+    real         hclk_period_ns;
     int unsigned random_state;
 
     initial begin
@@ -66,6 +66,8 @@ module tikopia_suu_tb;
             seed = 0;
         if (!$value$plusargs("period_ns=%f", clk_period_ns))
             clk_period_ns = 8.51;
+        if (!$value$plusargs("hclk_ns=%f", hclk_period_ns))
+            hclk_period_ns = 20.0;
         random_state = 32'h2545_F491 ^ (seed * 32'h9E37_79B9);
         foreach (test_name[i])
             random_state = (random_state * 32'd31) ^ 32'(test_name[i]);
@@ -203,7 +205,7 @@ module tikopia_suu_tb;
         #0.1;
         phase_ns = real'(random_next() % 20000) / 1000.0;
         #(phase_ns);
-        forever #(HCLK_PERIOD_NS / 2.0) hclk = ~hclk;
+        forever #(hclk_period_ns / 2.0) hclk = ~hclk;
     end
 
     tikopia_suu dut (
@@ -1010,7 +1012,7 @@ module tikopia_suu_tb;
     initial begin
         #1.0;
         $display("test %s, seed %0d, clk period %0.3f ns, hclk period %0.1f ns", test_name, seed, clk_period_ns,
-                 HCLK_PERIOD_NS);
+                 hclk_period_ns);
         case (test_name)
             "workload":         test_workload();
             "backpressure":     test_backpressure();
@@ -1019,6 +1021,7 @@ module tikopia_suu_tb;
             "stream_errors":    test_stream_errors();
             "core_reset":       test_core_reset();
             "handshake_resets": test_handshake_resets();
+            "fetch_resets":     test_fetch_resets();
             "ahb_after_reset":  test_ahb_after_reset();
             "min_resets":       test_min_resets();
             "config":           test_config();
@@ -1112,12 +1115,21 @@ module tikopia_suu_tb;
     // winner_edges
     // ------------------------------------------------------------------------
 
+    // coarse_depth sets two phases in each block so that a coarse depth one
+    // above or one below the model's changes a wrap count
     task automatic test_winner_edges();
+        int ended;
+
         start_up();
         load_case("winner_edges");
         stream_case();
+        ended = frame_total;
+
+        load_case("coarse_depth");
+        stream_case();
+        ended = ended + frame_total;
         expect_quiet(5000.0);
-        check_frame_count(frame_total, expected_early);
+        check_frame_count(ended, 0);
     endtask
 
     // ------------------------------------------------------------------------
@@ -1423,7 +1435,7 @@ module tikopia_suu_tb;
         // their acceptance, and its return to zero takes a few more hclk cycles
         feed_case();
         wait_outputs();
-        window_ns = (tuser_take_time - tuser_offer_time) + 10.0 * HCLK_PERIOD_NS;
+        window_ns = (tuser_take_time - tuser_offer_time) + 10.0 * hclk_period_ns;
         step_ns   = 0.9 * clk_period_ns;
         offsets   = int'(window_ns / step_ns) + 1;
         $display("handshake_resets: start of frame taken %0.1f ns after its offer, %0d offsets of %0.2f ns each",
@@ -1437,6 +1449,85 @@ module tikopia_suu_tb;
             $display("handshake_resets: %s sweep done, %0d output beats so far", pass == 0 ? "hresetn" : "rst_n",
                      output_beats);
         end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // fetch_resets
+    // ------------------------------------------------------------------------
+
+    // Writes a set into staging without publishing it
+    task automatic stage_settings(input int width, input int height, input int range_value, input int focal);
+        u_ahb.clear();
+        u_ahb.add_write(ADDR_FRAME_SIZE, (32'(height) << 16) | 32'(width), 3'd2);
+        u_ahb.add_write(ADDR_RANGE, 32'(range_value), 3'd2);
+        u_ahb.add_write(ADDR_FOCAL_BASELINE, 32'(focal), 3'd2);
+        u_ahb.run(1'b0);
+    endtask
+
+    // The core fetches a decoy set for the offered frame. offset_ns after
+    // both start of frame transfers are offered, rst_n pulses, and the
+    // frame's own set is published within 16 clk cycles of the release, so
+    // before the core can raise its next request. The frame must run with
+    // its own set, whatever snapshot the crossing loaded around the reset.
+    task automatic frame_with_fetch_reset(input real offset_ns, input int decoy_range);
+        int completed_before;
+        int attempts;
+
+        commit_settings(frame_width[0], frame_height[0], decoy_range, frame_focal[0]);
+        stage_settings(frame_width[0], frame_height[0], frame_range[0], frame_focal[0]);
+
+        completed_before = frames_completed;
+        fork
+            feed_case();
+            begin
+                while (!(s_left_tvalid && s_right_tvalid))
+                    #0.5;
+                #(offset_ns);
+                pulse_core_reset(RST_N_MIN_NS);
+                #(hclk_period_ns / 2.0);
+                ahb_write(ADDR_COMMIT, 32'h1);
+                active_range = 32'(frame_range[0]);
+            end
+        join
+        wait_outputs();
+
+        attempts = 0;
+        while (frames_completed == completed_before && attempts < 2) begin
+            feed_case();
+            wait_outputs();
+            attempts++;
+        end
+        if (frames_completed == completed_before)
+            fail($sformatf("no frame completed after a commit and core reset at offset %0.2f ns", offset_ns));
+    endtask
+
+    // With hclk near the slowest period that the crossing allows (31.2 ns),
+    // the acknowledge of a handshake that rst_n cut short can still rise or
+    // stay high when the core asks again, which the request's low time
+    // after a reset has to cover
+    task automatic test_fetch_resets();
+        real window_ns;
+        real step_ns;
+        int  offsets;
+        int  decoy_range;
+
+        start_up();
+        load_case("smallest");
+        commit_frame_settings(0);
+        feed_case();
+        wait_outputs();
+
+        decoy_range = (frame_range[0] + 1000) % 16384;
+        window_ns   = tuser_take_time - tuser_offer_time;
+        step_ns     = 0.9 * clk_period_ns;
+        offsets     = int'(window_ns / step_ns) + 1;
+        $display("fetch_resets: hclk period %0.1f ns, start of frame taken %0.1f ns after its offer, %0d offsets of %0.2f ns each",
+                 hclk_period_ns, tuser_take_time - tuser_offer_time, offsets, step_ns);
+        for (int k = 0; k < offsets; k++) begin
+            #(real'(random_range(0, 4000)) / 100.0);
+            frame_with_fetch_reset(real'(k) * step_ns, decoy_range);
+        end
+        expect_quiet(5000.0);
     endtask
 
     // ------------------------------------------------------------------------

@@ -289,6 +289,38 @@ def force_unwrap_ties(frame):
     return forced
 
 
+def sense_coarse_depth(frame):
+    """Set two phases in each valid block so that a coarse depth one above or
+    one below the model's G changes a wrap count. The first pixel's two
+    nearest candidates lie exactly as far from G, the second pixel's from
+    G - 1. Needs an even R of at most 4096, so that every fraction occurs."""
+    width, height, range_units, focal = frame["settings"]
+    if range_units % 2 or range_units > 4096:
+        raise ValueError("coarse depth sensing needs an even R of at most 4096")
+    blocks = model.frame_blocks(frame["left_amp"], frame["right_amp"], width, height, focal)
+    fraction = (np.arange(4096) * range_units + 2048) >> 12
+    phase_of_fraction = {}
+    for phase in range(4095, -1, -1):
+        phase_of_fraction[int(fraction[phase])] = phase
+
+    sensed = 0
+    for by in range(height // 4):
+        for bx in range(width // 4):
+            if not blocks["valid"][by, bx]:
+                continue
+            coarse = int(blocks["depth"][by, bx])
+            found = 0
+            for offset, middle in ((1, coarse), (2, coarse - 1)):
+                for n in range(3):
+                    wanted = middle - n * range_units - range_units // 2
+                    if wanted in phase_of_fraction:
+                        frame["left_phase"][4 * by + offset, 4 * bx + offset] = phase_of_fraction[wanted]
+                        found += 1
+                        break
+            sensed += (found == 2)
+    return sensed
+
+
 def print_case(name, case, output):
     print(f"{name:14s} frames {len(case.settings):2d}  left {len(case.left):6d}  "
           f"right {len(case.right):6d}  output {len(output):6d}")
@@ -426,6 +458,18 @@ def case_winner_edges(rng):
     return case
 
 
+def case_coarse_depth(rng):
+    """Disparity ramps whose blocks show their coarse depth in the output,
+    one over disparities 11 to 63 and one over 2 to 13."""
+    case = Case("coarse_depth")
+    for width, height, low, high, focal in ((256, 32, 11, 63, 2400000), (128, 16, 2, 13, 448000)):
+        disparity = np.tile(low + (high - low) * np.arange(width) / (width - 1), (height, 1))
+        frame = stereo_frame(rng, width, height, focal / (16.0 * disparity), range_units=4096, focal=focal)
+        sense_coarse_depth(frame)
+        case.add_frame(frame)
+    return case
+
+
 CASES = [
     ("workload",      case_workload),
     ("single_frame",  case_single_frame),
@@ -434,6 +478,7 @@ CASES = [
     ("stream_errors", case_stream_errors),
     ("winner_edges",  case_winner_edges),
     ("backpressure",  case_backpressure),
+    ("coarse_depth",  case_coarse_depth),
 ]
 
 # ===========================================================================
@@ -480,6 +525,15 @@ def main():
                 listed = "  ".join(f"{key} {value}" for key, value in counts.items())
                 print(f"  frame {number} {record.settings.width}x{record.settings.height}"
                       f" K {record.settings.focal}: {listed}")
+
+        if name == "coarse_depth":
+            for number, (frame, record) in enumerate(zip(case.frames, records)):
+                width, height, range_units, focal = frame["settings"]
+                blocks = model.frame_blocks(record.left_amp, record.right_amp, width, height, focal)
+                sensed = sense_coarse_depth(dict(frame, left_phase=record.left_phase.copy()))
+                print(f"  frame {number} {width}x{height} K {focal}: blocks {blocks['q'].size}"
+                      f"  sensed {sensed}  best disparities {len(np.unique(blocks['best']))}"
+                      f"  confident {int(np.sum(blocks['confident']))}")
 
     print(f"total output beats {total}")
     return 0
