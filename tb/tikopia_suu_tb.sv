@@ -729,6 +729,15 @@ module tikopia_suu_tb;
         if (u_ahb.busy)
             last_activity = $realtime;
 
+    // hrdata is 0 outside the data phase of a read
+    logic read_data_phase = 1'b0;
+
+    always @(posedge hclk) begin
+        if (checks_on && hresetn && !read_data_phase && hrdata !== 32'h0)
+            fail($sformatf("hrdata 0x%08h outside a read data phase", hrdata));
+        read_data_phase <= hresetn && hsel && hready && htrans[1] && !hwrite;
+    end
+
     task automatic report_state();
         $display("state: case %s, frames started %0d, completed %0d, outstanding %0d, output beats %0d, pixels accepted %0d",
                  case_name, frames_started, frames_completed, expected_frames.size(), output_beats, pixels_accepted);
