@@ -150,9 +150,20 @@ module cost_accumulator #(
     // Hold
     // =======================================================================
 
-    // Loads one cycle after the block's last group, at the edge where the
-    // next block's first group may already replace the row sums
+    // The row sums in the layout of the block vector, loaded one cycle after
+    // the block's last group, at the edge where the next block's first group
+    // may already replace them. Steps 4 and 5 shift the next slice down.
+    wire [575:0] row_vector;
+
+    genvar d;
+    generate
+        for (d = 0; d < 64; d = d + 1) begin : g_row_vector
+            assign row_vector[9*d +: 9] = {2'b00, row_sums[7*d +: 7]};
+        end
+    endgenerate
+
     wire hold_clk;
+    wire shift_clk;
 
     clock_gate u_hold_gate (
         .clk       (clk),
@@ -161,10 +172,26 @@ module cost_accumulator #(
         .gated_clk (hold_clk)
     );
 
-    reg [447:0] hold;
+    clock_gate u_shift_gate (
+        .clk       (clk),
+        .enable    (step[1] | step[4] | step[5]),
+        .scan_en   (scan_en),
+        .gated_clk (shift_clk)
+    );
+
+    reg [191:0] hold_top;
+    reg [383:0] hold;
 
     always @(posedge hold_clk) begin
-        hold <= row_sums;
+        hold_top <= row_vector[575:384];
+    end
+
+    always @(posedge shift_clk) begin
+        if (step[1]) begin
+            hold <= row_vector[383:0];
+        end else begin
+            hold <= {hold_top, hold[383:192]};
+        end
     end
 
     // =======================================================================
@@ -242,86 +269,153 @@ module cost_accumulator #(
     // Read capture
     // =======================================================================
 
-    // Slice k returns in step k + 3 and is kept whole for the final sums
-    wire [575:0] stored;
+    // Slice k returns in step k + 3
+    wire capture_clk;
 
-    genvar k;
-    generate
-        for (k = 0; k < 3; k = k + 1) begin : g_slice
-            wire capture_clk;
+    clock_gate u_capture_gate (
+        .clk       (clk),
+        .enable    (block_read & (step[3] | step[4] | step[5])),
+        .scan_en   (scan_en),
+        .gated_clk (capture_clk)
+    );
 
-            clock_gate u_capture_gate (
-                .clk       (clk),
-                .enable    (block_read & step[k+3]),
-                .scan_en   (scan_en),
-                .gated_clk (capture_clk)
-            );
+    reg [191:0] read_words;
 
-            reg [191:0] words;
-
-            always @(posedge capture_clk) begin
-                words <= ram_rdata;
-            end
-
-            assign stored[192*k +: 192] = words;
-        end
-    endgenerate
+    always @(posedge capture_clk) begin
+        read_words <= ram_rdata;
+    end
 
     // =======================================================================
     // Add
     // =======================================================================
 
-    // Sums 21 and 42 straddle a slice boundary and are added in two parts, so
-    // that no slice of the total waits for, or takes unknowns from, a slice
-    // that has not been captured yet.
-    wire [575:0] total;
+    // Copies of block_read and of the slice in the add stage, one for every
+    // 16 bits of the adder, so that neither adds fanout buffers to its path.
+    // The keep attribute stops synthesis from merging the copies.
+    wire [11:0] read_mask;
+    wire [35:0] add_slices;
+    wire        slice_clk;
 
-    genvar d;
+    clock_gate u_slice_gate (
+        .clk       (clk),
+        .enable    (step[3] | step[4] | step[5] | step[6]),
+        .scan_en   (scan_en),
+        .gated_clk (slice_clk)
+    );
+
+    genvar copy;
     generate
-        for (d = 0; d < 64; d = d + 1) begin : g_disparity
-            localparam SPLIT = ((9 * d) / 192 == (9 * d + 8) / 192) ? 9 : 192 * ((9 * d + 8) / 192) - 9 * d;
+        for (copy = 0; copy < 12; copy = copy + 1) begin : g_control
+            reg       mask;
+            reg [2:0] add_slice;
+
+            (* keep *)
+            always @(posedge block_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    mask <= 1'b0;
+                end else begin
+                    mask <= (cost_y[1:0] != 2'd0);
+                end
+            end
+
+            (* keep *)
+            always @(posedge slice_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    add_slice <= 3'd0;
+                end else begin
+                    add_slice <= step[5:3];
+                end
+            end
+
+            assign read_mask[copy]         = mask;
+            assign add_slices[3*copy +: 3] = add_slice;
+        end
+    endgenerate
+
+    // One slice is added a cycle, slice k in step k + 4. The slices split
+    // sums 21 and 42, so a sum starts at bit 0, 6 or 3 of a slice (mod 9).
+    // The adder works in 3-bit chunks, and a chunk takes its carry from at
+    // most the two chunks below, because a sum starts in one of every three.
+    // A carry cut by the slice alone would leave a 192-bit carry chain in
+    // static timing. The carry out of the top chunk goes on to the next
+    // slice through the carry register, which stands for chunk -1.
+    reg          carry;
+    wire         carry_out;
+    wire [191:0] slice_total;
+    wire [64:0]  chunk_generate;
+    wire [64:1]  chunk_propagate;
+
+    // Chunk c at index c + 2
+    assign chunk_generate[1:0] = {carry, 1'b0};
+    assign chunk_propagate[1]  = 1'b0;
+
+    genvar c;
+    generate
+        for (c = 0; c < 64; c = c + 1) begin : g_chunk
+            // Slices in which a sum starts at this chunk and at the one below
+            localparam START       = (3 - c % 3) % 3;
+            localparam START_BELOW = (3 - (c + 2) % 3) % 3;
+            localparam COPY        = (3 * c) / 16;
 
             // Census row 4by starts from zero
-            wire [8:0] previous = stored[9*d +: 9] & {9{block_read}};
-            wire [8:0] addend   = {2'b00, hold[7*d +: 7]};
+            wire [2:0] previous  = read_words[3*c +: 3] & {3{read_mask[COPY]}};
+            wire [3:0] partial   = {1'b0, previous} + {1'b0, hold[3*c +: 3]};
+            wire       cut       = add_slices[3*COPY+START];
+            wire       cut_below = add_slices[3*COPY+START_BELOW];
+            wire       carry_in  = ~cut & (chunk_generate[c+1] | (chunk_propagate[c+1] & ~cut_below & chunk_generate[c]));
 
-            if (SPLIT == 9) begin : g_whole
-                assign total[9*d +: 9] = previous + addend;
-            end else begin : g_split
-                wire [SPLIT:0] low = {1'b0, previous[SPLIT-1:0]} + {1'b0, addend[SPLIT-1:0]};
+            assign slice_total[3*c +: 3] = partial[2:0] + {2'b00, carry_in};
 
-                assign total[9*d +: SPLIT]         = low[SPLIT-1:0];
-                assign total[9*d+SPLIT +: 9-SPLIT] = previous[8:SPLIT] + addend[8:SPLIT] + {{(8 - SPLIT){1'b0}}, low[SPLIT]};
+            if (c < 63) begin : g_lower
+                assign chunk_generate[c+2]  = partial[3];
+                assign chunk_propagate[c+2] = &partial[2:0];
+            end else begin : g_top
+                assign carry_out = partial[3] | (&partial[2:0] & carry_in);
             end
         end
     endgenerate
+
+    always @(posedge shift_clk) begin
+        carry <= carry_out;
+    end
 
     // =======================================================================
     // Write data
     // =======================================================================
 
+    // Census row 4by + 3 writes nothing, so the write register keeps its
+    // slice 0 for the final sums
     wire wdata_clk;
 
     clock_gate u_wdata_gate (
         .clk       (clk),
-        .enable    (block_write & write_step),
+        .enable    (step[4] | (block_write & (step[5] | step[6]))),
         .scan_en   (scan_en),
         .gated_clk (wdata_clk)
     );
 
     always @(posedge wdata_clk) begin
-        if (step[4]) begin
-            ram_wdata <= total[191:0];
-        end else if (step[5]) begin
-            ram_wdata <= total[383:192];
-        end else begin
-            ram_wdata <= total[575:384];
-        end
+        ram_wdata <= slice_total;
     end
 
     // =======================================================================
     // Final sums
     // =======================================================================
+
+    wire middle_clk;
+
+    clock_gate u_middle_gate (
+        .clk       (clk),
+        .enable    (~block_write & step[5]),
+        .scan_en   (scan_en),
+        .gated_clk (middle_clk)
+    );
+
+    reg [191:0] middle_slice;
+
+    always @(posedge middle_clk) begin
+        middle_slice <= slice_total;
+    end
 
     wire final_step = ~block_write & step[6];
     wire final_clk;
@@ -334,7 +428,7 @@ module cost_accumulator #(
     );
 
     always @(posedge final_clk) begin
-        final_sums <= total;
+        final_sums <= {slice_total, middle_slice, ram_wdata};
         final_bx   <= block_bx;
         final_by   <= block_by;
     end

@@ -27,9 +27,11 @@ module disparity_search #(
     output reg  [5*LANES-1:0]   cost_lanes
 );
 
-    localparam GROUPS     = 64 / LANES;
-    localparam GROUP_BITS = $clog2(GROUPS);
-    localparam LANE_BITS  = $clog2(LANES);
+    localparam GROUPS      = 64 / LANES;
+    localparam GROUP_BITS  = $clog2(GROUPS);
+    localparam LANE_BITS   = $clog2(LANES);
+    localparam CODE_LANES  = 4;
+    localparam CODE_COPIES = LANES / CODE_LANES;
 
     // =======================================================================
     // Window
@@ -47,16 +49,33 @@ module disparity_search #(
 
     // Entry d holds the right code of column x - d at bits 24d + 23 to 24d
     reg [1535:0] window;
-    reg [23:0]   centre_code;
     reg [9:0]    centre_x;
     reg [8:0]    centre_y;
 
     always @(posedge window_clk) begin
-        window      <= {window[1511:0], right_code};
-        centre_code <= left_code;
-        centre_x    <= code_x;
-        centre_y    <= code_y;
+        window   <= {window[1511:0], right_code};
+        centre_x <= code_x;
+        centre_y <= code_y;
     end
+
+    // One copy of the left code serves four lanes, because a single copy
+    // buffered out to every lane was the longest path once placed. The keep
+    // attribute stops synthesis from merging the copies.
+    wire [24*CODE_COPIES-1:0] centre_codes;
+
+    genvar copy;
+    generate
+        for (copy = 0; copy < CODE_COPIES; copy = copy + 1) begin : g_code
+            reg [23:0] code;
+
+            (* keep *)
+            always @(posedge window_clk) begin
+                code <= left_code;
+            end
+
+            assign centre_codes[24*copy +: 24] = code;
+        end
+    endgenerate
 
     // =======================================================================
     // Group issue
@@ -67,15 +86,23 @@ module disparity_search #(
     reg [GROUP_BITS-1:0] group;
 
     wire issue = |select;
+    wire select_clk;
 
-    always @(posedge clk or negedge rst_n) begin
+    clock_gate u_select_gate (
+        .clk       (clk),
+        .enable    (capture | issue),
+        .scan_en   (scan_en),
+        .gated_clk (select_clk)
+    );
+
+    always @(posedge select_clk or negedge rst_n) begin
         if (!rst_n) begin
             select <= {GROUPS{1'b0}};
             group  <= {GROUP_BITS{1'b0}};
         end else if (capture) begin
             select <= {{(GROUPS - 1){1'b0}}, 1'b1};
             group  <= {GROUP_BITS{1'b0}};
-        end else if (issue) begin
+        end else begin
             select <= {select[GROUPS-2:0], 1'b0};
             group  <= group + 1'b1;
         end
@@ -93,14 +120,24 @@ module disparity_search #(
     // Left edge
     // =======================================================================
 
-    // Lane l of group g is past the edge when g * LANES + l > x
-    wire [9-LANE_BITS:0]  edge_group = centre_x[9:LANE_BITS];
-    wire [LANE_BITS-1:0]  edge_lane  = centre_x[LANE_BITS-1:0];
-    wire [9-LANE_BITS:0]  group_wide = {{(10 - LANE_BITS - GROUP_BITS){1'b0}}, group};
+    // Lane l of group g is past the edge when g * LANES + l > x. The flags
+    // are formed for the next group and registered, so that the compare and
+    // its fanout to every lane stay off the lanes' path.
+    wire [9:0]            next_x     = capture ? code_x : centre_x;
+    wire [GROUP_BITS-1:0] next_group = capture ? {GROUP_BITS{1'b0}} : group + 1'b1;
+    wire [9-LANE_BITS:0]  edge_group = next_x[9:LANE_BITS];
+    wire [LANE_BITS-1:0]  edge_lane  = next_x[LANE_BITS-1:0];
+    wire [9-LANE_BITS:0]  group_wide = {{(10 - LANE_BITS - GROUP_BITS){1'b0}}, next_group};
 
     wire               group_past_edge = (group_wide > edge_group);
     wire               group_at_edge   = (group_wide == edge_group);
     wire [LANES-1:0]   lane_past_edge  = {{(LANES - 1){1'b1}}, 1'b0} << edge_lane;
+
+    reg [LANES-1:0] past_edge;
+
+    always @(posedge select_clk) begin
+        past_edge <= {LANES{group_past_edge}} | ({LANES{group_at_edge}} & lane_past_edge);
+    end
 
     // =======================================================================
     // Lanes
@@ -150,6 +187,22 @@ module disparity_search #(
     genvar l;
     generate
         for (l = 0; l < LANES; l = l + 1) begin : g_lane
+            // Each lane keeps its own copy of the group select, because one
+            // select buffered out to every lane's mux took half the cycle once
+            // placed. The keep attribute stops synthesis from merging the copies.
+            reg [GROUPS-1:0] lane_select;
+
+            (* keep *)
+            always @(posedge select_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    lane_select <= {GROUPS{1'b0}};
+                end else if (capture) begin
+                    lane_select <= {{(GROUPS - 1){1'b0}}, 1'b1};
+                end else begin
+                    lane_select <= {lane_select[GROUPS-2:0], 1'b0};
+                end
+            end
+
             // Group select
             reg [23:0] candidate;
             integer    k;
@@ -157,15 +210,14 @@ module disparity_search #(
             always @(*) begin
                 candidate = 24'd0;
                 for (k = 0; k < GROUPS; k = k + 1) begin
-                    candidate = candidate | (window[24*(k*LANES+l) +: 24] & {24{select[k]}});
+                    candidate = candidate | (window[24*(k*LANES+l) +: 24] & {24{lane_select[k]}});
                 end
             end
 
             // Half counts, 12 and 12 past the edge
-            wire        past_edge  = group_past_edge | (group_at_edge & lane_past_edge[l]);
-            wire [23:0] difference = candidate ^ centre_code;
+            wire [23:0] difference = candidate ^ centre_codes[24*(l/CODE_LANES) +: 24];
 
-            assign lane_halves[8*l +: 8] = past_edge ? 8'hCC : {ones(difference[23:12]), ones(difference[11:0])};
+            assign lane_halves[8*l +: 8] = past_edge[l] ? 8'hCC : {ones(difference[23:12]), ones(difference[11:0])};
         end
     endgenerate
 
