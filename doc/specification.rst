@@ -237,7 +237,9 @@ final_sums          576    C(d) at bits 9d + 8 to 9d
 =================== ====== ===================================================
 
 ``block_winner`` writes its coarse store, 160 entries of 18 bits, and the
-unwrap reads it by block column.
+unwrap reads it by block column. The read is registered in two levels, so
+coarse_read_data shows entry coarse_read_bx two cycles later, as the entry
+stood one cycle after the index was given.
 
 =================== ====== ===================================================
 Signal              Width  Meaning

@@ -82,17 +82,28 @@ module block_winner #(
     // Pairs
     // -----------------------------------------------------------------------
 
-    wire [143:0] chunk_costs = ({144{chunk_select[0]}} & final_sums[143:0]) | ({144{chunk_select[1]}} & final_sums[287:144]) | ({144{chunk_select[2]}} & final_sums[431:288]) | ({144{chunk_select[3]}} & final_sums[575:432]);
-
     wire [71:0] pair_best;
     wire [71:0] pair_second;
     wire [7:0]  pair_right;
 
+    // Each pair has its own copy of the chunk select, so that a select bit
+    // drives 18 gates rather than 144. keep on each copy's process stops
+    // synthesis from merging the copies into one register.
     genvar pair;
     generate
         for (pair = 0; pair < 8; pair = pair + 1) begin : gen_pair
-            wire [8:0] left_cost  = chunk_costs[18*pair +: 9];
-            wire [8:0] right_cost = chunk_costs[18*pair+9 +: 9];
+            reg [3:0] pair_select;
+
+            (* keep *) always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    pair_select <= 4'b0001;
+                else if (feed)
+                    pair_select <= {pair_select[2:0], pair_select[3]};
+            end
+
+            wire [17:0] pair_costs = ({18{pair_select[0]}} & final_sums[18*pair +: 18]) | ({18{pair_select[1]}} & final_sums[144+18*pair +: 18]) | ({18{pair_select[2]}} & final_sums[288+18*pair +: 18]) | ({18{pair_select[3]}} & final_sums[432+18*pair +: 18]);
+            wire [8:0]  left_cost  = pair_costs[8:0];
+            wire [8:0]  right_cost = pair_costs[17:9];
 
             assign pair_right[pair]         = right_cost < left_cost;
             assign pair_best[9*pair +: 9]   = pair_right[pair] ? right_cost : left_cost;
@@ -437,6 +448,8 @@ module block_winner #(
         coarse_write_by <= depth_by;
     end
 
+    // The store reads in two registered levels, so coarse_read_data follows
+    // coarse_read_bx two cycles later
     coarse_store u_store (
         .clk        (clk),
         .scan_en    (scan_en),

@@ -47,12 +47,14 @@ module tikopia_suu #(
     output wire [7:0]  scan_out
 );
 
-    // A block's coarse_write comes 33 + S cycles after the slot that takes its
-    // last pixel (census 3, search and block sums 9 + S, winner 21), so L_SLOTS
-    // is that time in slots, rounded up, plus 2 slots of margin.
+    // A block's entry can first be read by the unwrap 34 + S cycles after the
+    // slot that takes its last pixel (census 3, search and block sums 9 + S,
+    // winner 21 to coarse_write, and 1 because the coarse store's two-level
+    // read shows the entries as they stood a cycle earlier), so L_SLOTS is
+    // that time in slots, rounded up, plus 2 slots of margin.
     localparam SLOT_CYCLES  = 64 / LANES;
-    localparam WRITE_CYCLES = 33 + SLOT_CYCLES;
-    localparam L_SLOTS      = (WRITE_CYCLES + SLOT_CYCLES - 1) / SLOT_CYCLES + 2;
+    localparam ENTRY_CYCLES = 34 + SLOT_CYCLES;
+    localparam L_SLOTS      = (ENTRY_CYCLES + SLOT_CYCLES - 1) / SLOT_CYCLES + 2;
 
     // Chains are stitched after synthesis
     assign scan_out = 8'd0;

@@ -27,7 +27,7 @@ module unwrap #(
     input  wire [7:0]  coarse_write_bx,
     input  wire [6:0]  coarse_write_by,
     input  wire        m_depth_tready,
-    output reg  [7:0]  coarse_read_bx,
+    output wire [7:0]  coarse_read_bx,
     output wire [23:0] m_depth_tdata,
     output wire        m_depth_tvalid,
     output wire        m_depth_tuser,
@@ -174,6 +174,7 @@ module unwrap #(
     reg [8:0]  a_row_limit;
     reg [9:0]  a_column_limit;
     reg [6:0]  a_block_row;
+    reg [7:0]  a_block_column;
     reg        a_first;
     reg        a_line_end;
     reg        a_frame_end;
@@ -184,6 +185,12 @@ module unwrap #(
     wire [9:0] column_block_end = {out_x[9:2], 2'd0} + 10'd5;
     wire [8:0] row_limit        = (row_block_end > height_last) ? height_last : row_block_end;
     wire [9:0] column_limit     = (column_block_end > width_last) ? width_last : column_block_end;
+
+    // The coarse store reads in two registered levels, so the block column
+    // goes out straight from out_x and its entry arrives two cycles later,
+    // in time for stage B. out_x holds the column for the cycle before
+    // out_pixel as well, because slots are at least two cycles apart.
+    assign coarse_read_bx = out_x[9:2];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
@@ -203,10 +210,10 @@ module unwrap #(
         a_row_limit    <= row_limit;
         a_column_limit <= column_limit;
         a_block_row    <= out_y[8:2];
+        a_block_column <= out_x[9:2];
         a_first        <= (out_x == 10'd0) & (out_y == 9'd0);
         a_line_end     <= line_end;
         a_frame_end    <= frame_end;
-        coarse_read_bx <= out_x[9:2];
     end
 
     // -----------------------------------------------------------------------
@@ -262,25 +269,36 @@ module unwrap #(
     // Coarse store order check
     // -----------------------------------------------------------------------
 
-    // Block row last written to each entry, for the assertion only
+    // Block row last written to each entry, for the assertion only. Stage B
+    // takes the entries as they were in the out_pixel cycle, so a write
+    // counts here one cycle late.
+    reg         seen_write;
+    reg [7:0]   seen_bx;
+    reg [6:0]   seen_by;
     reg [6:0]   entry_row [0:159];
     reg [159:0] entry_written;
 
     always @(posedge clk) begin
-        if (frame_start)
-            entry_written <= 160'd0;
-        else if (coarse_write)
-            entry_written[coarse_write_bx] <= 1'b1;
+        seen_write <= coarse_write;
+        seen_bx    <= coarse_write_bx;
+        seen_by    <= coarse_write_by;
     end
 
     always @(posedge clk) begin
-        if (coarse_write)
-            entry_row[coarse_write_bx] <= coarse_write_by;
+        if (frame_start)
+            entry_written <= 160'd0;
+        else if (seen_write)
+            entry_written[seen_bx] <= 1'b1;
+    end
+
+    always @(posedge clk) begin
+        if (seen_write)
+            entry_row[seen_bx] <= seen_by;
     end
 
     always @(posedge clk) begin
         if (a_valid & complete)
-            assert (!rst_n | (entry_written[coarse_read_bx] & (entry_row[coarse_read_bx] == a_block_row)));
+            assert (!rst_n | (entry_written[a_block_column] & (entry_row[a_block_column] == a_block_row)));
     end
 
     // -----------------------------------------------------------------------
