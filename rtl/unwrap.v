@@ -87,8 +87,28 @@ module unwrap #(
     wire       control_clk;
 
     wire delay_reached = (slot_count == frame_delay);
-    wire out_slot      = slot_go & (run | (lead & delay_reached));
-    wire out_pixel     = out_slot & (out_x <= width_last);
+    wire output_ahead  = run | (lead & delay_reached);
+    wire pixel_ahead   = output_ahead & (out_x <= width_last);
+
+    // The slot state settles one cycle after each slot_go, and slots are at
+    // least two cycles apart, so the next slot's kind is taken from a flop
+    // and slot_go reaches out_room through one gate. The first slot of a frame
+    // never outputs, so frame_start clears both.
+    reg slot_is_output;
+    reg slot_is_pixel;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            slot_is_output <= 1'b0;
+            slot_is_pixel  <= 1'b0;
+        end else begin
+            slot_is_output <= ~frame_start & output_ahead;
+            slot_is_pixel  <= ~frame_start & pixel_ahead;
+        end
+    end
+
+    wire out_slot  = slot_go & slot_is_output;
+    wire out_pixel = slot_go & slot_is_pixel;
     wire line_end      = (out_x == width_last);
     wire frame_end     = line_end & (out_y == height_last);
 
