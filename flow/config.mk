@@ -1,0 +1,112 @@
+# ===========================================================================
+# config.mk    OpenROAD-flow-scripts settings for tikopia_suu
+# ===========================================================================
+
+export FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR     := $(abspath $(FLOW_DIR)/..)
+SRAM            := RM_IHPSG13_1P_512x64_c2_bm_bist
+SRAM_VIEWS      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# ---------------------------------------------------------------------------
+# Design
+# ---------------------------------------------------------------------------
+
+export PLATFORM        = ihp-sg13g2
+export DESIGN_NAME     = tikopia_suu
+export DESIGN_NICKNAME = tikopia_suu
+
+export VERILOG_FILES   = $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/design.json"))["files"]))'))
+export SDC_FILE        = $(PROJECT_DIR)/constraints/func.sdc
+
+# The flow forgets SDC_FILE after synthesis, and the clock tree hook reads it again
+export CONSTRAINTS_SDC = $(PROJECT_DIR)/constraints/func.sdc
+
+# ---------------------------------------------------------------------------
+# Libraries and corners
+# ---------------------------------------------------------------------------
+
+# The SRAM views come from the kit: the flow's copy of its Liberty gives
+# A_DOUT a maximum capacitance of 6.4e-14 pF, which stops the resizer
+export CORNERS              = slow fast
+export ADDITIONAL_LEFS      = $(SRAM_VIEWS)/lef/$(SRAM).lef
+export ADDITIONAL_GDS       = $(SRAM_VIEWS)/gds/$(SRAM).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_VIEWS)/lib/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_TYP_LIBS  = $(SRAM_VIEWS)/lib/$(SRAM)_typ_1p20V_25C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_VIEWS)/lib/$(SRAM)_fast_1p32V_m55C.lib
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+export SYNTH_HIERARCHICAL = 0
+export ABC_AREA           = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+# Die and core follow from the synthesized area at 46% starting utilization
+export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/core_size.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export MAKE_TRACKS        = $(FLOW_DIR)/make_tracks.tcl
+export FASTROUTE_TCL      = $(FLOW_DIR)/fastroute.tcl
+export PDN_TCL            = $(FLOW_DIR)/pdn.tcl
+
+export TARGET_UTILIZATION = 0.46
+export CORE_ASPECT        = 1.5
+export CORE_MARGIN_UM     = 10.08
+export SRAM_CHANNEL_UM    = 200
+export SRAM_GAP_UM        = 10.08
+export SRAM_HALO_PIN_UM   = 10
+export SRAM_HALO_UM       = 30
+export NARROW_GAP_UM      = 60
+
+export MIN_ROUTING_LAYER  = Metal2
+export MAX_ROUTING_LAYER  = Metal5
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+export PRE_IO_PLACEMENT_TCL   = $(FLOW_DIR)/pins.tcl
+export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/supplies.tcl
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 0.05
+
+# ---------------------------------------------------------------------------
+# Finishing
+# ---------------------------------------------------------------------------
+
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# ---------------------------------------------------------------------------
+# Run
+# ---------------------------------------------------------------------------
+
+export NUM_CORES = 8
+export OR_SEED   = 1
+
+# ---------------------------------------------------------------------------
+# Stage inputs
+# ---------------------------------------------------------------------------
+
+# The flow tracks its own scripts only: a changed hook reruns its stage
+STAGE_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(or $(FLOW_VARIANT),base)
+
+$(STAGE_RESULTS)/clock_period.txt: $(PROJECT_DIR)/constraints/common.tcl
+$(STAGE_RESULTS)/2_1_floorplan.odb: $(addprefix $(FLOW_DIR)/,core_size.tcl floorplan.tcl make_tracks.tcl fastroute.tcl)
+$(STAGE_RESULTS)/3_2_place_iop.odb: $(FLOW_DIR)/pins.tcl
+$(STAGE_RESULTS)/3_5_place_dp.odb: $(FLOW_DIR)/supplies.tcl
+$(STAGE_RESULTS)/4_1_cts.odb: $(FLOW_DIR)/post_cts.tcl

@@ -1,0 +1,112 @@
+# ----------------------------------------------------------------------------
+# tikopia_suu.toml    sign-off configuration of the flat block
+# ----------------------------------------------------------------------------
+
+include = "signoff/tikopia_suu.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/tikopia_suu/base/1_2_yosys.v"
+odb   = "build/flow/results/ihp-sg13g2/tikopia_suu/base/6_final.odb"
+gds   = "build/flow/results/ihp-sg13g2/tikopia_suu/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Ports in shift mode
+# ----------------------------------------------------------------------------
+
+# The tester drives and samples every port at the 25 MHz shift clock
+[[timing.port]]
+name      = ["s_*", "m_*", "hresetn", "hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hwdata*",
+             "hready", "hreadyout", "hresp", "hrdata*", "scan_in*", "scan_out*"]
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# The kit's own views: the flow platform's copy of the Liberty gives A_DOUT a
+# maximum capacitance of 6.4e-14 pF
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+lef  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef"
+gds  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds"
+lib.slow    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib"
+lib.typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib"
+lib.fast    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+# hresetn needs no entry: the bus releases it in step with hclk, the hclk
+# domain uses it directly, and the SDC times it against hclk like the other
+# AHB-Lite inputs. No copy of it reaches the clk domain.
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "the core reset is asserted asynchronously and released on clk through u_reset_sync"
+
+[[crossing]]
+scheme = "static"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "scan_mode routes rst_n around u_reset_sync to every core flop, and the tester holds it released while shifting"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_settings_sync.settings_request", "u_ahb_registers.settings_acknowledge",
+          "u_ahb_registers.status_request", "u_settings_sync.status_acknowledge"]
+reason = "four-phase request and acknowledge of the settings and status handshakes, each taken by a sync_2ff"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reset_sync.stage2"]
+to     = ["u_ahb_registers.u_core_reset_sync.*"]
+reason = "the released core reset is read as STATUS.CORE_RESET through a sync_2ff on hclk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_registers.settings_snapshot_*"]
+to     = ["u_settings_sync.active_*"]
+reason = "the snapshot loads only while the acknowledge is low, and the shadow registers load on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_settings_sync.status_snapshot_*"]
+to     = ["u_ahb_registers.core_busy", "u_ahb_registers.frames", "u_ahb_registers.errors"]
+reason = "the status snapshot loads only before the acknowledge rises, and the hclk side captures it on the synchronized acknowledge"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops replace the functional flops after floorplan and are stitched into eight chains at placement"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
+from_ns  = "load_start_ns"
+to_ns    = "load_end_ns"
