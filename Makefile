@@ -11,7 +11,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 export TMPDIR := /tmp
 
-.PHONY: synth floorplan global-place place cts route gds signoff early checks floorplan-check place-report
+.PHONY: synth floorplan global-place place cts route gds signoff early checks floorplan-check place-report picture
 
 # ---------------------------------------------------------------------------
 # Stages
@@ -69,3 +69,15 @@ early: place
 
 signoff: gds
 	signoff run signoff/tikopia_suu.toml
+
+# ---------------------------------------------------------------------------
+# Pictures
+# ---------------------------------------------------------------------------
+
+# The README's placement picture, written from the placed database
+LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef,$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+
+picture: place
+	echo 'read_db $(RESULTS)/3_place.odb; write_def $(WORK_HOME)/picture.def' | openroad -exit -no_splash -no_init
+	klayout -zz -r flow/layout_image.py -rd placement=$(WORK_HOME)/picture.def \
+	  -rd congestion=none -rd image=doc/placement.png -rd width=900 -rd lefs=$(LEFS)

@@ -70,7 +70,7 @@ export MAX_ROUTING_LAYER  = Metal5
 # ---------------------------------------------------------------------------
 
 export PRE_IO_PLACEMENT_TCL   = $(FLOW_DIR)/pins.tcl
-export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/supplies.tcl
+export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place_repair.tcl
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -108,5 +108,5 @@ STAGE_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(or $(FLOW_
 $(STAGE_RESULTS)/clock_period.txt: $(PROJECT_DIR)/constraints/common.tcl
 $(STAGE_RESULTS)/2_1_floorplan.odb: $(addprefix $(FLOW_DIR)/,core_size.tcl floorplan.tcl make_tracks.tcl fastroute.tcl)
 $(STAGE_RESULTS)/3_2_place_iop.odb: $(FLOW_DIR)/pins.tcl
-$(STAGE_RESULTS)/3_5_place_dp.odb: $(FLOW_DIR)/supplies.tcl
+$(STAGE_RESULTS)/3_5_place_dp.odb: $(addprefix $(FLOW_DIR)/,place_repair.tcl supplies.tcl)
 $(STAGE_RESULTS)/4_1_cts.odb: $(FLOW_DIR)/post_cts.tcl
