@@ -2,9 +2,9 @@
 .. specification.rst    tikopia_suu functional and design specification
 .. ===========================================================================
 
-==========================================
+============================================
 tikopia_suu stereo-assisted phase unwrapping
-==========================================
+============================================
 
 1. Design
 =========
@@ -102,7 +102,7 @@ candidate depth for wrap count n from 0 to 3 is
     D(n) = ((4096 n + p) x R + 2048) >> 12 = n x R + ((p x R + 2048) >> 12)
 
 Each pixel takes the n whose D(n) lies nearest the coarse depth G of its block,
-|D(n) - G| smallest, with ties going to the smaller n. The output is depth D(n),
+\|D(n) - G\| smallest, with ties going to the smaller n. The output is depth D(n),
 wrap count n, and the confidence of the block.
 
 2.8 Output stream
@@ -159,8 +159,9 @@ A slot starts at most once every S cycles. A pixel slot starts only when the
 pair buffer holds a pixel and the output FIFO has room for every pixel that
 started slots can still produce. A virtual slot needs only that room. Both
 conditions come from registers, so neither m_depth_tready nor an input TVALID
-reaches a stage enable or an SRAM enable through logic. After an error the
-rest of the frame's slots are virtual.
+reaches a stage enable or an SRAM enable through logic. After an error, slots
+still take the pairs already in the pair buffer, and the rest of the frame's
+slots are virtual.
 
 out_room in a cycle counts every slot started up to the cycle before, and a
 slot may start one or two cycles after out_room is seen, so the unwrap keeps
@@ -266,20 +267,21 @@ winner in place of writing.
 ---------------------------------
 
 Block row r is written while census row 4r + 3 streams, that is during input
-slot row 4r + 5, and the unwrap reads it for output rows 4r to 4r + 3. The
-unwrap runs a fixed D slots behind the input within a frame, so a single copy
-serves. L is the number of slots from the slot that takes a block's last input
-pixel (slot (4bx + 5, 4r + 5)) to that block's coarse-store write. The first
-read of an entry follows its write when D >= 5P + 6 + L. Its last read comes
-before the next block row overwrites it when D <= 6P + 1 + L', where L' is the
-overwrite's own delay in slots. A slot that waits for input shortens L' to as
-little as 0, so the bound used is 6P + 1. D is derived at each frame start from
-the active W:
+slot row 4r + 5 (its last blocks early in row 4r + 6), and the unwrap reads it
+for output rows 4r to 4r + 3. The unwrap runs a fixed D slots behind the input
+within a frame, so a single copy serves. L is the number of slots from the slot
+that takes a block's last input pixel (slot (4bx + 5, 4r + 5)) to that block's
+coarse-store write. The first read of an entry follows its write when
+D >= 5P + 6 + L. Its last read comes before the next block row overwrites it
+when D <= 6P + 1 + L', where L' is the overwrite's own delay in slots. A slot
+that waits for input shortens L' to as little as 0, so the bound used is
+6P + 1. D is derived at each frame start from the active W:
 
     D = floor((11 P + 7 + L) / 2)
 
-with L the design constant L_SLOTS. The window is P - 5 - L slots wide, 51 slots
-at W = 64 with L = 10. An assertion checks the order on every entry.
+with L the design constant L_SLOTS. The window is P - 5 - L slots wide, 53 slots
+at W = 64 with L = 8 (LANES = 8, section 4.2). An assertion checks the order on
+every entry.
 
 3.5 Phase delay
 ---------------
@@ -287,8 +289,430 @@ at W = 64 with L = 10. An assertion checks the order on every entry.
 The two phase SRAMs are used together as one 128-bit word of ten 12-bit
 phases. They form a first-in first-out delay of the frame's pixels, written in
 input order and read D slots later, with one write and one read every ten
-pixels. At most 6P + 1 slots lie between a write and its read, so 3,853 phases
-(386 words) are held at W = 640. The pointers restart at every frame start. The
-last partial word of a frame is written at its last pixel, and also at the
-first slot after an error, because complete pixels of the last rows can still
-sit in it.
+pixels. Section 4.4 gives the words in use. The pointers restart at every
+frame start. The last partial word of a frame is written at its last pixel, and
+also at the first slot after an error, because complete pixels of the last rows
+can still sit in it.
+
+4. Slot schedule and latency
+============================
+
+4.1 Schedule in a slot
+----------------------
+
+Each unit works on a slot at fixed cycle offsets. The table below counts cycles
+from slot_go (cycle 0) of the slot that forms the census of centre (x, y). Each
+entry is the cycle in which the strobe or the SRAM enable is high, in general
+and at LANES = 8 (S = 8).
+
+================== ==================================== ================ ========
+Unit               Event                                Cycle            S = 8
+================== ==================================== ================ ========
+census             Row-buffer SRAM enable               1                1
+census             code_go                              3                3
+disparity_search   Lane groups issued                   4 to 3 + S       4 to 11
+disparity_search   cost_go, groups 0 to S - 1           6 to 5 + S       6 to 13
+cost_accumulator   Last group of column 4bx + 3         5 + S            13
+cost_accumulator   Cost SRAM reads, slices 0 to 2       7 + S to 9 + S   15 to 17
+cost_accumulator   Cost SRAM writes, slices 0 to 2      10 + S to 12 + S 18 to 20
+cost_accumulator   final_go (census row 4by + 3)        12 + S           20
+block_winner       coarse_write                         33 + S           41
+block_winner       Entry seen by the unwrap's read      34 + S           42
+================== ==================================== ================ ========
+
+A code thus follows slot_go by 3 cycles, and final_go follows a block's last
+code by 9 + S cycles. coarse_write follows final_go by 21 cycles: 7 for the
+search tree, 5 for the subpixel division and 9 for the depth division and the
+entry register. The coarse store's two-level read shows an entry as it stood a
+cycle earlier, which adds the last cycle.
+
+In any slot, a phase word write to the phase SRAMs, when one is due, is
+issued in cycle 1 and a read in cycle 2. The unwrap works in the output slot of
+pixel (x, y), D slots after the slot that took it. Counted from that slot's
+slot_go, stages A, B and C follow in cycles 1 to 3, and stage C writes the
+output FIFO at the end of cycle 3. The entry is held from cycle 4, and
+m_depth_tvalid rises in cycle 5 at the earliest.
+
+4.2 Coarse-store delay
+----------------------
+
+L_SLOTS counts the slots from slot (4bx + 5, 4r + 5), which forms a block's last
+census code, to the first slot in which the unwrap can read the block's entry.
+That is 34 + S cycles (section 4.1). The RTL rounds it up to whole slots and
+adds two slots of margin, L = ceil((34 + S) / S) + 2, which gives L = 8 at
+LANES = 8 (42 cycles), 12 at LANES = 16 (38 cycles) and 20 at LANES = 32
+(36 cycles). A slot that waits for input only makes the true figure smaller.
+
+At each frame start slot_control forms D = floor((11P + 7 + L) / 2) as
+11P / 2 + floor((7 + L) / 2), since P is even. D is the middle of the window of
+section 3.4, from 5P + 6 + L to 6P + 1. The window and D at three widths are
+listed below. D lies inside the window in every case, at least 20 slots from
+either end.
+
+===== ===== ===== ============ ======= ========
+W     P     LANES 5P + 6 + L   D       6P + 1
+===== ===== ===== ============ ======= ========
+64    66    8     344          370     397
+64    66    16    348          372     397
+64    66    32    356          376     397
+320   322   8     1,624        1,778   1,933
+320   322   16    1,628        1,780   1,933
+320   322   32    1,636        1,784   1,933
+640   642   8     3,224        3,538   3,853
+640   642   16    3,228        3,540   3,853
+640   642   32    3,236        3,544   3,853
+===== ===== ===== ============ ======= ========
+
+4.3 Block winner budget
+-----------------------
+
+The final sums of a block row arrive once every four slots, that is every 4S
+cycles: 32 at LANES = 8, 16 at 16 and 8 at 32. Each stage takes a block in the
+number of cycles listed below before it can take the next. The search reads
+final_sums until 6 cycles after final_go and the block position until 7.
+
+================= ====== ===============================================
+Stage             Cycles Work
+================= ====== ===============================================
+Read-add-write    6      Three reads, three adds, three writes
+Search            8      Four chunks of 16 costs through a merge tree
+Subpixel division 5      Load, four restoring steps
+Depth division    8      Eight radix-4 steps, next load in the last one
+================= ====== ===============================================
+
+Every stage fits 4S at each lane count (design review, item R2). At LANES = 32
+the search and the depth division use all 8 cycles, and at LANES = 8 they use a
+quarter of 32. The RTL asserts that final_go comes at least 4S cycles after the
+previous one with the search idle, that each divider is free when it starts, and
+that the accumulator's steps have ended when the next block is done.
+
+4.4 Latency
+-----------
+
+A pixel's depth enters the output FIFO in the output slot D slots after the
+slot that took the pixel, and reaches the port 5 cycles after that slot starts
+at the earliest. D is 5.5 to 5.7 rows of P slots at every width and lane count
+(5.51 rows at W = 640 and LANES = 8, 240.9 us at full rate), and 6P + 1 slots at
+most, inside the specification's eight-row limit.
+
+The phase SRAMs hold 512 words of ten phases, 5,120 phases. Only pixel slots
+write a phase, W of every P slots. At W = 640 and LANES = 8 the 3,538 slots that
+a phase waits hold at most 5 x 640 + 328 = 3,528 phases, which span at most 354
+words (355 at LANES = 32). A write therefore never reaches a word that is still
+to be read, across the pointers' wrap at 512.
+
+The last block of block row r has its last census code formed in slot
+(W + 1, 4r + 5), the last slot of input row 4r + 5. Its entry can be read
+ceil((34 + S) / S) slots later at most, 6 slots at LANES = 8 and 18 at 32, less
+than one row (P is 66 or more). The winner thus finishes a block row within one
+input row of its last census row, inside the specification's two-row limit.
+
+4.5 Throughput
+--------------
+
+A pixel slot starts every S cycles while a pair and FIFO room are available,
+and a row takes P slots. A frame ends with its last output slot, D slots after
+its last pixel, and the next frame starts after the settings fetch (the
+interface specification, section 3.1) and the start sequence. At full rate a
+frame therefore takes S x ((H - 1) P + W + D) cycles plus that start.
+
+At LANES = 8 and VGA (W = 640, H = 480, D = 3,538) a frame takes 311,696 slots,
+21.22 ms, so frames sent back to back carry 14.48 Mpixel/s (47 frames a second)
+against the goal of 9.2 Mpixel/s. Inside a row the rate is 14.64 Mpixel/s.
+
+The testbench's workload run streams three 128 x 32 frames back to back with
+the output always ready, and measures from the first accepted pixel to the
+last. With P = 130 and D = 722 that window is two frames of 4,880 slots and
+4,157 slots of the third, which predicts 12.97 Mpixel/s. The run measured
+12.966 Mpixel/s at commit c343ca4, against the goal of 9.2 Mpixel/s.
+
+5. Clocks, modes and resets
+===========================
+
+clk clocks the core and hclk the AHB-Lite registers and their side of the
+crossing. The two are asynchronous. Two modes are timed at slow_1p08V_125C and
+fast_1p32V_m40C, with the settings listed below. The kit gives the SRAM's fast
+view at 1.32 V and -55 C, and that view is used at the fast corner.
+
+====== ======== ======== ======= ========= ======== =====================
+Mode   clk      hclk     scan_en scan_mode rst_n    Port delays
+====== ======== ======== ======= ========= ======== =====================
+func   8.51 ns  20.0 ns  0       0         Applied  Section 6.4
+shift  40.0 ns  40.0 ns  1       1         Held 1   10 ns in and out
+====== ======== ======== ======= ========= ======== =====================
+
+scan_mode at 1 takes the core reset straight from rst_n around its
+synchronizer, so that the tester controls it, and forces A_MEN of every SRAM
+low in the wrapper, so that shift leaves the SRAM contents alone. The hclk side
+has no reset synchronizer to bypass, because it uses hresetn directly. scan_en
+at 1 drives SCE of every clock gate, so that each gated clock follows clk
+during shift, and once the chains are stitched it selects the scan input of
+each scan flop. Both are held constant in each mode.
+
+The flops are replaced by scan flops at the floorplan step, in eight chains
+without clock mixing, chains 0 to 6 on clk and chain 7 on hclk, whose ports
+are timed against their own clock in shift. The chains are not stitched yet,
+and the RTL ties scan_out low until they are.
+
+What each reset clears, what the other domain sees and each reset's minimum
+length are given in the interface specification, section 3.5. rst_n is bounded
+by one clk period to its synchronizer, with no hold check. hresetn is timed as
+an AHB-Lite input, which covers recovery and removal at the hclk flops.
+
+The signals that cross between clk and hclk, and their schemes, are listed in
+the interface specification, section 3.3. The constraints bound every path
+between the two clocks at one clk period (8.51 ns, clock latency ignored), with
+no hold check. The margins of the interface specification, section 3.4, rest
+on that bound.
+
+6. Timing budgets
+=================
+
+6.1 Common terms
+----------------
+
+Both clocks carry 0.26 ns setup and 0.05 ns hold uncertainty. Cell and net
+delays are derated by 5% (1.05 late, 0.95 early). Every input is driven by
+sg13g2_buf_4 and every output drives 20 fF.
+
+6.2 SRAM read
+-------------
+
+The kit Liberty (RM_IHPSG13_1P_512x64_c2_bm_bist, slow_1p08V_125C) gives A_CLK
+to A_DOUT of 6.42 ns at an 8 ps clock slew and 6.59 ns at 595 ps, rising, at
+the smallest load. Falling is about 0.11 ns faster, and a 10 fF load adds
+0.03 ns. With the 5% late derate that is 6.74 to 6.92 ns. The setup of a
+capture flop (sg13g2_sdfrbpq_1) is about 0.3 ns, so at zero clock skew
+8.51 - 0.26 - (6.74 to 6.92) - 0.3 = 1.0 to 1.2 ns remain for the A_DOUT wire
+and the clock skew.
+
+About 1.1 ns (design review, item R14) leaves no room for a gate, so every
+A_DOUT goes straight into a capture flop at the pin edge, clock-gated but with
+no mux in front. The capture flops are column_pair in each census, read_words
+in the cost accumulator and the two read-ahead buffers of the phase delay,
+which take two flops on each A_DOUT bit.
+
+6.3 SRAM inputs and hold
+------------------------
+
+Every SRAM input comes from a flop. A_ADDR, A_DIN and A_WEN are driven directly,
+A_REN through an inverter and A_MEN through the wrapper's scan_mode gate. Input
+setup is under 0.5 ns (negative on A_ADDR and A_DIN), so the inputs keep over
+5 ns of slack. Hold is the difficulty at the slow corner. At equal clock and
+data slews of 8 ps the Liberty gives 0.85 ns of hold on A_ADDR and 1.05 ns on
+A_DIN (0.85 and 0.99 ns at 107 ps), and about 0.4 ns on A_MEN, A_WEN and A_REN.
+
+A scan flop's clock to Q at the slow corner is 0.27 to 0.44 ns at small loads.
+With balanced clocks, A_ADDR and A_DIN therefore fall short of hold by about 0.5
+to 0.8 ns, which delay cells would fill. The SRAM clock pins are to be taken
+from an earlier tap of the tree, about 0.5 ns ahead of their I/O flops. That
+would leave at most about 0.35 ns of hold to fill and widen the read budget of
+6.2 to about 1.5 to 1.7 ns. The early tap is not built yet. The clock tree step
+sets no SRAM latency, and no clock tree has been built on this design yet. These
+figures are estimates from the Liberty tables.
+
+6.4 Ports
+---------
+
+Port delays are given against the mean clock arrival at the block's registers,
+so a port register's latency away from that mean adds to or takes from its
+budget. The budgets (ns) and the register at each port are listed below. The
+time left in the block is the period less the port delay and the setup
+uncertainty, before derates and the register's setup.
+
+=============================== ====== ====== ==============================================
+Ports                           Delay  Left   Register at the port
+=============================== ====== ====== ==============================================
+s_left_*, s_right_* inputs      3.4    4.85   Registered copy of each port, sampled every
+                                              cycle, and a TVALID flop, no logic in front
+s_left_tready, s_right_tready   3.4    4.85   A flop each, driving the port
+m_depth_* outputs               4.25   4.00   FIFO output register and m_depth_tvalid flop
+                                              (tdata[23:19] tied low)
+m_depth_tready                  4.25   4.00   FIFO counts, read pointer, m_depth_tvalid and
+                                              two FIFO gate enables, no stage or SRAM enable
+AHB-Lite inputs and hresetn     9.0    10.74  Address-phase selects after one decode level,
+                                              staging registers, published-set gate enable
+                                              (hwdata[0]), STATUS clear bits, and the
+                                              asynchronous resets (hresetn)
+hrdata                          9.0    10.74  Select and register flops through one AND-OR
+                                              level (hreadyout and hresp constant)
+=============================== ====== ====== ==============================================
+
+7. Floorplan
+============
+
+7.1 Outline
+-----------
+
+The floorplan step sizes the outline from the synthesized netlist. Starting
+utilization is the synthesized cells, each flop counted at the area of the scan
+flop that replaces it and synthesis buffers left out, plus the SRAMs, over the
+core area. The target is 46%, with the die 1.5 times as wide as it is tall,
+core margins of whole sites (10.08 um) at the sides and whole rows (11.34 um) at
+top and bottom. The core is rounded up to whole rows and sites.
+
+The outline is not frozen yet and will be frozen at RTL freeze. The current
+outline comes from the run at commit ef22168 (LANES = 8), with the figures
+listed below. A core of (0.826 + 1.051) / 0.46 = 4.08 mm2, rounded up to 436
+rows of 3.78 um and 5,180 sites of 0.48 um, gives 45.8%.
+
+================================== ==================================
+Item                               Value
+================================== ==================================
+Logic cells, synthesis             30,343
+Flops                              10,018
+Cell area with scan flops          0.826 mm2
+SRAMs, 7 of 784.48 x 191.34 um     1.051 mm2
+Core                               2,486.40 x 1,648.08 um, 4.098 mm2
+Die                                2,506.56 x 1,670.76 um
+Die aspect                         1.50
+Starting utilization               45.8%
+================================== ==================================
+
+7.2 SRAM placement
+------------------
+
+The SRAMs stand in three stacks flush with the core edges. Every SRAM pin lies
+on the macro's south edge, so R0 keeps the pins south and MX turns them north.
+The current positions (lower-left corners in die coordinates) are listed below.
+
+================ ========== ========== ====== ===================
+SRAM             x (um)     y (um)     Orient Pin edge faces
+================ ========== ========== ====== ===================
+u_census_left    10.08      1,468.08   R0     North-west channel
+u_census_right   10.08      1,073.52   MX     North-west channel
+u_phase_0        1,712.00   1,468.08   R0     North-east channel
+u_phase_1        1,712.00   1,073.52   MX     North-east channel
+u_cost_1         10.08      404.46     R0     South-west channel
+u_cost_0         10.08      11.34      MX     South-west channel
+u_cost_2         804.96     11.34      MX     Logic to the north
+================ ========== ========== ====== ===================
+
+Each channel is 200 um or a little more, rounded to whole rows (203.22 um in
+the north stacks and 201.78 um in the south-west). Keep-outs are 10 um on each
+pin edge and 30 um on the other edges, and rows are cut under them. A gap under
+60 um between two keep-outs, or between a keep-out and the core edge, is blocked
+as well. In the current outline the only such gap, 10.40 um between cost_0 and
+cost_2, lies inside their side keep-outs.
+
+The stream ports are placed on the west edge at the mouth of the census channel
+(y from 1,264.86 to 1,468.08 um), and the depth ports on the east edge at the
+mouth of the phase channel, at the same height. AHB-Lite, clk, hclk, rst_n,
+hresetn and the scan ports are placed on the south edge, from 40 um east of
+cost_2 (x = 1,629.44 um) to 40 um short of the east corner.
+
+7.3 Power grid and routing
+--------------------------
+
+Metal1 rails of 0.44 um follow the rows and connect to vertical TopMetal1
+straps, 2.20 um wide every 75.60 um, which are the block's supply pins. Over
+each SRAM a macro grid of horizontal Metal5 straps, 1.80 um wide every
+12.60 um, joins the SRAM's vertical Metal4 VDD!, VDDARRAY! and VSS! pins to
+TopMetal1, with at least three VDD straps across the 38.8 um periphery band.
+VDDARRAY! is tied to VDD. Nothing is drawn on TopMetal2, which carries the chip
+grid. The static IR drop (3% per rail) has not been analysed yet.
+
+Signals route on Metal2 to Metal5. TopMetal1, which the limits allow, is kept
+for supply. Global routing leaves 65% of Metal2 and 50% of Metal3 to pin access
+under the crowded centre, and takes 15% off Metal4 and Metal5.
+
+7.4 Channel capacity
+--------------------
+
+Each census SRAM has 75 input flops (enable, write, 9 address and 64 data bits)
+and 64 capture flops. The cost SRAMs have 64 data and 64 capture flops each and
+share 11 enable, write and address flops, and cost_2's 128 stand at its own pin
+edge outside the channels. The phase SRAMs share 11, take 64 and 56 write-data
+flops from the ten 12-bit lanes (A_DIN[63:56] of phase_1 is tied low), and load
+128 and 112 capture flops, because each A_DOUT bit loads both read-ahead
+buffers. The flops that each channel must hold, at the scan-flop area of
+63.5 um2, are listed below.
+
+============ ============================== ========= ========== ======
+Channel      SRAMs                          I/O flops Area (um2) Share
+============ ============================== ========= ========== ======
+North-west   u_census_left, u_census_right  278       17,650     12.7%
+North-east   u_phase_0, u_phase_1           371       23,560     16.9%
+South-west   u_cost_1, u_cost_0             267       16,960     12.2%
+============ ============================== ========= ========== ======
+
+Between the 10 um keep-outs a channel keeps 47 rows of 3.78 um along the
+784.48 um of the SRAMs, 139,370 um2, room for about 2,190 scan flops. If hold is
+fixed with balanced clocks, one or two delay cells of 16.3 um2 on each SRAM
+input add up to 3.5%. The channels thus hold their I/O flops and hold cells
+with room to spare (design review, item R8). These shares are estimates from
+the RTL counts, and the placed channels have not been measured.
+
+8. Power and clock gating
+=========================
+
+8.1 Clock gates
+---------------
+
+Register groups that load on a slot, block, row or bus event sit behind a
+clock_gate, an sg13g2_slgcp_1 whose enable is latched while the clock is low,
+with SCE driven by scan_en. The RTL has 250 of them at LANES = 8, listed by unit
+below.
+
+================= ===== ==============================================================
+Unit              Gates Groups
+================= ===== ==============================================================
+stream_input      3     Frame limits, pair buffer head and tail
+slot_control      5     Frame settings, delay, slot bus, error index, frame counters
+census (each)     6     Frame size, slot capture, write data, SRAM capture, window, code
+disparity_search  4     Code window and copies, group selects, count stage, cost bus
+cost_accumulator  17    Row sums (one a group), block, hold, shift, address, SRAM
+                        capture, add slices, write data, middle slice, final sums
+block_winner      171   Tree stages, running result, neighbours, offset, position,
+                        entry, two dividers, 160 store entries, read select, groups
+unwrap            32    Settings, position, stages A to C, 10 phase lanes, pointers,
+                        fetch, SRAM port, two read-ahead buffers, pop, 8 FIFO
+                        entries, FIFO control, output register
+settings_sync     2     Active set, status snapshot
+ahb_registers     4     Staging set, published set, settings snapshot, status
+================= ===== ==============================================================
+
+The flops that run free are the frame and slot state, the slot spacing and
+position counters, the stage strobes, valid bits and chunk selects, the divider
+step counters, the synchronizers, the handshake requests, acknowledges, pulses
+and low-time counters, the AHB-Lite address-phase selects and status bits, and
+the stream ports' registered copies. The copies sample every cycle so that
+TREADY is decided from flops.
+
+8.2 Gated flops
+---------------
+
+The flop bits of each unit at LANES = 8, counted from the RTL with each unit
+elaborated alone and unused or constant bits removed, are listed below.
+Synthesis counted 10,018 flops in the run at commit ef22168.
+
+================= ======== ============= =========
+Unit              Flops    Behind gates  Free
+================= ======== ============= =========
+stream_input      140      75            65
+slot_control      227      194           33
+census (two)      890      880           10
+disparity_search  1,836    1,834         2
+cost_accumulator  2,239    2,230         9
+block_winner      3,575    3,520         55
+unwrap            898      886           12
+settings_sync     100      83            17
+ahb_registers     241      208           33
+reset_sync        2        0             2
+Total             10,148   9,910 (97.7%) 238
+================= ======== ============= =========
+
+8.3 Idle power
+--------------
+
+Idle means that the core clock is running, no frame is in progress and the
+ports are quiet. No slot starts then, so the slot, block and row gates stay
+closed. The clock tree up to the gates, the gates' clock pins and the 238
+free-running flops still switch, and the status handshake opens the status
+gates on both sides every 12 or 13 hclk cycles (the interface specification,
+section 3.2).
+
+The targets are idle standard-cell power at most 15% of the workload's, and at
+least 90% of flops behind clock gates. The RTL count gives 97.7%. The share on
+the final netlist, and the idle-to-load power ratio from the testbench's load
+and idle windows, have not been measured yet.
