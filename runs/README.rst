@@ -1,0 +1,28 @@
+.. ===========================================================================
+.. README.rst    table of runs
+.. ===========================================================================
+
+Runs
+====
+
+Each run that decided something has a record in this folder. The table lists
+them with the stage reached. WNS and TNS are setup slack at the slow corner,
+hold is at the fast corner, and area is the cell area with the SRAMs, as
+synthesized for records 02 and 03 and as placed or routed after that.
+
+=== ========== ============== ====== ========= ========= ========= ======== ===== =========
+Rec Commit     Stage          LANES  WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Area mm2
+=== ========== ============== ====== ========= ========= ========= ======== ===== =========
+01  (scratch)  placement      n/a    n/a       n/a       n/a       n/a      n/a   n/a
+02  5f4910f    synthesis      8-32   n/a       n/a       n/a       n/a      n/a   1.79-1.84
+03  638f2d2    placement      16     -4.510    -396.7    n/a       0        n/a   1.812
+03  ff34d90    placement      8      -1.387    -32.68    n/a       0        n/a   n/a
+03  e694f09    placement      8      -1.310    -14.68    n/a       0        n/a   n/a
+03  119ca8a    placement      8      -0.597    -5.03     n/a       0        n/a   1.746
+04  ef22168    placement      8      +0.075    0.000     -0.743    0        n/a   1.975
+05  ef22168    GDS            8      -2.84     -36.97    0.00      0        0     2.144
+=== ========== ============== ====== ========= ========= ========= ======== ===== =========
+
+Placement figures use estimated parasitics and ideal clocks; hold at
+placement is before any hold repair. Record 05 uses the flow's extraction, not
+the sign-off command's.

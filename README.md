@@ -17,9 +17,11 @@ south-west, and the search, block sums and winner between them.
 ## Status
 
 The design is placed at full size and meets setup at the slow corner after
-placement. It is **not signed off**. Clock tree, scan stitching, routing, GDS
-and the full `signoff run` have not been done yet, so every check that needs a
-routed layout is open.
+placement. It is **not signed off**. A first trial through the stock clock
+tree, routing and GDS (runs/05) routed with no DRC marker and no antenna
+violation, met hold, and missed setup by 2.84 ns because the stock tree skews
+gated register groups; a designed clock tree, scan stitching and the full
+`signoff run` are not done yet.
 
 The targets are listed against the latest measured results below. Figures come
 from commit c343ca4 unless the row names another run.
@@ -34,11 +36,13 @@ from commit c343ca4 unless the row names another run.
 | Bench runs | all pass | 12 of 12 | `signoff run --only lock,design,bench,mutants,coverage` |
 | Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | same |
 | Coverage | 90% lines and branches | 99.80% lines, 98.66% branches | same |
-| Hold, fast corner | >= 0 | not measured (no clock tree) | open |
+| Setup after routing, slow corner | >= 0 | -2.84 ns, stock clock tree (flow's extraction) | runs/05 |
+| Hold, fast corner | >= 0 | 0.00 ns after routing (flow's extraction) | runs/05 |
 | Static IR drop | 3% per rail | not measured | open |
 | Idle to load power | <= 15% | not measured | open |
 | Flops behind clock gates | >= 90% | not measured on the netlist | open |
-| DRC, LVS | clean | not run | open |
+| Router DRC, antennas | clean | 0 markers, 0 antenna violations (router's own check) | runs/05 |
+| DRC, LVS (kit decks) | clean | not run | open |
 
 LANES was set from the first synthesis: 32,550 logic cells at LANES 8,
 33,551 at 16 and 35,637 at 32 (runs/02); 8 lies nearest 31,000.
