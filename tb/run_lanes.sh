@@ -27,7 +27,7 @@ runs=(
 cd "$root" || exit 1
 
 rtl_files=(rtl/*.v)
-helper_files=(tb/ahb_master.sv tb/axis_source.sv tb/axis_sink.sv)
+bench_support_files=(tb/ahb_master.sv tb/axis_source.sv tb/axis_sink.sv)
 model_files=(tb/models/sg13g2_slgcp_1.v
              "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
              "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
@@ -58,7 +58,7 @@ for lanes in "${lane_counts[@]}"; do
 
     if ! verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 4 \
             --Mdir "$build/obj_dir" -o bench --top-module tikopia_suu_tb \
-            "${helper_files[@]}" "$build/tikopia_suu_tb.sv" "${rtl_files[@]}" "${model_files[@]}" \
+            "${bench_support_files[@]}" "$build/tikopia_suu_tb.sv" "${rtl_files[@]}" "${model_files[@]}" \
             > "$build/build.log" 2>&1; then
         grep -m 5 '%Error' "$build/build.log"
         echo "LANES $lanes: build failed, see $build/build.log"

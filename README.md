@@ -117,4 +117,8 @@ Flat timing across a hierarchy does not apply: the block is one flat level.
   frame that ends before its 24th pixel, whose output is all fill), and
   `subpixel_divider.v:55` (a shift at start that leaves the register before
   its result is used).
+- The SRAM wrapper drives A_REN through an inverter and A_MEN through an AND
+  with scan_mode, so two SRAM inputs are one gate from their flops.
+- The bench's twelve runs take 31 to 35 s of CPU together, close to the 40 s
+  allowed; handshake_resets is the longest at 10 to 13 s.
 - The outline is not frozen yet; it freezes with the RTL.
