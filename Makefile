@@ -11,7 +11,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 export TMPDIR := /tmp
 
-.PHONY: synth floorplan global-place place cts route gds signoff early checks floorplan-check place-report picture
+.PHONY: synth floorplan global-place place cts route gds signoff early checks floorplan-check place-report picture \
+        scan-shift four-state clock-report power-ratio views own-checks
 
 # ---------------------------------------------------------------------------
 # Stages
@@ -37,6 +38,12 @@ route:
 
 gds:
 	$(ORFS) finish
+
+# The routed picture for the README
+routed-picture: gds
+	echo 'read_db $(RESULTS)/6_final.odb; write_def $(WORK_HOME)/routed.def' | openroad -exit -no_splash -no_init
+	klayout -zz -r flow/layout_image.py -rd placement=$(WORK_HOME)/routed.def \
+	  -rd congestion=none -rd image=doc/layout.png -rd width=900 -rd lefs=$(LEFS)
 
 # ---------------------------------------------------------------------------
 # Checks
@@ -67,8 +74,57 @@ early: place
 # Sign-off
 # ---------------------------------------------------------------------------
 
+# The whole sign-off command, then the project's own checks of the same layout
 signoff: gds
-	signoff run signoff/tikopia_suu.toml
+	scripts/signoff.sh
+
+# ---------------------------------------------------------------------------
+# Own checks of the final layout
+# ---------------------------------------------------------------------------
+
+FINAL_V    = $(RESULTS)/6_final.v
+FINAL_ODB  = $(RESULTS)/6_final.odb
+FINAL_SPEF = $(RESULTS)/6_final.spef
+
+# Shift through every chain, then the same with one chain broken, which must fail
+scan-shift: gds
+	scripts/scan_shift.sh $(FINAL_V)
+	scripts/scan_shift.sh $(FINAL_V) --broken
+
+# No control output unknown after reset, in the RTL and in the final netlist
+four-state: gds
+	scripts/four_state.sh
+	scripts/four_state.sh $(FINAL_V)
+
+# Insertion delay and skew per register group, and the gated-flop share
+clock-report: gds
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report \
+	  CLOCK_ODB=6_final.odb CLOCK_SDC=6_final.sdc CLOCK_SPEF=$(CURDIR)/$(FINAL_SPEF)
+
+# Idle-to-load standard-cell power from the bench's windows on the final netlist
+power-ratio: gds
+	scripts/power_ratio.sh $(FINAL_V) $(FINAL_ODB) $(FINAL_SPEF)
+
+own-checks: scan-shift four-state clock-report power-ratio
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+# One timing view per session and corner, so that neither takes the other's delays
+HANDOFF = build/handoff
+
+views: gds
+	$(ORFS) do-generate_abstract CORNERS=slow
+	$(ORFS) do-generate_abstract CORNERS=fast
+	mkdir -p $(HANDOFF)
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/tikopia_suu.gds
+	cp $(FINAL_V) $(HANDOFF)/tikopia_suu.v
+	cp $(FINAL_SPEF) $(HANDOFF)/tikopia_suu.spef
+	cp $(RESULTS)/tikopia_suu.lef $(HANDOFF)/tikopia_suu.lef
+	cp $(RESULTS)/tikopia_suu_slow.lib $(HANDOFF)/tikopia_suu_slow.lib
+	cp $(RESULTS)/tikopia_suu_fast.lib $(HANDOFF)/tikopia_suu_fast.lib
+	cp constraints/func.sdc constraints/shift.sdc constraints/common.tcl $(HANDOFF)/
 
 # ---------------------------------------------------------------------------
 # Pictures

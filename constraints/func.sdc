@@ -17,7 +17,9 @@ set clk_period 8.51
 
 # Scan is off in functional operation: scan_en holds every clock gate and scan
 # flop on its functional input, scan_mode keeps the reset synchronizers and SRAMs in use
-set_case_analysis 0 [get_ports scan_en]
+if {![info exists scan_en_timed]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 set_case_analysis 0 [get_ports scan_mode]
 
 # ---------------------------------------------------------------------------
@@ -62,6 +64,32 @@ set_input_delay  {*}$bus_arrival -max 9.0 $bus_inputs
 set_input_delay  {*}$bus_arrival -min 0.0 $bus_inputs
 set_output_delay {*}$bus_arrival -max 9.0 $bus_outputs
 set_output_delay {*}$bus_arrival -min 0.0 $bus_outputs
+
+# ---------------------------------------------------------------------------
+# Scan ports
+# ---------------------------------------------------------------------------
+
+# The scan ports carry no functional data. Chains 0 to 6 are timed on clk and
+# chain 7 on hclk at half a period, so that the last flop of each chain keeps
+# a bounded path to its port
+set core_scan_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+
+set_input_delay  {*}$core_arrival -max [expr {$clk_period / 2}] $core_scan_inputs
+set_input_delay  {*}$core_arrival -min 0.0 $core_scan_inputs
+set_output_delay {*}$core_arrival -max [expr {$clk_period / 2}] $core_scan_outputs
+set_output_delay {*}$core_arrival -min 0.0 $core_scan_outputs
+
+set_input_delay  {*}$bus_arrival -max 10.0 [get_ports {scan_in[7]}]
+set_input_delay  {*}$bus_arrival -min 0.0  [get_ports {scan_in[7]}]
+set_output_delay {*}$bus_arrival -max 10.0 [get_ports {scan_out[7]}]
+set_output_delay {*}$bus_arrival -min 0.0  [get_ports {scan_out[7]}]
+
+# scan_en is static in both modes and is timed in the flow only to expose the
+# shift paths, so its own tree gets the whole period
+if {[info exists scan_en_timed]} {
+  set_input_delay {*}$core_arrival 0.0 [get_ports scan_en]
+}
 
 # ---------------------------------------------------------------------------
 # Core reset

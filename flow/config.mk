@@ -16,10 +16,10 @@ export DESIGN_NAME     = tikopia_suu
 export DESIGN_NICKNAME = tikopia_suu
 
 export VERILOG_FILES   = $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/design.json"))["files"]))'))
-export SDC_FILE        = $(PROJECT_DIR)/constraints/func.sdc
+export SDC_FILE        = $(PROJECT_DIR)/constraints/flow.sdc
 
 # The flow forgets SDC_FILE after synthesis, and the clock tree hook reads it again
-export CONSTRAINTS_SDC = $(PROJECT_DIR)/constraints/func.sdc
+export CONSTRAINTS_SDC = $(PROJECT_DIR)/constraints/flow.sdc
 
 # ---------------------------------------------------------------------------
 # Libraries and corners
@@ -37,6 +37,9 @@ export ADDITIONAL_FAST_LIBS = $(SRAM_VIEWS)/lib/$(SRAM)_fast_1p32V_m55C.lib
 # ---------------------------------------------------------------------------
 # Synthesis
 # ---------------------------------------------------------------------------
+
+# ABC takes its period from the functional constraints, as the flow reads them
+export ABC_CLOCK_PERIOD_IN_PS := $(shell sed -nE 's/^set\s+clk_period\s+(\S+).*/\1/p' $(PROJECT_DIR)/constraints/func.sdc)
 
 export SYNTH_HIERARCHICAL = 0
 export ABC_AREA           = 1
@@ -69,6 +72,7 @@ export MAX_ROUTING_LAYER  = Metal5
 # Placement
 # ---------------------------------------------------------------------------
 
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL   = $(FLOW_DIR)/pins.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place_repair.tcl
 export PLACE_DENSITY          = 0.60
@@ -79,10 +83,12 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Clock tree
 # ---------------------------------------------------------------------------
 
-export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 100
+# The tree builder's arguments, with its net list, come from the pre-tree hook
+export PRE_CTS_TCL            = $(FLOW_DIR)/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+export CTS_BUF_DISTANCE       = 250
+export SRAM_EARLY_NS          = 0.5
 export HOLD_SLACK_MARGIN      = 0.05
 
 # ---------------------------------------------------------------------------
@@ -105,8 +111,9 @@ export OR_SEED   = 1
 # The flow tracks its own scripts only: a changed hook reruns its stage
 STAGE_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(or $(FLOW_VARIANT),base)
 
-$(STAGE_RESULTS)/clock_period.txt: $(PROJECT_DIR)/constraints/common.tcl
+$(STAGE_RESULTS)/clock_period.txt: $(addprefix $(PROJECT_DIR)/constraints/,common.tcl func.sdc flow.sdc)
+$(STAGE_RESULTS)/3_1_place_gp_skip_io.odb: $(FLOW_DIR)/scan_stitch.tcl
 $(STAGE_RESULTS)/2_1_floorplan.odb: $(addprefix $(FLOW_DIR)/,core_size.tcl floorplan.tcl make_tracks.tcl fastroute.tcl)
 $(STAGE_RESULTS)/3_2_place_iop.odb: $(FLOW_DIR)/pins.tcl
 $(STAGE_RESULTS)/3_5_place_dp.odb: $(addprefix $(FLOW_DIR)/,place_repair.tcl supplies.tcl)
-$(STAGE_RESULTS)/4_1_cts.odb: $(FLOW_DIR)/post_cts.tcl
+$(STAGE_RESULTS)/4_1_cts.odb: $(addprefix $(FLOW_DIR)/,clock_groups.tcl clock_tree.tcl post_cts.tcl)

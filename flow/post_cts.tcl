@@ -1,6 +1,248 @@
 # ===========================================================================
-# post_cts.tcl    port budgets against the built tree, then repair
+# post_cts.tcl    group balancing, port budgets, then repair
 # ===========================================================================
+
+source $::env(FLOW_DIR)/clock_groups.tcl
+
+set block [ord::get_db_block]
+
+# ---------------------------------------------------------------------------
+# Port buffers
+# ---------------------------------------------------------------------------
+
+# Each clock port drives one large buffer just inside the core above its pin,
+# so that the port sees a short wire and the trunk starts with a sharp edge
+set core [$block getCoreArea]
+foreach port {clk hclk} {
+  set pin [[$block findBTerm $port] getBBox]
+  set x [ord::dbu_to_microns [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+  set y [expr {[ord::dbu_to_microns [$core yMin]] + 2.0}]
+  insert_buffer -buffer_cell sg13g2_buf_16 -net $port -location [list $x $y] \
+    -buffer_name "${port}_input_buffer" -net_name "${port}_root"
+}
+
+# ---------------------------------------------------------------------------
+# Free-running groups
+# ---------------------------------------------------------------------------
+
+# The free-running registers on each trunk net get one buffer, which makes
+# them a group that can be delayed like a gated one
+# Nets from the clock ports down to the group roots
+proc trunk_nets {} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach port {clk hclk} {
+    set pending [list [[$block findBTerm $port] getNet]]
+    while {[llength $pending]} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      lappend found $net
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$iterm isOutputSignal] || [$master isBlock] || [clock_groups::is_register $master] || [clock_groups::is_root $inst]} {
+          continue
+        }
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend pending [$out getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set free_groups 0
+foreach net [trunk_nets] {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [clock_groups::is_register [[$iterm getInst] getMaster]]} {
+      lappend pins $iterm
+    }
+  }
+  if {![llength $pins]} {
+    continue
+  }
+  set x 0
+  set y 0
+  foreach iterm $pins {
+    lassign [[$iterm getInst] getLocation] ix iy
+    incr x $ix
+    incr y $iy
+  }
+  set count [llength $pins]
+  incr free_groups
+  insert_buffer -buffer_cell sg13g2_buf_2 \
+    -load_pins [lmap iterm $pins {clock_groups::sta_pin $iterm}] \
+    -location [list [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]] \
+    -buffer_name "group_${free_groups}$clock_groups::free_suffix" -net_name "group_${free_groups}_free_clk"
+}
+utl::info FLW 23 "Clock tree: $free_groups free-running groups."
+
+# ---------------------------------------------------------------------------
+# Group balancing
+# ---------------------------------------------------------------------------
+
+# Each group's mean register arrival at the slow corner is brought up to the
+# latest group of its clock, as measured before any delay, by a chain of
+# delay cells ahead of the group's root. Each SRAM is brought to
+# SRAM_EARLY_NS ahead of that target. The delays are the cells' slow-corner
+# figures at the load of one clock pin, as measured on this tree.
+set delay_cells {
+  sg13g2_dlygate4sd3_1 0.70
+  sg13g2_dlygate4sd2_1 0.36
+  sg13g2_dlygate4sd1_1 0.27
+  sg13g2_buf_1         0.12
+}
+set tolerance 0.05
+set early     $::env(SRAM_EARLY_NS)
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# {name kind root_iterm clock mean} for every group, in ns
+proc group_means {} {
+  sta::worst_slack_cmd max
+  set found {}
+  foreach root [clock_groups::roots] {
+    lassign $root name kind iterm
+    set sinks [expr {$kind eq "sram" ? [list $iterm] : [clock_groups::sinks $iterm]}]
+    set times {}
+    foreach sink $sinks {
+      set time [clock_groups::arrival $sink slow]
+      if {$time ne ""} {
+        lappend times $time
+      }
+    }
+    if {[llength $times]} {
+      lappend found [list $name $kind $iterm [clock_groups::root_clock $iterm] \
+        [sta::time_sta_ui [clock_groups::mean $times]]]
+    }
+  }
+  return $found
+}
+
+set targets [dict create]
+foreach group [group_means] {
+  lassign $group name kind iterm clock mean
+  if {$kind ne "sram" && (![dict exists $targets $clock] || $mean > [dict get $targets $clock])} {
+    dict set targets $clock $mean
+  }
+}
+dict for {clock target} $targets {
+  utl::info FLW 24 [format "Clock balance target for %s: %.3f ns." $clock $target]
+}
+
+# ---------------------------------------------------------------------------
+# SRAM taps
+# ---------------------------------------------------------------------------
+
+# Each SRAM clock pin is taken from a trunk net that has room for one more
+# load, through a buffer beside that net's driver. Of the nets whose
+# estimated arrival at the SRAM is early enough, the nearest is taken, else
+# the earliest. The balancing below then delays the pin to its target. The
+# estimate is the buffer's delay and 0.6 ps for each um of wire.
+set tap_buffer   [[ord::get_db] findMaster sg13g2_buf_16]
+set tap_delay    0.15
+set wire_delay   0.0006
+sta::worst_slack_cmd max
+set candidates {}
+foreach net [trunk_nets] {
+  set source [clock_groups::driver $net]
+  if {$source eq "" || [llength [$net getITerms]] > 8} {
+    continue
+  }
+  set time [clock_groups::arrival $source slow]
+  if {$time ne ""} {
+    lappend candidates [list $net $source [sta::time_sta_ui $time] [clock_groups::root_clock $source]]
+  }
+}
+
+set taps 0
+foreach root [clock_groups::roots] {
+  lassign $root name kind iterm
+  if {$kind ne "sram" || [$iterm getNet] ne "NULL"} {
+    continue
+  }
+  set wanted [expr {[dict get $targets clk] - $early - $tolerance}]
+  lassign [$iterm getAvgXY] found px py
+  set nearest ""
+  set earliest ""
+  foreach candidate $candidates {
+    lassign $candidate net source time clock
+    if {$clock ne "clk" || [llength [$net getITerms]] > 8} {
+      continue
+    }
+    lassign [[$source getInst] getLocation] sx sy
+    set distance [ord::dbu_to_microns [expr {abs($sx - $px) + abs($sy - $py)}]]
+    set arrival [expr {$time + $tap_delay + $wire_delay * $distance}]
+    set entry [list $net $source $distance $arrival]
+    if {$arrival <= $wanted && ($nearest eq "" || $distance < [lindex $nearest 2])} {
+      set nearest $entry
+    }
+    if {$earliest eq "" || $arrival < [lindex $earliest 3]} {
+      set earliest $entry
+    }
+  }
+  set tap [expr {$nearest ne "" ? $nearest : $earliest}]
+  if {$tap eq ""} {
+    error "clock tree: no trunk net for $name"
+  }
+  lassign $tap net source distance arrival
+
+  incr taps
+  set buffer [odb::dbInst_create $block $tap_buffer "sram_clock_buffer_$taps"]
+  $buffer setLocation {*}[[$source getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  set clock_net [odb::dbNet_create $block "sram_clock_$taps"]
+  $clock_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $clock_net
+  $iterm connect $clock_net
+  utl::info FLW 25 [format "SRAM tap for %s: %s, %.0f um away, %.3f ns estimated against %.3f." \
+    $name [$net getName] $distance $arrival $wanted]
+}
+detailed_placement
+estimate_parasitics -placement
+
+for {set round 1} {$round <= 3} {incr round} {
+  set inserted 0
+  set worst 0.0
+  foreach group [group_means] {
+    lassign $group name kind iterm clock mean
+    set wanted [expr {[dict get $targets $clock] - ($kind eq "sram" ? $early : 0.0)}]
+    set deficit [expr {$wanted - $mean}]
+    set worst [expr {max($worst, $deficit)}]
+    set pin $iterm
+    while {$deficit >= $tolerance} {
+      foreach {cell delay} $delay_cells {
+        if {$delay <= $deficit + $tolerance} {
+          break
+        }
+      }
+      set index [incr ::clock_delay_count]
+      lassign [$pin getAvgXY] found x y
+      insert_buffer -buffer_cell $cell -load_pins [list [clock_groups::sta_pin $pin]] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name "clock_delay_$index" -net_name "clock_delay_net_$index"
+      set pin [[[[$pin getNet] getFirstOutput] getInst] findITerm A]
+      set deficit [expr {$deficit - $delay}]
+      incr inserted
+    }
+  }
+  utl::info FLW 22 [format "Clock balance round %d: largest deficit %.3f ns, %d delay cells." $round $worst $inserted]
+  if {!$inserted} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# ---------------------------------------------------------------------------
+# Port budgets and repair
+# ---------------------------------------------------------------------------
 
 # Port budgets count from the registers' mean clock arrival, which exists only
 # once the tree is built, so the constraints are read again before any repair

@@ -114,7 +114,9 @@ module depth_fifo (
     // Output register
     // -----------------------------------------------------------------------
 
-    reg  [20:0] output_data;
+    reg  [18:0] output_data;
+    reg         output_user;
+    reg         output_last;
     wire        output_clk;
 
     always @(posedge clk or negedge rst_n) begin
@@ -131,12 +133,24 @@ module depth_fifo (
         .gated_clk (output_clk)
     );
 
-    always @(posedge output_clk) begin
-        output_data <= entries[21*read_pointer +: 21];
+    // TUSER and TLAST are reset, so that no control output is unknown
+    // before the first beat
+    always @(posedge output_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            output_user <= 1'b0;
+            output_last <= 1'b0;
+        end else begin
+            output_user <= entries[21*read_pointer + 20];
+            output_last <= entries[21*read_pointer + 19];
+        end
     end
 
-    assign m_depth_tdata = {5'd0, output_data[18:0]};
-    assign m_depth_tuser = output_data[20];
-    assign m_depth_tlast = output_data[19];
+    always @(posedge output_clk) begin
+        output_data <= entries[21*read_pointer +: 19];
+    end
+
+    assign m_depth_tdata = {5'd0, output_data};
+    assign m_depth_tuser = output_user;
+    assign m_depth_tlast = output_last;
 
 endmodule

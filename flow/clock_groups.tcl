@@ -1,0 +1,164 @@
+# ===========================================================================
+# clock_groups.tcl    register groups of the clock tree and their arrivals
+# ===========================================================================
+
+# A group is the registers below one clock gate, below one free-running
+# group buffer, or one SRAM. Its root pin is the gate's or buffer's clock
+# input, or the SRAM's A_CLK.
+
+namespace eval clock_groups {
+
+  variable gate_master   sg13g2_slgcp_1
+  variable free_suffix   _free_clock_buffer
+
+  proc block {} {
+    return [ord::get_db_block]
+  }
+
+  proc is_register {master} {
+    return [regexp {^sg13g2_s?df} [$master getName]]
+  }
+
+  proc driver {net} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        return $iterm
+      }
+    }
+    return ""
+  }
+
+  proc is_root {inst} {
+    variable gate_master
+    variable free_suffix
+    set master [$inst getMaster]
+    return [expr {[$master getName] eq $gate_master || [string match "*${free_suffix}*" [$inst getName]]}]
+  }
+
+  # Group roots: {name kind root_iterm} for gates, free buffers and SRAMs
+  proc roots {} {
+    variable gate_master
+    set found {}
+    foreach inst [[block] getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        lappend found [list [$inst getName] sram [$inst findITerm A_CLK]]
+      } elseif {[$master getName] eq $gate_master} {
+        lappend found [list [$inst getName] gate [$inst findITerm CLK]]
+      } elseif {[is_root $inst]} {
+        lappend found [list [$inst getName] free [$inst findITerm A]]
+      }
+    }
+    return $found
+  }
+
+  # Register clock pins below a group root, through the tree's buffers
+  proc sinks {root} {
+    set inst [$root getInst]
+    if {[[$inst getMaster] isBlock]} {
+      return [list $root]
+    }
+    set found {}
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        set master [$load getMaster]
+        if {[$master isBlock] || [is_register $master] || [is_root $load]} {
+          lappend found $iterm
+          continue
+        }
+        foreach out [$load getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend nets [$out getNet]
+          }
+        }
+      }
+    }
+    return $found
+  }
+
+  # Clock port above a pin, through buffers, delay cells and gates
+  proc root_clock {iterm} {
+    set net [$iterm getNet]
+    while {1} {
+      foreach bterm [$net getBTerms] {
+        return [$bterm getName]
+      }
+      set source [driver $net]
+      if {$source eq ""} {
+        error "clock_groups: [$net getName] has no driver"
+      }
+      set inst [$source getInst]
+      set input [$inst findITerm [expr {[[$inst getMaster] getName] eq $clock_groups::gate_master ? "CLK" : "A"}]]
+      set net [$input getNet]
+    }
+  }
+
+  proc sta_pin {iterm} {
+    return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+
+  # Latest rising clock arrival at a pin at one corner, in the STA's units
+  proc arrival {iterm corner} {
+    set vertex [lindex [[sta_pin $iterm] vertices] 0]
+    set latest ""
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ (\S+) \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> path_corner clock mark]} {
+        continue
+      }
+      if {$path_corner ne $corner || $mark ne "^"} {
+        continue
+      }
+      set time [$path arrival]
+      if {$latest eq "" || $time > $latest} {
+        set latest $time
+      }
+    }
+    $paths finish
+    return $latest
+  }
+
+  proc mean {values} {
+    if {![llength $values]} {
+      return ""
+    }
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+  }
+
+  # Flops on the SRAM's pins: drivers of its inputs and loads of A_DOUT
+  proc sram_flops {inst} {
+    set found {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [[$iterm getMTerm] getName] eq "A_CLK" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        foreach load [$net getITerms] {
+          if {![$load isOutputSignal] && [is_register [[$load getInst] getMaster]]} {
+            lappend found [[$load getInst] findITerm CLK]
+          }
+        }
+      } else {
+        set source [driver $net]
+        if {$source ne "" && [is_register [[$source getInst] getMaster]]} {
+          lappend found [[$source getInst] findITerm CLK]
+        }
+      }
+    }
+    return [lsort -unique $found]
+  }
+}

@@ -1,0 +1,56 @@
+#!/bin/sh
+# ===========================================================================
+# scan_shift.sh    scan shift simulation of a netlist in Icarus
+# ===========================================================================
+
+# Usage: scripts/scan_shift.sh NETLIST [--broken]
+# With --broken, one scan flop's scan input is tied low in a copy of the
+# netlist, and the simulation must fail.
+
+set -eu
+
+netlist=$1
+mode=${2:-}
+work=build/scan_shift${mode:+_broken}
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+
+test -s "$netlist" || { echo "SCAN FAIL: no netlist $netlist"; exit 1; }
+command -v iverilog >/dev/null || { echo "SCAN FAIL: no iverilog"; exit 1; }
+rm -rf "$work"
+mkdir -p "$work"
+
+# Icarus reads neither the kit's specify blocks nor the delayed copies of
+# the timing-check signals, so a run-time copy drops both. Flop outputs get
+# 0.1 ns, so that a flop late in the tree still samples its neighbour's old Q.
+sed -e '/^\s*specify/,/^\s*endspecify/d' \
+    -e '/^\s*wire delayed_/d' \
+    -e 's/delayed_//g' \
+    -e 's/^\(\s*\)\(buf\|not\) (\(Q\|Q_N\), int_fwire_IQ)/\1\2 #0.1 (\3, int_fwire_IQ)/' \
+    "$cells/sg13g2_stdcell.v" > "$work/cells.v"
+
+cp "$netlist" "$work/netlist.v"
+if [ "$mode" = "--broken" ]; then
+    awk '/\.SCD\(/ && !done { count++; if (count == 1000) { sub(/\.SCD\([^)]*\)/, ".SCD(1'"'"'b0)"); done = 1 } } { print }' \
+        "$netlist" > "$work/netlist.v"
+    cmp -s "$netlist" "$work/netlist.v" && { echo "SCAN FAIL: no scan input to break"; exit 1; }
+fi
+
+flops=$(grep -cE '^\s*sg13g2_sdf[a-z0-9_]+\s' "$work/netlist.v" || true)
+test "$flops" -gt 0 || { echo "SCAN FAIL: no scan flops in $netlist"; exit 1; }
+
+iverilog -g2012 -o "$work/sim" -s scan_shift_tb \
+    tb/scan_shift_tb.v "$work/netlist.v" "$work/cells.v" "$cells/sg13g2_udp.v" \
+    "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+    > "$work/compile.log" 2>&1 || { cat "$work/compile.log"; echo "SCAN FAIL: compile"; exit 1; }
+
+timeout 1200 vvp -n "$work/sim" +flops="$flops" > "$work/sim.log" 2>&1 || true
+grep '^SCAN' "$work/sim.log"
+
+if [ "$mode" = "--broken" ]; then
+    grep -q '^SCAN FAIL' "$work/sim.log" || { echo "SCAN FAIL: the broken chain was not found"; exit 1; }
+    grep -q '^SCAN PASS' "$work/sim.log" && { echo "SCAN FAIL: the broken chain passed"; exit 1; }
+    echo "SCAN PASS: the broken chain was found"
+else
+    grep -q '^SCAN PASS' "$work/sim.log" || exit 1
+fi

@@ -1,0 +1,34 @@
+#!/bin/sh
+# ===========================================================================
+# signoff.sh    sign-off command and own checks of the final layout
+# ===========================================================================
+
+# Every check runs even when an earlier one fails. The summary names each
+# with its verdict, and the script fails if any of them failed.
+
+set -u
+mkdir -p build/logs
+summary=build/logs/signoff_summary.txt
+: > "$summary"
+failed=0
+
+run() {
+    name=$1
+    shift
+    if "$@" > "build/logs/$name.log" 2>&1; then
+        verdict=PASS
+    else
+        verdict=FAIL
+        failed=1
+    fi
+    echo "$verdict $name $(tail -1 "build/logs/$name.log")" | tee -a "$summary"
+}
+
+run signoff      signoff run signoff/tikopia_suu.toml
+run scan_shift   make --no-print-directory scan-shift
+run four_state   make --no-print-directory four-state
+run clock_report make --no-print-directory clock-report
+run power_ratio  make --no-print-directory power-ratio
+run views        make --no-print-directory views
+
+exit $failed
