@@ -337,21 +337,26 @@ if {$stitched == 0} {
     set bterm [$block findBTerm "scan_in\[$chain\]"]
     set length 0
     set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
-    # Port and repair buffers may stand between neighbours
+    # Port, fanout and hold buffers may stand between neighbours
     while {$net ne "NULL"} {
       set next "NULL"
-      foreach iterm [$net getITerms] {
-        set load [$iterm getInst]
-        if {[$iterm isOutputSignal]} {
-          continue
-        }
-        if {[[$iterm getMTerm] getName] eq "SCD"} {
-          incr length
-          set next [[$load findITerm Q] getNet]
-          break
-        }
-        if {[regexp {^sg13g2_(buf|dlygate)} [[$load getMaster] getName]]} {
-          set next [[$load findITerm X] getNet]
+      set nets [list $net]
+      while {[llength $nets] && $next eq "NULL"} {
+        set here [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$here getITerms] {
+          set load [$iterm getInst]
+          if {[$iterm isOutputSignal]} {
+            continue
+          }
+          if {[[$iterm getMTerm] getName] eq "SCD"} {
+            incr length
+            set next [[$load findITerm Q] getNet]
+            break
+          }
+          if {[regexp {^sg13g2_(buf|dlygate)} [[$load getMaster] getName]]} {
+            lappend nets [[$load findITerm X] getNet]
+          }
         }
       }
       set net $next

@@ -35,6 +35,19 @@ input_ns  = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
 # ----------------------------------------------------------------------------
+# Scan ports in functional mode
+# ----------------------------------------------------------------------------
+
+# The scan ports carry no functional data. The SDC times chains 0 to 6 at half
+# the clk period and chain 7 at half the hclk period, so that each chain's
+# last flop keeps a bounded path to its port
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 4.25]
+output_ns = [0.0, 4.25]
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 
