@@ -60,8 +60,9 @@ depends on no input in the same cycle. The two streams are taken in pairs
 and m_depth_tvalid are 0.
 
 m_depth_tvalid, m_depth_tdata, m_depth_tuser and m_depth_tlast come from flops.
-While m_depth_tvalid is 0 the other three hold the last transfer, and after
-rst_n they are undefined until the first transfer.
+While m_depth_tvalid is 0 the other three hold the last transfer. After rst_n,
+m_depth_tuser and m_depth_tlast are 0 and m_depth_tdata is undefined until the
+first transfer.
 Output backpressure stops new slots once the output FIFO cannot take every
 pixel that started slots can still produce.
 

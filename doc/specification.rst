@@ -449,10 +449,16 @@ at 1 drives SCE of every clock gate, so that each gated clock follows clk
 during shift, and once the chains are stitched it selects the scan input of
 each scan flop. Both are held constant in each mode.
 
-The flops are replaced by scan flops at the floorplan step, in eight chains
-without clock mixing, chains 0 to 6 on clk and chain 7 on hclk, whose ports
-are timed against their own clock in shift. The chains are not stitched yet,
-and the RTL ties scan_out low until they are.
+The flops are replaced by scan flops at the floorplan step and stitched after
+the first global placement into eight chains without clock mixing. Chains 0 to
+6 hold the clk flops, cut by position into seven vertical strips of equal count
+(1,396 or 1,397 flops each), and chain 7 holds the 241 hclk flops. Each chain
+snakes up and down its strip in 40 um columns, so that it starts and ends near
+the south edge, where the scan ports are placed. A synchronizer's second stage
+follows its first in the chain, so that no chain ends on a first stage. The
+scan ports are timed against their own chain's clock, in shift at 10 ns and in
+func at half a period. The RTL ties scan_out low, and stitching replaces the
+ties.
 
 What each reset clears, what the other domain sees and each reset's minimum
 length are given in the interface specification, section 3.5. rst_n is bounded
@@ -506,10 +512,11 @@ A scan flop's clock to Q at the slow corner is 0.27 to 0.44 ns at small loads.
 With balanced clocks, A_ADDR and A_DIN therefore fall short of hold by about 0.5
 to 0.8 ns, which delay cells would fill. The SRAM clock pins are to be taken
 from an earlier tap of the tree, about 0.5 ns ahead of their I/O flops. That
-would leave at most about 0.35 ns of hold to fill and widen the read budget of
-6.2 to about 1.5 to 1.7 ns. The early tap is not built yet. The clock tree step
-sets no SRAM latency, and no clock tree has been built on this design yet. These
-figures are estimates from the Liberty tables.
+leaves at most about 0.35 ns of hold to fill and widens the read budget of 6.2
+to about 1.5 to 1.7 ns. These figures are estimates from the Liberty tables.
+The tree of section 7.5 takes the SRAM clocks 0.47 to 0.55 ns early. In the
+clock tree runs of record 06 this cut the hold buffers after the tree from
+1,439 to 162.
 
 6.4 Ports
 ---------
@@ -642,6 +649,45 @@ fixed with balanced clocks, one or two delay cells of 16.3 um2 on each SRAM
 input add up to 3.5%. The channels thus hold their I/O flops and hold cells
 with room to spare (design review, item R8). These shares are estimates from
 the RTL counts, and the placed channels have not been measured.
+
+7.5 Clock tree
+--------------
+
+The tree has two levels. A trunk from each clock port reaches every clock gate,
+every SRAM clock pin and the free-running flops, and below each gate a leaf
+tree reaches its register group. The tree builder builds both levels at once
+from one list of nets (flow/clock_tree.tcl), with clusters of 8 sinks, buffers
+every 250 um and no insertion-delay balancing of its own, because that
+balancing added chains of delay buffers and 1.84 ns of skew between gated
+groups in the first routed trial. The SRAM clock pins leave the net before the
+tree is built.
+
+After the tree, flow/post_cts.tcl makes these changes in order:
+
+1. A port buffer (sg13g2_buf_16) is placed just inside the core above each
+   clock pin.
+2. The free-running flops on each trunk net get one sg13g2_buf_2, which makes
+   them a group like a gated one.
+3. Any clock net with more than 8 loads is split over buffers, for the
+   kit's fanout limit of 8.
+4. The latest mean register arrival of any group, before any delay is added,
+   becomes the target of its clock. Each group's mean is brought to that
+   target by a chain of delay cells ahead of its gate or buffer, to within
+   0.05 ns.
+5. Each SRAM clock pin is taken from the nearest trunk net that still has room
+   for a load and arrives early enough, through an sg13g2_buf_16 beside that
+   net's driver, and is delayed to 0.5 ns ahead of the target.
+
+The SDC is then read again, so that port budgets follow the built tree, and
+setup and hold are repaired at the slow and fast corners. After routing, the
+fill stage's hook (flow/eco.tcl) extracts the parasitics as sign-off does and
+repairs slew, capacitance, setup and hold once more on the routed database,
+routing again every net it touched.
+
+On the run that was routed first (run cts8 of record 06), the clk registers
+had a mean insertion delay of 2.76 ns with a spread of 0.33 ns, hclk's had
+1.13 ns with 0.10 ns, and the seven SRAM clocks came 0.47 to 0.55 ns ahead of
+their I/O flops. scripts/clock_report.tcl gives these figures per group.
 
 8. Power and clock gating
 =========================

@@ -161,4 +161,49 @@ namespace eval clock_groups {
     }
     return [lsort -unique $found]
   }
+
+  # Clock nets over the fanout limit get their loads split over buffers of
+  # their own, by position, until every net is within the limit
+  proc split_wide_clock_nets {limit} {
+    variable split_count
+    if {![info exists split_count]} {
+      set split_count 0
+    }
+    set pending [[block] getNets]
+    while {[llength $pending]} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      if {[$net isSpecial]} {
+        continue
+      }
+      set source [driver $net]
+      if {$source eq "" || ![sta::is_clock [sta_pin $source]]} {
+        continue
+      }
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          lassign [$iterm getAvgXY] found x y
+          lappend loads [list $iterm $x $y]
+        }
+      }
+      if {[llength $loads] <= $limit} {
+        continue
+      }
+      set loads [lsort -integer -index 1 $loads]
+      set groups [expr {int(ceil(double([llength $loads]) / $limit))}]
+      set size [expr {int(ceil(double([llength $loads]) / $groups))}]
+      for {set first 0} {$first < [llength $loads]} {incr first $size} {
+        set group [lrange $loads $first [expr {$first + $size - 1}]]
+        set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
+        incr split_count
+        insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [lmap item $group {sta_pin [lindex $item 0]}] \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+          -buffer_name "clock_split_$split_count" -net_name "clock_split_net_$split_count"
+      }
+      utl::info FLW 26 "Clock net [$net getName]: [llength $loads] loads split over $groups buffers."
+      lappend pending $net
+    }
+  }
 }

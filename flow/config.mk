@@ -97,6 +97,12 @@ export HOLD_SLACK_MARGIN      = 0.05
 
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
+# Repair of the routed database, in the fill stage, which has no fill to add
+export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/eco.tcl
+export ECO_SETUP_MARGIN_NS   = 0.05
+export ECO_HOLD_MARGIN_NS    = 0.05
+export ECO_FILL_CELLS        = $(FILL_CELLS)
+
 # ---------------------------------------------------------------------------
 # Run
 # ---------------------------------------------------------------------------
@@ -117,3 +123,4 @@ $(STAGE_RESULTS)/2_1_floorplan.odb: $(addprefix $(FLOW_DIR)/,core_size.tcl floor
 $(STAGE_RESULTS)/3_2_place_iop.odb: $(FLOW_DIR)/pins.tcl
 $(STAGE_RESULTS)/3_5_place_dp.odb: $(addprefix $(FLOW_DIR)/,place_repair.tcl supplies.tcl)
 $(STAGE_RESULTS)/4_1_cts.odb: $(addprefix $(FLOW_DIR)/,clock_groups.tcl clock_tree.tcl post_cts.tcl)
+$(STAGE_RESULTS)/6_1_fill.odb: $(addprefix $(FLOW_DIR)/,clock_groups.tcl eco.tcl)

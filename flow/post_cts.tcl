@@ -81,6 +81,9 @@ foreach net [trunk_nets] {
 }
 utl::info FLW 23 "Clock tree: $free_groups free-running groups."
 
+# The tree builder leaves a few leaf roots over the fanout limit of 8
+clock_groups::split_wide_clock_nets 8
+
 # ---------------------------------------------------------------------------
 # Group balancing
 # ---------------------------------------------------------------------------

@@ -29,19 +29,14 @@ module depth_fifo (
     reg  [2:0] read_pointer;
     reg  [3:0] count;
     reg  [3:0] held;
-    wire       control_clk;
 
     wire taken       = m_depth_tvalid & m_depth_tready;
     wire load_output = (count != 4'd0) & (~m_depth_tvalid | m_depth_tready);
 
-    clock_gate u_control_gate (
-        .clk       (clk),
-        .enable    (reserve | write | load_output | taken),
-        .scan_en   (scan_en),
-        .gated_clk (control_clk)
-    );
-
-    always @(posedge control_clk or negedge rst_n) begin
+    // The pointers, counts and output register run on the free clock.
+    // m_depth_tready reaches their enables, and a clock gate's enable check,
+    // taken early in the tree, would leave too little of the port's budget.
+    always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             write_pointer <= 3'd0;
             read_pointer  <= 3'd0;
@@ -117,7 +112,6 @@ module depth_fifo (
     reg  [18:0] output_data;
     reg         output_user;
     reg         output_last;
-    wire        output_clk;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
@@ -126,27 +120,21 @@ module depth_fifo (
             m_depth_tvalid <= (count != 4'd0) | (m_depth_tvalid & ~m_depth_tready);
     end
 
-    clock_gate u_output_gate (
-        .clk       (clk),
-        .enable    (load_output),
-        .scan_en   (scan_en),
-        .gated_clk (output_clk)
-    );
-
     // TUSER and TLAST are reset, so that no control output is unknown
     // before the first beat
-    always @(posedge output_clk or negedge rst_n) begin
+    always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             output_user <= 1'b0;
             output_last <= 1'b0;
-        end else begin
+        end else if (load_output) begin
             output_user <= entries[21*read_pointer + 20];
             output_last <= entries[21*read_pointer + 19];
         end
     end
 
-    always @(posedge output_clk) begin
-        output_data <= entries[21*read_pointer +: 19];
+    always @(posedge clk) begin
+        if (load_output)
+            output_data <= entries[21*read_pointer +: 19];
     end
 
     assign m_depth_tdata = {5'd0, output_data};

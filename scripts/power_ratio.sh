@@ -50,21 +50,43 @@ idle_end=$(window idle_end_ns)
 yosys -q -p "read_liberty -ignore_miss_func -ignore_miss_data_latch $lib/sg13g2_stdcell_typ_1p20V_25C.lib; write_verilog -noattr $work/cells.v" \
     > "$work/cells.log" 2>&1 || { cat "$work/cells.log"; echo "POWER FAIL: cell models"; exit 1; }
 
-verilator --binary --timing --trace-saif --trace-underscore -Wno-fatal -Wno-lint -Wno-style -j 8 \
+# Verilator's gate and DFG passes merge the clock tree's buffers into the
+# clock port and then trace none of them, so both passes are turned off
+verilator --binary --timing --trace-saif --trace-underscore -fno-gate -fno-dfg -Wno-fatal -Wno-lint -Wno-style -j 8 \
     --Mdir "$work/obj_dir" -o power --top-module power_window \
     tb/ahb_master.sv tb/axis_source.sv tb/axis_sink.sv tb/tikopia_suu_tb.sv tb/power_window.sv \
     "$netlist" "$work/cells.v" tb/models/sg13g2_slgcp_1.v \
     "$sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
     > "$work/build.log" 2>&1 || { grep -m 5 '%Error' "$work/build.log"; echo "POWER FAIL: build"; exit 1; }
 
+# Both windows run side by side, each from time 0
 for name in load idle; do
     eval from=\$${name}_start
     eval to=\$${name}_end
     "$work/obj_dir/power" +test=workload +period_ns=8.51 +from_ns="$from" +to_ns="$to" \
-        +activity="$work/$name.saif" > "$work/sim_$name.log" 2>&1 || true
-    grep -q "^POWER WINDOW" "$work/sim_$name.log" || { tail -5 "$work/sim_$name.log"; echo "POWER FAIL: $name window"; exit 1; }
+        +activity="$work/$name.saif" > "$work/sim_$name.log" 2>&1 &
+done
+wait
+
+for name in load idle; do
+    eval from=\$${name}_start
+    eval to=\$${name}_end
+    ended=$(sed -n 's/^POWER WINDOW .* ended \([0-9.]*\)$/\1/p' "$work/sim_$name.log")
+    python3 -c "import sys; sys.exit(0 if float('${ended:-0}') >= float('$to') - 1.0 else 1)" \
+        || { tail -5 "$work/sim_$name.log"; echo "POWER FAIL: the $name window ended early"; exit 1; }
     grep -q "BENCH FAIL" "$work/sim_$name.log" && { echo "POWER FAIL: the bench failed on the netlist"; exit 1; }
     test -s "$work/$name.saif" || { echo "POWER FAIL: no activity for $name"; exit 1; }
+    # The file's duration counts from time 0, its toggles from the window's
+    # start: the duration is set to the window
+    python3 - "$work/$name.saif" "$from" "$to" <<'PY' || { echo "POWER FAIL: $name activity"; exit 1; }
+import re, sys
+path, start, end = sys.argv[1], float(sys.argv[2]), float(sys.argv[3])
+text = open(path).read()
+text, count = re.subn(r"\(DURATION \d+\)", "(DURATION %d)" % round((end - start) * 1000), text, count=1)
+if count != 1 or "(TIMESCALE 1ps)" not in text:
+    sys.exit("no DURATION or a timescale other than 1 ps")
+open(path, "w").write(text)
+PY
 done
 
 # ---------------------------------------------------------------------------

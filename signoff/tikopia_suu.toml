@@ -106,6 +106,35 @@ to     = ["u_ahb_registers.core_busy", "u_ahb_registers.frames", "u_ahb_register
 reason = "the status snapshot loads only before the acknowledge rises, and the hclk side captures it on the synchronized acknowledge"
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["hreadyout", "hresp"]
+reason = "the AHB-Lite slave has no wait states and answers every transfer OKAY"
+
+[[allow]]
+what   = "constant_output"
+names  = ["hrdata[26]", "hrdata[27]", "hrdata[29]", "hrdata[31]"]
+reason = "no register of the map has a field in these bits, which read 0"
+
+[[allow]]
+what   = "constant_output"
+names  = ["m_depth_tdata[19]", "m_depth_tdata[20]", "m_depth_tdata[21]", "m_depth_tdata[22]", "m_depth_tdata[23]"]
+reason = "the 24-bit depth word carries 19 bits of depth, wrap count and confidence, and its top five bits are 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]"]
+reason = "the slave tells transfers from idle cycles by htrans[1] alone, since SEQ and NONSEQ are handled alike"
+
+[[allow]]
+what   = "unread_input"
+names  = ["hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "no writable field of the register map reaches these bits"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 

@@ -22,8 +22,12 @@ module power_window;
         $dumpfile(activity_file);
         $dumpvars(0, bench.dut);
         #(to_ns - from_ns);
-        $display("POWER WINDOW %0.1f %0.1f", from_ns, to_ns);
         $finish;
+    end
+
+    // The bench may end the run itself at the window's end
+    final begin
+        $display("POWER WINDOW %0.1f %0.1f ended %0.1f", from_ns, to_ns, $realtime);
     end
 
 endmodule

@@ -1,0 +1,102 @@
+# ===========================================================================
+# eco.tcl    repair of the routed database with extracted parasitics
+# ===========================================================================
+
+# Runs as the fill stage's hook on the routed database and writes the stage's
+# result in place of the plain copy. Parasitics come from eco_extract.tcl,
+# before and after the repair. Every net whose pins change is unrouted and
+# routed again.
+
+set ::block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+
+# ---------------------------------------------------------------------------
+# Parasitics
+# ---------------------------------------------------------------------------
+
+proc extract_corners {odb} {
+  set prefix $::env(RESULTS_DIR)/eco_[file rootname [file tail $odb]]
+  exec env ECO_EXTRACT_ODB=$odb ECO_EXTRACT_PREFIX=$prefix \
+    $::env(OPENROAD_EXE) -exit -no_splash -threads $::env(NUM_CORES) $::env(FLOW_DIR)/eco_extract.tcl \
+    >@ stdout 2>@ stderr
+  foreach corner {slow fast} {
+    read_spef -corner $corner ${prefix}_$corner.spef
+  }
+}
+
+proc report_state {label} {
+  utl::info FLW 30 [format "ECO %s: setup %.3f ns, hold %.3f ns." $label \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+
+# Each net's pins and their places, to find the nets that the repair touched
+proc net_signatures {} {
+  set found [dict create]
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]"
+    }
+    dict set found [$net getName] [lsort $pins]
+  }
+  return $found
+}
+
+extract_corners $::env(RESULTS_DIR)/5_route.odb
+report_state "before"
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+
+set before [net_signatures]
+remove_fillers
+source $::env(FLOW_DIR)/fastroute.tcl
+global_route -start_incremental
+
+source $::env(FLOW_DIR)/clock_groups.tcl
+clock_groups::split_wide_clock_nets 8
+
+set_dont_use $::env(DONT_USE_CELLS)
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_NS) -repair_tns 100
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_NS) -allow_setup_violations
+detailed_placement
+report_state "after repair, parasitics partly estimated"
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay max -fields {fanout capacitance slew}
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+set after [net_signatures]
+set touched 0
+dict for {name pins} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    set net [$::block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr touched
+  }
+}
+utl::info FLW 31 "ECO: $touched nets to route again."
+
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 -or_seed $::env(OR_SEED)
+if {[repair_antennas]} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 -or_seed $::env(OR_SEED)
+}
+
+filler_placement $::env(ECO_FILL_CELLS)
+global_connect
+check_placement
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+extract_corners $::env(RESULTS_DIR)/6_1_fill.odb
+report_state "after routing"
