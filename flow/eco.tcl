@@ -46,57 +46,74 @@ proc net_signatures {} {
   return $found
 }
 
-extract_corners $::env(RESULTS_DIR)/5_route.odb
-report_state "before"
-
 # ---------------------------------------------------------------------------
-# Repair
+# Repair and routing
 # ---------------------------------------------------------------------------
 
-set before [net_signatures]
-remove_fillers
-source $::env(FLOW_DIR)/fastroute.tcl
-global_route -start_incremental
+proc eco_round {round margin} {
+  set before [net_signatures]
+  remove_fillers
+  source $::env(FLOW_DIR)/fastroute.tcl
+  global_route -start_incremental
 
-source $::env(FLOW_DIR)/clock_groups.tcl
-clock_groups::split_wide_clock_nets 8
+  clock_groups::split_wide_clock_nets 8
 
-set_dont_use $::env(DONT_USE_CELLS)
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_NS) -repair_tns 100
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_NS) -allow_setup_violations
-detailed_placement
-report_state "after repair, parasitics partly estimated"
-report_checks -path_delay max -group_path_count 5 -format end
-report_checks -path_delay max -fields {fanout capacitance slew}
+  set_dont_use $::env(DONT_USE_CELLS)
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin $margin -repair_tns 100
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_NS) -allow_setup_violations
+  detailed_placement
+  report_state "round $round after repair, parasitics partly estimated"
+  report_checks -path_delay max -group_path_count 5 -format end
 
-# ---------------------------------------------------------------------------
-# Routing
-# ---------------------------------------------------------------------------
-
-set after [net_signatures]
-set touched 0
-dict for {name pins} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-    set net [$::block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+  set after [net_signatures]
+  set touched 0
+  dict for {name pins} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+      set net [$::block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr touched
     }
-    incr touched
   }
-}
-utl::info FLW 31 "ECO: $touched nets to route again."
+  utl::info FLW 31 "ECO round $round: $touched nets to route again."
 
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 -or_seed $::env(OR_SEED)
-if {[repair_antennas]} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 -or_seed $::env(OR_SEED)
+  global_route -end_incremental
+  set arguments [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 -or_seed $::env(OR_SEED)]
+  detailed_route {*}$arguments
+  if {[repair_antennas]} {
+    detailed_route {*}$arguments
+  }
+
+  filler_placement $::env(ECO_FILL_CELLS)
+  global_connect
+  check_placement
 }
 
-filler_placement $::env(ECO_FILL_CELLS)
-global_connect
-check_placement
+# ---------------------------------------------------------------------------
+# Rounds
+# ---------------------------------------------------------------------------
+
+# The repair sees the nets it changes without parasitics, and their routes
+# came out 0.35 to 0.45 ns slower than it expected in each round. Each round
+# repairs with the next setup margin of ECO_SETUP_MARGINS_NS, with the
+# parasitics extracted after the round before.
+source $::env(FLOW_DIR)/clock_groups.tcl
+set database $::env(RESULTS_DIR)/5_route.odb
+set round 0
+foreach margin $::env(ECO_SETUP_MARGINS_NS) {
+  incr round
+  extract_corners $database
+  report_state "round $round before"
+  if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
+    break
+  }
+  eco_round $round $margin
+  set database $::env(RESULTS_DIR)/6_1_eco_$round.odb
+  orfs_write_db $database
+}
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 extract_corners $::env(RESULTS_DIR)/6_1_fill.odb
-report_state "after routing"
+report_state "result"
