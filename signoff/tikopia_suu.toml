@@ -5,10 +5,14 @@
 include = "signoff/tikopia_suu.limits.toml"
 design  = "design.json"
 
+# Another run's results: signoff run ... -D results=FOLDER
+[vars]
+results = "build/flow/results/ihp-sg13g2/tikopia_suu/base"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/tikopia_suu/base/1_2_yosys.v"
-odb   = "build/flow/results/ihp-sg13g2/tikopia_suu/base/6_final.odb"
-gds   = "build/flow/results/ihp-sg13g2/tikopia_suu/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb   = "$results/6_final.odb"
+gds   = "$results/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
