@@ -12,7 +12,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 export TMPDIR := /tmp
 
 .PHONY: synth floorplan global-place place cts route gds signoff early checks floorplan-check place-report picture \
-        scan-shift four-state clock-report power-ratio views own-checks
+        scan-shift four-state clock-report power-ratio views own-checks routed-picture
 
 # ---------------------------------------------------------------------------
 # Stages
@@ -41,9 +41,7 @@ gds:
 
 # The routed picture for the README
 routed-picture: gds
-	echo 'read_db $(RESULTS)/6_final.odb; write_def $(WORK_HOME)/routed.def' | openroad -exit -no_splash -no_init
-	klayout -zz -r flow/layout_image.py -rd placement=$(WORK_HOME)/routed.def \
-	  -rd congestion=none -rd image=doc/layout.png -rd width=900 -rd lefs=$(LEFS)
+	klayout -zz -r flow/gds_image.py -rd gds=$(RESULTS)/6_final.gds -rd image=doc/layout.png -rd width=900
 
 # ---------------------------------------------------------------------------
 # Checks

@@ -558,15 +558,16 @@ core area. The target is 46%, with the die 1.5 times as wide as it is tall,
 core margins of whole sites (10.08 um) at the sides and whole rows (11.34 um) at
 top and bottom. The core is rounded up to whole rows and sites.
 
-The outline is not frozen yet and will be frozen at RTL freeze. The current
-outline comes from the run at commit ef22168 (LANES = 8), with the figures
-listed below. A core of (0.826 + 1.051) / 0.46 = 4.08 mm2, rounded up to 436
-rows of 3.78 um and 5,180 sites of 0.48 um, gives 45.8%.
+The RTL is frozen at commit 001d714, and the outline with it. The frozen
+outline comes from that commit's full flow run (full2 of runs/08), with the
+figures listed below. A core of (0.826 + 1.051) / 0.46 = 4.08 mm2, rounded up
+to 436 rows of 3.78 um and 5,180 sites of 0.48 um, gives 45.8%. The outline is
+the same as that of the first placement at commit ef22168.
 
 ================================== ==================================
 Item                               Value
 ================================== ==================================
-Logic cells, synthesis             30,343
+Logic cells, synthesis             30,543
 Flops                              10,018
 Cell area with scan flops          0.826 mm2
 SRAMs, 7 of 784.48 x 191.34 um     1.051 mm2
@@ -759,6 +760,34 @@ gates on both sides every 12 or 13 hclk cycles (the interface specification,
 section 3.2).
 
 The targets are idle standard-cell power at most 15% of the workload's, and at
-least 90% of flops behind clock gates. The RTL count gives 97.7%. The share on
-the final netlist, and the idle-to-load power ratio from the testbench's load
-and idle windows, have not been measured yet.
+least 90% of flops behind clock gates. The RTL count gives 97.7% before the
+change of record 08, which moved the output FIFO's pointers, counts and output
+register (35 flops) to the free clock. On the final netlist of record 08,
+scripts/clock_report.tcl finds 9,745 of 10,018 flops behind gates (97.3%).
+
+scripts/power_ratio.sh simulates the workload run on the final netlist with
+cell models from the Liberty functions and reads each window's activity with
+the extracted parasitics at the typical corner. On the first routed database
+(record 07) the idle window drew 9.88 mW of standard-cell power and the load
+window 21.20 mW, a ratio of 46.6%, which misses the target. The idle power
+splits as listed below.
+
+=============================== ========= =======
+Instances                       Idle (mW) Share
+=============================== ========= =======
+Trunk buffers (sg13g2_buf_16)   4.38      43%
+Balancing delay cells           2.92      29%
+Flops (free-running and clock   1.14      11%
+pins)
+Port, group and SRAM buffers    0.63      6%
+Clock gates                     0.44      4%
+Other logic                     0.36      4%
+SRAMs (not counted)             0.30      3%
+=============================== ========= =======
+
+The balancing cells stand ahead of the gates, so they toggle while every gate
+is closed. Placed behind the gates, at the roots of the leaf trees, they would
+toggle only with their group. The trunk is built of the tree builder's
+sg13g2_buf_16 alone, whose internal power is most of its share; smaller
+trunk buffers and fewer trunk sinks are the other lever. Neither change has
+been made yet.

@@ -21,8 +21,13 @@ Rec Commit     Stage          LANES  WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC 
 03  119ca8a    placement      8      -0.597    -5.03     n/a       0        n/a   1.746
 04  ef22168    placement      8      +0.075    0.000     -0.743    0        n/a   1.975
 05  ef22168    GDS            8      -2.84     -36.97    0.00      0        0     2.144
+06  4b6d3b6    clock tree     8      +0.015    0.000     repaired  n/a      n/a   2.109
+07  4b6d3b6    GDS, sign-off  8      -0.958    -19.12    -0.145    0        0     n/a
+08  001d714    GDS, ECO       8      +0.290    0.000     +0.048    0        0     n/a
 === ========== ============== ====== ========= ========= ========= ======== ===== =========
 
 Placement figures use estimated parasitics and ideal clocks; hold at
-placement is before any hold repair. Record 05 uses the flow's extraction, not
-the sign-off command's.
+placement is before any hold repair. Records 05 and 08 use the flow's
+extraction, record 07 the sign-off command's (its worst corner for setup and
+hold). Record 06 is run cts8, the last clock tree run before routing. The area
+of records 07 and 08 was not read.
