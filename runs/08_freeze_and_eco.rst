@@ -59,14 +59,16 @@ time.
 ============ ======= ===============================================================
 Check        Verdict Finding
 ============ ======= ===============================================================
-slack        PASS    setup and hold met in func and shift at slow, typical and fast
+slack        PASS    setup +0.355 ns (func, slow), hold +0.048 ns (func, fast), both
+                     modes at slow, typical and fast
 structure    PASS    the listed constant outputs and unread inputs
 electrical   FAIL    9 pins over the slew limit (worst 3.64 ns against 2.507 at slow),
                      13 over capacitance (343 fF against 300, A_DOUT 73 fF against 64)
 clocks       FAIL    clock-pin slew 222 ps against 150 at typical on 2 pins
 others       PASS    design, size, bench, equiv, crossings, coverage, placement,
                      parasitics, corners, antenna, grid, macros, constrained,
-                     exceptions, sdc, routing
+                     exceptions, sdc, routing, power (27.6 mW), ir (0.07%),
+                     mutants, rtl, gatesim (24 items)
 ============ ======= ===============================================================
 
 The own scripts on the same netlist: scan_shift.sh passed (10,018 flops, clk

@@ -34,8 +34,8 @@ The targets are listed against the latest measured results below.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner, 8.51 ns, func and shift | >= 0 | met (sign-off slack check passes); flow's extraction +0.290 ns | runs/08, eco3, 001d714 |
-| Hold, slow, typical and fast | >= 0 | met (sign-off); flow's extraction +0.048 ns | runs/08, eco3 |
+| Setup, slow corner, 8.51 ns, func and shift | >= 0 | +0.355 ns (func, sign-off); flow's extraction +0.290 ns | runs/08, signoff_eco3, 001d714 |
+| Hold, slow, typical and fast | >= 0 | +0.048 ns (fast, sign-off) | runs/08, signoff_eco3 |
 | Slew, capacitance, fanout | Liberty and kit limits | 9 slew and 13 capacitance pins over, fanout met | runs/08, eco3 |
 | Clock-pin slew, typical | <= 150 ps | 222 ps on 2 of 10,018 pins | runs/08, eco3 |
 | Throughput, workload run | >= 9.2 Mpixel/s | 12.966 Mpixel/s | bench workload |
@@ -43,13 +43,15 @@ The targets are listed against the latest measured results below.
 | Starting utilization | 46% | 45.81% | runs/08, full2 |
 | Outline | 1.5:1 | 1.5003:1 | runs/08, full2 |
 | Bench, coverage | all pass, 90% | 16 of 16 bench items, coverage passes | runs/08, signoff_eco3 |
-| Mutants | 26 of 30, 14 of 20 control | passes | runs/07 (RTL of 4b6d3b6) |
-| Gate-level bench | every run | 48 runs pass on the final netlist | runs/07 |
-| Static IR drop | 3% per rail | passes | runs/08, signoff_eco3 |
+| Mutants | 26 of 30, 14 of 20 control | passes | runs/08, signoff_eco3 |
+| Gate-level bench | every run | 24 of 24 items pass (synthesized and final netlists) | runs/08, signoff_eco3 |
+| Static IR drop | 3% per rail | 0.07% (0.86 mV) | runs/08, signoff_eco3 |
 | Scan chains | 8, clk chains within 5% | 7 x 1,396-1,397 clk flops, 241 hclk flops; shift simulation passes | runs/08, eco3 |
 | SRAM clocks ahead of I/O flops | about 0.5 ns | 0.38 to 0.50 ns | runs/08, eco3 |
 | Flops behind clock gates | >= 90% | 97.3% (9,745 of 10,018) | runs/08, eco3 |
 | Idle to load standard-cell power | <= 15% | 46.6% (9.88 of 21.20 mW, typical) | runs/07 |
+| Workload power (sign-off) | recorded | 27.6 mW, of it 13.2 mW clock and 5.4 mW SRAM (typical) | runs/08, signoff_eco3 |
+| Clock latency, skew (sign-off) | recorded | 2.20 ns, 0.58 ns | runs/08, signoff_eco3 |
 | DRC, LVS (kit decks) | clean | no verdict yet | open |
 
 ## Test command
