@@ -330,7 +330,7 @@ foreach inst $scan {
   }
 }
 if {$stitched == 0} {
-  result 1 "scan chains" "not stitched yet: chains are stitched after global placement"
+  result 0 "scan chains" "not stitched: the chains are stitched after the first global placement"
 } else {
   set lengths {}
   for {set chain 0} {$chain < 8} {incr chain} {
