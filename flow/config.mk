@@ -99,7 +99,7 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # Repair of the routed database, in the fill stage, which has no fill to add
 export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/eco.tcl
-export ECO_SETUP_MARGINS_NS  = 0.05 0.05 0.40
+export ECO_SETUP_MARGINS_NS  = 0.05 0.05 0.40 0.0
 export ECO_HOLD_MARGIN_NS    = 0.05
 export ECO_FILL_CELLS        = $(FILL_CELLS)
 

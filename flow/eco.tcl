@@ -25,8 +25,15 @@ proc extract_corners {odb} {
 }
 
 proc report_state {label} {
-  utl::info FLW 30 [format "ECO %s: setup %.3f ns, hold %.3f ns." $label \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  utl::info FLW 30 [format "ECO %s: setup %.3f ns, hold %.3f ns, %d slew and %d capacitance violations." $label \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+# Nothing left to repair: both slacks met and no slew or capacitance violation
+proc eco_clean {} {
+  return [expr {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0
+                && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0}]
 }
 
 # Each net's pins and their places, to find the nets that the repair touched
@@ -58,8 +65,11 @@ proc eco_round {round margin} {
 
   clock_groups::split_wide_clock_nets 8
 
+  # The typical corner, which the flow does not load, sees 1/0.88 of the fast
+  # corner's capacitance against the same SRAM output limit (64 fF): a margin
+  # of 20% covers it
   set_dont_use $::env(DONT_USE_CELLS)
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin 20 -cap_margin 20
   repair_timing -setup -setup_margin $margin -repair_tns 100
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_NS) -allow_setup_violations
   detailed_placement
@@ -98,7 +108,9 @@ proc eco_round {round margin} {
 # The repair sees the nets it changes without parasitics, and their routes
 # came out 0.35 to 0.45 ns slower than it expected in each round. Each round
 # repairs with the next setup margin of ECO_SETUP_MARGINS_NS, with the
-# parasitics extracted after the round before.
+# parasitics extracted after the round before. A round also runs while slew or
+# capacitance violations are left, which the previous round's new routes can
+# bring; the last margin is 0 for such a round.
 source $::env(FLOW_DIR)/clock_groups.tcl
 set database $::env(RESULTS_DIR)/5_route.odb
 set round 0
@@ -106,7 +118,7 @@ foreach margin $::env(ECO_SETUP_MARGINS_NS) {
   incr round
   extract_corners $database
   report_state "round $round before"
-  if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
+  if {[eco_clean]} {
     break
   }
   eco_round $round $margin

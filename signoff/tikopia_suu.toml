@@ -5,6 +5,9 @@
 include = "signoff/tikopia_suu.limits.toml"
 design  = "design.json"
 
+# The die is 4.2 mm2: every tool gets twice its usual time
+patience = 2
+
 # Another run's results: signoff run ... -D results=FOLDER
 [vars]
 results = "build/flow/results/ihp-sg13g2/tikopia_suu/base"
@@ -156,3 +159,13 @@ reason = "scan flops replace the functional flops after floorplan and are stitch
 workload = "test=workload"
 from_ns  = "load_start_ns"
 to_ns    = "load_end_ns"
+
+# ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+
+# The kit's main rules, as a release run of a block of over 10,000 cells takes
+# them. Its extra rules run on one core and had not ended after 2.5 hours of
+# CPU time on this die
+[decks]
+extra_rules = false
