@@ -9,7 +9,9 @@
 # that the tree builder inserts no chains of delay buffers of its own. The
 # tree builder leaves alone any net that already drives or is driven by a
 # buffer, so the port buffers and the free-running registers' group buffers
-# are placed only after the tree.
+# are placed only after the tree. The tree builder adds no dummy loads: they
+# toggle while every gate is closed, and the balancing below the gates does
+# their work.
 
 source $::env(FLOW_DIR)/clock_groups.tcl
 
@@ -46,5 +48,5 @@ foreach root [clock_groups::roots] {
 utl::info FLW 21 "Clock tree: [llength $tree_nets] nets for the tree builder."
 
 set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_size 8 \
-  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -repair_clock_nets -no_insertion_delay \
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -repair_clock_nets -no_insertion_delay -dont_use_dummy_load \
   -clk_nets [join $tree_nets " "]]

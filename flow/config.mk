@@ -89,6 +89,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export CTS_BUF_DISTANCE       = 250
 export SRAM_EARLY_NS          = 0.5
+# Trunk buffers are sized down to this slew at their loads (slow corner)
+export TRUNK_SLEW_NS          = 0.25
 export HOLD_SLACK_MARGIN      = 0.05
 
 # ---------------------------------------------------------------------------

@@ -85,13 +85,84 @@ utl::info FLW 23 "Clock tree: $free_groups free-running groups."
 clock_groups::split_wide_clock_nets 8
 
 # ---------------------------------------------------------------------------
+# Trunk sizing
+# ---------------------------------------------------------------------------
+
+# The trunk toggles while every gate is closed, so that its buffers set most
+# of the idle power. The tree builder makes each of them an sg13g2_buf_16.
+# Each trunk buffer but the port buffers becomes the smallest of the list
+# whose loads see a slew within TRUNK_SLEW_NS at the slow corner, smallest
+# first, then larger where a load is over, until none is.
+set trunk_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set trunk_slew  $::env(TRUNK_SLEW_NS)
+
+proc trunk_buffers {sizes} {
+  set found {}
+  foreach net [trunk_nets] {
+    set source [clock_groups::driver $net]
+    if {$source eq ""} {
+      continue
+    }
+    set inst [$source getInst]
+    if {[[$inst getMaster] getName] in $sizes && ![string match "*_input_buffer" [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# Worst slew at the loads of a buffer's output, in ns
+proc load_slew {inst} {
+  set worst 0.0
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      set worst [expr {max($worst, [get_property [clock_groups::sta_pin $iterm] slew_max])}]
+    }
+  }
+  return $worst
+}
+
+set_propagated_clock [all_clocks]
+set buffers [trunk_buffers $trunk_sizes]
+foreach inst $buffers {
+  $inst swapMaster [[ord::get_db] findMaster [lindex $trunk_sizes 0]]
+}
+for {set round 1} {$round <= 4} {incr round} {
+  estimate_parasitics -placement
+  set larger 0
+  set worst 0.0
+  foreach inst $buffers {
+    set slew [load_slew $inst]
+    set worst [expr {max($worst, $slew)}]
+    set size [lsearch $trunk_sizes [[$inst getMaster] getName]]
+    if {$slew > $trunk_slew && $size < [llength $trunk_sizes] - 1} {
+      $inst swapMaster [[ord::get_db] findMaster [lindex $trunk_sizes [expr {$size + 1}]]]
+      incr larger
+    }
+  }
+  utl::info FLW 27 [format "Trunk sizing round %d: %d buffers, worst load slew %.3f ns, %d made larger." \
+    $round [llength $buffers] $worst $larger]
+  if {!$larger} {
+    break
+  }
+}
+set counts [dict create]
+foreach inst $buffers {
+  dict incr counts [[$inst getMaster] getName]
+}
+utl::info FLW 28 "Trunk buffers: $counts."
+detailed_placement
+
+# ---------------------------------------------------------------------------
 # Group balancing
 # ---------------------------------------------------------------------------
 
 # Each group's mean register arrival at the slow corner is brought up to the
 # latest group of its clock, as measured before any delay, by a chain of
-# delay cells ahead of the group's root. Each SRAM is brought to
-# SRAM_EARLY_NS ahead of that target. The delays are the cells' slow-corner
+# delay cells. Below a clock gate the chain stands between the gate and its
+# leaf tree, where it toggles only while the gate is open; ahead of a
+# free-running group's buffer and an SRAM it stands ahead of the root pin.
+# Each SRAM is brought to SRAM_EARLY_NS ahead of that target. The delays are the cells' slow-corner
 # figures at the load of one clock pin, as measured on this tree.
 set delay_cells {
   sg13g2_dlygate4sd3_1 0.70
@@ -210,6 +281,19 @@ foreach root [clock_groups::roots] {
 detailed_placement
 estimate_parasitics -placement
 
+# The net that feeds a gate's leaf tree: its output net, or the output net of
+# the last delay cell that already stands behind it
+proc leaf_root_net {gate} {
+  set net [[$gate findITerm GCLK] getNet]
+  while {1} {
+    set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? "" : $iterm}}] ""]
+    if {[llength $loads] != 1 || ![string match "clock_delay_*" [[[lindex $loads 0] getInst] getName]]} {
+      return $net
+    }
+    set net [[[[lindex $loads 0] getInst] findITerm X] getNet]
+  }
+}
+
 for {set round 1} {$round <= 3} {incr round} {
   set inserted 0
   set worst 0.0
@@ -227,10 +311,15 @@ for {set round 1} {$round <= 3} {incr round} {
       }
       set index [incr ::clock_delay_count]
       lassign [$pin getAvgXY] found x y
-      insert_buffer -buffer_cell $cell -load_pins [list [clock_groups::sta_pin $pin]] \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name "clock_delay_$index" -net_name "clock_delay_net_$index"
-      set pin [[[[$pin getNet] getFirstOutput] getInst] findITerm A]
+      set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      if {$kind eq "gate"} {
+        insert_buffer -buffer_cell $cell -net [[leaf_root_net [$iterm getInst]] getName] -location $location \
+          -buffer_name "clock_delay_$index" -net_name "clock_delay_net_$index"
+      } else {
+        insert_buffer -buffer_cell $cell -load_pins [list [clock_groups::sta_pin $pin]] -location $location \
+          -buffer_name "clock_delay_$index" -net_name "clock_delay_net_$index"
+        set pin [[[[$pin getNet] getFirstOutput] getInst] findITerm A]
+      }
       set deficit [expr {$deficit - $delay}]
       incr inserted
     }
