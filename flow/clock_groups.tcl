@@ -206,4 +206,63 @@ namespace eval clock_groups {
       lappend pending $net
     }
   }
+
+  # Register, gate and SRAM clock pins whose slew at the slow corner is over
+  # the limit, as {net {iterm ...}} of their nets
+  proc slow_clock_pins {limit} {
+    set found [dict create]
+    foreach inst [[block] getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        set iterm [$inst findITerm A_CLK]
+      } elseif {[is_register $master] || [$master getName] eq $clock_groups::gate_master} {
+        set iterm [$inst findITerm CLK]
+      } else {
+        continue
+      }
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      if {[get_property [sta_pin $iterm] slew_max] > $limit} {
+        dict lappend found [[$iterm getNet] getName] $iterm
+      }
+    }
+    return $found
+  }
+
+  # Each set of such pins within REACH um of each other gets a buffer of its
+  # own at its centre, so that the long wire ends on one buffer input
+  proc repair_clock_slew {limit {reach 100.0}} {
+    variable slew_count
+    if {![info exists slew_count]} {
+      set slew_count 0
+    }
+    set inserted 0
+    dict for {name iterms} [slow_clock_pins $limit] {
+      set pending [lmap iterm $iterms {list $iterm {*}[lrange [$iterm getAvgXY] 1 2]}]
+      while {[llength $pending]} {
+        lassign [lindex $pending 0] seed sx sy
+        set near {}
+        set far {}
+        foreach item $pending {
+          lassign $item iterm x y
+          if {[ord::dbu_to_microns [expr {abs($x - $sx) + abs($y - $sy)}]] <= $reach} {
+            lappend near $item
+          } else {
+            lappend far $item
+          }
+        }
+        set pending $far
+        set x [expr {[tcl::mathop::+ {*}[lmap item $near {lindex $item 1}]] / [llength $near]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap item $near {lindex $item 2}]] / [llength $near]}]
+        incr slew_count
+        incr inserted
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [lmap item $near {sta_pin [lindex $item 0]}] \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+          -buffer_name "clock_slew_$slew_count" -net_name "clock_slew_net_$slew_count"
+      }
+    }
+    utl::info FLW 29 [format "Clock pins over %.3f ns: %d buffers inserted." $limit $inserted]
+    return $inserted
+  }
 }

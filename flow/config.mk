@@ -103,6 +103,9 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/eco.tcl
 export ECO_SETUP_MARGINS_NS  = 0.05 0.05 0.40 0.0
 export ECO_HOLD_MARGIN_NS    = 0.05
+# Clock pins over this slew at the slow corner get a buffer beside them; the
+# limit is 150 ps at the typical corner, where wire-bound slews are 10% less
+export CLOCK_PIN_SLEW_NS     = 0.15
 export ECO_FILL_CELLS        = $(FILL_CELLS)
 
 # ---------------------------------------------------------------------------

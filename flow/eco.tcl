@@ -25,15 +25,18 @@ proc extract_corners {odb} {
 }
 
 proc report_state {label} {
-  utl::info FLW 30 [format "ECO %s: setup %.3f ns, hold %.3f ns, %d slew and %d capacitance violations." $label \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  utl::info FLW 30 [format "ECO %s: setup %.3f ns, hold %.3f ns, %d slew and %d capacitance violations, %d clock nets with slow pins." \
+    $label [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+    [dict size [clock_groups::slow_clock_pins $::env(CLOCK_PIN_SLEW_NS)]]]
 }
 
-# Nothing left to repair: both slacks met and no slew or capacitance violation
+# Nothing left to repair: both slacks met, no slew or capacitance violation,
+# and no clock pin over CLOCK_PIN_SLEW_NS
 proc eco_clean {} {
   return [expr {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0
-                && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0}]
+                && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0
+                && [dict size [clock_groups::slow_clock_pins $::env(CLOCK_PIN_SLEW_NS)]] == 0}]
 }
 
 # Each net's pins and their places, to find the nets that the repair touched
@@ -64,6 +67,7 @@ proc eco_round {round margin} {
   global_route -start_incremental
 
   clock_groups::split_wide_clock_nets 8
+  clock_groups::repair_clock_slew $::env(CLOCK_PIN_SLEW_NS)
 
   # The typical corner, which the flow does not load, sees 1/0.88 of the fast
   # corner's capacitance against the same SRAM output limit (64 fF): a margin
