@@ -91,6 +91,8 @@ export CTS_BUF_DISTANCE       = 250
 export SRAM_EARLY_NS          = 0.5
 # Trunk buffers are sized down to this slew at their loads (slow corner)
 export TRUNK_SLEW_NS          = 0.25
+# Free-running registers are gathered into groups of at most this many
+export FREE_GROUP_SIZE        = 8
 export HOLD_SLACK_MARGIN      = 0.05
 
 # ---------------------------------------------------------------------------

@@ -25,8 +25,6 @@ foreach port {clk hclk} {
 # Free-running groups
 # ---------------------------------------------------------------------------
 
-# The free-running registers on each trunk net get one buffer, which makes
-# them a group that can be delayed like a gated one
 # Nets from the clock ports down to the group roots
 proc trunk_nets {} {
   set block [ord::get_db_block]
@@ -54,32 +52,92 @@ proc trunk_nets {} {
   return $found
 }
 
-set free_groups 0
-foreach net [trunk_nets] {
-  set pins {}
+# The free-running registers of each clock are split in halves across the
+# longer side of their box until each part holds at most FREE_GROUP_SIZE.
+# Each part gets an sg13g2_buf_2 at its centre, fed from the nearest trunk
+# net of its clock that has room for one more load.
+proc split_by_place {items limit} {
+  if {[llength $items] <= $limit} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                 [split_by_place [lrange $sorted $half end] $limit]]
+}
+
+proc load_count {net} {
+  set count 0
   foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal] && [clock_groups::is_register [[$iterm getInst] getMaster]]} {
-      lappend pins $iterm
+    if {![$iterm isOutputSignal]} {
+      incr count
     }
   }
-  if {![llength $pins]} {
-    continue
-  }
-  set x 0
-  set y 0
-  foreach iterm $pins {
-    lassign [[$iterm getInst] getLocation] ix iy
-    incr x $ix
-    incr y $iy
-  }
-  set count [llength $pins]
-  incr free_groups
-  insert_buffer -buffer_cell sg13g2_buf_2 \
-    -load_pins [lmap iterm $pins {clock_groups::sta_pin $iterm}] \
-    -location [list [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]] \
-    -buffer_name "group_${free_groups}$clock_groups::free_suffix" -net_name "group_${free_groups}_free_clk"
+  return $count
 }
-utl::info FLW 23 "Clock tree: $free_groups free-running groups."
+
+# Nearest trunk net of a clock by its nearest pin, among those with fewer
+# than 8 loads where there is one. A net that goes over 8 is split below.
+proc nearest_trunk_net {clock x y} {
+  set best {}
+  foreach net [trunk_nets] {
+    set source [clock_groups::driver $net]
+    if {$source eq "" || [clock_groups::root_clock $source] ne $clock} {
+      continue
+    }
+    set full [expr {[load_count $net] >= 8}]
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found px py
+      set candidate [list $full [expr {abs($px - $x) + abs($py - $y)}] $net]
+      if {![llength $best] || [lindex $candidate 0] < [lindex $best 0]
+          || ([lindex $candidate 0] == [lindex $best 0] && [lindex $candidate 1] < [lindex $best 1])} {
+        set best $candidate
+      }
+    }
+  }
+  if {![llength $best]} {
+    error "clock tree: no trunk net of $clock"
+  }
+  return [lindex $best 2]
+}
+
+set group_master [[ord::get_db] findMaster sg13g2_buf_2]
+set free_groups 0
+foreach clock {clk hclk} {
+  set items {}
+  foreach entry $::free_registers {
+    lassign $entry iterm port
+    if {$port eq $clock} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend items [list $iterm $x $y]
+    }
+  }
+  foreach part [split_by_place $items $::env(FREE_GROUP_SIZE)] {
+    if {![llength $part]} {
+      continue
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap item $part {lindex $item 1}]] / [llength $part]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap item $part {lindex $item 2}]] / [llength $part]}]
+    incr free_groups
+    set trunk [nearest_trunk_net $clock $x $y]
+    set buffer [odb::dbInst_create $block $group_master "group_${free_groups}$clock_groups::free_suffix"]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set group_net [odb::dbNet_create $block "group_${free_groups}_free_clk"]
+    $group_net setSigType CLOCK
+    [$buffer findITerm A] connect $trunk
+    [$buffer findITerm X] connect $group_net
+    foreach item $part {
+      [lindex $item 0] connect $group_net
+    }
+  }
+}
+utl::info FLW 23 "Clock tree: $free_groups free-running groups of at most $::env(FREE_GROUP_SIZE) registers."
+detailed_placement
 
 # The tree builder leaves a few leaf roots over the fanout limit of 8
 clock_groups::split_wide_clock_nets 8
