@@ -207,15 +207,16 @@ namespace eval clock_groups {
     }
   }
 
-  # Register, gate and SRAM clock pins whose slew at the slow corner is over
-  # the limit, as {net {iterm ...}} of their nets
+  # Register and SRAM clock pins whose slew at the slow corner is over the
+  # limit, as {net {iterm ...}} of their nets. The gates' clock pins are
+  # trunk loads, sized for TRUNK_SLEW_NS.
   proc slow_clock_pins {limit} {
     set found [dict create]
     foreach inst [[block] getInsts] {
       set master [$inst getMaster]
       if {[$master isBlock]} {
         set iterm [$inst findITerm A_CLK]
-      } elseif {[is_register $master] || [$master getName] eq $clock_groups::gate_master} {
+      } elseif {[is_register $master]} {
         set iterm [$inst findITerm CLK]
       } else {
         continue
