@@ -655,40 +655,68 @@ the RTL counts, and the placed channels have not been measured.
 --------------
 
 The tree has two levels. A trunk from each clock port reaches every clock gate,
-every SRAM clock pin and the free-running flops, and below each gate a leaf
-tree reaches its register group. The tree builder builds both levels at once
-from one list of nets (flow/clock_tree.tcl), with clusters of 8 sinks, buffers
-every 250 um and no insertion-delay balancing of its own, because that
-balancing added chains of delay buffers and 1.84 ns of skew between gated
-groups in the first routed trial. The SRAM clock pins leave the net before the
-tree is built.
+every SRAM clock pin and every group of free-running flops, and below each gate
+a leaf tree reaches its register group. The tree builder builds the trunk to
+the gates and every leaf tree at once from one list of nets
+(flow/clock_tree.tcl), with clusters of 8 sinks, buffers every 250 um, no
+insertion-delay balancing of its own and no dummy loads: its balancing added
+chains of delay buffers and 1.84 ns of skew between gated groups in the first
+routed trial, and its dummy loads toggle while every gate is closed. The SRAM
+clock pins and the free-running flops leave their nets before the tree is
+built.
 
-After the tree, flow/post_cts.tcl makes these changes in order:
+In idle only the trunk, the gates' clock pins, the free-running groups and the
+SRAM clocks switch (section 8.3), so the trunk is built for low power rather
+than for speed. After the tree, flow/post_cts.tcl makes these changes in order:
 
 1. A port buffer (sg13g2_buf_16) is placed just inside the core above each
    clock pin.
-2. The free-running flops on each trunk net get one sg13g2_buf_2, which makes
-   them a group like a gated one.
-3. Any clock net with more than 8 loads is split over buffers, for the
-   kit's fanout limit of 8.
-4. The latest mean register arrival of any group, before any delay is added,
-   becomes the target of its clock. Each group's mean is brought to that
-   target by a chain of delay cells ahead of its gate or buffer, to within
-   0.05 ns.
-5. Each SRAM clock pin is taken from the nearest trunk net that still has room
+2. The free-running flops of each clock are split in halves across the longer
+   side of their box until each part holds at most 8 (FREE_GROUP_SIZE). Each
+   part gets an sg13g2_buf_2 at its centre, fed from the nearest trunk net of
+   its clock, one with fewer than 8 loads where there is one.
+3. Any clock net with more than 8 loads is split over buffers, for the kit's
+   fanout limit of 8.
+4. Every trunk buffer but the port buffers becomes an sg13g2_buf_4, and then
+   the next larger of sg13g2_buf_8 and sg13g2_buf_16 where a load's slew at the
+   slow corner is over 0.25 ns (TRUNK_SLEW_NS), until none is or the buffer is
+   the largest.
+5. The latest mean register arrival of any gated group, before any delay is
+   added, becomes the target of its clock.
+6. Each SRAM clock pin is taken from the nearest trunk net that still has room
    for a load and arrives early enough, through an sg13g2_buf_16 beside that
-   net's driver, and is delayed to 0.5 ns ahead of the target.
+   net's driver.
+7. Each group's mean is brought to the target, and each SRAM to 0.5 ns ahead of
+   it, to within 0.05 ns, by a chain of delay cells. Below a gate the chain
+   stands between the gate and its leaf tree, so that it switches only while
+   the gate is open; for a free-running group and an SRAM it stands ahead of
+   the group's buffer or the SRAM's pin.
 
 The SDC is then read again, so that port budgets follow the built tree, and
 setup and hold are repaired at the slow and fast corners. After routing, the
 fill stage's hook (flow/eco.tcl) extracts the parasitics as sign-off does and
-repairs slew, capacitance, setup and hold once more on the routed database,
-routing again every net it touched.
+repairs slew, capacitance, setup and hold on the routed database, and gives
+each register or SRAM clock pin whose slew is over 0.15 ns at the slow corner
+(CLOCK_PIN_SLEW_NS; the limit is 150 ps at typical) a buffer of its own beside
+it, routing again every net it touched.
 
-On the run that was routed first (run cts8 of record 06), the clk registers
-had a mean insertion delay of 2.76 ns with a spread of 0.33 ns, hclk's had
-1.13 ns with 0.10 ns, and the seven SRAM clocks came 0.47 to 0.55 ns ahead of
-their I/O flops. scripts/clock_report.tcl gives these figures per group.
+scripts/trunk_power.tcl estimates the power of the part of the tree that
+switches in idle, with placement parasitics at the typical corner, to compare
+trees before routing. On the same placement (run full2 of record 08):
+
+=============================== ======= ======= ========
+Tree                            full2   cts9    cts10
+=============================== ======= ======= ========
+Trunk buffers                   186     186     91
+Free-running groups             89      89      37
+Delay cells ahead of a group    1,028   387     151
+Estimated idle clock power (mW) 9.29    4.66    3.45
+=============================== ======= ======= ========
+
+Run full2 is the tree of record 08, run cts9 adds the trunk sizing, the delay
+cells behind the gates and no dummy loads, and run cts10 also takes the
+free-running flops out of the tree builder's nets (record 09). The trunk
+buffers include the SRAM taps and port buffers.
 
 8. Power and clock gating
 =========================

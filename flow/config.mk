@@ -108,6 +108,8 @@ export ECO_HOLD_MARGIN_NS    = 0.05
 # Clock pins over this slew at the slow corner get a buffer beside them; the
 # limit is 150 ps at the typical corner, where wire-bound slews are 10% less
 export CLOCK_PIN_SLEW_NS     = 0.15
+# Port buffers farther than this from their pins are moved beside them
+export PORT_BUFFER_REACH_UM  = 100
 export ECO_FILL_CELLS        = $(FILL_CELLS)
 
 # ---------------------------------------------------------------------------

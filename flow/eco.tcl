@@ -56,6 +56,40 @@ proc net_signatures {} {
   return $found
 }
 
+# Each signal port's buffer that stands more than PORT_BUFFER_REACH_UM from
+# its pin is moved beside it, inside the core. The placer pulls some of them
+# towards their logic, and a buffer 600 um from its pin drives 0.42 pF into a
+# limit of 0.3; moved, the long wire is on the logic side, where the repair
+# below splits it.
+proc move_port_buffers {reach} {
+  set core [$::block getCoreArea]
+  set moved 0
+  foreach bterm [$::block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
+      continue
+    }
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {![string match "sg13g2_buf_*" [[$inst getMaster] getName]]} {
+      continue
+    }
+    set pin [$bterm getBBox]
+    set px [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set py [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    lassign [$inst getLocation] x y
+    if {[ord::dbu_to_microns [expr {abs($x - $px) + abs($y - $py)}]] <= $reach} {
+      continue
+    }
+    set master [$inst getMaster]
+    set x [expr {min(max($px, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($py, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  utl::info FLW 32 "ECO: $moved port buffers moved beside their pins."
+}
+
 # ---------------------------------------------------------------------------
 # Repair and routing
 # ---------------------------------------------------------------------------
@@ -66,6 +100,8 @@ proc eco_round {round margin} {
   source $::env(FLOW_DIR)/fastroute.tcl
   global_route -start_incremental
 
+  move_port_buffers $::env(PORT_BUFFER_REACH_UM)
+  detailed_placement
   clock_groups::split_wide_clock_nets 8
   clock_groups::repair_clock_slew $::env(CLOCK_PIN_SLEW_NS)
 
