@@ -19,16 +19,23 @@ run() {
         verdict=PASS
     else
         verdict=FAIL
-        failed=1
     fi
     echo "$verdict $name $(tail -1 "build/logs/$name.log")" | tee -a "$summary"
 }
+
+# The power benches simulate for most of an hour on one core each, so they
+# run beside the sign-off command
+run power_ratio  make --no-print-directory power-ratio &
+power=$!
 
 run signoff      signoff run signoff/tikopia_suu.toml
 run scan_shift   make --no-print-directory scan-shift
 run four_state   make --no-print-directory four-state
 run clock_report make --no-print-directory clock-report
-run power_ratio  make --no-print-directory power-ratio
 run views        make --no-print-directory views
+wait $power
 
+# Every check must have written its line, and none may have failed
+test "$(wc -l < "$summary")" -eq 6 || failed=1
+grep -q '^FAIL' "$summary" && failed=1
 exit $failed
