@@ -12,8 +12,11 @@ configuration of commit a7ba725. The project's own scripts ran on the same
 netlist. Global routing had no overflow and set up at +0.023 ns with 56 hold
 buffers. Detailed routing ended with no violation after 15 minutes.
 
-The sign-off verdicts are listed below. The decks (drc, lvs) were still
-running when this record was written, and have no verdict here.
+The sign-off verdicts are listed below. The decks were still running when
+this record was first written. lvs passed later in the same run (10 of 10
+items, 943 s). drc, with the kit's extra rules, had not ended when the run
+was stopped, after more than 2.5 hours of CPU time on one core; it has no
+verdict on this database.
 
 ============ ======= ===============================================================
 Check        Verdict Finding
@@ -24,6 +27,7 @@ electrical   FAIL    83 pins over the slew limit (worst 4.52 ns), 18 over capaci
 slack        FAIL    setup -0.958 ns at slow (37 endpoints), hold -0.145 ns at slow,
                      -0.092 at typical and -0.072 at fast on SRAM A_DIN, -0.003 ns in shift
 clocks       FAIL    clock-pin slew 210 ps against 150 at typical on 6 pins
+lvs          PASS    10 of 10 items
 power, ir    PASS    static drop within the limits, activity from the workload run
 gatesim      PASS    48 runs on the final netlist (12 runs, 4 starts)
 others       PASS    design, size, bench, equiv, crossings, placement, antenna, grid,
