@@ -90,6 +90,71 @@ proc move_port_buffers {reach} {
   utl::info FLW 32 "ECO: $moved port buffers moved beside their pins."
 }
 
+# Nets that repair_design leaves over the slew or capacitance limit, as the
+# sign-off parasitics give them. It judges a routed net by its own estimate,
+# which for a 330 um detour gave under the limit while the extraction gave
+# 0.15 pF and 2.9 ns. Each such net gets an sg13g2_buf_4 halfway from its
+# driver to its loads, which drives them all, so that each half carries about
+# half the wire. An SRAM output's buffer stands a fifth of the way, for the
+# output's limit of 64 fF.
+proc violating_nets {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set report [sta::redirect_string_end]
+  set nets [dict create]
+  foreach line [split $report "\n"] {
+    if {![regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      error "eco: pin $name of the violation report not found"
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {[$net getSigType] eq "SIGNAL"} {
+      dict set nets [$net getName] $net
+    }
+  }
+  return [dict values $nets]
+}
+
+proc split_violating_nets {} {
+  set inserted 0
+  foreach net [violating_nets] {
+    set source [clock_groups::driver $net]
+    if {$source eq "" || [sta::is_clock [clock_groups::sta_pin $source]]} {
+      continue
+    }
+    set loads {}
+    set x 0
+    set y 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads [clock_groups::sta_pin $iterm]
+        lassign [$iterm getAvgXY] found lx ly
+        incr x $lx
+        incr y $ly
+      }
+    }
+    if {![llength $loads] || [llength [$net getBTerms]]} {
+      continue
+    }
+    set x [expr {$x / [llength $loads]}]
+    set y [expr {$y / [llength $loads]}]
+    lassign [$source getAvgXY] found sx sy
+    set share [expr {[[[$source getInst] getMaster] isBlock] ? 0.2 : 0.5}]
+    set bx [expr {int($sx + $share * ($x - $sx))}]
+    set by [expr {int($sy + $share * ($y - $sy))}]
+    incr ::eco_wire_count
+    incr inserted
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+      -location [list [ord::dbu_to_microns $bx] [ord::dbu_to_microns $by]] \
+      -buffer_name "eco_wire_$::eco_wire_count" -net_name "eco_wire_net_$::eco_wire_count"
+  }
+  utl::info FLW 33 "ECO: $inserted nets over the slew or capacitance limit split by a buffer."
+}
+set ::eco_wire_count 0
+
 # ---------------------------------------------------------------------------
 # Repair and routing
 # ---------------------------------------------------------------------------
@@ -110,6 +175,7 @@ proc eco_round {round margin} {
   # of 20% covers it
   set_dont_use $::env(DONT_USE_CELLS)
   repair_design -slew_margin 20 -cap_margin 20
+  split_violating_nets
   repair_timing -setup -setup_margin $margin -repair_tns 100
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_NS) -allow_setup_violations
   detailed_placement
