@@ -154,6 +154,7 @@ proc split_violating_nets {} {
   utl::info FLW 33 "ECO: $inserted nets over the slew or capacitance limit split by a buffer."
 }
 set ::eco_wire_count 0
+set ::eco_stopped 0
 
 # ---------------------------------------------------------------------------
 # Repair and routing
@@ -172,12 +173,23 @@ proc eco_round {round margin} {
 
   # The typical corner, which the flow does not load, sees 1/0.88 of the fast
   # corner's capacitance against the same SRAM output limit (64 fF): a margin
-  # of 20% covers it
+  # of 20% covers it.
+  #
+  # The resizer can stop on a net whose global route misses some of its pins
+  # (RSZ-0074, seen in the fourth round of run cts9). The round then goes on
+  # to route what was changed, and is the last.
   set_dont_use $::env(DONT_USE_CELLS)
-  repair_design -slew_margin 20 -cap_margin 20
-  split_violating_nets
-  repair_timing -setup -setup_margin $margin -repair_tns 100
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_NS) -allow_setup_violations
+  foreach step [list \
+      {repair_design -slew_margin 20 -cap_margin 20} \
+      {split_violating_nets} \
+      [list repair_timing -setup -setup_margin $margin -repair_tns 100] \
+      [list repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_NS) -allow_setup_violations]] {
+    if {[catch $step message]} {
+      utl::warn FLW 34 "ECO round $round: '[lindex $step 0]' stopped, the round is the last: $message"
+      set ::eco_stopped 1
+      break
+    }
+  }
   detailed_placement
   report_state "round $round after repair, parasitics partly estimated"
   report_checks -path_delay max -group_path_count 5 -format end
@@ -230,6 +242,9 @@ foreach margin $::env(ECO_SETUP_MARGINS_NS) {
   eco_round $round $margin
   set database $::env(RESULTS_DIR)/6_1_eco_$round.odb
   orfs_write_db $database
+  if {$::eco_stopped} {
+    break
+  }
 }
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
