@@ -514,8 +514,9 @@ to 0.8 ns, which delay cells would fill. The SRAM clock pins are to be taken
 from an earlier tap of the tree, about 0.5 ns ahead of their I/O flops. That
 leaves at most about 0.35 ns of hold to fill and widens the read budget of 6.2
 to about 1.5 to 1.7 ns. These figures are estimates from the Liberty tables.
-The tree of section 7.5 takes the SRAM clocks 0.47 to 0.55 ns early. In the
-clock tree runs of record 06 this cut the hold buffers after the tree from
+The tree of section 7.5 took the SRAM clocks 0.47 to 0.55 ns early on its
+first routed database and 0.35 to 0.63 ns on run clean_8b6e805 (record 09). In
+the clock tree runs of record 06 this cut the hold buffers after the tree from
 1,439 to 162.
 
 6.4 Ports
@@ -718,6 +719,15 @@ cells behind the gates and no dummy loads, and run cts10 also takes the
 free-running flops out of the tree builder's nets (record 09). The trunk
 buffers include the SRAM taps and port buffers.
 
+On the routed tree of run cts10's scripts (run clean_8b6e805 of record 09,
+flow extraction, slow corner), the clk registers have a mean insertion delay of
+2.86 ns (2.60 to 3.44 ns), hclk's 1.25 ns (1.22 to 1.46 ns), and the seven
+SRAM clocks come 0.35 to 0.63 ns ahead of their I/O flops.
+scripts/clock_report.tcl gives these figures per group. The clk spread of
+0.84 ns is wider than the 0.33 ns of the first routed tree (run cts8); its
+cause has not been analysed, and it leaves the port skew over its limit on two
+registers (record 09).
+
 8. Power and clock gating
 =========================
 
@@ -782,40 +792,55 @@ Total             10,148   9,910 (97.7%) 238
 
 Idle means that the core clock is running, no frame is in progress and the
 ports are quiet. No slot starts then, so the slot, block and row gates stay
-closed. The clock tree up to the gates, the gates' clock pins and the 238
-free-running flops still switch, and the status handshake opens the status
-gates on both sides every 12 or 13 hclk cycles (the interface specification,
-section 3.2).
+closed. The clock tree up to the gates, the gates' clock pins, the 273
+free-running flops and the SRAM clocks still switch, and the status handshake
+opens the status gates on both sides every 12 or 13 hclk cycles (the interface
+specification, section 3.2).
 
 The targets are idle standard-cell power at most 15% of the workload's, and at
 least 90% of flops behind clock gates. The RTL count gives 97.7% before the
 change of record 08, which moved the output FIFO's pointers, counts and output
-register (35 flops) to the free clock. On the final netlist of record 08,
-scripts/clock_report.tcl finds 9,745 of 10,018 flops behind gates (97.3%).
+register (35 flops) to the free clock. scripts/clock_report.tcl finds 9,745 of
+10,018 flops behind gates (97.3%) on the final netlists of records 08 and 09.
 
 scripts/power_ratio.sh simulates the workload run on the final netlist with
 cell models from the Liberty functions and reads each window's activity with
-the extracted parasitics at the typical corner. On the first routed database
-(record 07) the idle window drew 9.88 mW of standard-cell power and the load
-window 21.20 mW, a ratio of 46.6%, which misses the target. The idle power
-splits as listed below.
+the extracted parasitics at the typical corner. It splits each window's power
+by kind of instance. Three trees were measured so, each on its own routed
+database:
 
-=============================== ========= =======
-Instances                       Idle (mW) Share
-=============================== ========= =======
-Trunk buffers (sg13g2_buf_16)   4.38      43%
-Balancing delay cells           2.92      29%
-Flops (free-running and clock   1.14      11%
-pins)
-Port, group and SRAM buffers    0.63      6%
-Clock gates                     0.44      4%
-Other logic                     0.36      4%
-SRAMs (not counted)             0.30      3%
-=============================== ========= =======
+=============================== ========== ========== ==============
+Tree                            First      Sized      Free flops
+                                (record 07) trunk      grouped
+=============================== ========== ========== ==============
+Run                             first      cts9x      clean_8b6e805
+                                routed
+Idle window (mW)                9.88       5.94       4.95
+Load window (mW)                21.20      17.12      16.16
+Idle to load                    46.6%      34.7%      30.7%
+Idle: clock buffers (mW)        5.37       2.97       2.73
+Idle: balancing delay cells     2.92       1.21       0.47
+Idle: clock gates               0.44       0.42       0.42
+Idle: flops                     1.14       1.32       1.32
+Idle: other logic               0.02       0.02       0.02
+=============================== ========== ========== ==============
 
-The balancing cells stand ahead of the gates, so they toggle while every gate
-is closed. Placed behind the gates, at the roots of the leaf trees, they would
-toggle only with their group. The trunk is built of the tree builder's
-sg13g2_buf_16 alone, whose internal power is most of its share; smaller
-trunk buffers and fewer trunk sinks are the other lever. Neither change has
-been made yet.
+The first tree built its trunk of the tree builder's sg13g2_buf_16 and stood
+its balancing delay cells ahead of the gates, so that both toggled while every
+gate was closed. The second sizes the trunk down to sg13g2_buf_4 where the
+slew allows and moves the delay cells of the gated groups behind their gates.
+The third also gathers the free-running flops by place into groups of at most
+8, which halves the trunk and the delay cells ahead of groups (section 7.5).
+
+Standard-cell power leaves out the SRAMs (0.30 mW in idle, 5.42 mW in load).
+The split comes from power_ratio.sh on each database; for the first tree it was
+read again from record 07's activity with the split of commit 7a07ed5. Run
+cts9x is run cts9 of record 09 after one more repair round.
+
+The target is still missed. In the third tree's idle window the free-running
+flops' clock pins and the gates' clock pins alone draw 1.74 mW, 10.8% of the
+load window's power, before any trunk: the 273 free-running flops and the 250
+gates are the frozen RTL's. The trunk and group buffers that reach them draw
+2.73 mW and the delay cells that balance the free-running groups and the SRAMs
+0.47 mW. A lower figure would need fewer free-running flops or gates, which is
+an RTL change after freeze, or a trunk that reaches the gates with less wire.

@@ -24,10 +24,16 @@ Rec Commit     Stage          LANES  WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC 
 06  4b6d3b6    clock tree     8      +0.015    0.000     repaired  n/a      n/a   2.109
 07  4b6d3b6    GDS, sign-off  8      -0.958    -19.12    -0.145    0        0     n/a
 08  001d714    GDS, ECO       8      +0.290    0.000     +0.048    0        0     n/a
+09  1056952    clock tree     8      +0.016    0.000     repaired  n/a      n/a   n/a
+09  0e3d89c    clock tree     8      +0.008    0.000     repaired  n/a      n/a   n/a
+09  8b6e805    GDS, sign-off  8      +0.354    0.000     +0.050    0        0     n/a
 === ========== ============== ====== ========= ========= ========= ======== ===== =========
 
 Placement figures use estimated parasitics and ideal clocks; hold at
 placement is before any hold repair. Records 05 and 08 use the flow's
 extraction, record 07 the sign-off command's (its worst corner for setup and
 hold). Record 06 is run cts8, the last clock tree run before routing. The area
-of records 07 and 08 was not read.
+of records 07 and 08 was not read. Record 09's clock tree rows are runs cts9
+and cts10 on the placement of run full2; its last row is run clean_8b6e805,
+with the sign-off command's slack, and DRC as the kit's
+main rules.

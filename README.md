@@ -10,49 +10,59 @@ slow corner, with LANES = 8 Hamming lanes.
 
 ![Routed design, Metal2 to TopMetal1](doc/layout.png)
 
-The picture shows the routed design of run eco3 (commit 001d714, runs/08),
-drawn from its GDS by `flow/gds_image.py`: the census SRAM pair at the
-north-west, the phase pair at the north-east, the cost SRAMs at the south-west,
-and the search, block sums and winner between them. `doc/placement.png` shows
-the placed cells of an earlier run.
+The picture shows the routed design of run clean_8b6e805 (runs/09), drawn from
+its GDS by `flow/gds_image.py`: the census SRAM pair at the north-west, the
+phase pair at the north-east, the cost SRAMs at the south-west, and the search,
+block sums and winner between them. `doc/placement.png` shows the placed cells
+of an earlier run.
 
 ## Status
 
 The RTL is **frozen** at commit 001d714, and the outline with it: core
 2,486.40 x 1,648.08 um, die 2,506.56 x 1,670.76 um (run full2, runs/08).
 
-The design is routed to GDS with a designed clock tree, eight stitched scan
-chains and a repair stage on the routed database. It is **not signed off**.
-On the latest database (run eco3) the sign-off command passes setup and hold in
-both modes at every corner, and fails electrical (9 slew and 13 capacitance
-pins) and clocks (2 clock pins over the slew limit). The idle-to-load power
-ratio misses its target by a wide margin (46.6% against 15%). The decks (DRC,
-LVS) have not yet given a verdict on any database. Each miss stands in
-`signoff/pending`.
+The design is **not signed off**. `make signoff` ran from a clean clone (run
+clean_8b6e805, runs/09: the stages up to routing at commit c449b1b, whose
+inputs to them are those of 8b6e805, and from the routed-database repair on at
+8b6e805) and reached GDS with a verdict on every check. The sign-off command
+passed 25 checks, among them setup and hold in both modes at every corner,
+slew and capacitance, DRC (the kit's main rules) and LVS, and failed three:
 
-The targets are listed against the latest measured results below.
+- antenna: one net, m_depth_tlast's port buffer input, at a ratio of 300.75
+  against 200;
+- clocks: port skew 0.538 ns against 0.5 on 2 of 83 clk port registers;
+- record: `runs/signoff.csv` had no row yet. It is now written from that
+  run's results (run record_8b6e805).
+
+The idle-to-load power ratio misses its target (30.7% against 15%).
+Each miss stands in `signoff/pending`.
+
+The targets are listed against the latest measured results below. All figures
+are of run clean_8b6e805 unless another run is named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner, 8.51 ns, func and shift | >= 0 | +0.355 ns (func, sign-off); flow's extraction +0.290 ns | runs/08, signoff_eco3, 001d714 |
-| Hold, slow, typical and fast | >= 0 | +0.048 ns (fast, sign-off) | runs/08, signoff_eco3 |
-| Slew, capacitance, fanout | Liberty and kit limits | 9 slew and 13 capacitance pins over, fanout met | runs/08, eco3 |
-| Clock-pin slew, typical | <= 150 ps | 222 ps on 2 of 10,018 pins | runs/08, eco3 |
+| Setup, slow corner, 8.51 ns, func and shift | >= 0 | +0.354 ns (func, slow) | clean_8b6e805 |
+| Hold, slow, typical and fast | >= 0 | +0.050 ns | clean_8b6e805 |
+| Slew, capacitance, fanout | Liberty and kit limits | met | clean_8b6e805 |
+| Clock-pin slew, typical | <= 150 ps | 100.5 ps | clean_8b6e805 |
+| Port skew, clk, slow | <= 0.5 ns | 0.538 ns on 2 of 83 port registers | clean_8b6e805 |
+| Antenna ratio | <= 200 | 300.75 on 1 net | clean_8b6e805 |
+| DRC (main rules), LVS | clean | both pass; the kit's extra rules not run | clean_8b6e805 |
 | Throughput, workload run | >= 9.2 Mpixel/s | 12.966 Mpixel/s | bench workload |
-| Size | about 31,000 cells | 30,541 cells (sign-off count), 10,018 flops | runs/08, eco3 |
+| Size | about 31,000 cells | 30,541 cells (sign-off count), 10,018 flops | clean_8b6e805 |
 | Starting utilization | 46% | 45.81% | runs/08, full2 |
 | Outline | 1.5:1 | 1.5003:1 | runs/08, full2 |
-| Bench, coverage | all pass, 90% | 16 of 16 bench items, coverage passes | runs/08, signoff_eco3 |
-| Mutants | 26 of 30, 14 of 20 control | passes | runs/08, signoff_eco3 |
-| Gate-level bench | every run | 24 of 24 items pass (synthesized and final netlists) | runs/08, signoff_eco3 |
-| Static IR drop | 3% per rail | 0.07% (0.86 mV) | runs/08, signoff_eco3 |
-| Scan chains | 8, clk chains within 5% | 7 x 1,396-1,397 clk flops, 241 hclk flops; shift simulation passes | runs/08, eco3 |
-| SRAM clocks ahead of I/O flops | about 0.5 ns | 0.38 to 0.50 ns | runs/08, eco3 |
-| Flops behind clock gates | >= 90% | 97.3% (9,745 of 10,018) | runs/08, eco3 |
-| Idle to load standard-cell power | <= 15% | 46.6% (9.88 of 21.20 mW, typical) | runs/07 |
-| Workload power (sign-off) | recorded | 27.6 mW, of it 13.2 mW clock and 5.4 mW SRAM (typical) | runs/08, signoff_eco3 |
-| Clock latency, skew (sign-off) | recorded | 2.20 ns, 0.58 ns | runs/08, signoff_eco3 |
-| DRC, LVS (kit decks) | clean | no verdict yet | open |
+| Bench, coverage | all pass, 90% | 16 of 16 bench items; lines 99.8%, branches 98.7% | clean_8b6e805 |
+| Mutants | 26 of 30, 14 of 20 control | passes | clean_8b6e805 |
+| Gate-level bench | every run | 24 of 24 items pass (synthesized and final netlists) | clean_8b6e805 |
+| Static IR drop | 3% per rail | 0.07% (0.85 mV) | clean_8b6e805 |
+| Scan chains | 8, clk chains within 5% | 7 x 1,396-1,397 clk flops, 241 hclk flops; shift simulation passes, and fails on the broken netlist | clean_8b6e805 |
+| SRAM clocks ahead of I/O flops | about 0.5 ns | 0.35 to 0.63 ns | clean_8b6e805 |
+| Flops behind clock gates | >= 90% | 97.3% (9,745 of 10,018) | clean_8b6e805 |
+| Idle to load standard-cell power | <= 15% | 30.7% (4.95 of 16.16 mW, typical) | clean_8b6e805 |
+| Workload power (sign-off) | recorded | 21.6 mW, of it 7.2 mW clock and 5.4 mW SRAM (typical) | clean_8b6e805 |
+| Clock latency, skew | recorded | clk insertion 2.60 to 3.44 ns, mean 2.86 ns; hclk 1.22 to 1.46 ns, mean 1.25 ns (slow, flow extraction) | clean_8b6e805 |
 
 ## Test command
 
@@ -105,38 +115,48 @@ flat level.
 |---|---|---|
 | `flow/checks.tcl` (`make checks`) | Constraints, SRAMs, supplies of the placed design, both modes | passes, in CI |
 | `scripts/check_floorplan.tcl` | Utilization, aspect, keep-outs, pin sides, macro orientation, routing layers, scan chains | passes, in CI |
-| `scripts/scan_shift.sh` (`make scan-shift`) | A pattern through every chain of the final netlist in Icarus, chain lengths and balance; with `--broken` it must fail | passes, and fails on the broken netlist (eco3) |
-| `scripts/four_state.sh` (`make four-state`) | No unknown control output for 200 cycles after reset, RTL and final netlist | passes (eco3); failed once on the RTL before TUSER and TLAST were reset |
-| `scripts/clock_report.tcl` (`make clock-report`) | Insertion delay and skew per register group, SRAM clock lead, gated-flop share | figures above (eco3) |
-| `scripts/power_ratio.sh` (`make power-ratio`) | Idle-to-load standard-cell power from the workload's windows on the final netlist | fails: 46.6% (runs/07) |
+| `scripts/scan_shift.sh` (`make scan-shift`) | A pattern through every chain of the final netlist in Icarus, chain lengths and balance; with `--broken` it must fail | passes, and fails on the broken netlist (clean_8b6e805) |
+| `scripts/four_state.sh` (`make four-state`) | No unknown control output for 200 cycles after reset, RTL and final netlist | passes (clean_8b6e805); failed once on the RTL before TUSER and TLAST were reset |
+| `scripts/clock_report.tcl` (`make clock-report`) | Insertion delay and skew per register group, SRAM clock lead, gated-flop share | figures above (clean_8b6e805) |
+| `scripts/power_ratio.sh` (`make power-ratio`) | Idle-to-load standard-cell power from the workload's windows on the final netlist, split by kind of instance | fails: 30.7% (clean_8b6e805); 34.7% (cts9x) and 46.6% (runs/07) for the earlier trees |
+| `scripts/trunk_power.tcl` | Estimate of the clock power that switches in idle, with placement parasitics, to compare trees before routing | an estimate, not a check (runs/09) |
 | `tb/run_lanes.sh` | Bench at LANES 8 and 32 with assertions on | run by hand |
+
+`scripts/signoff.sh` runs the power benches beside the sign-off command, then
+the other own checks and the hand-off views, and fails unless all six wrote a
+passing line (build/logs/signoff_summary.txt).
 
 ## Open items
 
-- Idle power: 46.6% of the workload's against 15%. The balancing delay cells
-  stand ahead of the clock gates and the trunk is built of sg13g2_buf_16, and
-  both toggle in idle (specification, section 8.3). Moving the delay cells
-  behind the gates and building a lighter trunk are the next changes.
-- Electrical: 9 slew and 13 capacitance pins over after the routed-database
-  repair, among them an SRAM A_DOUT pin at 73 fF against 64 at typical.
-- Clock-pin slew of 222 ps on 2 pins at typical.
-- DRC and LVS: the first full run's decks had not finished when this was
-  written, and the decks were not run on the eco3 database.
-- The committed flow runs the three repair rounds in one stage; run eco3 got
-  them from three stages, two by hand. A clean `make signoff` has not been run
-  yet, so its figures may differ from eco3's.
-- Flow and sign-off differ after routing: the routed-database repair sees the
-  nets it changes without parasitics and undershoots by 0.35 to 0.45 ns a
-  round, so its last round repairs with a 0.4 ns margin.
-- Three mutant survivors with no test yet: `block_winner.v:65` (pair_valid
-  without reset, cleared at the first clock inside any reset),
-  `phase_delay.v:35` (read-ahead two pixels later, which matters only for a
-  frame that ends before its 24th pixel, whose output is all fill), and
-  `subpixel_divider.v:55` (a shift at start that leaves the register before
-  its result is used).
+- Idle power: 30.7% (4.95 of 16.16 mW, typical) against 15%. Three trees were measured
+  (specification, section 8.3; runs/09); the floor is set by what the
+  frozen RTL runs free in idle: 273 free-running flops, the 250 gates' clock
+  pins, and the trunk and balancing cells that reach them.
+- Antenna: one net (net10823, into m_depth_tlast's port buffer) at a ratio of
+  300.75 against 200, made long when the routed-database repair moved that
+  buffer to its pin. The repair's own antenna pass did not catch it.
+- Port skew: two clk port registers of free-running group 30 (u_unwrap.c_valid
+  among them) are 0.538 ns from the port registers' mean, against 0.5.
+- The flow's own slack counts scan_en timed at the functional period (so that
+  shift paths get hold repair), which is not a sign-off mode. After the port
+  buffers moved, those paths were the flow's worst (-1.59 ns before round 2)
+  while func setup at slow stayed above +0.35 ns, so the repair spent rounds
+  on them.
+- The DRC verdict covers the kit's main rules, as a release run of a block of
+  over 10,000 cells takes them. The extra rules ran for over 2.5 hours of CPU
+  on one core in an earlier run without ending, and were not run.
+- The hand-off Liberty views are written from the flow's SDC, which sets a
+  driving cell on every input, so their arcs include that cell's delay.
+- Three mutant survivors: `block_winner.v:65` (pair_valid without reset,
+  cleared at the first clock inside any reset, which the reset synchronizer
+  always gives), `phase_delay.v:35` (read-ahead two pixels later, which matters
+  only for a frame that ends before its 24th pixel, whose output is all fill),
+  and `subpixel_divider.v:55` (a shift at start that leaves the register before
+  its result is used). No test is known that shows them at a port; the
+  sign-off command's proof did not decide them, and no proof of ours was run.
 - The SRAM wrapper drives A_REN through an inverter and A_MEN through an AND
   with scan_mode, so two SRAM inputs are one gate from their flops.
 - The bench's twelve runs take 25 to 35 s of CPU together, close to the 40 s
-  allowed.
+  allowed; under the load of a full sign-off run they took 47 s.
 - Verilator drops the clock's activity from its trace unless its gate and DFG
   passes are off, so the power bench builds without them (about 15 minutes).
