@@ -91,9 +91,8 @@ proc move_port_buffers {reach} {
 }
 
 # Nets that repair_design leaves over the slew or capacitance limit, as the
-# sign-off parasitics give them. It judges a routed net by its own estimate,
-# which for a 330 um detour gave under the limit while the extraction gave
-# 0.15 pF and 2.9 ns. Each such net gets an sg13g2_buf_4 halfway from its
+# sign-off parasitics give them. On run cts9 it left a 330 um detour of
+# 0.15 pF and 2.9 ns as it was in every round. Each such net gets an sg13g2_buf_4 halfway from its
 # driver to its loads, which drives them all, so that each half carries about
 # half the wire. An SRAM output's buffer stands a fifth of the way, for the
 # output's limit of 64 fF.

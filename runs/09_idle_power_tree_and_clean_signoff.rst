@@ -16,7 +16,7 @@ clean clone.
 Clock tree
 ----------
 
-Three changes to the tree were judged at the tree stage, each on the
+Two new trees were judged against record 08's at the tree stage, each on the
 placement of run full2 (record 08, commit 001d714), with
 scripts/trunk_power.tcl. The script adds up the power of every instance from
 the clock ports down to the gates, the free-running registers and the SRAMs,
@@ -55,7 +55,7 @@ The tree of run cts10 is the committed one (commit 0e3d89c on).
 Repair of the routed database
 -----------------------------
 
-Run cts9 went on through routing with the repair of commit c449b1b: rounds
+Run cts9 went on through routing (6 threads) with the repair of commit c449b1b: rounds
 continue while slew, capacitance or clock-pin slew violations are left, with a
 20% margin so that the typical corner's SRAM output limit is met through the
 fast corner, and clock pins over 0.15 ns at slow get a buffer beside them.
@@ -71,8 +71,7 @@ Round Setup before Hold before  Slew     Cap      Clock    Nets routed
 ===== ============ ============ ======== ======== ======== ===========
 
 Slack is the flow's, at the worst of slow and fast, from its own extraction.
-Two kinds of miss stayed from round 2 on, since repair_design does not see
-them:
+Two kinds of miss stayed from round 2 on, which repair_design did not mend:
 
 - Port buffers that the placer pulled towards their logic, up to 600 um from
   their pins: output10811, an sg13g2_buf_1 at (2,337, 854) um driving
@@ -80,7 +79,7 @@ them:
   limit.
 - Nets routed round a detour: u_census_left.neighbour[21] from an
   sg13g2_a221oi_1 at (597, 1,366) um to its flop at (594, 1,034) um, 0.15 pF
-  and 2.9 ns of slew, which repair_design's own estimate put under its limit.
+  and 2.9 ns of slew, which repair_design left as it was in every round.
 
 The fourth round stopped the stage:
 

@@ -26,16 +26,20 @@ clean_8b6e805, runs/09: the stages up to routing at commit c449b1b, whose
 inputs to them are those of 8b6e805, and from the routed-database repair on at
 8b6e805) and reached GDS with a verdict on every check. The sign-off command
 passed 25 checks, among them setup and hold in both modes at every corner,
-slew and capacitance, DRC (the kit's main rules) and LVS, and failed three:
+DRC (the kit's main rules) and LVS. It failed electrical, antenna and record,
+and left clocks open:
 
+- electrical: every slew, capacitance and fanout item passed; the check failed
+  only because its pending row had nothing left to cover, and the row is now
+  removed;
 - antenna: one net, m_depth_tlast's port buffer input, at a ratio of 300.75
   against 200;
 - clocks: port skew 0.538 ns against 0.5 on 2 of 83 clk port registers;
 - record: `runs/signoff.csv` had no row yet. It is now written from that
-  run's results (run record_8b6e805).
+  run's results (run record_8b6e805, `--record`).
 
-The idle-to-load power ratio misses its target (30.7% against 15%).
-Each miss stands in `signoff/pending`.
+The idle-to-load power ratio misses its target (30.7% against 15%). The
+antenna, clocks and power misses stand in `signoff/pending`.
 
 The targets are listed against the latest measured results below. All figures
 are of run clean_8b6e805 unless another run is named.
