@@ -138,7 +138,12 @@ passing line (build/logs/signoff_summary.txt).
   pins, and the trunk and balancing cells that reach them.
 - Antenna: one net (net10823, into m_depth_tlast's port buffer) at a ratio of
   300.75 against 200, made long when the routed-database repair moved that
-  buffer to its pin. The repair's own antenna pass did not catch it.
+  buffer to its pin. Each repair round runs repair_antennas once after its
+  route and does not look again after the route that connects the diodes. In
+  a scratch session on the final database, repair_antennas inserted a diode on
+  that net, but the detailed_route that followed left the violation in place;
+  why was not found. Checking and repeating inside the repair, as the stock
+  flow's detailed-routing step does, is the next change.
 - Port skew: two clk port registers of free-running group 30 (u_unwrap.c_valid
   among them) are 0.538 ns from the port registers' mean, against 0.5.
 - The flow's own slack counts scan_en timed at the functional period (so that
