@@ -203,6 +203,17 @@ the idle power: 46.6%, 34.7%, 30.7%. The free-running flops and the gates'
 clock pins alone draw 1.74 mW in idle, 10.8% of the third tree's load (the
 specification, section 8.3). The target of 15% stays missed, with its cause.
 
+The antenna miss is on the input net of m_depth_tlast's port buffer, which the
+first round moved to its pin. Each round runs repair_antennas once after its
+route (29, 7, 2 and 2 violations found, 76, 8, 2 and 2 diodes) and does not
+look again after the route that connects the diodes. In a scratch session on
+the final database, repair_antennas put a diode on net10823, and the
+detailed_route that followed left the violation; the cause was not found.
+
+A trial of `.ci/run` in a clean clone of commit 143fc65 passed in 865 s
+(sign-off subset 267 s, flow to placement 482 s, checks 75 s, early 30 s,
+floorplan 11 s).
+
 The record check's figures were written to runs/signoff.csv by a second run of
 the sign-off command on the same results with --record (run record_8b6e805).
 
