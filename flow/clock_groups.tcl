@@ -231,12 +231,42 @@ namespace eval clock_groups {
     return $found
   }
 
-  # Each set of such pins within REACH um of each other gets a buffer of its
-  # own at its centre, so that the long wire ends on one buffer input
+  # A net whose driver is an sg13g2_buf_2, _4 or _8 gets the next larger
+  # buffer until its pins are within the limit or the driver is an
+  # sg13g2_buf_16: a larger driver makes its registers earlier, where a buffer
+  # inserted below it makes them about 0.35 ns later. The wire's parasitics
+  # stay those read for the round, since the wire does not change. Each set
+  # of pins still over the limit within REACH um of each other then gets a
+  # buffer of its own at its centre, so that the long wire ends on one buffer
+  # input.
   proc repair_clock_slew {limit {reach 100.0}} {
     variable slew_count
     if {![info exists slew_count]} {
       set slew_count 0
+    }
+    set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    set resized 0
+    dict for {name iterms} [slow_clock_pins $limit] {
+      set source [driver [[block] findNet $name]]
+      if {$source eq ""} {
+        continue
+      }
+      set inst [$source getInst]
+      while {1} {
+        set size [lsearch $sizes [[$inst getMaster] getName]]
+        if {$size < 0 || $size == [llength $sizes] - 1} {
+          break
+        }
+        $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$size + 1}]]]
+        incr resized
+        set worst 0.0
+        foreach iterm $iterms {
+          set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}]
+        }
+        if {$worst <= $limit} {
+          break
+        }
+      }
     }
     set inserted 0
     dict for {name iterms} [slow_clock_pins $limit] {
@@ -263,7 +293,7 @@ namespace eval clock_groups {
           -buffer_name "clock_slew_$slew_count" -net_name "clock_slew_net_$slew_count"
       }
     }
-    utl::info FLW 29 [format "Clock pins over %.3f ns: %d buffers inserted." $limit $inserted]
+    utl::info FLW 29 [format "Clock pins over %.3f ns: %d drivers made larger, %d buffers inserted." $limit $resized $inserted]
     return $inserted
   }
 }

@@ -93,6 +93,9 @@ export SRAM_EARLY_NS          = 0.5
 export TRUNK_SLEW_NS          = 0.25
 # Free-running registers are gathered into groups of at most this many
 export FREE_GROUP_SIZE        = 8
+# and each group's buffer is sized up to this slew at its loads (slow corner,
+# placement estimate)
+export FREE_GROUP_SLEW_NS     = 0.10
 export HOLD_SLACK_MARGIN      = 0.05
 
 # ---------------------------------------------------------------------------

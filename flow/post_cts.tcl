@@ -212,6 +212,51 @@ utl::info FLW 28 "Trunk buffers: $counts."
 detailed_placement
 
 # ---------------------------------------------------------------------------
+# Free-running group buffers
+# ---------------------------------------------------------------------------
+
+# Each free-running group's buffer becomes the smallest of the list whose
+# loads see a slew within FREE_GROUP_SLEW_NS at the slow corner, as estimated
+# from placement. With an sg13g2_buf_2 for every group (run clean_8b6e805),
+# 25 of 37 groups saw more than 0.15 ns at this estimate, up to 0.65 ns; the
+# routed-database repair then split them with clock-pin slew buffers of about
+# 0.35 ns, and two port registers came 0.54 ns behind the port registers'
+# mean. The routed wires load the buffers more than the estimate does, so the
+# limit stands below the clock-pin limit of the repair.
+set group_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set group_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match "*$clock_groups::free_suffix" [$inst getName]]} {
+    lappend group_buffers $inst
+  }
+}
+for {set round 1} {$round <= 4} {incr round} {
+  estimate_parasitics -placement
+  set larger 0
+  set worst 0.0
+  foreach inst $group_buffers {
+    set slew [load_slew $inst]
+    set size [lsearch $group_sizes [[$inst getMaster] getName]]
+    if {$slew > $::env(FREE_GROUP_SLEW_NS) && $size < [llength $group_sizes] - 1} {
+      $inst swapMaster [[ord::get_db] findMaster [lindex $group_sizes [expr {$size + 1}]]]
+      incr larger
+    }
+    set worst [expr {max($worst, $slew)}]
+  }
+  utl::info FLW 35 [format "Free-running group sizing round %d: %d buffers, worst load slew %.3f ns, %d made larger." \
+    $round [llength $group_buffers] $worst $larger]
+  if {!$larger} {
+    break
+  }
+}
+set counts [dict create]
+foreach inst $group_buffers {
+  dict incr counts [[$inst getMaster] getName]
+}
+utl::info FLW 36 "Free-running group buffers: $counts."
+detailed_placement
+
+# ---------------------------------------------------------------------------
 # Group balancing
 # ---------------------------------------------------------------------------
 
