@@ -109,19 +109,21 @@ own-checks: scan-shift four-state clock-report power-ratio
 # Hand-off views
 # ---------------------------------------------------------------------------
 
-# One timing view per session and corner, so that neither takes the other's delays
+# One timing view per session and corner, so that no corner takes another's
+# delays, from the functional constraints without driving cells
 HANDOFF = build/handoff
 
 views: gds
-	$(ORFS) do-generate_abstract CORNERS=slow
-	$(ORFS) do-generate_abstract CORNERS=fast
+	for corner in slow typ fast; do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    CORNERS=$$corner VIEW_CORNER=$$corner VIEW_SDC=$(CURDIR)/constraints/views.sdc || exit 1; \
+	done
 	mkdir -p $(HANDOFF)
 	cp $(RESULTS)/6_final.gds $(HANDOFF)/tikopia_suu.gds
 	cp $(FINAL_V) $(HANDOFF)/tikopia_suu.v
 	cp $(FINAL_SPEF) $(HANDOFF)/tikopia_suu.spef
 	cp $(RESULTS)/tikopia_suu.lef $(HANDOFF)/tikopia_suu.lef
-	cp $(RESULTS)/tikopia_suu_slow.lib $(HANDOFF)/tikopia_suu_slow.lib
-	cp $(RESULTS)/tikopia_suu_fast.lib $(HANDOFF)/tikopia_suu_fast.lib
+	for corner in slow typ fast; do cp $(RESULTS)/tikopia_suu_$$corner.lib $(HANDOFF)/; done
 	cp constraints/func.sdc constraints/shift.sdc constraints/common.tcl $(HANDOFF)/
 
 # ---------------------------------------------------------------------------

@@ -18,7 +18,10 @@ set_timing_derate -late  1.05 -net_delay
 # Drivers and loads
 # ---------------------------------------------------------------------------
 
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The hand-off views are written without drivers (views.sdc)
+if {![info exists views_without_drivers]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 # ---------------------------------------------------------------------------
