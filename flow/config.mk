@@ -108,11 +108,16 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/eco.tcl
 export ECO_SETUP_MARGINS_NS  = 0.05 0.05 0.40 0.0
 export ECO_HOLD_MARGIN_NS    = 0.05
-# Clock pins over this slew at the slow corner get a buffer beside them; the
+# Clock pins over this slew at the slow corner get a larger driver, else a
+# buffer beside them; the
 # limit is 150 ps at the typical corner, where wire-bound slews are 10% less
 export CLOCK_PIN_SLEW_NS     = 0.15
 # Port buffers farther than this from their pins are moved beside them
 export PORT_BUFFER_REACH_UM  = 100
+# and an output port's buffer so moved becomes at least this cell (gate area)
+export OUTPUT_PORT_BUFFER    = sg13g2_buf_8
+# Antenna check, repair and route after each ECO round's route, at most
+export ECO_ANTENNA_PASSES    = 3
 export ECO_FILL_CELLS        = $(FILL_CELLS)
 
 # ---------------------------------------------------------------------------

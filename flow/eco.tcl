@@ -61,9 +61,19 @@ proc net_signatures {} {
 # towards their logic, and a buffer 600 um from its pin drives 0.42 pF into a
 # limit of 0.3; moved, the long wire is on the logic side, where the repair
 # below splits it.
+#
+# An output port's buffer then ends a long wire at its input, and becomes an
+# OUTPUT_PORT_BUFFER for the gate area that the antenna rule counts. In run
+# clean_8b6e805 the sg13g2_buf_2 of m_depth_tlast saw 300.75 times its gate
+# area (0.213 um2) of Metal2 on one piece, against a limit of 200. The five
+# diodes that repair_antennas had put on the net got no credit on Metal2
+# (the required ratio stayed 200 there, and was 254,496 on Metal3): the route
+# joins them to a second Metal2 piece, which meets the first only at the pin.
+# An sg13g2_buf_8 has 0.725 um2.
 proc move_port_buffers {reach} {
   set core [$::block getCoreArea]
   set moved 0
+  set enlarged 0
   foreach bterm [$::block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
@@ -80,6 +90,10 @@ proc move_port_buffers {reach} {
     if {[ord::dbu_to_microns [expr {abs($x - $px) + abs($y - $py)}]] <= $reach} {
       continue
     }
+    if {[$bterm getIoType] eq "OUTPUT" && [[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} {
+      $inst swapMaster [[ord::get_db] findMaster $::env(OUTPUT_PORT_BUFFER)]
+      incr enlarged
+    }
     set master [$inst getMaster]
     set x [expr {min(max($px, [$core xMin]), [$core xMax] - [$master getWidth])}]
     set y [expr {min(max($py, [$core yMin]), [$core yMax] - [$master getHeight])}]
@@ -87,7 +101,7 @@ proc move_port_buffers {reach} {
     $inst setPlacementStatus PLACED
     incr moved
   }
-  utl::info FLW 32 "ECO: $moved port buffers moved beside their pins."
+  utl::info FLW 32 "ECO: $moved port buffers moved beside their pins, $enlarged of them made larger."
 }
 
 # Nets that repair_design leaves over the slew or capacitance limit, as the
@@ -209,7 +223,16 @@ proc eco_round {round margin} {
   global_route -end_incremental
   set arguments [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 -or_seed $::env(OR_SEED)]
   detailed_route {*}$arguments
-  if {[repair_antennas]} {
+
+  # The route that connects the diodes can leave or make violations, so the
+  # check is repeated after it, as the stock flow's detailed-routing step does
+  for {set pass 1} {$pass <= $::env(ECO_ANTENNA_PASSES)} {incr pass} {
+    set violations [check_antennas]
+    utl::info FLW 37 "ECO round $round: antenna pass $pass, $violations nets over the antenna rule."
+    if {!$violations} {
+      break
+    }
+    repair_antennas
     detailed_route {*}$arguments
   }
 
@@ -249,3 +272,4 @@ foreach margin $::env(ECO_SETUP_MARGINS_NS) {
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 extract_corners $::env(RESULTS_DIR)/6_1_fill.odb
 report_state "result"
+utl::info FLW 38 "ECO result: [check_antennas] nets over the antenna rule."
