@@ -12,7 +12,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 export TMPDIR := /tmp
 
 .PHONY: synth floorplan global-place place cts route gds signoff early checks floorplan-check place-report picture \
-        scan-shift four-state clock-report power-ratio views own-checks routed-picture
+        scan-shift four-state clock-report power-ratio views own-checks routed-picture \
+        mutant-proofs
 
 # ---------------------------------------------------------------------------
 # Stages
@@ -104,6 +105,11 @@ power-ratio: gds
 	scripts/power_ratio.sh $(FINAL_V) $(FINAL_ODB) $(FINAL_SPEF)
 
 own-checks: scan-shift four-state clock-report power-ratio
+
+# Equivalence of the surviving mutants at the level that reaches the ports
+mutant-proofs:
+	scripts/mutant_proofs.sh
+	scripts/mutant_proofs.sh --check-fails --work build/mutant_proofs_check | tee /dev/stderr | grep -q ': differs at'
 
 # ---------------------------------------------------------------------------
 # Hand-off views

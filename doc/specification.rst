@@ -682,12 +682,18 @@ than for speed. After the tree, flow/post_cts.tcl makes these changes in order:
    the next larger of sg13g2_buf_8 and sg13g2_buf_16 where a load's slew at the
    slow corner is over 0.25 ns (TRUNK_SLEW_NS), until none is or the buffer is
    the largest.
-5. The latest mean register arrival of any gated group, before any delay is
+5. Each free-running group's buffer becomes the next larger of sg13g2_buf_4,
+   _8 and _16 while a load's slew at the slow corner, as estimated from
+   placement, is over 0.10 ns (FREE_GROUP_SLEW_NS). With an sg13g2_buf_2 for
+   every group, 25 of 37 groups were over 0.15 ns at this estimate, and the
+   routed-database repair split them with buffers that made their flops about
+   0.35 ns later (record 10).
+6. The latest mean register arrival of any gated group, before any delay is
    added, becomes the target of its clock.
-6. Each SRAM clock pin is taken from the nearest trunk net that still has room
+7. Each SRAM clock pin is taken from the nearest trunk net that still has room
    for a load and arrives early enough, through an sg13g2_buf_16 beside that
    net's driver.
-7. Each group's mean is brought to the target, and each SRAM to 0.5 ns ahead of
+8. Each group's mean is brought to the target, and each SRAM to 0.5 ns ahead of
    it, to within 0.05 ns, by a chain of delay cells. Below a gate the chain
    stands between the gate and its leaf tree, so that it switches only while
    the gate is open; for a free-running group and an SRAM it stands ahead of
@@ -696,10 +702,12 @@ than for speed. After the tree, flow/post_cts.tcl makes these changes in order:
 The SDC is then read again, so that port budgets follow the built tree, and
 setup and hold are repaired at the slow and fast corners. After routing, the
 fill stage's hook (flow/eco.tcl) extracts the parasitics as sign-off does and
-repairs slew, capacitance, setup and hold on the routed database, and gives
-each register or SRAM clock pin whose slew is over 0.15 ns at the slow corner
-(CLOCK_PIN_SLEW_NS; the limit is 150 ps at typical) a buffer of its own beside
-it, routing again every net it touched.
+repairs slew, capacitance, setup and hold on the routed database. Where a
+register or SRAM clock pin's slew is over 0.15 ns at the slow corner
+(CLOCK_PIN_SLEW_NS; the limit is 150 ps at typical), the net's driver, if an
+sg13g2_buf_2, _4 or _8, becomes the next larger until the pins are within the
+limit, and pins still over it get a buffer of their own beside them. Every net
+that the repair touched is routed again.
 
 scripts/trunk_power.tcl estimates the power of the part of the tree that
 switches in idle, with placement parasitics at the typical corner, to compare

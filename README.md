@@ -124,6 +124,7 @@ flat level.
 | `scripts/clock_report.tcl` (`make clock-report`) | Insertion delay and skew per register group, SRAM clock lead, gated-flop share | figures above (clean_8b6e805) |
 | `scripts/power_ratio.sh` (`make power-ratio`) | Idle-to-load standard-cell power from the workload's windows on the final netlist, split by kind of instance | fails: 30.7% (clean_8b6e805); 34.7% (cts9x) and 46.6% (runs/07) for the earlier trees |
 | `scripts/trunk_power.tcl` | Estimate of the clock power that switches in idle, with placement parasitics, to compare trees before routing | an estimate, not a check (runs/09) |
+| `scripts/mutant_proofs.sh` (`make mutant-proofs`) | Equivalence of the three surviving mutants at the level that reaches the ports, by k-induction | three proved (LANES 8, under the assumptions in Open items); `--check-fails` reports the caught mutant as differing |
 | `tb/run_lanes.sh` | Bench at LANES 8 and 32 with assertions on | run by hand |
 
 `scripts/signoff.sh` runs the power benches beside the sign-off command, then
@@ -156,13 +157,21 @@ passing line (build/logs/signoff_summary.txt).
   on one core in an earlier run without ending, and were not run.
 - The hand-off Liberty views are written from the flow's SDC, which sets a
   driving cell on every input, so their arcs include that cell's delay.
-- Three mutant survivors: `block_winner.v:65` (pair_valid without reset,
-  cleared at the first clock inside any reset, which the reset synchronizer
-  always gives), `phase_delay.v:35` (read-ahead two pixels later, which matters
-  only for a frame that ends before its 24th pixel, whose output is all fill),
-  and `subpixel_divider.v:55` (a shift at start that leaves the register before
-  its result is used). No test is known that shows them at a port; the
-  sign-off command's proof did not decide them, and no proof of ours was run.
+- Three mutant survivors of the sign-off command's draw have no test, since
+  none can show them at a port: `scripts/mutant_proofs.sh` (`make
+  mutant-proofs`, about 9 minutes, not in CI) proves each equivalent by
+  k-induction on a miter of the original and the mutant, from the end of a
+  reset of 3 cycles. `block_winner.v:65` (pair_valid without reset) is proved
+  at u_block_winner's outputs, assuming final_go low during reset, which the
+  RTL gives. `subpixel_divider.v:55` differs at the divider's own outputs and
+  is proved equal at u_block_winner's, under block_winner's own assertion that
+  blocks come at least 32 cycles apart. `phase_delay.v:35` differs at
+  phase_delay's outputs (a frame of 21 pixels) and is proved equal at
+  u_unwrap's, under written rules on the slot bus (slot spacing, errors before
+  the 32nd pixel in row 0, D and the frame size in range) that no proof of ours
+  covers. Only LANES = 8 is proved, with ideal clock gates and the kit's
+  behavioural SRAM model. With `--check-fails` the script takes a mutant that
+  the bench catches (`depth_divider.v:99`) and reports it as differing.
 - The SRAM wrapper drives A_REN through an inverter and A_MEN through an AND
   with scan_mode, so two SRAM inputs are one gate from their flops.
 - The bench's twelve runs take 25 to 35 s of CPU together, close to the 40 s
