@@ -109,7 +109,10 @@ own-checks: scan-shift four-state clock-report power-ratio
 # Equivalence of the surviving mutants at the level that reaches the ports
 mutant-proofs:
 	scripts/mutant_proofs.sh
-	scripts/mutant_proofs.sh --check-fails --work build/mutant_proofs_check | tee /dev/stderr | grep -q ': differs at'
+	mkdir -p build
+	scripts/mutant_proofs.sh --check-fails --work build/mutant_proofs_check > build/mutant_proofs_check.txt || true
+	cat build/mutant_proofs_check.txt
+	grep -q ': differs at' build/mutant_proofs_check.txt
 
 # ---------------------------------------------------------------------------
 # Hand-off views

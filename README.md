@@ -106,8 +106,11 @@ the IHP SG13G2 PDK with its SRAM views in `$PDK_ROOT`. Nothing else is fetched.
 restarting from the one whose inputs changed. `make signoff` builds from a
 clean checkout to GDS and runs `scripts/signoff.sh`: the whole
 `signoff run signoff/tikopia_suu.toml`, then every own check and the hand-off
-views (`make views`: GDS, netlist, LEF, Liberty at slow and fast, SPEF, SDC in
-`build/handoff`). The build folder is `build/`.
+views (`make views`: GDS, netlist, LEF, SPEF, SDC, and Liberty at slow,
+typical and fast in `build/handoff`). Each Liberty view is written in an
+OpenROAD session of its own with only its corner loaded, from the functional
+constraints without driving cells (`constraints/views.sdc`) and that corner's
+own extraction. The build folder is `build/`.
 
 ## Own checks
 
@@ -155,8 +158,6 @@ passing line (build/logs/signoff_summary.txt).
 - The DRC verdict covers the kit's main rules, as a release run of a block of
   over 10,000 cells takes them. The extra rules ran for over 2.5 hours of CPU
   on one core in an earlier run without ending, and were not run.
-- The hand-off Liberty views are written from the flow's SDC, which sets a
-  driving cell on every input, so their arcs include that cell's delay.
 - Three mutant survivors of the sign-off command's draw have no test, since
   none can show them at a port: `scripts/mutant_proofs.sh` (`make
   mutant-proofs`, about 9 minutes, not in CI) proves each equivalent by
