@@ -250,11 +250,12 @@ proc eco_round {round margin} {
 # repairs with the next setup margin of ECO_SETUP_MARGINS_NS, with the
 # parasitics extracted after the round before. A round also runs while slew or
 # capacitance violations are left, which the previous round's new routes can
-# bring; the last margins are 0 for such rounds. On run r10 the fourth round's
-# repair drove nine reset loads 500 um apart from one new sg13g2_buf_1
-# (0.32 pF routed) and left recovery at -1.23 ns with no round after it, so
-# two more rounds of margin 0 stand at the end of the list. A run that ends
-# clean earlier never reaches them.
+# bring; the last margin is 0 for such a round.
+#
+# A resized cell's output net loses its extracted parasitics, and the resizer
+# then judges it by wire-load models (EST-0027). On run r10 three upsized
+# cells took the repair's worst slack from -1.49 to +0.13 ns while the routed
+# result stayed at -1.23 ns, in each of two further rounds.
 source $::env(FLOW_DIR)/clock_groups.tcl
 set database $::env(RESULTS_DIR)/5_route.odb
 set round 0
