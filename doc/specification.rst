@@ -515,7 +515,8 @@ from an earlier tap of the tree, about 0.5 ns ahead of their I/O flops. That
 leaves at most about 0.35 ns of hold to fill and widens the read budget of 6.2
 to about 1.5 to 1.7 ns. These figures are estimates from the Liberty tables.
 The tree of section 7.5 took the SRAM clocks 0.47 to 0.55 ns early on its
-first routed database and 0.35 to 0.63 ns on run clean_8b6e805 (record 09). In
+first routed database, 0.35 to 0.63 ns on run clean_8b6e805 (record 09) and
+0.31 to 0.70 ns on run clean_a777694 (record 10). In
 the clock tree runs of record 06 this cut the hold buffers after the tree from
 1,439 to 162.
 
@@ -727,14 +728,14 @@ cells behind the gates and no dummy loads, and run cts10 also takes the
 free-running flops out of the tree builder's nets (record 09). The trunk
 buffers include the SRAM taps and port buffers.
 
-On the routed tree of run cts10's scripts (run clean_8b6e805 of record 09,
-flow extraction, slow corner), the clk registers have a mean insertion delay of
-2.86 ns (2.60 to 3.44 ns), hclk's 1.25 ns (1.22 to 1.46 ns), and the seven
-SRAM clocks come 0.35 to 0.63 ns ahead of their I/O flops.
-scripts/clock_report.tcl gives these figures per group. The clk spread of
-0.84 ns is wider than the 0.33 ns of the first routed tree (run cts8); its
-cause has not been analysed, and it leaves the port skew over its limit on two
-registers (record 09).
+On the routed tree of run clean_a777694 (record 10, flow extraction, slow
+corner), the clk registers have a mean insertion delay of 2.88 ns (2.65 to
+3.23 ns), hclk's 1.25 ns (1.22 to 1.28 ns), and the seven SRAM clocks come
+0.31 to 0.70 ns ahead of their I/O flops. scripts/clock_report.tcl gives these
+figures per group. The clk spread was 0.84 ns on run clean_8b6e805 (record
+09), where the routed-database repair had split 29 free-running group nets
+with slew buffers of about 0.35 ns each; with the group buffers sized it is
+0.58 ns, and the sign-off port skew 0.232 ns against 0.5.
 
 8. Power and clock gating
 =========================
@@ -814,24 +815,24 @@ register (35 flops) to the free clock. scripts/clock_report.tcl finds 9,745 of
 scripts/power_ratio.sh simulates the workload run on the final netlist with
 cell models from the Liberty functions and reads each window's activity with
 the extracted parasitics at the typical corner. It splits each window's power
-by kind of instance. Three trees were measured so, each on its own routed
-database:
+by kind of instance. Three trees, and the third with its group buffers
+sized (record 10), were measured so, each on its own routed database:
 
-=============================== ========== ========== ==============
-Tree                            First      Sized      Free flops
-                                (record 07) trunk      grouped
-=============================== ========== ========== ==============
-Run                             first      cts9x      clean_8b6e805
+=============================== =========== ========== ============== ==============
+Tree                            First       Sized      Free flops     Group buffers
+                                (record 07)  trunk      grouped        sized
+=============================== =========== ========== ============== ==============
+Run                             first       cts9x      clean_8b6e805  clean_a777694
                                 routed
-Idle window (mW)                9.88       5.94       4.95
-Load window (mW)                21.20      17.12      16.16
-Idle to load                    46.6%      34.7%      30.7%
-Idle: clock buffers (mW)        5.37       2.97       2.73
-Idle: balancing delay cells     2.92       1.21       0.47
-Idle: clock gates               0.44       0.42       0.42
-Idle: flops                     1.14       1.32       1.32
-Idle: other logic               0.02       0.02       0.02
-=============================== ========== ========== ==============
+Idle window (mW)                9.88        5.94       4.95           4.99
+Load window (mW)                21.20       17.12      16.16          16.19
+Idle to load                    46.6%       34.7%      30.7%          30.8%
+Idle: clock buffers (mW)        5.37        2.97       2.73           2.69
+Idle: balancing delay cells     2.92        1.21       0.47           0.54
+Idle: clock gates               0.44        0.42       0.42           0.42
+Idle: flops                     1.14        1.32       1.32           1.32
+Idle: other logic               0.02        0.02       0.02           0.02
+=============================== =========== ========== ============== ==============
 
 The first tree built its trunk of the tree builder's sg13g2_buf_16 and stood
 its balancing delay cells ahead of the gates, so that both toggled while every
@@ -850,5 +851,6 @@ flops' clock pins and the gates' clock pins alone draw 1.74 mW, 10.8% of the
 load window's power, before any trunk: the 273 free-running flops and the 250
 gates are the frozen RTL's. The trunk and group buffers that reach them draw
 2.73 mW and the delay cells that balance the free-running groups and the SRAMs
-0.47 mW. A lower figure would need fewer free-running flops or gates, which is
+0.47 mW. Sizing the group buffers for clock-pin slew (record 10) moved the
+ratio from 30.7% to 30.8%. A lower figure would need fewer free-running flops or gates, which is
 an RTL change after freeze, or a trunk that reaches the gates with less wire.

@@ -27,6 +27,8 @@ Rec Commit     Stage          LANES  WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC 
 09  1056952    clock tree     8      +0.016    0.000     repaired  n/a      n/a   n/a
 09  0e3d89c    clock tree     8      +0.008    0.000     repaired  n/a      n/a   n/a
 09  8b6e805    GDS, sign-off  8      +0.354    0.000     +0.050    0        0     n/a
+10  a777694    GDS, ECO       8      -1.234    n/a       +0.050    0        n/a   n/a
+10  a777694    GDS, sign-off  8      +0.114    0.000     +0.046    0        0     n/a
 === ========== ============== ====== ========= ========= ========= ======== ===== =========
 
 Placement figures use estimated parasitics and ideal clocks; hold at
@@ -36,4 +38,6 @@ hold). Record 06 is run cts8, the last clock tree run before routing. The area
 of records 07 and 08 was not read. Record 09's clock tree rows are runs cts9
 and cts10 on the placement of run full2; its last row is run clean_8b6e805,
 with the sign-off command's slack, and DRC as the kit's
-main rules.
+main rules. Record 10's rows are development run r10 (placement of
+clean_8b6e805, flow extraction, recovery slack; TNS not read) and run
+clean_a777694 with the sign-off command's slack.

@@ -10,63 +10,56 @@ slow corner, with LANES = 8 Hamming lanes.
 
 ![Routed design, Metal2 to TopMetal1](doc/layout.png)
 
-The picture shows the routed design of run clean_8b6e805 (runs/09), drawn from
-its GDS by `flow/gds_image.py`: the census SRAM pair at the north-west, the
-phase pair at the north-east, the cost SRAMs at the south-west, and the search,
-block sums and winner between them. `doc/placement.png` shows the placed cells
-of an earlier run.
+The picture shows the routed design of run clean_a777694 (runs/10), drawn
+from its GDS by `flow/gds_image.py`: the census SRAM pair at the north-west,
+the phase pair at the north-east, the cost SRAMs at the south-west, and the
+search, block sums and winner between them. `doc/placement.png` shows the
+placed cells of an earlier run.
 
 ## Status
 
 The RTL is **frozen** at commit 001d714, and the outline with it: core
 2,486.40 x 1,648.08 um, die 2,506.56 x 1,670.76 um (run full2, runs/08).
 
-The design is **not signed off**. `make signoff` ran from a clean clone (run
-clean_8b6e805, runs/09: the stages up to routing at commit c449b1b, whose
-inputs to them are those of 8b6e805, and from the routed-database repair on at
-8b6e805) and reached GDS with a verdict on every check. The sign-off command
-passed 25 checks, among them setup and hold in both modes at every corner,
-DRC (the kit's main rules) and LVS. It failed electrical, antenna and record,
-and left clocks open:
-
-- electrical: every slew, capacitance and fanout item passed; the check failed
-  only because its pending row had nothing left to cover, and the row is now
-  removed;
-- antenna: one net, m_depth_tlast's port buffer input, at a ratio of 300.75
-  against 200;
-- clocks: port skew 0.538 ns against 0.5 on 2 of 83 clk port registers;
-- record: `runs/signoff.csv` had no row yet. It is now written from that
-  run's results (run record_8b6e805, `--record`).
-
-The idle-to-load power ratio misses its target (30.7% against 15%). The
-antenna, clocks and power misses stand in `signoff/pending`.
+The design is **not signed off**: the idle-to-load power ratio misses its
+target (30.8% against 15%), and DRC was judged on the kit's main rules only. `make signoff` ran from a clean clone
+(run clean_a777694, runs/10: commit a777694, brought to 4e71aec before the
+sign-off step, which changes no input of the flow) and reached GDS with a
+verdict on every check. The sign-off command passed 28 checks, among them
+setup and hold in both modes at every corner, clocks (port skew 0.232 ns),
+electrical, antenna (no net), DRC (the kit's main rules) and LVS. It failed
+only record, whose csv still held the previous run's setup slack (0.354 ns
+against 0.114); the csv was then written from the same results (run
+record_a777694, `--record`), and that run of the whole command gave SIGNOFF PASS
+(29 checks passed, record not compared while it writes). The power miss stands in
+`signoff/pending`.
 
 The targets are listed against the latest measured results below. All figures
-are of run clean_8b6e805 unless another run is named.
+are of run clean_a777694 unless another run is named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner, 8.51 ns, func and shift | >= 0 | +0.354 ns (func, slow) | clean_8b6e805 |
-| Hold, slow, typical and fast | >= 0 | +0.050 ns | clean_8b6e805 |
-| Slew, capacitance, fanout | Liberty and kit limits | met | clean_8b6e805 |
-| Clock-pin slew, typical | <= 150 ps | 100.5 ps | clean_8b6e805 |
-| Port skew, clk, slow | <= 0.5 ns | 0.538 ns on 2 of 83 port registers | clean_8b6e805 |
-| Antenna ratio | <= 200 | 300.75 on 1 net | clean_8b6e805 |
-| DRC (main rules), LVS | clean | both pass; the kit's extra rules not run | clean_8b6e805 |
+| Setup, slow corner, 8.51 ns, func and shift | >= 0 | +0.114 ns (func, slow) | clean_a777694 |
+| Hold, slow, typical and fast | >= 0 | +0.046 ns | clean_a777694 |
+| Slew, capacitance, fanout | Liberty and kit limits | met (worst 298.4 of 300 fF) | clean_a777694 |
+| Clock-pin slew, typical | <= 150 ps | 95.2 ps | clean_a777694 |
+| Port skew, clk and hclk, slow | <= 0.5 ns, 0.6 ns | 0.232 ns, 0.030 ns | clean_a777694 |
+| Antenna ratio | <= 200 | no net over | clean_a777694 |
+| DRC (main rules), LVS | clean | both pass; the kit's extra rules not run | clean_a777694 |
 | Throughput, workload run | >= 9.2 Mpixel/s | 12.966 Mpixel/s | bench workload |
-| Size | about 31,000 cells | 30,541 cells (sign-off count), 10,018 flops | clean_8b6e805 |
-| Starting utilization | 46% | 45.81% | runs/08, full2 |
-| Outline | 1.5:1 | 1.5003:1 | runs/08, full2 |
-| Bench, coverage | all pass, 90% | 16 of 16 bench items; lines 99.8%, branches 98.7% | clean_8b6e805 |
-| Mutants | 26 of 30, 14 of 20 control | passes | clean_8b6e805 |
-| Gate-level bench | every run | 24 of 24 items pass (synthesized and final netlists) | clean_8b6e805 |
-| Static IR drop | 3% per rail | 0.07% (0.85 mV) | clean_8b6e805 |
-| Scan chains | 8, clk chains within 5% | 7 x 1,396-1,397 clk flops, 241 hclk flops; shift simulation passes, and fails on the broken netlist | clean_8b6e805 |
-| SRAM clocks ahead of I/O flops | about 0.5 ns | 0.35 to 0.63 ns | clean_8b6e805 |
-| Flops behind clock gates | >= 90% | 97.3% (9,745 of 10,018) | clean_8b6e805 |
-| Idle to load standard-cell power | <= 15% | 30.7% (4.95 of 16.16 mW, typical) | clean_8b6e805 |
-| Workload power (sign-off) | recorded | 21.6 mW, of it 7.2 mW clock and 5.4 mW SRAM (typical) | clean_8b6e805 |
-| Clock latency, skew | recorded | clk insertion 2.60 to 3.44 ns, mean 2.86 ns; hclk 1.22 to 1.46 ns, mean 1.25 ns (slow, flow extraction) | clean_8b6e805 |
+| Size | about 31,000 cells | 30,541 cells (sign-off count), 10,018 flops | clean_a777694 |
+| Starting utilization | 46% | 45.81% | clean_a777694 |
+| Outline | 1.5:1 | 1.5003:1 | clean_a777694 |
+| Bench, coverage | all pass, 90% | every bench item; lines 99.8%, branches 98.7% | clean_a777694 |
+| Mutants | 85% of all, 70% of control | 29 of 30, 18 of 20; the three survivors proved equivalent by `scripts/mutant_proofs.sh` | clean_a777694 |
+| Gate-level bench | every run | passes on the synthesized and final netlists | clean_a777694 |
+| Static IR drop | 3% per rail | 0.071% (0.85 mV) | clean_a777694 |
+| Scan chains | 8, clk chains within 5% | 7 x 1,396-1,397 clk flops, 241 hclk flops; shift simulation passes, and fails on the broken netlist | clean_a777694 |
+| SRAM clocks ahead of I/O flops | about 0.5 ns | 0.31 to 0.70 ns | clean_a777694 |
+| Flops behind clock gates | >= 90% | 97.3% (9,745 of 10,018) | clean_a777694 |
+| Idle to load standard-cell power | <= 15% | 30.8% (4.99 of 16.19 mW, typical) | clean_a777694 |
+| Workload power (sign-off) | recorded | 21.67 mW (typical) | clean_a777694 |
+| Clock latency, skew | recorded | clk insertion 2.65 to 3.23 ns, mean 2.88 ns; hclk 1.22 to 1.28 ns, mean 1.25 ns (slow, flow extraction) | clean_a777694 |
 
 ## Test command
 
@@ -122,10 +115,10 @@ flat level.
 |---|---|---|
 | `flow/checks.tcl` (`make checks`) | Constraints, SRAMs, supplies of the placed design, both modes | passes, in CI |
 | `scripts/check_floorplan.tcl` | Utilization, aspect, keep-outs, pin sides, macro orientation, routing layers, scan chains | passes, in CI |
-| `scripts/scan_shift.sh` (`make scan-shift`) | A pattern through every chain of the final netlist in Icarus, chain lengths and balance; with `--broken` it must fail | passes, and fails on the broken netlist (clean_8b6e805) |
-| `scripts/four_state.sh` (`make four-state`) | No unknown control output for 200 cycles after reset, RTL and final netlist | passes (clean_8b6e805); failed once on the RTL before TUSER and TLAST were reset |
-| `scripts/clock_report.tcl` (`make clock-report`) | Insertion delay and skew per register group, SRAM clock lead, gated-flop share | figures above (clean_8b6e805) |
-| `scripts/power_ratio.sh` (`make power-ratio`) | Idle-to-load standard-cell power from the workload's windows on the final netlist, split by kind of instance | fails: 30.7% (clean_8b6e805); 34.7% (cts9x) and 46.6% (runs/07) for the earlier trees |
+| `scripts/scan_shift.sh` (`make scan-shift`) | A pattern through every chain of the final netlist in Icarus, chain lengths and balance; with `--broken` it must fail | passes, and fails on the broken netlist (clean_a777694) |
+| `scripts/four_state.sh` (`make four-state`) | No unknown control output for 200 cycles after reset, RTL and final netlist | passes (clean_a777694); failed once on the RTL before TUSER and TLAST were reset |
+| `scripts/clock_report.tcl` (`make clock-report`) | Insertion delay and skew per register group, SRAM clock lead, gated-flop share | figures above (clean_a777694) |
+| `scripts/power_ratio.sh` (`make power-ratio`) | Idle-to-load standard-cell power from the workload's windows on the final netlist, split by kind of instance | fails: 30.8% (clean_a777694); 30.7% (clean_8b6e805), 34.7% (cts9x) and 46.6% (runs/07) for the earlier trees |
 | `scripts/trunk_power.tcl` | Estimate of the clock power that switches in idle, with placement parasitics, to compare trees before routing | an estimate, not a check (runs/09) |
 | `scripts/mutant_proofs.sh` (`make mutant-proofs`) | Equivalence of the three surviving mutants at the level that reaches the ports, by k-induction | three proved (LANES 8, under the assumptions in Open items); `--check-fails` reports the caught mutant as differing |
 | `tb/run_lanes.sh` | Bench at LANES 8 and 32 with assertions on | run by hand |
@@ -136,23 +129,22 @@ passing line (build/logs/signoff_summary.txt).
 
 ## Open items
 
-- Idle power: 30.7% (4.95 of 16.16 mW, typical) against 15%. Three trees were measured
+- Idle power: 30.8% (4.99 of 16.19 mW, typical) against 15%. Three trees were measured
   (specification, section 8.3; runs/09); the floor is set by what the
   frozen RTL runs free in idle: 273 free-running flops, the 250 gates' clock
-  pins, and the trunk and balancing cells that reach them.
-- Antenna: one net (net10823, into m_depth_tlast's port buffer) at a ratio of
-  300.75 against 200, made long when the routed-database repair moved that
-  buffer to its pin. Each repair round runs repair_antennas once after its
-  route and does not look again after the route that connects the diodes. In
-  a scratch session on the final database, repair_antennas inserted a diode on
-  that net, but the detailed_route that followed left the violation in place;
-  why was not found. Checking and repeating inside the repair, as the stock
-  flow's detailed-routing step does, is the next change.
-- Port skew: two clk port registers of free-running group 30 (u_unwrap.c_valid
-  among them) are 0.538 ns from the port registers' mean, against 0.5.
+  pins, and the trunk and balancing cells that reach them. The larger
+  free-running group buffers of runs/10 switch in idle too.
+- The routed-database repair judges the nets of cells it resizes by wire-load
+  models (EST-0027), since a resized cell's output net loses its extracted
+  parasitics. On development run r10 (runs/10) this left -1.23 ns of recovery
+  slack after the last round, and two further rounds (run r10b) estimated
+  +0.13 and +0.05 ns and routed to -1.54 ns. The clean run ended clean after
+  round 3 (+0.114 ns at sign-off), but a run on other inputs can end so. Not
+  yet changed.
 - The flow's own slack counts scan_en timed at the functional period (so that
   shift paths get hold repair), which is not a sign-off mode. After the port
-  buffers moved, those paths were the flow's worst (-1.59 ns before round 2)
+  buffers moved, those paths were the flow's worst on run clean_8b6e805 (-1.59 ns
+  before round 2)
   while func setup at slow stayed above +0.35 ns, so the repair spent rounds
   on them.
 - The DRC verdict covers the kit's main rules, as a release run of a block of
