@@ -210,3 +210,7 @@ Idle to load power                 30.7%          30.8%
 
 Setup fell by 0.24 ns, since the repair stopped once clean after its third
 round, whose margin of 0.40 ns the route took back.
+
+A trial of `.ci/run` in a clean clone of commit af6fe52 with an empty HOME
+passed in 758 s (sign-off subset 233 s, flow to placement 418 s, flow checks
+71 s, early 28 s, floorplan check 8 s).

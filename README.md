@@ -69,7 +69,7 @@ It runs the sign-off command's lock, design, bench, mutant and coverage checks,
 the flow through placement with its checks (unconstrained endpoints,
 constraints that match nothing, illegal macros, unconnected supplies),
 `signoff run --early` on the placed database, and the floorplan and scan check.
-It takes about 17 minutes on 8 cores.
+It took 758 s in a clean clone of commit af6fe52 with an empty HOME.
 
 ## Tools
 
