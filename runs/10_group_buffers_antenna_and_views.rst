@@ -124,8 +124,23 @@ Each round's repair_timing upsized three cells, after which the resizer warned
 output net loses its extracted parasitics, so the repair judged those nets by
 wire-load models and saw its worst slack go from -1.49 to about +0.1 ns, while
 the routed wires stayed as they were. The extra rounds were taken out again
-(commit af6fe52). Keeping extracted or global-route parasitics on resized
-nets within a round is the change this calls for; it was not made or run.
+(commit af6fe52).
+
+Two scratch copies of the repair script, which were not committed, tried to
+give resized nets an estimate other than wire-load models, each for one round
+of margin 0 on r10's result (8 threads):
+
+- Run r10c called estimate_parasitics -global_routing after the incremental
+  global route and read the round's parasitics again. The incremental routes
+  on the loaded database miss pins (``EST-0026 Missing route to pin``), and
+  repair_design stopped with ``RSZ-0074 Failed to build tree from global
+  routes``, so the round changed nothing.
+- Run r10d called estimate_parasitics -placement ahead of read_spef. The
+  resizer refused the mix (``EST-0104 inconsistent parasitics state``), and
+  again nothing changed.
+
+The way the repair sees resized nets therefore stays as it was, and the item
+stays open.
 
 Clean run
 ---------

@@ -139,8 +139,10 @@ passing line (build/logs/signoff_summary.txt).
   parasitics. On development run r10 (runs/10) this left -1.23 ns of recovery
   slack after the last round, and two further rounds (run r10b) estimated
   +0.13 and +0.05 ns and routed to -1.54 ns. The clean run ended clean after
-  round 3 (+0.114 ns at sign-off), but a run on other inputs can end so. Not
-  yet changed.
+  round 3 (+0.114 ns at sign-off), but a run on other inputs can end so. Two
+  attempts to estimate those nets otherwise (global-route and placement
+  parasitics beside the extracted ones, runs r10c and r10d) were refused by
+  the resizer (RSZ-0074, EST-0104); the flow is unchanged.
 - The flow's own slack counts scan_en timed at the functional period (so that
   shift paths get hold repair), which is not a sign-off mode. After the port
   buffers moved, those paths were the flow's worst on run clean_8b6e805 (-1.59 ns
