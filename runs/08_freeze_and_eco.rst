@@ -81,7 +81,7 @@ Figure                              Value
 =================================== ==========================================
 clk insertion, slow                 2.01 to 2.60 ns, mean 2.27 ns
 hclk insertion, slow                1.07 to 1.19 ns, mean 1.11 ns
-SRAM clocks ahead of their I/O flops 0.38 to 0.50 ns
+SRAM clocks ahead of I/O flops      0.38 to 0.50 ns
 Flops behind clock gates            9,745 of 10,018 (97.3%)
 =================================== ==========================================
 

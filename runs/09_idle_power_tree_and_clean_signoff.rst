@@ -167,7 +167,7 @@ scan_shift.sh                       pass: 10,018 flops in 8 chains, clk chains
 four_state.sh                       pass, RTL and final netlist
 clk insertion, slow                 2.60 to 3.44 ns, mean 2.86 ns
 hclk insertion, slow                1.22 to 1.46 ns, mean 1.25 ns
-SRAM clocks ahead of their I/O flops 0.35 to 0.63 ns
+SRAM clocks ahead of I/O flops      0.35 to 0.63 ns
 Flops behind clock gates            9,745 of 10,018 (97.3%)
 Hand-off views (make views)         written: GDS, netlist, SPEF, LEF, Liberty
                                     at slow and fast, SDC
@@ -180,21 +180,21 @@ Idle power
 power_ratio.sh measured each tree on its own routed database (standard cells
 at typical, SRAMs left out):
 
-=============================== ========== ========== ==============
-Tree                            First      Sized      Free flops
-                                (record 07) trunk      grouped
-=============================== ========== ========== ==============
-Run                             first      cts9x      clean_8b6e805
+=============================== =========== ========== ==============
+Tree                            First       Sized      Free flops
+                                (record 07)  trunk      grouped
+=============================== =========== ========== ==============
+Run                             first       cts9x      clean_8b6e805
                                 routed
-Idle window (mW)                9.88       5.94       4.95
-Load window (mW)                21.20      17.12      16.16
-Idle to load                    46.6%      34.7%      30.7%
-Idle: clock buffers (mW)        5.37       2.97       2.73
-Idle: balancing delay cells     2.92       1.21       0.47
-Idle: clock gates               0.44       0.42       0.42
-Idle: flops                     1.14       1.32       1.32
-Idle: other logic               0.02       0.02       0.02
-=============================== ========== ========== ==============
+Idle window (mW)                9.88        5.94       4.95
+Load window (mW)                21.20       17.12      16.16
+Idle to load                    46.6%       34.7%      30.7%
+Idle: clock buffers (mW)        5.37        2.97       2.73
+Idle: balancing delay cells     2.92        1.21       0.47
+Idle: clock gates               0.44        0.42       0.42
+Idle: flops                     1.14        1.32       1.32
+Idle: other logic               0.02        0.02       0.02
+=============================== =========== ========== ==============
 
 The first column is record 07's database, its split read again from that
 run's activity with the split of commit 7a07ed5. Each change of tree lowered
