@@ -22,17 +22,18 @@ The RTL is **frozen** at commit 001d714, and the outline with it: core
 2,486.40 x 1,648.08 um, die 2,506.56 x 1,670.76 um (run full2, runs/08).
 
 The design is **not signed off**: the idle-to-load power ratio misses its
-target (30.8% against 15%), and DRC was judged on the kit's main rules only. `make signoff` ran from a clean clone
-(run clean_a777694, runs/10: commit a777694, brought to 4e71aec before the
-sign-off step, which changes no input of the flow) and reached GDS with a
-verdict on every check. The sign-off command passed 28 checks, among them
-setup and hold in both modes at every corner, clocks (port skew 0.232 ns),
-electrical, antenna (no net), DRC (the kit's main rules) and LVS. It failed
-only record, whose csv still held the previous run's setup slack (0.354 ns
-against 0.114); the csv was then written from the same results (run
-record_a777694, `--record`), and that run of the whole command gave SIGNOFF PASS
-(29 checks passed, record not compared while it writes). The power miss stands in
-`signoff/pending`.
+target (30.8% against 15%), and DRC was judged on the kit's main rules only.
+`make signoff` ran from a clean clone (run clean_a777694, runs/10: commit
+a777694, brought to 4e71aec before the sign-off step, which changes no input
+of the flow) and reached GDS with a verdict on every check. Later commits
+change no flow input either, only documents, comments and the proof script.
+The sign-off command passed 28 checks, among them setup and hold in both modes
+at every corner, clocks (port skew 0.232 ns), electrical, antenna (no net),
+DRC (the kit's main rules) and LVS. It failed only record, whose csv still
+held the previous run's setup slack (0.354 ns against 0.114). The csv was then
+written from the same results (run record_a777694, `--record`), and that run
+of the whole command gave SIGNOFF PASS (29 checks passed, record not compared
+while it writes). The power miss stands in `signoff/pending`.
 
 The targets are listed against the latest measured results below. All figures
 are of run clean_a777694 unless another run is named.
