@@ -14,6 +14,7 @@
     "rtl/phase_delay.v",
     "rtl/stream_input.v",
     "rtl/slot_control.v",
+    "rtl/wake_control.v",
     "rtl/settings_sync.v",
     "rtl/ahb_registers.v",
     "rtl/census.v",

@@ -49,16 +49,20 @@ export REMOVE_ABC_BUFFERS = 1
 # Floorplan
 # ---------------------------------------------------------------------------
 
-# Die and core follow from the synthesized area at 46% starting utilization
+# The outline frozen with the RTL: core 2,486.40 x 1,648.08 um, which gave
+# 46% starting utilization at 1.5:1, inside margins of 10.08 and 11.34 um
 export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/core_size.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export MAKE_TRACKS        = $(FLOW_DIR)/make_tracks.tcl
 export FASTROUTE_TCL      = $(FLOW_DIR)/fastroute.tcl
 export PDN_TCL            = $(FLOW_DIR)/pdn.tcl
 
+export CORE_WIDTH_UM      = 2486.40
+export CORE_HEIGHT_UM     = 1648.08
+export CORE_MARGIN_UM     = 10.08
+# The floorplan check holds the outline to these
 export TARGET_UTILIZATION = 0.46
 export CORE_ASPECT        = 1.5
-export CORE_MARGIN_UM     = 10.08
 export SRAM_CHANNEL_UM    = 200
 export SRAM_GAP_UM        = 10.08
 export SRAM_HALO_PIN_UM   = 10

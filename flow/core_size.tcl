@@ -1,5 +1,5 @@
 # ===========================================================================
-# core_size.tcl    die and core sized from the synthesized netlist
+# core_size.tcl    frozen die and core, and starting utilization
 # ===========================================================================
 
 # Starting utilization is the synthesized cells, each flop counted at the area
@@ -44,10 +44,9 @@ foreach inst [$block getInsts] {
 # Core and die
 # ---------------------------------------------------------------------------
 
-# The die is CORE_ASPECT wide to one high, with margins of whole sites at the
-# sides and whole rows at top and bottom. Then core width = aspect x core height
-# + 2 x (aspect x row margin - site margin), and with the core area A fixed the
-# core height h solves aspect x h^2 + 2 x (aspect x row margin - site margin) x h = A
+# The outline was frozen with the RTL (core CORE_WIDTH_UM x CORE_HEIGHT_UM),
+# so later netlists keep it and only the starting utilization moves. The
+# margins are whole sites at the sides and whole rows at top and bottom.
 foreach lib [$db getLibs] {
   if {[set site [$lib findSite $::env(PLACE_SITE)]] ne "NULL"} {
     set site_width [expr {[$site getWidth] / double($dbu)}]
@@ -55,14 +54,10 @@ foreach lib [$db getLibs] {
   }
 }
 
-set aspect      $::env(CORE_ASPECT)
 set side_margin [expr {ceil($::env(CORE_MARGIN_UM) / $site_width) * $site_width}]
 set end_margin  [expr {ceil($::env(CORE_MARGIN_UM) / $row_height) * $row_height}]
-set core_area   [expr {($cell_area + $macro_area) / $::env(TARGET_UTILIZATION)}]
-set widening    [expr {2.0 * ($aspect * $end_margin - $side_margin)}]
-set core_height [expr {(-$widening + sqrt($widening * $widening + 4.0 * $aspect * $core_area)) / (2.0 * $aspect)}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-set core_width  [expr {ceil(($aspect * $core_height + $widening) / $site_width) * $site_width}]
+set core_width  $::env(CORE_WIDTH_UM)
+set core_height $::env(CORE_HEIGHT_UM)
 set die_width   [expr {$core_width + 2.0 * $side_margin}]
 set die_height  [expr {$core_height + 2.0 * $end_margin}]
 

@@ -28,8 +28,9 @@ module ahb_registers (
     output reg  [13:0] settings_snapshot_range,
     output reg  [23:0] settings_snapshot_focal,
 
-    output reg         status_request,
-    input  wire        status_acknowledge,
+    input  wire        status_request,
+    output reg         status_acknowledge,
+    output reg         status_refresh,
     input  wire        status_snapshot_busy,
     input  wire [15:0] status_snapshot_frames,
     input  wire [7:0]  status_snapshot_errors
@@ -51,11 +52,6 @@ module ahb_registers (
     localparam [9:0] ACTIVE_FRAME_SIZE     = 10'd8;
     localparam [9:0] ACTIVE_RANGE          = 10'd9;
     localparam [9:0] ACTIVE_FOCAL_BASELINE = 10'd10;
-
-    // The status request stays low for 8 hclk cycles after it falls or after
-    // hresetn, so that an acknowledge still high from an earlier request has
-    // fallen and been seen to fall (102.6 ns at most) before the next one
-    localparam [2:0] RELEASE_CYCLES = 3'd7;
 
     // =======================================================================
     // Address phase
@@ -295,38 +291,32 @@ module ahb_registers (
     end
 
     // =======================================================================
-    // Status request
+    // Status acknowledge
     // =======================================================================
 
-    wire       status_acknowledge_sync;
-    wire       status_capture;
-    wire       status_start;
-    reg  [2:0] release_count;
+    // The core sends its status on each change. status_refresh asks for it
+    // once after hresetn, which cleared the copy below, and falls at the
+    // first capture.
+    wire status_request_sync;
+    wire status_capture;
+    reg  status_received;
 
-    sync_2ff u_status_acknowledge_sync (
+    sync_2ff u_status_request_sync (
         .clk   (hclk),
         .rst_n (hresetn),
-        .d     (status_acknowledge),
-        .q     (status_acknowledge_sync)
+        .d     (status_request),
+        .q     (status_request_sync)
     );
 
-    assign status_capture = status_request & status_acknowledge_sync;
-    assign status_start   = ~status_request & ~status_acknowledge_sync & (release_count == 3'd0);
+    assign status_capture = status_request_sync & ~status_acknowledge;
 
     always @(posedge hclk or negedge hresetn) begin
         if (!hresetn) begin
-            status_request <= 1'b0;
-            release_count  <= RELEASE_CYCLES;
+            status_acknowledge <= 1'b0;
+            status_refresh     <= 1'b0;
         end else begin
-            if (status_start)
-                status_request <= 1'b1;
-            else if (status_capture)
-                status_request <= 1'b0;
-
-            if (status_capture)
-                release_count <= RELEASE_CYCLES;
-            else if (release_count != 3'd0)
-                release_count <= release_count - 3'd1;
+            status_acknowledge <= status_request_sync;
+            status_refresh     <= ~status_received & ~status_capture;
         end
     end
 
@@ -335,7 +325,6 @@ module ahb_registers (
     // =======================================================================
 
     wire       status_clk;
-    reg        status_received;
     reg        previous_received;
     reg        core_busy;
     reg [15:0] frames;

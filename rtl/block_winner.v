@@ -18,7 +18,8 @@ module block_winner #(
     output reg          coarse_write,
     output reg  [7:0]   coarse_write_bx,
     output reg  [6:0]   coarse_write_by,
-    output wire [17:0]  coarse_read_data
+    output wire [17:0]  coarse_read_data,
+    output wire         busy
 );
 
     // Blocks arrive at most once every four slots
@@ -480,6 +481,8 @@ module block_winner #(
     // The dividers check their own stages.
     wire search_busy = feeding | pair_valid | half_valid | search_done | offset_start;
     wire any_busy    = search_busy | offset_busy | offset_done | depth_busy | coarse_write;
+
+    assign busy = any_busy;
 
     always @(posedge clk) begin
         if (final_go) begin

@@ -14,7 +14,8 @@ module depth_fifo (
     output reg         m_depth_tvalid,
     output wire        m_depth_tuser,
     output wire        m_depth_tlast,
-    output reg         out_room
+    output reg         out_room,
+    output wire        busy
 );
 
     // The output register holds one pixel beyond the entries
@@ -31,6 +32,8 @@ module depth_fifo (
     reg  [3:0] held;
 
     wire taken       = m_depth_tvalid & m_depth_tready;
+
+    assign busy = (held != 4'd0) | (count != 4'd0) | m_depth_tvalid;
     wire load_output = (count != 4'd0) & (~m_depth_tvalid | m_depth_tready);
 
     // The pointers, counts and output register run on the free clock.

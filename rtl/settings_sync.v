@@ -4,6 +4,7 @@
 
 module settings_sync (
     input  wire        clk,
+    input  wire        wake_clk,
     input  wire        rst_n,
     input  wire        scan_en,
 
@@ -27,11 +28,15 @@ module settings_sync (
     input  wire [13:0] settings_snapshot_range,
     input  wire [23:0] settings_snapshot_focal,
 
-    input  wire        status_request,
-    output reg         status_acknowledge,
+    output reg         status_request,
+    input  wire        status_acknowledge,
+    input  wire        status_refresh,
     output reg         status_snapshot_busy,
     output reg  [15:0] status_snapshot_frames,
-    output reg  [7:0]  status_snapshot_errors
+    output reg  [7:0]  status_snapshot_errors,
+
+    output wire        busy,
+    output wire        handshake_active
 );
 
     // The request stays low for 16 cycles after it falls or after rst_n, so
@@ -40,9 +45,9 @@ module settings_sync (
     // 16 x 8.51 ns covers the 102.6 ns that the round trip needs at most.
     localparam [3:0] RELEASE_CYCLES = 4'd15;
 
-    // After rst_n the first status snapshot waits 17 cycles (144.7 ns), far
-    // beyond the 48.5 ns in which the hclk side can still capture on an
-    // acknowledge that the reset has just cleared
+    // After rst_n the first status request waits 16 cycles (136.2 ns), so that
+    // an acknowledge left high by a request that the reset cleared has fallen
+    // and been seen to fall (102.6 ns at most) before the next request
     localparam [3:0] HOLDOFF_CYCLES = 4'd15;
 
     // =======================================================================
@@ -56,7 +61,7 @@ module settings_sync (
     reg  [3:0] release_count;
 
     sync_2ff u_settings_acknowledge_sync (
-        .clk   (clk),
+        .clk   (wake_clk),
         .rst_n (rst_n),
         .d     (settings_acknowledge),
         .q     (settings_acknowledge_sync)
@@ -124,31 +129,58 @@ module settings_sync (
     end
 
     // =======================================================================
-    // Status answer
+    // Status request
     // =======================================================================
 
-    wire       status_request_sync;
-    wire       status_load;
+    // The core sends its status on each change of BUSY, the frame count or
+    // the error count, once after rst_n, and whenever the hclk side asks by
+    // status_refresh, which it raises once after hresetn
+    wire       status_acknowledge_sync;
+    wire       status_refresh_sync;
+    wire       status_changed;
+    wire       status_start;
+    reg        status_sent;
     reg        status_pulse;
     reg  [3:0] holdoff_count;
 
-    sync_2ff u_status_request_sync (
-        .clk   (clk),
+    sync_2ff u_status_acknowledge_sync (
+        .clk   (wake_clk),
         .rst_n (rst_n),
-        .d     (status_request),
-        .q     (status_request_sync)
+        .d     (status_acknowledge),
+        .q     (status_acknowledge_sync)
     );
 
-    assign status_load = status_request_sync & ~status_acknowledge & ~status_pulse & (holdoff_count == 4'd0);
+    sync_2ff u_status_refresh_sync (
+        .clk   (wake_clk),
+        .rst_n (rst_n),
+        .d     (status_refresh),
+        .q     (status_refresh_sync)
+    );
+
+    assign status_changed = ~status_sent
+                          | (status_busy != status_snapshot_busy)
+                          | (status_frames != status_snapshot_frames)
+                          | (status_errors != status_snapshot_errors);
+
+    assign status_start = (status_changed | status_refresh_sync) & ~status_pulse & ~status_request
+                        & ~status_acknowledge_sync & (holdoff_count == 4'd0);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            status_pulse       <= 1'b0;
-            status_acknowledge <= 1'b0;
-            holdoff_count      <= HOLDOFF_CYCLES;
+            status_sent    <= 1'b0;
+            status_pulse   <= 1'b0;
+            status_request <= 1'b0;
+            holdoff_count  <= HOLDOFF_CYCLES;
         end else begin
-            status_pulse       <= status_load;
-            status_acknowledge <= status_request_sync & (status_acknowledge | status_pulse);
+            status_pulse <= status_start;
+
+            if (status_pulse)
+                status_sent <= 1'b1;
+
+            if (status_pulse)
+                status_request <= 1'b1;
+            else if (status_acknowledge_sync)
+                status_request <= 1'b0;
 
             if (holdoff_count != 4'd0)
                 holdoff_count <= holdoff_count - 4'd1;
@@ -159,6 +191,8 @@ module settings_sync (
     // Status snapshot
     // =======================================================================
 
+    // The snapshot loads with the rising request and holds until the next
+    // request, so it is stable whenever the hclk side can capture it
     wire status_clk;
 
     clock_gate u_status_gate (
@@ -173,5 +207,15 @@ module settings_sync (
         status_snapshot_frames <= status_frames;
         status_snapshot_errors <= status_errors;
     end
+
+    // =======================================================================
+    // Activity
+    // =======================================================================
+
+    // The synchronizers' outputs wake the core through handshake_active, so
+    // busy holds only core flops
+    assign busy = settings_request | fetch_pending | fetched | status_changed | status_pulse | status_request;
+
+    assign handshake_active = settings_acknowledge_sync | status_acknowledge_sync | status_refresh_sync;
 
 endmodule

@@ -50,7 +50,8 @@ module slot_control #(
     output reg  [12:0] frame_delay,
     output reg         frame_error,
     output reg  [9:0]  error_index_x,
-    output reg  [8:0]  error_index_y
+    output reg  [8:0]  error_index_y,
+    output wire        busy
 );
 
     localparam integer SLOT_GAP   = 64 / LANES - 1;
@@ -92,6 +93,8 @@ module slot_control #(
     wire settings_load = (state == FETCH) & fetched & active_valid;
 
     assign pair_pop = slot_next & next_pixel;
+
+    assign busy = (state != IDLE) | fetch | start_accept | frame_start | slot_go;
 
     // =======================================================================
     // Frame sequence

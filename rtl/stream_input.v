@@ -31,7 +31,8 @@ module stream_input (
     output wire [11:0] pair_phase,
     output reg         input_error,
     output wire [9:0]  error_x,
-    output wire [8:0]  error_y
+    output wire [8:0]  error_y,
+    output wire        busy
 );
 
     // =======================================================================
@@ -247,6 +248,9 @@ module stream_input (
     always @(posedge tail_clk) begin
         tail_entry <= incoming;
     end
+
+    assign busy = in_frame | head_full | tail_full | pair_push | start_request | input_error
+                | s_left_tready | s_right_tready;
 
     assign pair_valid     = head_full;
     assign pair_phase     = head_entry[27:16];

@@ -60,16 +60,42 @@ module tikopia_suu #(
     assign scan_out = 8'd0;
 
     // =======================================================================
-    // Core reset
+    // Core reset and core clock
     // =======================================================================
 
+    // clk splits at its root into the wake branch, which runs while the core
+    // sleeps, and the core branch behind u_core_gate
     wire core_rst_n;
+    wire core_clk;
+    wire core_enable;
+    wire awake;
+    wire core_busy;
+    wire handshake_active;
 
     reset_sync u_reset_sync (
         .clk       (clk),
         .arst_n    (rst_n),
         .scan_mode (scan_mode),
         .rst_n     (core_rst_n)
+    );
+
+    wake_control u_wake_control (
+        .clk              (clk),
+        .rst_n            (core_rst_n),
+        .scan_mode        (scan_mode),
+        .s_left_tvalid    (s_left_tvalid),
+        .s_right_tvalid   (s_right_tvalid),
+        .core_busy        (core_busy),
+        .handshake_active (handshake_active),
+        .awake            (awake),
+        .core_enable      (core_enable)
+    );
+
+    clock_gate u_core_gate (
+        .clk       (clk),
+        .enable    (core_enable),
+        .scan_en   (scan_en),
+        .gated_clk (core_clk)
     );
 
     // =======================================================================
@@ -117,18 +143,26 @@ module tikopia_suu #(
     wire [15:0] status_frames;
     wire [7:0]  status_errors;
 
+    wire        left_ready;
+    wire        right_ready;
+    wire        input_busy;
+    wire        slot_busy;
+    wire        winner_busy;
+    wire        output_busy;
+    wire        handshake_busy;
+
     stream_input u_stream_input (
-        .clk            (clk),
+        .clk            (core_clk),
         .rst_n          (core_rst_n),
         .scan_en        (scan_en),
         .s_left_tdata   (s_left_tdata),
         .s_left_tvalid  (s_left_tvalid),
-        .s_left_tready  (s_left_tready),
+        .s_left_tready  (left_ready),
         .s_left_tuser   (s_left_tuser),
         .s_left_tlast   (s_left_tlast),
         .s_right_tdata  (s_right_tdata),
         .s_right_tvalid (s_right_tvalid),
-        .s_right_tready (s_right_tready),
+        .s_right_tready (right_ready),
         .s_right_tuser  (s_right_tuser),
         .s_right_tlast  (s_right_tlast),
         .frame_width    (frame_width),
@@ -142,14 +176,19 @@ module tikopia_suu #(
         .pair_phase     (pair_phase),
         .input_error    (input_error),
         .error_x        (error_x),
-        .error_y        (error_y)
+        .error_y        (error_y),
+        .busy           (input_busy)
     );
+
+    // A port takes a transfer only on an edge that the core sees
+    assign s_left_tready  = left_ready & awake;
+    assign s_right_tready = right_ready & awake;
 
     slot_control #(
         .LANES   (LANES),
         .L_SLOTS (L_SLOTS)
     ) u_slot_control (
-        .clk            (clk),
+        .clk            (core_clk),
         .rst_n          (core_rst_n),
         .scan_en        (scan_en),
         .start_request  (start_request),
@@ -189,7 +228,8 @@ module tikopia_suu #(
         .frame_delay    (frame_delay),
         .frame_error    (frame_error),
         .error_index_x  (error_index_x),
-        .error_index_y  (error_index_y)
+        .error_index_y  (error_index_y),
+        .busy           (slot_busy)
     );
 
     // =======================================================================
@@ -208,7 +248,7 @@ module tikopia_suu #(
     wire [23:0] right_code;
 
     census u_census_left (
-        .clk          (clk),
+        .clk          (core_clk),
         .rst_n        (core_rst_n),
         .scan_en      (scan_en),
         .scan_mode    (scan_mode),
@@ -228,7 +268,7 @@ module tikopia_suu #(
     );
 
     census u_census_right (
-        .clk          (clk),
+        .clk          (core_clk),
         .rst_n        (core_rst_n),
         .scan_en      (scan_en),
         .scan_mode    (scan_mode),
@@ -279,7 +319,7 @@ module tikopia_suu #(
     disparity_search #(
         .LANES (LANES)
     ) u_disparity_search (
-        .clk         (clk),
+        .clk         (core_clk),
         .rst_n       (core_rst_n),
         .scan_en     (scan_en),
         .code_go     (code_go),
@@ -299,7 +339,7 @@ module tikopia_suu #(
     cost_accumulator #(
         .LANES (LANES)
     ) u_cost_accumulator (
-        .clk         (clk),
+        .clk         (core_clk),
         .rst_n       (core_rst_n),
         .scan_en     (scan_en),
         .scan_mode   (scan_mode),
@@ -318,7 +358,7 @@ module tikopia_suu #(
     block_winner #(
         .LANES (LANES)
     ) u_block_winner (
-        .clk              (clk),
+        .clk              (core_clk),
         .rst_n            (core_rst_n),
         .scan_en          (scan_en),
         .final_go         (final_go),
@@ -331,7 +371,8 @@ module tikopia_suu #(
         .coarse_write     (coarse_write),
         .coarse_write_bx  (coarse_write_bx),
         .coarse_write_by  (coarse_write_by),
-        .coarse_read_data (coarse_read_data)
+        .coarse_read_data (coarse_read_data),
+        .busy             (winner_busy)
     );
 
     // =======================================================================
@@ -341,7 +382,7 @@ module tikopia_suu #(
     unwrap #(
         .LANES (LANES)
     ) u_unwrap (
-        .clk              (clk),
+        .clk              (core_clk),
         .rst_n            (core_rst_n),
         .scan_en          (scan_en),
         .scan_mode        (scan_mode),
@@ -369,7 +410,8 @@ module tikopia_suu #(
         .m_depth_tuser    (m_depth_tuser),
         .m_depth_tlast    (m_depth_tlast),
         .out_room         (out_room),
-        .frame_done       (frame_done)
+        .frame_done       (frame_done),
+        .busy             (output_busy)
     );
 
     // =======================================================================
@@ -385,12 +427,14 @@ module tikopia_suu #(
     wire [23:0] settings_snapshot_focal;
     wire        status_request;
     wire        status_acknowledge;
+    wire        status_refresh;
     wire        status_snapshot_busy;
     wire [15:0] status_snapshot_frames;
     wire [7:0]  status_snapshot_errors;
 
     settings_sync u_settings_sync (
-        .clk                      (clk),
+        .clk                      (core_clk),
+        .wake_clk                 (clk),
         .rst_n                    (core_rst_n),
         .scan_en                  (scan_en),
         .fetch                    (fetch),
@@ -412,9 +456,12 @@ module tikopia_suu #(
         .settings_snapshot_focal  (settings_snapshot_focal),
         .status_request           (status_request),
         .status_acknowledge       (status_acknowledge),
+        .status_refresh           (status_refresh),
         .status_snapshot_busy     (status_snapshot_busy),
         .status_snapshot_frames   (status_snapshot_frames),
-        .status_snapshot_errors   (status_snapshot_errors)
+        .status_snapshot_errors   (status_snapshot_errors),
+        .busy                     (handshake_busy),
+        .handshake_active         (handshake_active)
     );
 
     ahb_registers u_ahb_registers (
@@ -441,9 +488,19 @@ module tikopia_suu #(
         .settings_snapshot_focal  (settings_snapshot_focal),
         .status_request           (status_request),
         .status_acknowledge       (status_acknowledge),
+        .status_refresh           (status_refresh),
         .status_snapshot_busy     (status_snapshot_busy),
         .status_snapshot_frames   (status_snapshot_frames),
         .status_snapshot_errors   (status_snapshot_errors)
     );
+
+    // =======================================================================
+    // Core activity
+    // =======================================================================
+
+    // Every term is a flop of the core branch, so none changes while the core
+    // sleeps
+    assign core_busy = input_busy | slot_busy | code_go | right_code_go | cost_go | final_go
+                     | winner_busy | output_busy | handshake_busy;
 
 endmodule

@@ -33,7 +33,8 @@ module unwrap #(
     output wire        m_depth_tuser,
     output wire        m_depth_tlast,
     output wire        out_room,
-    output reg         frame_done
+    output reg         frame_done,
+    output wire        busy
 );
 
     // cycles between slots less one, S = 64 / LANES
@@ -416,6 +417,8 @@ module unwrap #(
     // Output FIFO
     // -----------------------------------------------------------------------
 
+    wire output_busy;
+
     depth_fifo u_depth_fifo (
         .clk            (clk),
         .rst_n          (rst_n),
@@ -428,8 +431,11 @@ module unwrap #(
         .m_depth_tvalid (m_depth_tvalid),
         .m_depth_tuser  (m_depth_tuser),
         .m_depth_tlast  (m_depth_tlast),
-        .out_room       (out_room)
+        .out_room       (out_room),
+        .busy           (output_busy)
     );
+
+    assign busy = output_busy | frame_done;
 
     // -----------------------------------------------------------------------
     // Slot bus checks

@@ -32,7 +32,7 @@ foreach line [split [read $config] "\n"] {
 }
 close $config
 
-foreach name {TARGET_UTILIZATION CORE_ASPECT SRAM_HALO_PIN_UM SRAM_HALO_UM MAX_ROUTING_LAYER} {
+foreach name {TARGET_UTILIZATION CORE_ASPECT CORE_WIDTH_UM CORE_HEIGHT_UM SRAM_HALO_PIN_UM SRAM_HALO_UM MAX_ROUTING_LAYER} {
   if {![dict exists $settings $name]} {
     error "flow/config.mk gives no $name"
   }
@@ -79,6 +79,11 @@ if {[llength $macros] != 7 || [llength $cells] == 0} {
 set aspect [expr {double([$die dx]) / [$die dy]}]
 result [expr {abs($aspect - [dict get $settings CORE_ASPECT]) <= 0.01 * [dict get $settings CORE_ASPECT]}] \
   "outline aspect" [format "die %.2f x %.2f um, %.3f:1" [microns [$die dx]] [microns [$die dy]] $aspect]
+
+set frozen [expr {abs([microns [$core dx]] - [dict get $settings CORE_WIDTH_UM]) < 0.005
+                && abs([microns [$core dy]] - [dict get $settings CORE_HEIGHT_UM]) < 0.005}]
+result $frozen "frozen core" [format "core %.2f x %.2f um, frozen %s x %s um" [microns [$core dx]] [microns [$core dy]] \
+  [dict get $settings CORE_WIDTH_UM] [dict get $settings CORE_HEIGHT_UM]]
 
 # Starting utilization as the floorplan was sized: the synthesized cells, each
 # flop at the area of its scan flop, and the SRAMs, over the core. Synthesis

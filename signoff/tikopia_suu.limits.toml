@@ -69,3 +69,10 @@ load_ff = 20
 [[goal]]
 figure = "bench_mpixel_per_s"
 min    = 9.2
+
+# The outline frozen with the RTL: die 2,506.56 x 1,670.76 um, 1.5:1, at 46%
+# starting utilization
+[[goal]]
+figure = "die_area_um2"
+min    = 4187000
+max    = 4189000

@@ -91,8 +91,9 @@ reason = "scan_mode routes rst_n around u_reset_sync to every core flop, and the
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_settings_sync.settings_request", "u_ahb_registers.settings_acknowledge",
-          "u_ahb_registers.status_request", "u_settings_sync.status_acknowledge"]
-reason = "four-phase request and acknowledge of the settings and status handshakes, each taken by a sync_2ff"
+          "u_settings_sync.status_request", "u_ahb_registers.status_acknowledge",
+          "u_ahb_registers.status_refresh"]
+reason = "four-phase request and acknowledge of the settings and status handshakes, and the level that asks for the status once after hresetn, each taken by a sync_2ff"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -110,7 +111,7 @@ reason = "the snapshot loads only while the acknowledge is low, and the shadow r
 scheme = "qualified"
 from   = ["u_settings_sync.status_snapshot_*"]
 to     = ["u_ahb_registers.core_busy", "u_ahb_registers.frames", "u_ahb_registers.errors"]
-reason = "the status snapshot loads only before the acknowledge rises, and the hclk side captures it on the synchronized acknowledge"
+reason = "the status snapshot loads with the rising request and holds until the next request, and the hclk side captures it on the synchronized request"
 
 # ----------------------------------------------------------------------------
 # Structure
