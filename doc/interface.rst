@@ -59,6 +59,11 @@ depends on no input in the same cycle. The two streams are taken in pairs
 (specification 2.9). While the core is in reset, s_left_tready, s_right_tready
 and m_depth_tvalid are 0.
 
+The core's clock stops while it is idle (specification 8.4). s_left_tready and
+s_right_tready are then 0 and a transfer waits on its port. TVALID at either
+port wakes the core, and TREADY comes two cycles later than it would in a
+running core. The core never stops with m_depth_tvalid high.
+
 m_depth_tvalid, m_depth_tdata, m_depth_tuser and m_depth_tlast come from flops.
 While m_depth_tvalid is 0 the other three hold the last transfer. After rst_n,
 m_depth_tuser and m_depth_tlast are 0 and m_depth_tdata is undefined until the
@@ -157,8 +162,8 @@ Bit Name             Access Reset Meaning
 === ================ ====== ===== ==============================================
 
 CORE_RESET reads 1 in the first two hclk cycles after hresetn ends, while its
-synchronizer fills, and then follows the core. BUSY and FRAME_COUNT are
-refreshed by the status handshake of section 3.2.
+synchronizer fills, and then follows the core. BUSY and FRAME_COUNT are sent by
+the core on each change (section 3.2).
 
 FRAME_ERROR is set when a frames-ended-early count received from the core
 differs from the count received before it and is not 0. A count that returns to
@@ -170,8 +175,9 @@ hresetn only becomes the reference and sets nothing either.
 
 FRAME_COUNT holds the core's count of frames ended (bits 15 to 0, early ends
 included) and of frames ended early (bits 23 to 16). Both counts wrap and are
-cleared by a core reset. The register shows the core's counters as they were
-at most 330 ns earlier (section 3.4).
+cleared by a core reset. Each change of the core's counters reaches the
+register within 282.1 ns (section 3.4), and a read while the core is idle
+returns its current counts.
 
 2.5 Requests that meet
 ----------------------
@@ -204,16 +210,25 @@ Any transfer and hresetn                            The transfer is lost and the
 3. Settings and status crossing
 ===============================
 
-Two handshakes cross between the clocks, and both have the same form. The side
-that asks raises a request. The side that answers sees it through a two-flop
-synchronizer, loads a snapshot register on a registered one-cycle pulse, and
-raises its acknowledge at the edge that ends the pulse. The side that asks sees
-the acknowledge through its own synchronizer, captures the snapshot in the
+Two four-phase handshakes cross between the clocks, and each carries a
+snapshot register that has no reset and loads only on a registered one-cycle
+pulse. The settings fetch is asked for by the core. ahb_registers sees the
+request through a two-flop synchronizer, loads the settings snapshot on its
+pulse, and raises its acknowledge at the edge that ends the pulse. The core
+sees the acknowledge through its own synchronizer, captures the snapshot in the
 cycle where both its request and the synchronized acknowledge are high, and
-drops the request. The acknowledge falls once the answering side sees the
-request low. The snapshot registers have no reset and load only on the pulse,
-and a pulse starts only while the synchronized request is high and the
-acknowledge is low, so a snapshot never changes while it is captured.
+drops the request. The status is sent by the core. settings_sync loads the
+status snapshot on its pulse and raises the status request at the edge that
+ends it. ahb_registers captures the snapshot in the cycle where the
+synchronized request is high and its acknowledge is still low, and raises the
+acknowledge at the capture edge. The core drops the request once it sees the
+acknowledge, and in both handshakes the acknowledge falls once the answering
+side sees the request low. A snapshot changes only at the start of its own
+handshake, so it never changes while it is captured.
+
+The clk side of the three synchronizers runs on the wake branch of clk
+(specification 5), so a request from hclk is seen while the core sleeps, and
+wakes it.
 
 3.1 Settings fetch
 ------------------
@@ -255,20 +270,27 @@ next handshake, with its own fetched.
 3.2 Status
 ----------
 
-ahb_registers asks for the core's status continuously, and settings_sync
-answers with a snapshot of status_busy, status_frames and status_errors, all
-taken in the same clk cycle. The hclk side captures it into STATUS.BUSY and
-FRAME_COUNT. Its request stays low for at least 8 hclk cycles after each
-capture, and a new capture follows every 12 or 13 hclk cycles.
+settings_sync sends a snapshot of status_busy, status_frames and status_errors,
+all taken in the same clk cycle, whenever one of them differs from the snapshot
+last sent, once after rst_n, and when ahb_registers asks by status_refresh. The
+hclk side captures it into STATUS.BUSY and FRAME_COUNT. status_refresh rises in
+the first hclk cycle after hresetn, because hresetn has cleared STATUS.BUSY and
+FRAME_COUNT, and falls at the first capture. It never rises again until the
+next hresetn, so nothing crosses while the status is unchanged and the core can
+sleep. A change during a handshake is sent by the next one, which starts as
+soon as the acknowledge is seen low. The core stays awake while a change is
+unsent or a handshake is not at rest, so an idle core has sent its current
+status.
 
 3.3 Crossing signals
 --------------------
 
 The signals that cross between clk and hclk are listed below. Nothing else
 crosses, and hresetn does not reach the clk domain. The two-flop synchronizers
-are instances of sync_2ff. Each group of qualified data is captured by flops
-behind a clock gate whose enable is the capturing side's request and its
-synchronized acknowledge, both high.
+are instances of sync_2ff. The settings snapshot is captured by flops behind a
+clock gate whose enable is the core's request and its synchronized acknowledge,
+both high. The status snapshot is captured behind a clock gate whose enable is
+the synchronized status request high and the acknowledge low.
 
 .. list-table::
    :header-rows: 1
@@ -294,12 +316,16 @@ synchronized acknowledge, both high.
        active_range, active_focal (gate u_active_gate)
      - Qualified data
    * - status_request
-     - ahb_registers (hclk)
-     - settings_sync u_status_request_sync
+     - settings_sync (clk)
+     - ahb_registers u_status_request_sync
      - Synchronizer
    * - status_acknowledge
-     - settings_sync (clk)
-     - ahb_registers u_status_acknowledge_sync
+     - ahb_registers (hclk)
+     - settings_sync u_status_acknowledge_sync
+     - Synchronizer
+   * - status_refresh
+     - ahb_registers (hclk)
+     - settings_sync u_status_refresh_sync
      - Synchronizer
    * - status_snapshot_busy, status_snapshot_frames[15:0],
        status_snapshot_errors[7:0]
@@ -346,39 +372,56 @@ allows for it, and the margin.
      - Capture + 2d + 3Th + 3T = 102.6 ns
      - Capture + 16T = 136.2 ns
      - 33.6 ns
-   * - Acknowledge fallen and seen before the next status request
-     - Capture + 2d + 3T + 3Th = 102.6 ns
-     - Capture + 8Th = 160.0 ns
-     - 57.4 ns
+   * - Status acknowledge fallen and seen before the first status request
+       after rst_n
+     - rst_n + 2d + 3Th = 77.0 ns
+     - rst_n + 18T = 153.2 ns
+     - 76.2 ns
    * - Core capture on an acknowledge that hresetn has cleared
      - hresetn + d + 2T = 25.5 ns
      - Next snapshot load, hresetn + 3Th = 60.0 ns
      - 34.5 ns
-   * - hclk capture on an acknowledge that rst_n has cleared
+   * - hclk capture on a status request that rst_n has cleared
      - rst_n + d + 2Th = 48.5 ns
-     - Next status load, rst_n + 17T = 144.7 ns
-     - 96.2 ns
+     - Next status load, rst_n + 18T = 153.2 ns
+     - 104.7 ns
 
-The first two rows hold because the snapshot loads at the edge that raises the
-acknowledge, and the capturing side needs two edges of its own clock after the
-acknowledge arrives. The next two rows are the reason for the minimum low time
-of each request. A reset clears the asking side's synchronized acknowledge, and
+The first two rows hold because each snapshot loads at the edge that raises the
+acknowledge or the status request, and the capturing side needs two edges of
+its own clock after that signal arrives. The next two rows are the reason for
+the settings request's minimum low time and for the status request's hold-off
+after rst_n. A reset clears the asking side's synchronized acknowledge, and
 that side cannot tell a cleared acknowledge from one that has fallen. After its
-own reset, or after a capture, it therefore keeps its request low until the
-acknowledge of the previous handshake has certainly fallen and been seen to
-fall, so that the only acknowledge it ever acts on is the answer to its present
-request. The last two rows cover a reset of the answering side, which clears
-the acknowledge while the asking side may still act on its synchronized copy.
-After hresetn the snapshot loads again at the fourth hclk edge at the
-earliest, at least 3Th after hresetn falls. settings_sync holds its first
-status pulse after rst_n back by 15 cycles, so its next load comes 17 clk
-cycles after rst_n ends.
+own reset, or after a settings capture, it therefore keeps its request low
+until the acknowledge of the previous handshake has certainly fallen and been
+seen to fall, so that the only acknowledge it ever acts on is the answer to its
+present request. Between status handshakes no low time is needed, since the
+core raises a new request only once its own synchronizer shows the
+acknowledge low. The last two rows cover a reset of the side that answers or
+captures, which clears its acknowledge or drops its request while the other
+side may still act on its synchronized copy. After hresetn the settings
+snapshot loads again at the fourth hclk edge at the earliest, at least 3Th
+after hresetn falls. The core branch's first edge after rst_n comes one cycle
+after the release, since awake rises at the first edge, and settings_sync holds
+its first status pulse back by 15 core cycles, so its next status load comes 18
+clk cycles after rst_n ends.
 
 The capture edge of a fetch comes 10 to 14 clk cycles after the edge that takes
 fetch: at least 3Th + 2T = 77.0 ns and at most 2d + 4Th + 3T = 122.6 ns,
-rounded to clk edges. A status capture comes 4 or 5 hclk cycles after the
-status request rises, so STATUS.BUSY and FRAME_COUNT are refreshed every 12 or
-13 hclk cycles. Their value is at most d + 3Th + 13Th = 328.5 ns old when read.
+rounded to clk edges.
+
+A status change reaches STATUS.BUSY and FRAME_COUNT within 5d + 9Th + 7T =
+282.1 ns. The worst case is a change just after a snapshot was loaded. That
+handshake must end first: its capture comes within d + 3Th, the request falls
+within d + 3T of it, the acknowledge falls within d + 3Th of that and is seen
+low within d + 2T. The new snapshot then loads two edges later and is captured
+within d + 3Th. With no handshake in progress the change arrives within
+2T + d + 3Th = 85.5 ns. After hresetn ends, status_refresh rises at the first
+hclk edge and wakes a sleeping core, which sends its status within
+Th + d + 5T + d + 3Th = 139.6 ns of the release. A snapshot already in flight
+at hresetn is captured instead, and any change after its load follows within
+the 282.1 ns above, so STATUS.BUSY and FRAME_COUNT read the core's status again
+within 282.1 ns of the end of hresetn.
 
 With clk at 8.51 ns every bound of the table holds for an hclk period from
 8.51 ns to 31.2 ns, the upper end being set by the settings request's low time.
@@ -400,43 +443,46 @@ each reset clears and what the other domain sees.
    * - hresetn
      - Every hclk register except the settings snapshot: the address phase,
        the staging and published sets, STATUS, FRAME_COUNT, the settings
-       pulse and acknowledge, the status request and its low-time count, and
+       pulse and acknowledge, the status acknowledge and status_refresh, and
        the three synchronizers.
-     - The settings acknowledge and the status request fall. A fetch in
-       progress completes with the set loaded before the reset or, if the
-       core had not yet seen the acknowledge, with the set published after the
-       reset (ACTIVE_VALID 0 until a commit). A frame in progress keeps its
-       set.
+     - The settings and status acknowledges fall, and status_refresh rises
+       once after the release, so the core sends its status again (3.4). A
+       fetch in progress completes with the set loaded before the reset or, if
+       the core had not yet seen the acknowledge, with the set published after
+       the reset (ACTIVE_VALID 0 until a commit). A frame in progress keeps
+       its set. A status request in progress is captured after the release.
    * - rst_n
      - In settings_sync: the settings request, a waiting fetch, the request
-       low-time count, fetched, active_valid, the status pulse, acknowledge and
-       hold-off count, and the two synchronizers. active_width, active_height,
-       active_range, active_focal and the status snapshot are kept.
-     - CORE_RESET reads 1. The settings request and the status acknowledge
-       fall. BUSY and FRAME_COUNT read 0 after the next status capture, and
-       FRAME_ERROR is not set by it. The registers and the published set are
-       kept.
+       low-time count, fetched, active_valid, the status pulse, request, sent
+       flag and hold-off count, and the three synchronizers. In wake_control:
+       awake, the quiet and start counts and the port valid copies.
+       active_width, active_height, active_range, active_focal and the status
+       snapshot are kept.
+     - CORE_RESET reads 1. The settings and status requests fall. The core
+       sends its status after the hold-off, so BUSY and FRAME_COUNT read 0
+       within 18T + d + 3Th = 221.7 ns of the release, and FRAME_ERROR is not
+       set by it. The registers and the published set are kept.
 
 After hresetn the first transfer is taken in the first cycle after the release,
 because the slave uses hresetn directly and the bus releases it in step with
-hclk. The status request rises 8 hclk cycles after the release. After rst_n the
-core can raise its first settings request 16 clk cycles after the release, and
-the first status answer comes after the hold-off of 17 clk cycles. active_valid
-is 0 after rst_n, because a core reset in the capture cycle can leave active_*
-partly loaded.
+hclk. status_refresh rises in the first hclk cycle after the release. After
+rst_n the core can raise its first settings request 17 clk cycles after the
+release, and its first status request comes after the hold-off, 18 clk cycles
+after the release. active_valid is 0 after rst_n, because a core reset in the
+capture cycle can leave active_* partly loaded.
 
 The minimum length of each reset follows from what it must clear.
 
 * hresetn must be low for at least one hclk period (20 ns), spanning a rising
   edge of hclk. Every hclk register that holds state clears asynchronously, and
-  the crossing needs no length of its own (rows 4 and 5 of 3.4 hold for any
+  the crossing needs no length of its own (row 5 of 3.4 holds for any
   length), so the bus's release in step with hclk sets the figure.
 * rst_n must be low at the port for at least three clk cycles (25.5 ns). Its
   synchronizer releases the core two clk edges after the port, so the core
   reset lasts at least 4T = 34.0 ns. After up to d of skew between its fall
   and its rise at hclk, 25.5 ns of it remain, more than one hclk period, so
   CORE_RESET is seen for every core reset. The crossing needs no length of its
-  own (rows 3 and 6 of 3.4).
+  own (rows 3, 4 and 6 of 3.4).
 
 Both resets together clear both sides, and the handshakes restart once both
 have ended, as after each reset alone.

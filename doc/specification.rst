@@ -430,7 +430,12 @@ last. With P = 130 and D = 722 that window is two frames of 4,880 slots and
 ===========================
 
 clk clocks the core and hclk the AHB-Lite registers and their side of the
-crossing. The two are asynchronous. Two modes are timed at slow_1p08V_125C and
+crossing. The two are asynchronous. clk splits at its root, beside its port
+buffer on the south edge, into two branches. The wake branch clocks
+u_reset_sync, u_wake_control and the clk side of the three handshake
+synchronizers, and runs whenever clk runs. The core branch clocks every other
+clk flop, the 250 group gates and the seven SRAMs, behind one clock gate at the
+root, u_core_gate, which stops it while the core is idle (section 8.4). Two modes are timed at slow_1p08V_125C and
 fast_1p32V_m40C, with the settings listed below. The kit gives the SRAM's fast
 view at 1.32 V and -55 C, and that view is used at the fast corner.
 
@@ -854,3 +859,56 @@ gates are the frozen RTL's. The trunk and group buffers that reach them draw
 0.47 mW. Sizing the group buffers for clock-pin slew (record 10) moved the
 ratio from 30.7% to 30.8%. A lower figure would need fewer free-running flops or gates, which is
 an RTL change after freeze, or a trunk that reaches the gates with less wire.
+
+8.4 Core clock gate
+-------------------
+
+u_wake_control drives the enable of u_core_gate with awake OR scan_mode, and
+awake stops the core branch while nothing is left to do. awake is set by any
+of the causes below, each taken from a flop, and falls once all of them have
+been low for 16 cycles in a row.
+
+======================= ===============================================================
+Cause                   Terms
+======================= ===============================================================
+Port valid              s_left_tvalid or s_right_tvalid, each through a wake-branch
+                        flop
+Input (stream_input)    A frame in progress at the input, a pair in the pair buffer, a
+                        TREADY pulse, a start request or an input error strobe
+Frame (slot_control)    Any state but IDLE (fetch, sizing, start and run), and the
+                        fetch, start and slot strobes
+Pipeline                code_go of both census units, cost_go and final_go, and the
+                        block winner's search, divider and coarse-write steps
+Output (unwrap)         A pixel reserved in the output FIFO or held in it, the output
+                        register full (m_depth_tvalid) and frame_done
+Crossing                A settings request or waiting fetch, an unsent status change,
+                        a status pulse or request, and any of the three synchronized
+                        handshake signals high
+Start                   The first 32 cycles after the core reset is released
+======================= ===============================================================
+
+Every term but the port valid copies, the synchronizer outputs and the start
+count is a flop of the core branch, so none of them changes while the core
+sleeps. They form core_busy, and an assertion in wake_control checks that
+core_busy is low whenever the core sleeps after the start window. The causes
+cover every place where a pixel, a frame or a handshake can wait, so the
+gate is never closed while work is pending, and a stopped core resumes exactly
+where it stopped.
+
+When awake is 1 during a cycle, the gate passes the next edge. The core
+therefore sees the edge on which awake falls and none after it until awake
+rises again. s_left_tready and s_right_tready are the stream_input TREADY flops
+ANDed with awake, so a port never completes a transfer on an edge that the core
+does not see, and the core never sleeps with m_depth_tvalid high, since the
+output register is a cause. A TVALID that is first sampled at edge e0 sets awake
+at e1, the core's first edge is e2, and TREADY comes two cycles later than in a
+running core.
+
+awake and the two port valid copies are clocked at the core branch's leaf
+latency, not at the root, because awake reaches the TREADY outputs and counts
+as a port register for port skew (section 6.4). The path from awake to the core
+gate's enable starts at a leaf and ends at the root, where the gate's latch
+closes at the next rising edge, so it has one period less the leaf insertion
+delay. In capture mode scan_mode holds the gate open, so that the first capture
+pulse reaches every flop whatever shift left in awake, and in shift scan_en
+drives its SCE like every other gate's.
