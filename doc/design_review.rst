@@ -153,3 +153,54 @@ of the plan added findings S1 to S4.
        synchronized request, and no new pulse starts while the acknowledge is
        high.
      - Bench run handshake_resets.
+
+2. Findings on the idle clock gating
+====================================
+
+The change that added the core clock gate and the event-driven status crossing
+after RTL freeze (specification 8.4, interface specification 3.2) was reviewed
+before its RTL was written, by working frames after idle, backpressure at a
+frame's end, commits and STATUS reads while asleep, each reset while asleep or
+waking, and scan through the plan. The table below keeps each finding with its
+fix and its cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - One four-phase status handshake cannot be started from both sides. If
+       the hclk side keeps polling, its request wakes the core every 28 to 31
+       clk cycles and idle power stays where it was. If only the core asks on
+       a change, hresetn at its minimum length while the core sleeps clears
+       FRAME_COUNT, nothing reaches the core, and the count reads 0 until the
+       next frame, whose early end then only sets the reference, so
+       FRAME_ERROR is never set.
+     - Serious
+     - Two requesters. The core sends its status on each change and after
+       rst_n, the hclk side raises status_refresh once after hresetn, and
+       both wake the core through wake-branch synchronizers. The handshake
+       bounds are derived again in the interface specification, 3.4.
+     - COVER_C1
+   * - C2
+     - Scan capture was blocked when shift left awake at 0, since scan_mode
+       could set awake only at an edge and the first capture pulse then
+       reached no core flop.
+     - Minor
+     - The core gate's enable is awake OR scan_mode.
+     - COVER_C2
+   * - C3
+     - awake drives s_left_tready and s_right_tready through the AND, so it is
+       a port register. Clocked at the root it would switch about 2.5 ns
+       ahead of the leaf-clocked TREADY flops, against a port-skew bar of
+       0.5 ns.
+     - Minor
+     - awake and the two port valid copies are clocked at the core branch's
+       leaf latency, which leaves about 5 ns for the path to the core gate's
+       enable.
+     - COVER_C3

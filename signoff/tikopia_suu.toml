@@ -165,8 +165,7 @@ to_ns    = "load_end_ns"
 # Decks
 # ----------------------------------------------------------------------------
 
-# The kit's main rules, as a release run of a block of over 10,000 cells takes
-# them. Its extra rules run on one core and had not ended after 2.5 hours of
-# CPU time on this die
+# The kit's extra DRC rules are left out because the command leaves them out
+# at a release of a block of over 10,000 cells, and this block has about 31,000
 [decks]
 extra_rules = false
