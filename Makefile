@@ -12,7 +12,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 export TMPDIR := /tmp
 
 .PHONY: synth floorplan global-place place cts route gds signoff early checks floorplan-check place-report picture \
-        scan-shift four-state clock-report power-ratio views own-checks routed-picture \
+        scan-shift four-state clock-report power-ratio views handoff check-views own-checks routed-picture \
         mutant-proofs
 
 # ---------------------------------------------------------------------------
@@ -118,22 +118,47 @@ mutant-proofs:
 # Hand-off views
 # ---------------------------------------------------------------------------
 
-# One timing view per session and corner, so that no corner takes another's
-# delays, from the functional constraints without driving cells
-HANDOFF = build/handoff
+# Another run's database: make views RESULTS=FOLDER RUN_NAME=NAME RUN_COMMIT=HASH.
+# The flow is then not run, and the views still go to build/handoff.
+HANDOFF     = build/handoff
+RUN_COMMIT ?= $(shell git rev-parse --short HEAD)
+RUN_NAME   ?= $(RUN_COMMIT)
+OWN_RESULTS = $(filter $(WORK_HOME)/results/ihp-sg13g2/tikopia_suu/base,$(RESULTS))
 
-views: gds
-	for corner in slow typ fast; do \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    CORNERS=$$corner VIEW_CORNER=$$corner VIEW_SDC=$(CURDIR)/constraints/views.sdc || exit 1; \
-	done
+VIEW_SESSION = $(ORFS) run NUM_CORES=4 RUN_SCRIPT=$(CURDIR)/scripts/views.tcl \
+                 VIEW_RESULTS=$(abspath $(RESULTS)) VIEW_OUTPUT=$(abspath $(HANDOFF))
+
+# One session for each corner's timing view, so that no corner takes another's
+# delays, from the functional constraints without driving cells; the LEF with
+# the slow one; then one session for each mode's constraints
+views: $(if $(OWN_RESULTS),gds)
+	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
+	for corner in slow typ fast; do \
+	  $(VIEW_SESSION) RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner VIEW_CORNER=$$corner \
+	    VIEW_SDC=$(CURDIR)/constraints/views.sdc || exit 1; \
+	done
+	for mode in func shift; do \
+	  $(VIEW_SESSION) RUN_LOG_NAME_STEM=views_$$mode CORNERS=slow VIEW_CORNER=slow \
+	    VIEW_SDC=$(CURDIR)/constraints/$$mode.sdc VIEW_MODE=$$mode || exit 1; \
+	done
 	cp $(RESULTS)/6_final.gds $(HANDOFF)/tikopia_suu.gds
-	cp $(FINAL_V) $(HANDOFF)/tikopia_suu.v
-	cp $(FINAL_SPEF) $(HANDOFF)/tikopia_suu.spef
-	cp $(RESULTS)/tikopia_suu.lef $(HANDOFF)/tikopia_suu.lef
-	for corner in slow typ fast; do cp $(RESULTS)/tikopia_suu_$$corner.lib $(HANDOFF)/; done
-	cp constraints/func.sdc constraints/shift.sdc constraints/common.tcl $(HANDOFF)/
+	cp $(RESULTS)/6_final.v $(HANDOFF)/tikopia_suu.v
+	cp $(RESULTS)/eco_6_1_fill_slow.spef $(HANDOFF)/tikopia_suu_slow.spef
+	cp $(RESULTS)/6_final.spef $(HANDOFF)/tikopia_suu_typ.spef
+	cp $(RESULTS)/eco_6_1_fill_fast.spef $(HANDOFF)/tikopia_suu_fast.spef
+	scripts/views_list.sh $(HANDOFF) $(RUN_NAME) $(RUN_COMMIT) > $(HANDOFF)/views.txt
+	scripts/check_views.sh $(HANDOFF)
+
+# The fresh-session read of the views that make views wrote
+check-views:
+	scripts/check_views.sh $(HANDOFF)
+
+# The LEF, the Liberty views and their list from make views, for commit
+handoff: check-views
+	mkdir -p handoff
+	cp $(HANDOFF)/tikopia_suu.lef $(HANDOFF)/tikopia_suu_slow.lib $(HANDOFF)/tikopia_suu_typ.lib \
+	  $(HANDOFF)/tikopia_suu_fast.lib $(HANDOFF)/views.txt handoff/
 
 # ---------------------------------------------------------------------------
 # Pictures

@@ -1,38 +1,128 @@
 # ===========================================================================
-# views.tcl    one corner's hand-off timing view, and the abstract
+# views.tcl    hand-off views of the final database, one session each
 # ===========================================================================
 
-# Runs in a session of its own for each corner (VIEW_CORNER, with CORNERS set
-# to the same single corner), since with several corners loaded the fast view
-# takes the slow corner's clock-to-output. The constraints are the functional
-# mode's without set_driving_cell (constraints/views.sdc): a driving cell on
-# the clock ports would count into every arc of the view. Parasitics are the
-# corner's own extraction of the final database: the routed-database repair's
-# at slow and fast, the flow's nominal one at typical.
+# Each session loads one corner only (VIEW_CORNER, with CORNERS set to the
+# same single corner), since with several corners loaded the fast view takes
+# the slow corner's clock-to-output. Parasitics are the corner's own
+# extraction of the final database: the routed-database repair's at slow and
+# fast, the flow's nominal one at typical.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
-set corner $::env(VIEW_CORNER)
+set corner  $::env(VIEW_CORNER)
+set results $::env(VIEW_RESULTS)
+set output  $::env(VIEW_OUTPUT)
+set design  $::env(DESIGN_NAME)
 if {$::env(CORNERS) ne $corner} {
   error "views: CORNERS is '$::env(CORNERS)', not the one corner $corner"
 }
-read_db $::env(RESULTS_DIR)/6_final.odb
+
+# ---------------------------------------------------------------------------
+# Database, constraints and parasitics
+# ---------------------------------------------------------------------------
+
+read_db $results/6_final.odb
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
 set spef [dict get {slow eco_6_1_fill_slow.spef fast eco_6_1_fill_fast.spef typ 6_final.spef} $corner]
-read_spef $::env(RESULTS_DIR)/$spef
+read_spef $results/$spef
 if {[llength [get_ports -quiet -filter "direction==input"]] == 0} {
   error "views: no input ports"
 }
 
+# Header line of a written view
+proc add_header {file comment} {
+  set channel [open $file r]
+  set text [read $channel]
+  close $channel
+  set channel [open $file w]
+  puts $channel $comment
+  puts -nonewline $channel $text
+  close $channel
+}
+
+# ---------------------------------------------------------------------------
+# Mode constraints as read on this database
+# ---------------------------------------------------------------------------
+
+# The port budgets refer to a register clock pin near the mean arrival of
+# this database, so the written SDC suits this netlist only
+if {[info exists ::env(VIEW_MODE)]} {
+  set sdc $output/${design}_$::env(VIEW_MODE).sdc
+  write_sdc -no_timestamp $sdc
+  add_header $sdc "# Written by scripts/views.tcl (write_sdc) from constraints/$::env(VIEW_MODE).sdc"
+  exit
+}
+
+# ---------------------------------------------------------------------------
+# Timing view
+# ---------------------------------------------------------------------------
+
 # write_timing_model includes the source latency in the model
 set_clock_latency -source 0 [all_clocks]
 report_checks -path_delay min_max -format end -group_path_count 1
-write_timing_model -scene $corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+
+set liberty $output/${design}_$corner.lib
+write_timing_model -scene $corner -library_name ${design}_$corner -cell_name $design $liberty
+add_header $liberty "/* Written by scripts/views.tcl (write_timing_model) at the $corner corner */"
+
+if {$corner ne "slow"} {
+  exit
 }
+
+# ---------------------------------------------------------------------------
+# Abstract
+# ---------------------------------------------------------------------------
+
+# Every layer that the block draws on is obstructed over the whole outline,
+# less a spacing around each pin on that layer, so that the chip reaches the
+# edge pins from outside and the TopMetal1 straps from TopMetal2. TopMetal2
+# carries the chip grid and gets no obstruction.
+set lef $output/$design.lef
+write_abstract_lef -bloat_occupied_layers $lef
+
+set block   [ord::get_db_block]
+set tech    [[ord::get_db] getTech]
+set die     [$block getDieArea]
+set outline [odb::newSetFromRect [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+set scale   [$block getDbUnitsPerMicron]
+
+set obstructions "  OBS\n"
+foreach layer_name {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+  set layer [$tech findLayer $layer_name]
+  set spacing [$layer getSpacing]
+  set free $outline
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box getTechLayer] ne $layer} continue
+        set keep [odb::newSetFromRect [expr {[$box xMin] - $spacing}] [expr {[$box yMin] - $spacing}] \
+                                      [expr {[$box xMax] + $spacing}] [expr {[$box yMax] + $spacing}]]
+        set free [odb::subtractSet $free $keep]
+      }
+    }
+  }
+  append obstructions "    LAYER $layer_name ;\n"
+  foreach rect [odb::getRectangles $free] {
+    append obstructions [format "      RECT %.3f %.3f %.3f %.3f ;\n" \
+      [expr {double([$rect xMin]) / $scale}] [expr {double([$rect yMin]) / $scale}] \
+      [expr {double([$rect xMax]) / $scale}] [expr {double([$rect yMax]) / $scale}]]
+  }
+}
+append obstructions "  END\n"
+
+set channel [open $lef r]
+set text [read $channel]
+close $channel
+if {![regsub "\n  OBS\n.*\n  END\nEND $design\n" $text "\n${obstructions}END $design\n" text]} {
+  error "views: no obstruction section in $lef"
+}
+set channel [open $lef w]
+puts -nonewline $channel $text
+close $channel
+add_header $lef "# Written by scripts/views.tcl (write_abstract_lef, obstructions redrawn)"

@@ -161,6 +161,28 @@ from_ns  = "load_start_ns"
 to_ns    = "load_end_ns"
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# make views writes these from the final database before the sign-off command
+# runs, and make handoff copies them to handoff/ for commit
+[[rebuilt]]
+committed = "handoff/tikopia_suu.lef"
+built     = "build/handoff/tikopia_suu.lef"
+
+[[rebuilt]]
+committed = "handoff/tikopia_suu_slow.lib"
+built     = "build/handoff/tikopia_suu_slow.lib"
+
+[[rebuilt]]
+committed = "handoff/tikopia_suu_typ.lib"
+built     = "build/handoff/tikopia_suu_typ.lib"
+
+[[rebuilt]]
+committed = "handoff/tikopia_suu_fast.lib"
+built     = "build/handoff/tikopia_suu_fast.lib"
+
+# ----------------------------------------------------------------------------
 # Decks
 # ----------------------------------------------------------------------------
 
