@@ -28,11 +28,13 @@ run() {
 run power_ratio  make --no-print-directory power-ratio &
 power=$!
 
+# The sign-off command holds the committed LEF and Liberty to the views
+# just written, so those come first
+run views        make --no-print-directory views
 run signoff      signoff run signoff/tikopia_suu.toml
 run scan_shift   make --no-print-directory scan-shift
 run four_state   make --no-print-directory four-state
 run clock_report make --no-print-directory clock-report
-run views        make --no-print-directory views
 wait $power
 
 # Every check must have written its line, and none may have failed
