@@ -1,0 +1,408 @@
+.. ===========================================================================
+.. integration.rst    tikopia_suu integration notes for the chip
+.. ===========================================================================
+
+==============================
+tikopia_suu integration notes
+==============================
+
+1. Design
+=========
+
+tikopia_suu is the stereo-assisted phase unwrapping unit of the depth
+processor. It is hardened as one flat block in IHP SG13G2 with seven 512x64
+SRAMs, and the chip places it once as a hard macro. The block takes two
+rectified AXI4-Stream inputs from the warp engine on its west edge, sends the
+depth stream from its east edge, and has its AHB-Lite port, clocks, resets and
+scan ports on its south edge. Its function, registers and handshakes are given
+in the design specification and the interface specification.
+
+Every measured figure in these notes is of run clean_a777694 (record 10), the
+last complete ``make signoff`` run. The core clock gate added after that run
+changes the idle power, the gated-flop share, the clock latencies and the
+status latency. Those figures are marked as figures of clean_a777694 before
+the core clock gate, and the next full run replaces them.
+
+2. Outline and pins
+===================
+
+2.1 Outline
+-----------
+
+The abstract is a rectangle with its origin at the lower-left corner of the
+die, as listed below. The block is placed in R0, which puts the streams on the
+west edge and the depth stream on the east edge.
+
+================== ===================================
+Item               Value
+================== ===================================
+Die (abstract)     2,506.56 x 1,670.76 um
+Origin             (0, 0) at the lower-left corner
+Core               (10.08, 11.34) to (2,496.48, 1,659.42) um
+LEF class          BLOCK, macro tikopia_suu
+Supply pins        VDD and VSS on TopMetal1
+================== ===================================
+
+2.2 Signal pins
+---------------
+
+All 172 signal pins lie on the die edge, each drawn as a 0.20 x 0.72 um shape
+that touches the boundary. They are listed by edge below.
+
+====== ========= ===== ============================ =================================
+Edge   Layer     Pins  Span (um)                    Ports
+====== ========= ===== ============================ =================================
+West   Metal3    36    y = 1,265.36 to 1,402.48     s_left_*, s_right_*
+East   Metal3    28    y = 1,265.36 to 1,288.24     m_depth_*
+South  Metal2    108   x = 1,629.50 to 2,433.22     clk, hclk, rst_n, hresetn,
+                                                    AHB-Lite, scan_en, scan_mode,
+                                                    scan_in, scan_out
+North  none      0
+====== ========= ===== ============================ =================================
+
+The streams enter at the mouth of the census channel and the depth stream
+leaves at the mouth of the phase channel, at the same height, so the warp
+engine abuts the west edge and the depth wires cross to the packer from the
+east edge. The picture below shows the pins by edge with the placed cells of
+run clean_a777694, coloured by unit, drawn from its final database by
+flow/unit_image.py (``make unit-picture``).
+
+.. figure:: units.png
+   :width: 900
+
+   Placed cells of run clean_a777694 by unit, the seven SRAMs and the pins
+
+3. Supplies and layers
+======================
+
+3.1 Supply straps
+-----------------
+
+VDD and VSS are the block's only supply pins. Each is a set of vertical
+TopMetal1 straps across the core, where the chip grid on TopMetal2 must drop
+its vias. The straps are listed below, with offsets from the die origin.
+
+====== ========== ====== ======== ============= ============ ========================
+Net    Layer      Count  Width    Pitch         First strap  Extent in y
+====== ========== ====== ======== ============= ============ ========================
+VSS    TopMetal1  33     2.20 um  75.60 um      x = 22.58    10.71 or 11.12 to
+                                                             1,659.64 or 1,660.05 um
+VDD    TopMetal1  33     2.20 um  75.60 um      x = 60.38    11.12 to 1,659.64 um
+====== ========== ====== ======== ============= ============ ========================
+
+VDD and VSS alternate at 37.80 um, and strap n of a net starts at the first
+strap's x plus 75.60 n um (n from 0 to 32). VDDARRAY! of every SRAM is tied to
+VDD inside the block. The chip grid must drop vias on every strap, at a pitch
+well below the strap's length, because the block's own drop of section 8 takes
+each strap as an ideal supply over its whole length.
+
+3.2 Layers over the block
+-------------------------
+
+The layers drawn inside the outline are listed below. They were read from the
+GDS of clean_a777694.
+
+=========== ==================================================================
+Layer       Drawn over the block
+=========== ==================================================================
+Metal1      Cell rails of 0.44 um along the rows, cell wiring, SRAM contents
+Metal2      Signal routing, south-edge pins, SRAM contents
+Metal3      Signal routing, west and east-edge pins, SRAM contents
+Metal4      Signal routing, SRAM supply pins (VDD!, VDDARRAY!, VSS!), SRAM
+            contents
+Metal5      Signal routing, macro grid over each SRAM (1.80 um straps every
+            12.60 um)
+TopMetal1   The 66 supply straps of section 3.1 and nothing else
+TopMetal2   Nothing
+=========== ==================================================================
+
+Under each strap, via stacks through Metal2 to Metal5 join the Metal1 rails to
+it. The LEF obstructs Metal1 to Metal5 and TopMetal1 over the whole outline. On
+each layer that carries pins the obstruction leaves the layer's minimum spacing
+free around each pin (0.21 um on Metal2 and Metal3, 1.64 um on TopMetal1), so
+that the chip reaches the signal pins from outside the edge and the straps from
+TopMetal2. TopMetal2 carries no obstruction and is free for the chip grid and
+for chip wiring over the block.
+
+4. Clocks
+=========
+
+4.1 Clocks
+----------
+
+The block has two clocks, listed below. They are asynchronous to each other,
+and the block handles every crossing between them.
+
+====== ========= ========= =============================================
+Clock  Frequency Period    Domain
+====== ========= ========= =============================================
+clk    117.5 MHz 8.51 ns   Core: streams, SRAMs, pipeline
+hclk   50 MHz    20.0 ns   AHB-Lite registers and their side of the
+                           crossing
+====== ========= ========= =============================================
+
+Both clocks carry 0.26 ns of setup and 0.05 ns of hold uncertainty in the
+block's constraints. In shift mode both run at 25 MHz (40 ns).
+
+4.2 Insertion delay
+-------------------
+
+The chip's clock tree must balance its own registers at each interface against
+the block's insertion delay. The figures below are of clean_a777694 before the
+core clock gate. The mean register arrival comes from the sign-off command,
+which measures the port budgets from it. The Liberty figures are the
+min_clock_tree_path and max_clock_tree_path arcs of the timing views, rising
+edge, which a chip timer takes as the block's insertion delay.
+
+============================= ======= ======= ======= ======= ======= =======
+Figure (ns)                   clk                     hclk
+----------------------------- ----------------------- -----------------------
+                              slow    typ     fast    slow    typ     fast
+============================= ======= ======= ======= ======= ======= =======
+Mean register arrival         2.835   1.767   1.159   1.215   0.758   0.500
+Liberty, min clock tree path  2.136   1.326   0.871   1.154   0.719   0.472
+Liberty, max clock tree path  3.111   1.954   1.309   1.209   0.755   0.505
+Port skew                     0.232   0.144   0.103   0.030   0.021   0.018
+============================= ======= ======= ======= ======= ======= =======
+
+Port skew is the largest distance of a port register's arrival from the mean
+(0.5 ns allowed on clk, 0.6 ns on hclk). In the slow session of the timing
+views, with the constraints' derates, clk reaches its earliest sink, the A_CLK
+pin of u_census_left, at 2.03 ns and its latest register at 3.27 ns, and hclk
+its registers at 1.10 to 1.27 ns. With the flow's extraction at the slow
+corner, the 9,777 clk registers arrive from 2.650 to 3.234 ns and the 241 hclk
+registers from 1.219 to 1.282 ns, and the SRAM clocks come 0.31 to 0.70 ns
+ahead of their I/O flops.
+
+5. Port budgets
+===============
+
+The block was closed against the port delays listed below, counted from the
+mean register arrival of section 4.2 at each corner. The time left in the block
+is the period less the port delay and the setup uncertainty. The chip must meet
+the same delays outside the block.
+
+=============================== ====== ====== ====== ==================================
+Ports                           Clock  Delay  Left   Register at the port
+=============================== ====== ====== ====== ==================================
+s_left_*, s_right_* inputs      clk    3.4    4.85   Registered copy, no logic in front
+s_left_tready, s_right_tready   clk    3.4    4.85   A flop each
+m_depth_* outputs               clk    4.25   4.00   FIFO output register
+m_depth_tready                  clk    4.25   4.00   FIFO counts and read pointer
+AHB-Lite inputs and hresetn     hclk   9.0    10.74  Address-phase selects
+hrdata                          hclk   9.0    10.74  One AND-OR level from flops
+scan_in[6:0], scan_out[6:0]     clk    4.255         Chain ends, functional mode
+scan_in[7], scan_out[7]         hclk   10.0          Chain ends, functional mode
+=============================== ====== ====== ====== ==================================
+
+Delays are in ns, with a minimum of 0 on every port. The block assumed an
+sg13g2_buf_4 driving every input and a load of 20 fF on every output.
+hreadyout is always 1 and hresp always 0, so their Liberty pins have no arcs.
+rst_n is asynchronous and bounded by one clk period to its synchronizer.
+
+6. Resets
+=========
+
+6.1 Sequence
+------------
+
+rst_n resets the core and hresetn the AHB-Lite registers. Each acts on its own
+domain only, and they can be asserted and released in either order. A
+bring-up from power-on follows these steps:
+
+1. Assert both resets while both clocks run.
+2. Release hresetn in step with hclk, as the bus does. The slave takes a
+   transfer in the first hclk cycle after the release.
+3. Release rst_n at any time. The core is out of reset two clk edges later.
+4. Write FRAME_SIZE, RANGE and FOCAL_BASELINE, then write 1 to COMMIT bit 0.
+5. Send frames. The core fetches the committed set at each frame start and
+   starts no frame before the first accepted commit.
+
+While the core is in reset, s_left_tready, s_right_tready and m_depth_tvalid
+are 0 and STATUS.CORE_RESET reads 1. In clean_a777694, before the core clock
+gate, STATUS.BUSY and FRAME_COUNT were refreshed every 12 or 13 hclk cycles and
+were at most 328.5 ns old when read. The change makes the status handshake run
+on events, and the interface specification gives the new latency.
+
+6.2 Minimum lengths
+-------------------
+
+Each reset's minimum length, derived in the interface specification, section
+3.5, is listed below.
+
+======== ================================= ===========================================
+Reset    Minimum low time                  Release
+======== ================================= ===========================================
+rst_n    3 clk cycles (25.5 ns) at the     Asynchronous assertion, released through a
+         port                              two-flop synchronizer on clk
+hresetn  1 hclk period (20 ns), spanning   In step with hclk, timed as an AHB-Lite
+         a rising edge of hclk             input (9.0 ns)
+======== ================================= ===========================================
+
+7. Scan
+=======
+
+7.1 Ports and modes
+-------------------
+
+The block has full scan with eight chains and clock gates with a test enable.
+The scan ports and the settings of each mode are listed below.
+
+=========== ===== ===================================================
+Port        Dir   Use
+=========== ===== ===================================================
+scan_en     in    Shift enable, and SCE of every clock gate
+scan_mode   in    Test mode: rst_n bypasses its synchronizer, and
+                  every SRAM's A_MEN is held low
+scan_in     in    8 chain inputs, chains 0 to 6 on clk, chain 7 on hclk
+scan_out    out   8 chain outputs, in the same order
+=========== ===== ===================================================
+
+====== ======== ======== ======= ========= ======== =========================
+Mode   clk      hclk     scan_en scan_mode rst_n    Ports
+====== ======== ======== ======= ========= ======== =========================
+func   8.51 ns  20.0 ns  0       0         Applied  Section 5
+shift  40.0 ns  40.0 ns  1       1         Held 1   10 ns in and out
+====== ======== ======== ======= ========= ======== =========================
+
+scan_en and scan_mode are static in each mode. The tester holds rst_n released
+while shifting, since scan_mode routes it straight to every core flop.
+
+7.2 Chains
+----------
+
+The chains are stitched by position without clock mixing, and each starts and
+ends near the south edge. Their lengths in clean_a777694 are listed below.
+
+========= ====== =============== =====================================
+Chains    Clock  Flops each      Scan ports
+========= ====== =============== =====================================
+0 to 6    clk    1,396 or 1,397  scan_in[0] to [6], scan_out[0] to [6]
+7         hclk   241             scan_in[7], scan_out[7]
+========= ====== =============== =====================================
+
+The shift simulation passes a pattern through every chain of the final
+netlist. The core clock gate adds a few flops to the clk chains.
+
+8. Power
+========
+
+The power figures of clean_a777694 are listed below, at the typical corner
+with the extracted parasitics. The workload streams three 128 x 32 frames back
+to back, and idle means the core clock running with no frame in progress and a
+quiet port. The idle figures and the gated share are before the core clock
+gate.
+
+==================================== ============== =========================
+Figure                               Value          Source
+==================================== ============== =========================
+Workload, block total                21.67 mW       Sign-off command
+Workload, SRAMs                      5.43 mW        Sign-off command
+Load window, standard cells          16.19 mW       scripts/power_ratio.sh
+Idle window, standard cells          4.99 mW        scripts/power_ratio.sh
+Idle to load, standard cells         30.8%          scripts/power_ratio.sh
+SRAMs, idle and load windows         0.30, 5.42 mW  scripts/power_ratio.sh
+Flops behind clock gates             97.3%          scripts/clock_report.tcl
+                                     (9,745 of
+                                     10,018)
+Static IR drop, VSS                  0.071%         Sign-off command
+                                     (0.852 mV)
+Static IR drop, VDD                  0.063%         Sign-off command
+                                     (0.753 mV)
+==================================== ============== =========================
+
+The idle ratio misses its target of 15%, which the core clock gate is meant to
+close. The IR drop is the block's own, with ideal supplies on all 33 straps of
+each net. The chip grid's drop down to the straps adds to it, and the two must
+share the 3% limit of each rail.
+
+9. Hand-off views
+=================
+
+9.1 Views
+---------
+
+``make views`` writes the views from the final database into build/handoff, one
+OpenROAD session for each timing corner and for each mode. The files are listed
+below. The LEF, the three Liberty views and the list are also committed under
+handoff/, and the sign-off command checks that they equal the views just
+rebuilt.
+
+===================== ============ =========================================== =========
+File                  View         Corner or mode, source                      Committed
+===================== ============ =========================================== =========
+tikopia_suu.gds       Layout       Final GDS                                   no
+tikopia_suu.v         Netlist      Final netlist                               no
+tikopia_suu.lef       Abstract     write_abstract_lef, obstructions of 3.2     yes
+tikopia_suu_slow.lib  Timing       slow_1p08V_125C, slow extraction (max RC)   yes
+tikopia_suu_typ.lib   Timing       typ_1p20V_25C, nominal extraction           yes
+tikopia_suu_fast.lib  Timing       fast_1p32V_m40C, fast extraction (min RC)   yes
+tikopia_suu_slow.spef Parasitics   Slow extraction                             no
+tikopia_suu_typ.spef  Parasitics   Nominal extraction                          no
+tikopia_suu_fast.spef Parasitics   Fast extraction                             no
+tikopia_suu_func.sdc  Constraints  Functional mode                             no
+tikopia_suu_shift.sdc Constraints  Shift mode                                  no
+views.txt             List         Run, commit and SHA-256 of each file        yes
+===================== ============ =========================================== =========
+
+Each Liberty view holds library tikopia_suu_CORNER with cell tikopia_suu. It is
+written by write_timing_model from the functional constraints without driving
+cells, since a driving cell on the clock ports would count into every arc, and
+with the source latency set to 0. Its tables hold timing only, no power. The
+slow and fast extractions are those of the routed-database repair, made as the
+sign-off command makes them, and the typical one is the flow's. Each SDC is
+written by write_sdc after reading the mode's constraints on the final
+database, so its port delays refer to a register clock pin of this netlist.
+The reasons for its exceptions stand in the project's own constraints.
+
+Each committed view starts with a line that names its generator, and the list
+names the run and the commit that the database came from.
+
+9.2 Rebuilding
+--------------
+
+``make signoff`` writes the views from its own build before the sign-off command
+runs. The commands listed below rebuild or check them alone.
+
+=================================================== ===================================
+Command                                             Result
+=================================================== ===================================
+make views                                          Views of build/flow's final database
+make views RESULTS=FOLDER RUN_NAME=NAME             Views of another run's results,
+RUN_COMMIT=HASH                                     without running the flow
+make check-views                                    Fresh-session read of the LEF and
+                                                    Liberty in build/handoff
+make handoff                                        The read, then the LEF, Liberty and
+                                                    list copied to handoff/ for commit
+make unit-picture                                   doc/units.png from the final database
+=================================================== ===================================
+
+The read check loads the kit's technology LEF, the block LEF and one Liberty
+view in a fresh OpenROAD session for each corner. It fails on any warning or
+error, a missing file, a crash or a time-out of 300 s. On the views of
+clean_a777694 all three sessions read without a warning. A Liberty view cut
+short at 60,000 bytes failed with a syntax error, and a LEF with an unknown
+layer failed on its warning.
+
+10. Estimates and open items
+============================
+
+These figures rest on the kit's SRAM views (RM_IHPSG13_1P_512x64_c2_bm_bist
+Liberty and LEF abstract) and are estimates: the SRAM power and the block
+totals that include it, the static IR drop, whose currents include the
+SRAMs, and the block's slack on every path into and out of an SRAM. The timing
+views' port arcs do not pass through an SRAM.
+
+The following items are open:
+
+* The idle-to-load ratio of section 8 misses its target. The figures of run
+  clean_a777694 before the core clock gate are given, and the next full run
+  measures the change.
+* The committed LEF and Liberty views come from the next full run. Until they
+  are committed the sign-off command's rebuilt check fails.
+* The DRC verdict covers the kit's main rules. The extra rules were not run.
+* The LEF carries no antenna areas, as OpenROAD's abstract writes none. The
+  chip should place an antenna diode beside each of the block's inputs and
+  beside each gate that the block drives.
+* The timing views hold no power data. Chip power analysis takes section 8 or
+  the netlist with its parasitics.
