@@ -13,7 +13,7 @@ export TMPDIR := /tmp
 
 .PHONY: synth floorplan global-place place cts route gds signoff early checks floorplan-check place-report picture \
         scan-shift four-state clock-report power-ratio views handoff check-views own-checks routed-picture \
-        unit-picture mutant-proofs
+        cell-pictures mutant-proofs
 
 # ---------------------------------------------------------------------------
 # Stages
@@ -164,13 +164,15 @@ handoff: check-views
 # Pictures
 # ---------------------------------------------------------------------------
 
-# Placed cells coloured by unit, SRAMs and pins, from the final database
-unit-picture: $(if $(OWN_RESULTS),gds)
+# Placed cells coloured by unit, and the clock tree, from the final database
+cell-pictures: $(if $(OWN_RESULTS),gds)
 	mkdir -p build/pictures
 	UNIT_ODB=$(RESULTS)/6_final.odb UNIT_LIST=build/pictures/units.txt \
 	  openroad -exit -no_splash -threads 4 flow/unit_cells.tcl
 	klayout -zz -r flow/unit_image.py -rd cells=build/pictures/units.txt -rd image=doc/units.png \
 	  -rd width=900 -rd run=$(RUN_NAME)
+	klayout -zz -r flow/unit_image.py -rd cells=build/pictures/units.txt -rd image=doc/clock_tree.png \
+	  -rd width=900 -rd run=$(RUN_NAME) -rd picture=clock
 
 # The README's placement picture, written from the placed database
 LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef,$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef

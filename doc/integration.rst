@@ -65,7 +65,7 @@ leaves at the mouth of the phase channel, at the same height, so the warp
 engine abuts the west edge and the depth wires cross to the packer from the
 east edge. The picture below shows the pins by edge with the placed cells of
 run clean_a777694, coloured by unit, drawn from its final database by
-flow/unit_image.py (``make unit-picture``).
+flow/unit_image.py (``make cell-pictures``).
 
 .. figure:: units.png
    :width: 900
@@ -173,6 +173,16 @@ its registers at 1.10 to 1.27 ns. With the flow's extraction at the slow
 corner, the 9,777 clk registers arrive from 2.650 to 3.234 ns and the 241 hclk
 registers from 1.219 to 1.282 ns, and the SRAM clocks come 0.31 to 0.70 ns
 ahead of their I/O flops.
+
+The tree of clean_a777694 is shown below, with each clock net drawn as lines
+from its driver to the clock cells and SRAM clock pins that it feeds. Both
+trunks start at the clock pins on the south edge. The picture is drawn from
+the final database by flow/unit_image.py (``make cell-pictures``).
+
+.. figure:: clock_tree.png
+   :width: 900
+
+   Clock tree of run clean_a777694 before the core clock gate
 
 5. Port budgets
 ===============
@@ -374,7 +384,7 @@ make check-views                                    Fresh-session read of the LE
                                                     Liberty in build/handoff
 make handoff                                        The read, then the LEF, Liberty and
                                                     list copied to handoff/ for commit
-make unit-picture                                   doc/units.png from the final database
+make cell-pictures                                  doc/units.png, doc/clock_tree.png
 =================================================== ===================================
 
 The read check loads the kit's technology LEF, the block LEF and one Liberty

@@ -119,6 +119,49 @@ foreach inst $cells {
   set unit [expr {[dict exists $unit_of $name] ? [dict get $unit_of $name] : "other"}]
   puts $list "cell $unit [microns [$inst getBBox] $scale]"
 }
+# Clock cells by kind, and each clock net from its driver to the clock cells
+# and SRAM clock pins that it feeds
+proc centre {box scale} {
+  format "%.2f %.2f" [expr {([$box xMin] + [$box xMax]) / 2.0 / $scale}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $scale}]
+}
+
+# Clock gates keep their unit's name, so they are told by their cell
+set clock_cells [dict create]
+foreach inst $cells {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[string match "*lgcp*" $master]} {
+    dict set clock_cells $name gate
+  } elseif {[dict exists $unit_of $name] && [dict get $unit_of $name] eq "clock"} {
+    dict set clock_cells $name [expr {[string match "*dlygate*" $master] ? "delay" : "buffer"}]
+  } else {
+    continue
+  }
+  puts $list "clock [dict get $clock_cells $name] [microns [$inst getBBox] $scale]"
+}
+
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [centre [[$iterm getInst] getBBox] $scale]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set driver [centre [[lindex [$bterm getBPins] 0] getBBox] $scale]
+  }
+  if {$driver eq ""} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set load [$iterm getInst]
+    set load_name [$load getName]
+    if {[[$load getMaster] isBlock] || [dict exists $clock_cells $load_name]} {
+      puts $list "wire $driver [centre [$load getBBox] $scale]"
+    }
+  }
+}
+
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ne "SIGNAL"} continue
   foreach bpin [$bterm getBPins] {

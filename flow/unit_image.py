@@ -1,30 +1,39 @@
 # ===========================================================================
-# unit_image.py    picture of the placed cells coloured by unit
+# unit_image.py    pictures of the placed cells by unit or clock tree
 # ===========================================================================
 
 # klayout -zz -r flow/unit_image.py -rd cells=LIST -rd image=PNG -rd width=PIXELS -rd run=NAME
+#   [-rd picture=clock]
 
 import struct
 import zlib
 
 import pya
 
-units = [
-    ("census", 0xE69F00),
-    ("search", 0x0072B2),
-    ("accumulator", 0x009E73),
-    ("winner", 0xCC79A7),
-    ("unwrap", 0xD55E00),
-    ("registers", 0xD4C200),
-    ("clock", 0xC8C8C8),
-]
-legend_names = {"registers": "registers and control", "clock": "clock tree and other"}
+# Groups in drawing order, with colour and legend
+if globals().get("picture", "units") == "clock":
+    groups = [
+        ("logic", 0xE4E4E4, "other cells"),
+        ("wire", 0x303030, "clock nets"),
+        ("buffer", 0x0072B2, "clock buffers"),
+        ("delay", 0x009E73, "delay cells"),
+        ("gate", 0xD55E00, "clock gates"),
+    ]
+else:
+    groups = [
+        ("census", 0xE69F00, "census"),
+        ("search", 0x0072B2, "search"),
+        ("accumulator", 0x009E73, "accumulator"),
+        ("winner", 0xCC79A7, "winner"),
+        ("unwrap", 0xD55E00, "unwrap"),
+        ("registers", 0xD4C200, "registers and control"),
+        ("clock", 0xC8C8C8, "clock tree and other"),
+    ]
 
 layout = pya.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("tikopia_suu")
-layer_of = {name: layout.layer(index + 1, 0, name) for index, (name, color) in enumerate(units)}
-layer_of["other"] = layer_of["clock"]
+layer_of = {name: layout.layer(index + 1, 0, name) for index, (name, color, text) in enumerate(groups)}
 macro_layer = layout.layer(20, 0, "macro")
 text_layer = layout.layer(21, 0, "text")
 pin_layer = layout.layer(22, 0, "pin")
@@ -58,7 +67,13 @@ with open(cells) as listing:
             die = pya.DBox(*map(float, fields[1:5]))
             top.shapes(die_layer).insert(box(fields[1:5]))
         elif fields[0] == "cell":
+            group = "logic" if "logic" in layer_of else fields[1]
+            top.shapes(layer_of.get(group, layer_of[groups[-1][0]])).insert(box(fields[2:6]))
+        elif fields[0] == "clock" and fields[1] in layer_of:
             top.shapes(layer_of[fields[1]]).insert(box(fields[2:6]))
+        elif fields[0] == "wire" and "wire" in layer_of:
+            ends = [pya.DPoint(float(fields[1]), float(fields[2])), pya.DPoint(float(fields[3]), float(fields[4]))]
+            top.shapes(layer_of["wire"]).insert(pya.DPath(ends, 2.0).to_itype(layout.dbu))
         elif fields[0] == "macro":
             outline = box(fields[2:6])
             top.shapes(macro_layer).insert(outline)
@@ -106,9 +121,8 @@ if edges["south"]:
 swatch = 50.0
 x = die.left
 y = die.bottom - bar - 220
-for name, color in units:
+for name, color, text in groups:
     top.shapes(layer_of[name]).insert(pya.DBox(x, y, x + swatch, y + swatch).to_itype(layout.dbu))
-    text = legend_names.get(name, name)
     label(text, 50, x + swatch + 20, y)
     x += swatch + 60 + 30 * len(text)
 label(f"run {run}", 50, die.left, y - 110)
@@ -134,7 +148,7 @@ def show(layer, fill, frame, dither, width=1):
 
 show(die_layer, 0xFFFFFF, 0x000000, 1)
 show(macro_layer, 0xF0F0F0, 0x404040, 0, 2)
-for name, color in units:
+for name, color, text in groups:
     show(layer_of[name], color, color, 0)
 show(pin_layer, 0x000000, 0x000000, 0)
 show(text_layer, 0x000000, 0x000000, 0)
@@ -150,7 +164,7 @@ view.save_image(image, image_width, int(image_width * extent.height() / extent.w
 # Generator and run as a text chunk after the header
 with open(image, "rb") as picture:
     data = picture.read()
-text = f"Software\0flow/unit_image.py (make unit-picture), run {run}".encode("latin-1")
+text = f"Software\0flow/unit_image.py (make cell-pictures), run {run}".encode("latin-1")
 chunk = struct.pack(">I", len(text)) + b"tEXt" + text + struct.pack(">I", zlib.crc32(b"tEXt" + text))
 header_end = 8 + 25
 with open(image, "wb") as picture:
