@@ -1,5 +1,5 @@
 # ===========================================================================
-# unit_cells.tcl    placed cells of the final database by unit
+# unit_cells.tcl    list of placed cells by unit and clock role
 # ===========================================================================
 
 # openroad -exit -no_splash unit_cells.tcl, with UNIT_ODB and UNIT_LIST set
@@ -119,11 +119,16 @@ foreach inst $cells {
   set unit [expr {[dict exists $unit_of $name] ? [dict get $unit_of $name] : "other"}]
   puts $list "cell $unit [microns [$inst getBBox] $scale]"
 }
-# Clock cells by kind, and each clock net from its driver to the clock cells
-# and SRAM clock pins that it feeds
-proc centre {box scale} {
-  format "%.2f %.2f" [expr {([$box xMin] + [$box xMax]) / 2.0 / $scale}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $scale}]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL"} continue
+  foreach bpin [$bterm getBPins] {
+    puts $list "pin [$bterm getName] [microns [$bpin getBBox] $scale]"
+  }
 }
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
 
 # Clock gates keep their unit's name, so they are told by their cell
 set clock_cells [dict create]
@@ -138,6 +143,12 @@ foreach inst $cells {
     continue
   }
   puts $list "clock [dict get $clock_cells $name] [microns [$inst getBBox] $scale]"
+}
+
+# Each clock net, from its driver to the clock cells and SRAM clock pins that
+# it feeds
+proc centre {box scale} {
+  format "%.2f %.2f" [expr {([$box xMin] + [$box xMax]) / 2.0 / $scale}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $scale}]
 }
 
 foreach net [$block getNets] {
@@ -159,13 +170,6 @@ foreach net [$block getNets] {
     if {[[$load getMaster] isBlock] || [dict exists $clock_cells $load_name]} {
       puts $list "wire $driver [centre [$load getBBox] $scale]"
     }
-  }
-}
-
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] ne "SIGNAL"} continue
-  foreach bpin [$bterm getBPins] {
-    puts $list "pin [$bterm getName] [microns [$bpin getBBox] $scale]"
   }
 }
 close $list

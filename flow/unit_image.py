@@ -67,8 +67,9 @@ with open(cells) as listing:
             die = pya.DBox(*map(float, fields[1:5]))
             top.shapes(die_layer).insert(box(fields[1:5]))
         elif fields[0] == "cell":
-            group = "logic" if "logic" in layer_of else fields[1]
-            top.shapes(layer_of.get(group, layer_of[groups[-1][0]])).insert(box(fields[2:6]))
+            # Cells without a unit are drawn with the clock tree
+            group = "logic" if "logic" in layer_of else {"other": "clock"}.get(fields[1], fields[1])
+            top.shapes(layer_of[group]).insert(box(fields[2:6]))
         elif fields[0] == "clock" and fields[1] in layer_of:
             top.shapes(layer_of[fields[1]]).insert(box(fields[2:6]))
         elif fields[0] == "wire" and "wire" in layer_of:
@@ -162,10 +163,10 @@ image_width = int(width)
 view.save_image(image, image_width, int(image_width * extent.height() / extent.width()))
 
 # Generator and run as a text chunk after the header
-with open(image, "rb") as picture:
-    data = picture.read()
+with open(image, "rb") as png:
+    data = png.read()
 text = f"Software\0flow/unit_image.py (make cell-pictures), run {run}".encode("latin-1")
 chunk = struct.pack(">I", len(text)) + b"tEXt" + text + struct.pack(">I", zlib.crc32(b"tEXt" + text))
 header_end = 8 + 25
-with open(image, "wb") as picture:
-    picture.write(data[:header_end] + chunk + data[header_end:])
+with open(image, "wb") as png:
+    png.write(data[:header_end] + chunk + data[header_end:])
