@@ -124,6 +124,13 @@ that the chip reaches the signal pins from outside the edge and the straps from
 TopMetal2. TopMetal2 carries no obstruction and is free for the chip grid and
 for chip wiring over the block.
 
+Each signal pin of the LEF carries the antenna areas of the cells on its net
+inside the block, the gate area of the cells that it drives (ANTENNAGATEAREA)
+and the diffusion area of its driver and diodes (ANTENNADIFFAREA), taken from
+the cells' LEF, because OpenROAD's abstract writes none. On clean_a777694, 93
+inputs carry a gate area (30 of them a diode as well), 71 outputs a diffusion
+area, and the 8 unread inputs neither.
+
 4. Clocks
 =========
 
@@ -411,8 +418,8 @@ The following items are open:
 * The committed LEF and Liberty views come from the next full run. Until they
   are committed the sign-off command's rebuilt check fails.
 * The DRC verdict covers the kit's main rules. The extra rules were not run.
-* The LEF carries no antenna areas, as OpenROAD's abstract writes none. The
-  chip should place an antenna diode beside each of the block's inputs and
-  beside each gate that the block drives.
+* The LEF's antenna areas count gates and diffusion only, not the block's own
+  metal on each pin's net, so a chip antenna check sees only the chip's wire.
+  The block's own wires passed its antenna check.
 * The timing views hold no power data. Chip power analysis takes section 8 or
   the netlist with its parasitics.

@@ -116,13 +116,62 @@ foreach layer_name {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
 }
 append obstructions "  END\n"
 
+# Antenna areas of each signal pin, which write_abstract_lef leaves out, so
+# that the chip's antenna check sees the gates behind an input and the
+# diffusion of the drivers and diodes on its net. The cells' figures come
+# from their LEF.
+set cell_areas [dict create]
+set channel [open $::env(SC_LEF) r]
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {^MACRO (\S+)} $line -> master_name]} continue
+  if {[regexp {^  PIN (\S+)} $line -> pin_name]} continue
+  if {[regexp {^\s+ANTENNA(GATE|DIFF)AREA ([0-9.]+)} $line -> kind value]} {
+    dict set cell_areas $master_name/$pin_name/$kind $value
+  }
+}
+close $channel
+
+set pin_areas [dict create]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"} continue
+  set gate 0.0
+  set diff 0.0
+  foreach iterm [[$bterm getNet] getITerms] {
+    set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+    if {[dict exists $cell_areas $key/GATE]} {
+      set gate [expr {$gate + [dict get $cell_areas $key/GATE]}]
+    }
+    if {[dict exists $cell_areas $key/DIFF]} {
+      set diff [expr {$diff + [dict get $cell_areas $key/DIFF]}]
+    }
+  }
+  set lines ""
+  if {$gate > 0} {
+    append lines [format "    ANTENNAGATEAREA %.4f ;\n" $gate]
+  }
+  if {$diff > 0} {
+    append lines [format "    ANTENNADIFFAREA %.4f ;\n" $diff]
+  }
+  dict set pin_areas [$bterm getName] $lines
+}
+
+# Obstructions and antenna areas into the written abstract
 set channel [open $lef r]
 set text [read $channel]
 close $channel
 if {![regsub "\n  OBS\n.*\n  END\nEND $design\n" $text "\n${obstructions}END $design\n" text]} {
   error "views: no obstruction section in $lef"
 }
+set result ""
+set pin_name ""
+foreach line [split [string trimright $text "\n"] "\n"] {
+  append result $line "\n"
+  regexp {^  PIN (\S+)$} $line -> pin_name
+  if {$line eq "    USE SIGNAL ;" && [dict exists $pin_areas $pin_name]} {
+    append result [dict get $pin_areas $pin_name]
+  }
+}
 set channel [open $lef w]
-puts -nonewline $channel $text
+puts -nonewline $channel $result
 close $channel
-add_header $lef "# Written by scripts/views.tcl (write_abstract_lef, obstructions redrawn)"
+add_header $lef "# Written by scripts/views.tcl (write_abstract_lef, obstructions redrawn, antenna areas added)"
