@@ -167,8 +167,11 @@ the core on each change (section 3.2).
 
 FRAME_ERROR is set when a frames-ended-early count received from the core
 differs from the count received before it and is not 0. A count that returns to
-0 after a core reset therefore sets nothing. The first count received after
-hresetn only becomes the reference and sets nothing either.
+0 after a core reset therefore sets nothing, and neither does the 256th early
+end, where the count wraps to 0. The first count received after hresetn only
+becomes the reference and sets nothing either, so a frame that ends early
+between the end of hresetn and that first status capture (at most 315.7 ns,
+section 3.4) is not flagged.
 
 2.4 FRAME_COUNT
 ---------------
@@ -176,7 +179,7 @@ hresetn only becomes the reference and sets nothing either.
 FRAME_COUNT holds the core's count of frames ended (bits 15 to 0, early ends
 included) and of frames ended early (bits 23 to 16). Both counts wrap and are
 cleared by a core reset. Each change of the core's counters reaches the
-register within 282.1 ns (section 3.4), and a read while the core is idle
+register within 315.7 ns (section 3.4), and a read while the core is idle
 returns its current counts.
 
 2.5 Requests that meet
@@ -277,8 +280,8 @@ hclk side captures it into STATUS.BUSY and FRAME_COUNT. status_refresh rises in
 the first hclk cycle after hresetn, because hresetn has cleared STATUS.BUSY and
 FRAME_COUNT, and falls at the first capture. It never rises again until the
 next hresetn, so nothing crosses while the status is unchanged and the core can
-sleep. A change during a handshake is sent by the next one, which starts as
-soon as the acknowledge is seen low. The core stays awake while a change is
+sleep. A change during a handshake is sent by the next one, which starts once
+the acknowledge is seen low and the request has been low for 16 cycles. The core stays awake while a change is
 unsent or a handshake is not at rest, so an idle core has sent its current
 status.
 
@@ -374,9 +377,14 @@ allows for it, and the margin.
      - 33.6 ns
    * - Status acknowledge fallen and seen before the first status request
        after rst_n
-     - rst_n + 2d + 3Th = 77.0 ns
+     - rst_n + 2d + 3Th + 3T = 102.6 ns
      - rst_n + 18T = 153.2 ns
-     - 76.2 ns
+     - 50.6 ns
+   * - A second acknowledge of a dropped status request, after hresetn, come
+       and gone before the next status request
+     - Drop + 2d + 3Th + 2T = 94.0 ns
+     - Drop + 15T = 127.7 ns
+     - 33.7 ns
    * - Core capture on an acknowledge that hresetn has cleared
      - hresetn + d + 2T = 25.5 ns
      - Next snapshot load, hresetn + 3Th = 60.0 ns
@@ -395,36 +403,43 @@ that side cannot tell a cleared acknowledge from one that has fallen. After its
 own reset, or after a settings capture, it therefore keeps its request low
 until the acknowledge of the previous handshake has certainly fallen and been
 seen to fall, so that the only acknowledge it ever acts on is the answer to its
-present request. Between status handshakes no low time is needed, since the
-core raises a new request only once its own synchronizer shows the
-acknowledge low. The last two rows cover a reset of the side that answers or
-captures, which clears its acknowledge or drops its request while the other
-side may still act on its synchronized copy. After hresetn the settings
+present request. The fifth row is the reason for the status request's low time
+between handshakes. hresetn can clear the acknowledge just after the core has
+seen it and dropped its request. The hclk side, starting again with empty
+synchronizers, may still take the request before its fall arrives, capture once
+more and raise a second acknowledge for it, which the core must not take as the
+answer to its next request. The core therefore keeps the status request low
+for 16 cycles after each handshake, as after rst_n, and looks for a low
+acknowledge only at the end of that time. The last two rows cover a reset of
+the side that answers or captures, which clears its acknowledge or drops its
+request while the other side may still act on its synchronized copy. After hresetn the settings
 snapshot loads again at the fourth hclk edge at the earliest, at least 3Th
-after hresetn falls. The core branch's first edge after rst_n comes one cycle
-after the release, since awake rises at the first edge, and settings_sync holds
-its first status pulse back by 15 core cycles, so its next status load comes 18
-clk cycles after rst_n ends.
+after hresetn falls. The core branch's first edge after rst_n is the second clk
+edge after the reset synchronizer releases the core, since awake rises at the
+first, and settings_sync holds its first status pulse back by 15 core cycles,
+so its next status load comes 18 clk cycles after that release.
 
 The capture edge of a fetch comes 10 to 14 clk cycles after the edge that takes
 fetch: at least 3Th + 2T = 77.0 ns and at most 2d + 4Th + 3T = 122.6 ns,
 rounded to clk edges.
 
-A status change reaches STATUS.BUSY and FRAME_COUNT within 5d + 9Th + 7T =
-282.1 ns. The worst case is a change just after a snapshot was loaded. That
-handshake must end first: its capture comes within d + 3Th, the request falls
-within d + 3T of it, the acknowledge falls within d + 3Th of that and is seen
-low within d + 2T. The new snapshot then loads two edges later and is captured
-within d + 3Th. With no handshake in progress the change arrives within
-2T + d + 3Th = 85.5 ns. After hresetn ends, status_refresh rises at the first
+A status change reaches STATUS.BUSY and FRAME_COUNT within 3d + 6Th + 20T =
+315.7 ns. The worst case is a change just after a snapshot was loaded. That
+handshake must end first: its capture comes within d + 3Th and the request
+falls within d + 3T of it. The acknowledge has fallen and been seen low within
+2d + 3Th + 2T of the drop, inside the 16 cycles of low time, so the new
+snapshot loads 16 edges after the drop, raises its request at the 17th, and is
+captured within d + 3Th of that. With no handshake in progress and the low time
+over, the change arrives within 2T + d + 3Th = 85.5 ns. After hresetn ends, status_refresh rises at the first
 hclk edge and wakes a sleeping core, which sends its status within
 Th + d + 5T + d + 3Th = 139.6 ns of the release. A snapshot already in flight
 at hresetn is captured instead, and any change after its load follows within
-the 282.1 ns above, so STATUS.BUSY and FRAME_COUNT read the core's status again
-within 282.1 ns of the end of hresetn.
+the 315.7 ns above, so STATUS.BUSY and FRAME_COUNT read the core's status again
+within 315.7 ns of the end of hresetn.
 
 With clk at 8.51 ns every bound of the table holds for an hclk period from
-8.51 ns to 31.2 ns, the upper end being set by the settings request's low time.
+8.51 ns to 31.2 ns. The upper end is set by the low times of the settings and
+status requests (rows 3 and 5), and at the lower end row 6 has no margin left.
 
 3.5 Resets
 ----------
@@ -475,14 +490,14 @@ The minimum length of each reset follows from what it must clear.
 
 * hresetn must be low for at least one hclk period (20 ns), spanning a rising
   edge of hclk. Every hclk register that holds state clears asynchronously, and
-  the crossing needs no length of its own (row 5 of 3.4 holds for any
+  the crossing needs no length of its own (rows 5 and 6 of 3.4 hold for any
   length), so the bus's release in step with hclk sets the figure.
 * rst_n must be low at the port for at least three clk cycles (25.5 ns). Its
   synchronizer releases the core two clk edges after the port, so the core
   reset lasts at least 4T = 34.0 ns. After up to d of skew between its fall
   and its rise at hclk, 25.5 ns of it remain, more than one hclk period, so
   CORE_RESET is seen for every core reset. The crossing needs no length of its
-  own (rows 3, 4 and 6 of 3.4).
+  own (rows 3, 4 and 7 of 3.4).
 
 Both resets together clear both sides, and the handshakes restart once both
 have ended, as after each reset alone.

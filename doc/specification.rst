@@ -538,8 +538,9 @@ uncertainty, before derates and the register's setup.
 Ports                           Delay  Left   Register at the port
 =============================== ====== ====== ==============================================
 s_left_*, s_right_* inputs      3.4    4.85   Registered copy of each port, sampled every
-                                              cycle, and a TVALID flop, no logic in front
-s_left_tready, s_right_tready   3.4    4.85   A flop each, driving the port
+                                              cycle, a TVALID flop and the TVALID wake
+                                              copy, no logic in front
+s_left_tready, s_right_tready   3.4    4.85   A flop each, ANDed with awake (section 8.4)
 m_depth_* outputs               4.25   4.00   FIFO output register and m_depth_tvalid flop
                                               (tdata[23:19] tied low)
 m_depth_tready                  4.25   4.00   FIFO counts, read pointer, m_depth_tvalid and
@@ -881,9 +882,9 @@ Pipeline                code_go of both census units, cost_go and final_go, and 
                         block winner's search, divider and coarse-write steps
 Output (unwrap)         A pixel reserved in the output FIFO or held in it, the output
                         register full (m_depth_tvalid) and frame_done
-Crossing                A settings request or waiting fetch, an unsent status change,
-                        a status pulse or request, and any of the three synchronized
-                        handshake signals high
+Crossing                A settings request, a waiting fetch or fetched, an unsent
+                        status change, a status pulse or request, and any of the three
+                        synchronized handshake signals high
 Start                   The first 32 cycles after the core reset is released
 ======================= ===============================================================
 
@@ -897,10 +898,13 @@ where it stopped.
 
 When awake is 1 during a cycle, the gate passes the next edge. The core
 therefore sees the edge on which awake falls and none after it until awake
-rises again. s_left_tready and s_right_tready are the stream_input TREADY flops
-ANDed with awake, so a port never completes a transfer on an edge that the core
-does not see, and the core never sleeps with m_depth_tvalid high, since the
-output register is a cause. A TVALID that is first sampled at edge e0 sets awake
+rises again. A stream_input TREADY flop rises only on a decision taken from the
+port copy of the edge before, and the wake copy samples the same TVALID, so
+awake cannot fall in a cycle where TREADY is high. s_left_tready and
+s_right_tready are in addition ANDed with awake, so that a port holds TREADY
+low on every edge that the core does not see, whatever the state of the core's
+flops. The core never sleeps with m_depth_tvalid high, since the output
+register is a cause. A TVALID that is first sampled at edge e0 sets awake
 at e1, the core's first edge is e2, and TREADY comes two cycles later than in a
 running core.
 

@@ -45,9 +45,10 @@ module settings_sync (
     // 16 x 8.51 ns covers the 102.6 ns that the round trip needs at most.
     localparam [3:0] RELEASE_CYCLES = 4'd15;
 
-    // After rst_n the first status request waits 16 cycles (136.2 ns), so that
-    // an acknowledge left high by a request that the reset cleared has fallen
-    // and been seen to fall (102.6 ns at most) before the next request
+    // The status request also stays low for 16 cycles after rst_n and after
+    // each handshake. After hresetn the hclk side can still capture a request
+    // that has just fallen and acknowledge it once more, and that acknowledge
+    // must have come and gone before the next request.
     localparam [3:0] HOLDOFF_CYCLES = 4'd15;
 
     // =======================================================================
@@ -182,7 +183,9 @@ module settings_sync (
             else if (status_acknowledge_sync)
                 status_request <= 1'b0;
 
-            if (holdoff_count != 4'd0)
+            if (status_request & status_acknowledge_sync)
+                holdoff_count <= HOLDOFF_CYCLES;
+            else if (holdoff_count != 4'd0)
                 holdoff_count <= holdoff_count - 4'd1;
         end
     end
