@@ -4,12 +4,16 @@
 
 # A group is the registers below one clock gate, below one free-running
 # group buffer, or one SRAM. Its root pin is the gate's or buffer's clock
-# input, or the SRAM's A_CLK.
+# input, or the SRAM's A_CLK. The core gate at the root of clk is no group
+# root: it belongs to the trunk, and clk splits at it into the core branch
+# below it and the wake branch beside it, which runs while the core sleeps.
 
 namespace eval clock_groups {
 
   variable gate_master   sg13g2_slgcp_1
+  variable core_gate     u_core_gate.u_cell
   variable free_suffix   _free_clock_buffer
+  variable wake_prefix   wake_
 
   proc block {} {
     return [ord::get_db_block]
@@ -28,24 +32,47 @@ namespace eval clock_groups {
     return ""
   }
 
+  proc core_gate {} {
+    variable core_gate
+    set inst [[block] findInst $core_gate]
+    if {$inst eq "NULL"} {
+      error "clock_groups: no core gate $core_gate"
+    }
+    return $inst
+  }
+
+  proc is_core_gate {inst} {
+    variable core_gate
+    return [expr {[$inst getName] eq $core_gate}]
+  }
+
   proc is_root {inst} {
     variable gate_master
     variable free_suffix
     set master [$inst getMaster]
+    if {[is_core_gate $inst]} {
+      return 0
+    }
     return [expr {[$master getName] eq $gate_master || [string match "*${free_suffix}*" [$inst getName]]}]
   }
 
-  # Group roots: {name kind root_iterm} for gates, free buffers and SRAMs
+  # Group roots: {name kind root_iterm} for gates, free buffers of the core
+  # branch and of hclk, free buffers of the wake branch, and SRAMs
   proc roots {} {
     variable gate_master
+    variable wake_prefix
     set found {}
     foreach inst [[block] getInsts] {
       set master [$inst getMaster]
       if {[$master isBlock]} {
         lappend found [list [$inst getName] sram [$inst findITerm A_CLK]]
+      } elseif {![is_root $inst]} {
+        continue
       } elseif {[$master getName] eq $gate_master} {
         lappend found [list [$inst getName] gate [$inst findITerm CLK]]
-      } elseif {[is_root $inst]} {
+      } elseif {[string match "${wake_prefix}*" [$inst getName]]} {
+        lappend found [list [$inst getName] wake [$inst findITerm A]]
+      } else {
         lappend found [list [$inst getName] free [$inst findITerm A]]
       }
     }
@@ -88,21 +115,40 @@ namespace eval clock_groups {
     return $found
   }
 
-  # Clock port above a pin, through buffers, delay cells and gates
-  proc root_clock {iterm} {
+  # Clock port above a pin, through buffers, delay cells and gates, and
+  # whether the path passes the core gate
+  proc clock_source {iterm} {
     set net [$iterm getNet]
+    set gated 0
     while {1} {
       foreach bterm [$net getBTerms] {
-        return [$bterm getName]
+        return [list [$bterm getName] $gated]
       }
       set source [driver $net]
       if {$source eq ""} {
         error "clock_groups: [$net getName] has no driver"
       }
       set inst [$source getInst]
+      if {[is_core_gate $inst]} {
+        set gated 1
+      }
       set input [$inst findITerm [expr {[[$inst getMaster] getName] eq $clock_groups::gate_master ? "CLK" : "A"}]]
       set net [$input getNet]
     }
+  }
+
+  proc root_clock {iterm} {
+    return [lindex [clock_source $iterm] 0]
+  }
+
+  # Branch of a clock pin: core (below the core gate), wake (clk beside it)
+  # or hclk
+  proc branch {iterm} {
+    lassign [clock_source $iterm] port gated
+    if {$port eq "hclk"} {
+      return hclk
+    }
+    return [expr {$gated ? "core" : "wake"}]
   }
 
   proc sta_pin {iterm} {

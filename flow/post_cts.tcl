@@ -21,16 +21,29 @@ foreach port {clk hclk} {
     -buffer_name "${port}_input_buffer" -net_name "${port}_root"
 }
 
+# The core gate, a small cell, drives one large buffer beside it, which
+# drives the long wire to the tree builder's first buffer
+set core_gate [clock_groups::core_gate]
+lassign [$core_gate getLocation] x y
+insert_buffer -buffer_cell sg13g2_buf_16 -net [[[$core_gate findITerm GCLK] getNet] getName] \
+  -location [list [expr {[ord::dbu_to_microns $x] + 10.0}] [ord::dbu_to_microns $y]] \
+  -buffer_name core_gate_buffer -net_name core_clk_root
+
 # ---------------------------------------------------------------------------
 # Free-running groups
 # ---------------------------------------------------------------------------
 
-# Nets from the clock ports down to the group roots
-proc trunk_nets {} {
+# Nets from the clock ports down to the group roots, by branch. The wake
+# branch ends at the core gate, and the core branch starts at its output.
+proc trunk_nets {{branches {wake core hclk}}} {
   set block [ord::get_db_block]
   set found {}
-  foreach port {clk hclk} {
-    set pending [list [[$block findBTerm $port] getNet]]
+  foreach branch $branches {
+    switch $branch {
+      wake {set pending [list [[$block findBTerm clk] getNet]]}
+      core {set pending [list [[[clock_groups::core_gate] findITerm GCLK] getNet]]}
+      hclk {set pending [list [[$block findBTerm hclk] getNet]]}
+    }
     while {[llength $pending]} {
       set net [lindex $pending 0]
       set pending [lrange $pending 1 end]
@@ -38,7 +51,8 @@ proc trunk_nets {} {
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         set master [$inst getMaster]
-        if {[$iterm isOutputSignal] || [$master isBlock] || [clock_groups::is_register $master] || [clock_groups::is_root $inst]} {
+        if {[$iterm isOutputSignal] || [$master isBlock] || [clock_groups::is_register $master]
+            || [clock_groups::is_root $inst] || [clock_groups::is_core_gate $inst]} {
           continue
         }
         foreach out [$inst getITerms] {
@@ -52,10 +66,11 @@ proc trunk_nets {} {
   return $found
 }
 
-# The free-running registers of each clock are split in halves across the
+# The free-running registers of each branch are split in halves across the
 # longer side of their box until each part holds at most FREE_GROUP_SIZE.
 # Each part gets an sg13g2_buf_2 at its centre, fed from the nearest trunk
-# net of its clock that has room for one more load.
+# net of its branch that has room for one more load. The core gate's own
+# output net feeds only its buffer.
 proc split_by_place {items limit} {
   if {[llength $items] <= $limit} {
     return [list $items]
@@ -80,13 +95,13 @@ proc load_count {net} {
   return $count
 }
 
-# Nearest trunk net of a clock by its nearest pin, among those with fewer
+# Nearest trunk net of a branch by its nearest pin, among those with fewer
 # than 8 loads where there is one. A net that goes over 8 is split below.
-proc nearest_trunk_net {clock x y} {
+proc nearest_trunk_net {branch x y} {
   set best {}
-  foreach net [trunk_nets] {
+  foreach net [trunk_nets $branch] {
     set source [clock_groups::driver $net]
-    if {$source eq "" || [clock_groups::root_clock $source] ne $clock} {
+    if {$source eq "" || [clock_groups::is_core_gate [$source getInst]]} {
       continue
     }
     set full [expr {[load_count $net] >= 8}]
@@ -100,22 +115,54 @@ proc nearest_trunk_net {clock x y} {
     }
   }
   if {![llength $best]} {
-    error "clock tree: no trunk net of $clock"
+    error "clock tree: no trunk net of the $branch branch"
   }
   return [lindex $best 2]
 }
 
+# The wake branch's only trunk net is the root, on the south edge. A wake
+# group farther than CTS_BUF_DISTANCE from the driver of its feed gets a line
+# of buffers towards it, one at each CTS_BUF_DISTANCE um, first north and
+# then east or west, as the tree builder spaces the core trunk's. Later wake
+# groups can branch off that line.
+proc feed_line {buffer reach} {
+  set input [$buffer findITerm A]
+  lassign [$buffer getLocation] bx by
+  set step [ord::microns_to_dbu $reach]
+  while {1} {
+    lassign [[[clock_groups::driver [$input getNet]] getInst] getLocation] sx sy
+    set dx [expr {$bx - $sx}]
+    set dy [expr {$by - $sy}]
+    if {abs($dx) + abs($dy) <= $step} {
+      return
+    }
+    if {abs($dy) >= $step} {
+      set x $sx
+      set y [expr {$sy + ($dy > 0 ? $step : -$step)}]
+    } else {
+      set x [expr {$sx + ($dx > 0 ? 1 : -1) * ($step - abs($dy))}]
+      set y $by
+    }
+    set index [incr ::wake_repeaters]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [clock_groups::sta_pin $input]] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name "wake_repeater_$index" -net_name "wake_feed_$index"
+  }
+}
+
 set group_master [[ord::get_db] findMaster sg13g2_buf_2]
 set free_groups 0
-foreach clock {clk hclk} {
+set ::wake_repeaters 0
+foreach branch {core wake hclk} {
   set items {}
   foreach entry $::free_registers {
-    lassign $entry iterm port
-    if {$port eq $clock} {
+    lassign $entry iterm entry_branch
+    if {$entry_branch eq $branch} {
       lassign [[$iterm getInst] getLocation] x y
       lappend items [list $iterm $x $y]
     }
   }
+  set prefix [expr {$branch eq "wake" ? $clock_groups::wake_prefix : ""}]
   foreach part [split_by_place $items $::env(FREE_GROUP_SIZE)] {
     if {![llength $part]} {
       continue
@@ -123,20 +170,23 @@ foreach clock {clk hclk} {
     set x [expr {[tcl::mathop::+ {*}[lmap item $part {lindex $item 1}]] / [llength $part]}]
     set y [expr {[tcl::mathop::+ {*}[lmap item $part {lindex $item 2}]] / [llength $part]}]
     incr free_groups
-    set trunk [nearest_trunk_net $clock $x $y]
-    set buffer [odb::dbInst_create $block $group_master "group_${free_groups}$clock_groups::free_suffix"]
+    set trunk [nearest_trunk_net $branch $x $y]
+    set buffer [odb::dbInst_create $block $group_master "${prefix}group_${free_groups}$clock_groups::free_suffix"]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    set group_net [odb::dbNet_create $block "group_${free_groups}_free_clk"]
+    set group_net [odb::dbNet_create $block "${prefix}group_${free_groups}_free_clk"]
     $group_net setSigType CLOCK
     [$buffer findITerm A] connect $trunk
     [$buffer findITerm X] connect $group_net
     foreach item $part {
       [lindex $item 0] connect $group_net
     }
+    if {$branch eq "wake"} {
+      feed_line $buffer $::env(CTS_BUF_DISTANCE)
+    }
   }
 }
-utl::info FLW 23 "Clock tree: $free_groups free-running groups of at most $::env(FREE_GROUP_SIZE) registers."
+utl::info FLW 23 "Clock tree: $free_groups free-running groups of at most $::env(FREE_GROUP_SIZE) registers, $::wake_repeaters wake feed buffers."
 detailed_placement
 
 # The tree builder leaves a few leaf roots over the fanout limit of 8
@@ -162,7 +212,8 @@ proc trunk_buffers {sizes} {
       continue
     }
     set inst [$source getInst]
-    if {[[$inst getMaster] getName] in $sizes && ![string match "*_input_buffer" [$inst getName]]} {
+    set name [$inst getName]
+    if {[[$inst getMaster] getName] in $sizes && ![regexp {^(clk_input_buffer|hclk_input_buffer|core_gate_buffer)} $name]} {
       lappend found $inst
     }
   }
@@ -265,7 +316,10 @@ detailed_placement
 # delay cells. Below a clock gate the chain stands between the gate and its
 # leaf tree, where it toggles only while the gate is open; ahead of a
 # free-running group's buffer and an SRAM it stands ahead of the root pin.
-# Each SRAM is brought to SRAM_EARLY_NS ahead of that target. The delays are the cells' slow-corner
+# The wake groups take no part in the target but are brought up to it too,
+# since awake and the port valid flops meet the core branch's port registers
+# at the TREADY outputs. Each SRAM is brought to SRAM_EARLY_NS ahead of that
+# target. The delays are the cells' slow-corner
 # figures at the load of one clock pin, as measured on this tree.
 set delay_cells {
   sg13g2_dlygate4sd3_1 0.70
@@ -304,7 +358,7 @@ proc group_means {} {
 set targets [dict create]
 foreach group [group_means] {
   lassign $group name kind iterm clock mean
-  if {$kind ne "sram" && (![dict exists $targets $clock] || $mean > [dict get $targets $clock])} {
+  if {$kind ni {sram wake} && (![dict exists $targets $clock] || $mean > [dict get $targets $clock])} {
     dict set targets $clock $mean
   }
 }
@@ -326,14 +380,14 @@ set tap_delay    0.15
 set wire_delay   0.0006
 sta::worst_slack_cmd max
 set candidates {}
-foreach net [trunk_nets] {
+foreach net [trunk_nets core] {
   set source [clock_groups::driver $net]
-  if {$source eq "" || [llength [$net getITerms]] > 8} {
+  if {$source eq "" || [clock_groups::is_core_gate [$source getInst]] || [llength [$net getITerms]] > 8} {
     continue
   }
   set time [clock_groups::arrival $source slow]
   if {$time ne ""} {
-    lappend candidates [list $net $source [sta::time_sta_ui $time] [clock_groups::root_clock $source]]
+    lappend candidates [list $net $source [sta::time_sta_ui $time]]
   }
 }
 
@@ -348,8 +402,8 @@ foreach root [clock_groups::roots] {
   set nearest ""
   set earliest ""
   foreach candidate $candidates {
-    lassign $candidate net source time clock
-    if {$clock ne "clk" || [llength [$net getITerms]] > 8} {
+    lassign $candidate net source time
+    if {[llength [$net getITerms]] > 8} {
       continue
     }
     lassign [[$source getInst] getLocation] sx sy
@@ -419,8 +473,9 @@ for {set round 1} {$round <= 3} {incr round} {
         insert_buffer -buffer_cell $cell -net [[leaf_root_net [$iterm getInst]] getName] -location $location \
           -buffer_name "clock_delay_$index" -net_name "clock_delay_net_$index"
       } else {
+        set prefix [expr {$kind eq "wake" ? $clock_groups::wake_prefix : ""}]
         insert_buffer -buffer_cell $cell -load_pins [list [clock_groups::sta_pin $pin]] -location $location \
-          -buffer_name "clock_delay_$index" -net_name "clock_delay_net_$index"
+          -buffer_name "${prefix}clock_delay_$index" -net_name "${prefix}clock_delay_net_$index"
         set pin [[[[$pin getNet] getFirstOutput] getInst] findITerm A]
       }
       set deficit [expr {$deficit - $delay}]

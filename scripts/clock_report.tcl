@@ -28,17 +28,20 @@ proc ns {seconds} {
 # ---------------------------------------------------------------------------
 
 set record [open $::env(REPORTS_DIR)/clock_groups.rpt w]
-puts $record [format "%-64s %-5s %-5s %6s %7s %7s %7s %7s" group kind clock sinks root min mean max]
+puts $record [format "%-64s %-5s %-5s %-6s %6s %7s %7s %7s %7s" group kind clock branch sinks root min mean max]
 
+# A flop counts as gated below a group gate or anywhere in the core branch
 set gated 0
 set flops 0
 set missing 0
 set all_times [dict create]
+set branch_times [dict create]
 set sram_lines {}
 
 foreach root [clock_groups::roots] {
   lassign $root name kind iterm
   set clock [clock_groups::root_clock $iterm]
+  set branch [clock_groups::branch $iterm]
   set root_time [clock_groups::arrival $iterm slow]
   if {$kind eq "sram"} {
     set sinks [clock_groups::sram_flops [$iterm getInst]]
@@ -56,8 +59,9 @@ foreach root [clock_groups::roots] {
     lappend times $time
     if {$kind ne "sram" && [clock_groups::is_register [[$sink getInst] getMaster]]} {
       dict lappend all_times $clock $time
+      dict lappend branch_times $branch $time
       incr flops
-      if {$kind eq "gate"} {
+      if {$kind eq "gate" || $branch eq "core"} {
         incr gated
       }
     }
@@ -67,7 +71,7 @@ foreach root [clock_groups::roots] {
     continue
   }
 
-  set line [format "%-64s %-5s %-5s %6d %7s %7s %7s %7s" $name $kind $clock [llength $times] [ns $root_time] \
+  set line [format "%-64s %-5s %-5s %-6s %6d %7s %7s %7s %7s" $name $kind $clock $branch [llength $times] [ns $root_time] \
     [ns [tcl::mathfunc::min {*}$times]] [ns [clock_groups::mean $times]] [ns [tcl::mathfunc::max {*}$times]]]
   puts $record $line
   if {$kind eq "sram"} {
@@ -88,6 +92,17 @@ dict for {clock times} $all_times {
   puts $record $line
   puts $line
 }
+dict for {branch times} $branch_times {
+  set line [format "%-5s branch %6d  insertion min %s mean %s max %s ns" $branch [llength $times] \
+    [ns [tcl::mathfunc::min {*}$times]] [ns [clock_groups::mean $times]] [ns [tcl::mathfunc::max {*}$times]]]
+  puts $record $line
+  puts $line
+}
+set core_gate [clock_groups::core_gate]
+set line [format "core gate %s: CLK %s ns, GCLK %s ns" [$core_gate getName] \
+  [ns [clock_groups::arrival [$core_gate findITerm CLK] slow]] [ns [clock_groups::arrival [$core_gate findITerm GCLK] slow]]]
+puts $record $line
+puts $line
 foreach line $sram_lines {
   puts $record $line
   puts $line

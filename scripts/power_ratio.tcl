@@ -42,9 +42,12 @@ puts [format "POWER standard_cell_mw %.4f total_mw %.4f sram_mw %.4f" \
 # ---------------------------------------------------------------------------
 
 # Fill, tap and antenna cells draw nothing and are left out of the list.
-# Clock buffers are the tree builder's and the post-tree hook's, by name;
-# balancing delay cells are clock_delay_*; everything else that is neither a
-# flop, a gate nor an SRAM counts as logic (repair and hold buffers too)
+# The core gate is a kind of its own, and so are the wake branch's clock
+# cells (wake_*: its group buffers, feed buffers and delay cells), which run
+# while the core sleeps. Clock buffers are the tree builder's and the
+# post-tree hook's, by name; balancing delay cells are clock_delay_*;
+# everything else that is neither a flop, a gate nor an SRAM counts as logic
+# (repair and hold buffers too)
 proc instance_kind {inst} {
   set master [$inst getMaster]
   set name [$inst getName]
@@ -54,8 +57,14 @@ proc instance_kind {inst} {
   if {[regexp {fill|tap|decap|antenna} [$master getName]]} {
     return physical
   }
+  if {$name eq "u_core_gate.u_cell"} {
+    return core_gate
+  }
   if {[$master getName] eq "sg13g2_slgcp_1"} {
     return clock_gates
+  }
+  if {[string match "wake_*" $name]} {
+    return wake_branch
   }
   if {[regexp {^sg13g2_s?df} [$master getName]]} {
     return flops
@@ -63,7 +72,7 @@ proc instance_kind {inst} {
   if {[string match "clock_delay_*" $name]} {
     return clock_delay_cells
   }
-  if {[regexp {^(clkbuf_|clkload|clock_split_|clock_slew_|sram_clock_buffer_|clk_input_buffer|hclk_input_buffer|group_.*_free_clock_buffer)} $name]} {
+  if {[regexp {^(clkbuf_|clkload|clock_split_|clock_slew_|sram_clock_buffer_|clk_input_buffer|hclk_input_buffer|core_gate_buffer|group_.*_free_clock_buffer)} $name]} {
     return clock_buffers
   }
   return logic
@@ -95,7 +104,7 @@ foreach line [split $report "\n"] {
 if {abs($counted - $total) > 0.01 * $total} {
   error [format "power_ratio: instances add up to %.4f mW of %.4f" [expr {$counted * 1e3}] [expr {$total * 1e3}]]
 }
-foreach kind {clock_buffers clock_delay_cells clock_gates flops logic sram} {
+foreach kind {clock_buffers clock_delay_cells core_gate clock_gates wake_branch flops logic sram} {
   if {![dict exists $split $kind]} {
     error "power_ratio: no instance of kind $kind in the power report"
   }

@@ -8,8 +8,10 @@
 # the clock ports down to the clock gates, the free-running registers and the
 # SRAMs (trunk buffers, group buffers, delay cells ahead of a group, and the
 # gates themselves), with placement parasitics and the clocks' own activity at
-# the typical corner. The free-running registers' clock pins are left out.
-# The measured figure is scripts/power_ratio.sh's on the routed design.
+# the typical corner, by branch. The wake branch, the core gate and hclk run
+# while the core sleeps; the core branch below the core gate stops. The
+# free-running registers' clock pins are left out. The measured figure is
+# scripts/power_ratio.sh's on the routed design.
 
 read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
@@ -21,25 +23,34 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source flow/clock_groups.tcl
 
+# {instance {branch master}} of every clock cell, the core gate as a branch
+# of its own
 set block [ord::get_db_block]
+set core_gate [clock_groups::core_gate]
 set found [dict create]
-foreach port {clk hclk} {
-  set pending [list [[$block findBTerm $port] getNet]]
+dict set found [$core_gate getName] [list core_gate [[$core_gate getMaster] getName]]
+foreach {branch start} [list wake [[$block findBTerm clk] getNet] core [[$core_gate findITerm GCLK] getNet] \
+                             hclk [[$block findBTerm hclk] getNet]] {
+  set pending [list $start]
   while {[llength $pending]} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       set master [$inst getMaster]
+      set name [string map [list "\\" ""] [$inst getName]]
+      if {[clock_groups::is_core_gate $inst]} {
+        continue
+      }
       if {[$iterm isOutputSignal]} {
-        dict set found [string map [list "\\" ""] [$inst getName]] [$master getName]
+        dict set found $name [list $branch [$master getName]]
         continue
       }
       if {[$master isBlock] || [clock_groups::is_register $master]} {
         continue
       }
       if {[$master getName] eq $clock_groups::gate_master} {
-        dict set found [string map [list "\\" ""] [$inst getName]] [$master getName]
+        dict set found $name [list $branch [$master getName]]
         continue
       }
       foreach out [$inst getITerms] {
@@ -56,22 +67,26 @@ report_power -instances [get_cells [dict keys $found]] -digits 9
 set report [sta::redirect_string_end]
 set sums [dict create]
 set counts [dict create]
-set total 0.0
+set branch_sums [dict create wake 0.0 core_gate 0.0 core 0.0 hclk 0.0]
 set seen 0
 foreach line [split $report "\n"] {
   if {[llength $line] == 5 && [dict exists $found [lindex $line 4]]} {
-    set master [dict get $found [lindex $line 4]]
-    set sum [expr {[dict exists $sums $master] ? [dict get $sums $master] : 0.0}]
-    dict set sums $master [expr {$sum + [lindex $line 3]}]
-    dict incr counts $master
-    set total [expr {$total + [lindex $line 3]}]
+    set key [dict get $found [lindex $line 4]]
+    set sum [expr {[dict exists $sums $key] ? [dict get $sums $key] : 0.0}]
+    dict set sums $key [expr {$sum + [lindex $line 3]}]
+    dict incr counts $key
+    set branch [lindex $key 0]
+    dict set branch_sums $branch [expr {[dict get $branch_sums $branch] + [lindex $line 3]}]
     incr seen
   }
 }
 if {$seen != [dict size $found]} {
   error "trunk_power: $seen of [dict size $found] instances in the power report"
 }
-foreach master [lsort [dict keys $sums]] {
-  puts [format "TRUNK %-22s %5d %.3f mW" $master [dict get $counts $master] [expr {[dict get $sums $master] * 1e3}]]
+foreach key [lsort [dict keys $sums]] {
+  lassign $key branch master
+  puts [format "TRUNK %-9s %-22s %5d %.3f mW" $branch $master [dict get $counts $key] [expr {[dict get $sums $key] * 1e3}]]
 }
-puts [format "TRUNK total %.3f mW over %d instances" [expr {$total * 1e3}] $seen]
+set idle [expr {[dict get $branch_sums wake] + [dict get $branch_sums core_gate] + [dict get $branch_sums hclk]}]
+puts [format "TRUNK running in idle (wake, core gate, hclk) %.3f mW, core branch %.3f mW, over %d instances" \
+  [expr {$idle * 1e3}] [expr {[dict get $branch_sums core] * 1e3}] $seen]
