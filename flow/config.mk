@@ -93,7 +93,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export CTS_BUF_DISTANCE       = 250
 export SRAM_EARLY_NS          = 0.5
-# Trunk buffers are sized down to this slew at their loads (slow corner)
+# Trunk buffers of the wake branch and hclk, which run while the core sleeps,
+# are sized down to this slew at their loads (slow corner); the core trunk
+# keeps the tree builder's sg13g2_buf_16
 export TRUNK_SLEW_NS          = 0.25
 # Free-running registers are gathered into groups of at most this many
 export FREE_GROUP_SIZE        = 8

@@ -196,17 +196,19 @@ clock_groups::split_wide_clock_nets 8
 # Trunk sizing
 # ---------------------------------------------------------------------------
 
-# The trunk toggles while every gate is closed, so that its buffers set most
-# of the idle power. The tree builder makes each of them an sg13g2_buf_16.
-# Each trunk buffer but the port buffers becomes the smallest of the list
-# whose loads see a slew within TRUNK_SLEW_NS at the slow corner, smallest
-# first, then larger where a load is over, until none is.
+# The tree builder makes every trunk buffer an sg13g2_buf_16. The core trunk
+# stops while the core sleeps, so it keeps them, for the shortest insertion
+# delay and the least clock OCV. The wake branch's feed and the hclk trunk
+# toggle in idle: each of their buffers but the port buffers becomes the
+# smallest of the list whose loads see a slew within TRUNK_SLEW_NS at the
+# slow corner, smallest first, then larger where a load is over, until none
+# is.
 set trunk_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set trunk_slew  $::env(TRUNK_SLEW_NS)
 
-proc trunk_buffers {sizes} {
+proc trunk_buffers {sizes branches} {
   set found {}
-  foreach net [trunk_nets] {
+  foreach net [trunk_nets $branches] {
     set source [clock_groups::driver $net]
     if {$source eq ""} {
       continue
@@ -232,7 +234,7 @@ proc load_slew {inst} {
 }
 
 set_propagated_clock [all_clocks]
-set buffers [trunk_buffers $trunk_sizes]
+set buffers [trunk_buffers $trunk_sizes {wake hclk}]
 foreach inst $buffers {
   $inst swapMaster [[ord::get_db] findMaster [lindex $trunk_sizes 0]]
 }
@@ -259,7 +261,15 @@ set counts [dict create]
 foreach inst $buffers {
   dict incr counts [[$inst getMaster] getName]
 }
-utl::info FLW 28 "Trunk buffers: $counts."
+utl::info FLW 28 "Trunk buffers of the wake branch and hclk: $counts."
+
+set counts [dict create]
+set worst 0.0
+foreach inst [trunk_buffers $trunk_sizes core] {
+  dict incr counts [[$inst getMaster] getName]
+  set worst [expr {max($worst, [load_slew $inst])}]
+}
+utl::info FLW 41 [format "Core trunk buffers: %s, worst load slew %.3f ns." $counts $worst]
 detailed_placement
 
 # ---------------------------------------------------------------------------
