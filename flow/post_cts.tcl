@@ -27,7 +27,7 @@ set core_gate [clock_groups::core_gate]
 lassign [$core_gate getLocation] x y
 insert_buffer -buffer_cell sg13g2_buf_16 -net [[[$core_gate findITerm GCLK] getNet] getName] \
   -location [list [expr {[ord::dbu_to_microns $x] + 10.0}] [ord::dbu_to_microns $y]] \
-  -buffer_name core_gate_buffer -net_name core_clk_root
+  -buffer_name core_gate_buffer -net_name core_gate_output
 
 # ---------------------------------------------------------------------------
 # Free-running groups

@@ -29,6 +29,8 @@ Rec Commit     Stage          LANES  WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC 
 09  8b6e805    GDS, sign-off  8      +0.354    0.000     +0.050    0        0     n/a
 10  a777694    GDS, ECO       8      -1.234    n/a       +0.050    0        n/a   n/a
 10  a777694    GDS, sign-off  8      +0.114    0.000     +0.046    0        0     n/a
+12  ac3079d    clock tree     8      +0.031    0.000     repaired  n/a      n/a   n/a
+12  ac3079d    global route   8      +0.049    0.000     +0.002    0        n/a   2.125
 === ========== ============== ====== ========= ========= ========= ======== ===== =========
 
 Placement figures use estimated parasitics and ideal clocks; hold at
@@ -40,4 +42,7 @@ and cts10 on the placement of run full2; its last row is run clean_8b6e805,
 with the sign-off command's slack, and DRC as the kit's
 main rules. Record 10's rows are development run r10 (placement of
 clean_8b6e805, flow extraction, recovery slack; TNS not read) and run
-clean_a777694 with the sign-off command's slack.
+clean_a777694 with the sign-off command's slack. Record 12's rows are run t3
+on the placement of run g1 (commit f40ec92), at the tree stage with
+placement parasitics and at global routing from the flow's report, whose
+hold figure is the worst corner's.
