@@ -77,7 +77,9 @@ that run in idle. The two trees compare as follows.
 =========================================== ============= =============
 Figure (slow corner)                        t2            t3
 =========================================== ============= =============
-Core trunk buffers                          84 (72 buf_4) 84 buf_16
+Trunk buffers, core, wake feed and hclk     84 buf_4,     84 buf_16,
+                                            6 buf_8,      8 buf_4
+                                            2 buf_16
 clk balance target                          3.669 ns      3.012 ns
 clk insertion min, mean, max                3.517, 3.676, 2.828, 3.011,
                                             3.839 ns      3.186 ns
@@ -107,10 +109,10 @@ The core branch's figure is drawn only while the core is awake. The gated
 share counts every flop below a group gate or in the core branch (9,976 of
 10,028).
 
-The larger trunk takes 0.66 ns off the insertion delay, and with it 5% OCV
-on the part of each path's clock that is not shared. Hold repair put in 181
-fewer buffers, and the enable of the core gate gained 0.71 ns, since awake
-is clocked earlier by the same amount.
+The larger trunk takes 0.66 ns off the insertion delay, which removes up to
+0.07 ns of derating (5% early and late) where two clock paths are not
+shared. Hold repair put in 181 fewer buffers, and the enable of the core gate
+gained 0.71 ns, since awake is clocked earlier by the same amount.
 
 The delay cells did not fall. The target is set by the largest gated groups,
 whose leaf trees are deep, and not by the trunk. Before balancing on run t3,
