@@ -7,14 +7,14 @@
 # builder makes a leaf tree. The clk trunk starts at the core gate beside
 # the clk pin, whose output feeds the core branch, and the wake branch's
 # groups hang on the root beside it. The tree builder makes the trunk to the
-# gates alone. The trunk is built as if its sinks were
-# plain registers, and the post-tree hook then delays the early groups, so
-# that the tree builder inserts no chains of delay buffers of its own. The
-# tree builder leaves alone any net that already drives or is driven by a
-# buffer, so the port buffers and the free-running registers' group buffers
-# are placed only after the tree. The tree builder adds no dummy loads: they
-# toggle while every gate is closed, and the balancing below the gates does
-# their work.
+# gates alone. The trunk is built as if its sinks were plain registers, and
+# the post-tree hook then delays the early groups, so that the tree builder
+# inserts no chains of delay buffers of its own. The tree builder leaves
+# alone any net that already drives or is driven by a buffer, so the port
+# buffers, the core gate's buffer and the free-running registers' group
+# buffers are placed only after the tree. The tree builder adds no dummy
+# loads: they toggle while every gate is closed, and the balancing below the
+# gates does their work.
 
 source $::env(FLOW_DIR)/clock_groups.tcl
 
@@ -27,7 +27,8 @@ source $::env(FLOW_DIR)/clock_groups.tcl
 # enable nets then run from awake and the scan_en tree to the south edge, and
 # repair_design buffers them again. The tree builder moves clock gates
 # towards their loads (the core gate to (1515, 869) um on run t1), so the
-# core gate is then made FIRM, which it and every later legalization respect.
+# core gate is then made FIRM, which the tree builder and every later
+# legalization respect.
 set block     [ord::get_db_block]
 set core_gate [clock_groups::core_gate]
 set pin       [[$block findBTerm clk] getBBox]
