@@ -79,6 +79,16 @@ export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# Reset trees: loads a net, width of a leaf net (half perimeter) and the slew
+# at the loads that sizes each buffer (slow corner, placement estimate)
+export RESET_TREE_FANOUT      = 8
+export RESET_TREE_REACH_UM    = 250
+export RESET_TREE_SLEW_NS     = 0.30
+
+# Hold margin of the repairs that the hooks run by mode, placement to routing.
+# The stock HOLD_SLACK_MARGIN is not passed to the placement stage.
+export REPAIR_HOLD_MARGIN_NS  = 0.05
+
 # ---------------------------------------------------------------------------
 # Clock tree
 # ---------------------------------------------------------------------------
@@ -97,6 +107,16 @@ export FREE_GROUP_SIZE        = 8
 # placement estimate)
 export FREE_GROUP_SLEW_NS     = 0.10
 export HOLD_SLACK_MARGIN      = 0.05
+
+# ---------------------------------------------------------------------------
+# Global route
+# ---------------------------------------------------------------------------
+
+# The stage's repair runs by mode in the hook, after the stock steps
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/route_repair.tcl
+# Setup margin at global route, for the step to extracted parasitics
+export ROUTE_SETUP_MARGIN_NS   = 0.20
 
 # ---------------------------------------------------------------------------
 # Finishing
@@ -138,6 +158,7 @@ $(STAGE_RESULTS)/clock_period.txt: $(addprefix $(PROJECT_DIR)/constraints/,commo
 $(STAGE_RESULTS)/3_1_place_gp_skip_io.odb: $(FLOW_DIR)/scan_stitch.tcl
 $(STAGE_RESULTS)/2_1_floorplan.odb: $(addprefix $(FLOW_DIR)/,core_size.tcl floorplan.tcl make_tracks.tcl fastroute.tcl)
 $(STAGE_RESULTS)/3_2_place_iop.odb: $(FLOW_DIR)/pins.tcl
-$(STAGE_RESULTS)/3_5_place_dp.odb: $(addprefix $(FLOW_DIR)/,place_repair.tcl supplies.tcl)
-$(STAGE_RESULTS)/4_1_cts.odb: $(addprefix $(FLOW_DIR)/,clock_groups.tcl clock_tree.tcl post_cts.tcl)
-$(STAGE_RESULTS)/6_1_fill.odb: $(addprefix $(FLOW_DIR)/,clock_groups.tcl eco.tcl)
+$(STAGE_RESULTS)/3_5_place_dp.odb: $(addprefix $(FLOW_DIR)/,place_repair.tcl supplies.tcl modes.tcl port_buffers.tcl reset_tree.tcl)
+$(STAGE_RESULTS)/4_1_cts.odb: $(addprefix $(FLOW_DIR)/,clock_groups.tcl clock_tree.tcl post_cts.tcl cts_repair.tcl modes.tcl)
+$(STAGE_RESULTS)/5_1_grt.odb: $(addprefix $(FLOW_DIR)/,route_repair.tcl modes.tcl)
+$(STAGE_RESULTS)/6_1_fill.odb: $(addprefix $(FLOW_DIR)/,clock_groups.tcl eco.tcl eco_extract.tcl modes.tcl port_buffers.tcl)

@@ -8,7 +8,9 @@
 # routed again.
 
 set ::block [ord::get_db_block]
-set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/modes.tcl
+read_mode func
 
 # ---------------------------------------------------------------------------
 # Parasitics
@@ -24,17 +26,26 @@ proc extract_corners {odb} {
   }
 }
 
+# Worst hold slack in shift mode, in the STA's units; func is read again after
+proc shift_hold {} {
+  read_mode shift
+  set slack [sta::worst_slack_cmd min]
+  read_mode func
+  return $slack
+}
+
 proc report_state {label} {
-  utl::info FLW 30 [format "ECO %s: setup %.3f ns, hold %.3f ns, %d slew and %d capacitance violations, %d clock nets with slow pins." \
+  utl::info FLW 30 [format "ECO %s: setup %.3f ns, hold %.3f ns, shift hold %.3f ns, %d slew and %d capacitance violations, %d clock nets with slow pins." \
     $label [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+    [sta::time_sta_ui [shift_hold]] \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
     [dict size [clock_groups::slow_clock_pins $::env(CLOCK_PIN_SLEW_NS)]]]
 }
 
-# Nothing left to repair: both slacks met, no slew or capacitance violation,
-# and no clock pin over CLOCK_PIN_SLEW_NS
+# Nothing left to repair: setup and hold met in func, hold in shift, no slew
+# or capacitance violation, and no clock pin over CLOCK_PIN_SLEW_NS
 proc eco_clean {} {
-  return [expr {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0
+  return [expr {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && [shift_hold] >= 0
                 && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0
                 && [dict size [clock_groups::slow_clock_pins $::env(CLOCK_PIN_SLEW_NS)]] == 0}]
 }
@@ -54,54 +65,6 @@ proc net_signatures {} {
     dict set found [$net getName] [lsort $pins]
   }
   return $found
-}
-
-# Each signal port's buffer that stands more than PORT_BUFFER_REACH_UM from
-# its pin is moved beside it, inside the core. The placer pulls some of them
-# towards their logic, and a buffer 600 um from its pin drives 0.42 pF into a
-# limit of 0.3; moved, the long wire is on the logic side, where the repair
-# below splits it.
-#
-# An output port's buffer then ends a long wire at its input, and becomes an
-# OUTPUT_PORT_BUFFER for the gate area that the antenna rule counts. In run
-# clean_8b6e805 the sg13g2_buf_2 of m_depth_tlast saw 300.75 times its gate
-# area (0.213 um2) of Metal2 on one piece, against a limit of 200. The five
-# diodes that repair_antennas had put on the net got no credit on Metal2
-# (the required ratio stayed 200 there, and was 254,496 on Metal3): the route
-# joins them to a second Metal2 piece, which meets the first only at the pin.
-# An sg13g2_buf_8 has 0.725 um2.
-proc move_port_buffers {reach} {
-  set core [$::block getCoreArea]
-  set moved 0
-  set enlarged 0
-  foreach bterm [$::block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
-      continue
-    }
-    set inst [[lindex [$net getITerms] 0] getInst]
-    if {![string match "sg13g2_buf_*" [[$inst getMaster] getName]]} {
-      continue
-    }
-    set pin [$bterm getBBox]
-    set px [expr {([$pin xMin] + [$pin xMax]) / 2}]
-    set py [expr {([$pin yMin] + [$pin yMax]) / 2}]
-    lassign [$inst getLocation] x y
-    if {[ord::dbu_to_microns [expr {abs($x - $px) + abs($y - $py)}]] <= $reach} {
-      continue
-    }
-    if {[$bterm getIoType] eq "OUTPUT" && [[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} {
-      $inst swapMaster [[ord::get_db] findMaster $::env(OUTPUT_PORT_BUFFER)]
-      incr enlarged
-    }
-    set master [$inst getMaster]
-    set x [expr {min(max($px, [$core xMin]), [$core xMax] - [$master getWidth])}]
-    set y [expr {min(max($py, [$core yMin]), [$core yMax] - [$master getHeight])}]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    incr moved
-  }
-  utl::info FLW 32 "ECO: $moved port buffers moved beside their pins, $enlarged of them made larger."
 }
 
 # Nets that repair_design leaves over the slew or capacitance limit, as the
@@ -192,10 +155,16 @@ proc eco_round {round margin} {
   # (RSZ-0074, seen in the fourth round of run cts9). The round then goes on
   # to route what was changed, and is the last.
   set_dont_use $::env(DONT_USE_CELLS)
+  #
+  # Setup is mended by sizing only, since the global-route repair has already
+  # buffered what needs it, and a new buffer's wires are unknown here. Hold is
+  # repaired in func, then in shift, and func is read again for the report.
   foreach step [list \
       {repair_design -slew_margin 20 -cap_margin 20} \
       {split_violating_nets} \
-      [list repair_timing -setup -setup_margin $margin -repair_tns 100] \
+      [list repair_timing -setup -setup_margin $margin -repair_tns 100 -skip_buffering -skip_gate_cloning] \
+      [list repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_NS) -allow_setup_violations] \
+      {read_mode shift} \
       [list repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_NS) -allow_setup_violations]] {
     if {[catch $step message]} {
       utl::warn FLW 34 "ECO round $round: '[lindex $step 0]' stopped, the round is the last: $message"
@@ -203,6 +172,7 @@ proc eco_round {round margin} {
       break
     }
   }
+  read_mode func
   detailed_placement
   report_state "round $round after repair, parasitics partly estimated"
   report_checks -path_delay max -group_path_count 5 -format end
@@ -257,6 +227,7 @@ proc eco_round {round margin} {
 # cells took the repair's worst slack from -1.49 to +0.13 ns while the routed
 # result stayed at -1.23 ns, in each of two further rounds.
 source $::env(FLOW_DIR)/clock_groups.tcl
+source $::env(FLOW_DIR)/port_buffers.tcl
 set database $::env(RESULTS_DIR)/5_route.odb
 set round 0
 foreach margin $::env(ECO_SETUP_MARGINS_NS) {

@@ -1,20 +1,52 @@
 # ===========================================================================
-# place_repair.tcl    setup repair on the detailed placement
+# place_repair.tcl    reset trees and repair of the placement by mode
 # ===========================================================================
+
+source $::env(FLOW_DIR)/modes.tcl
+
+# ---------------------------------------------------------------------------
+# Port buffers and reset trees
+# ---------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/port_buffers.tcl
+move_port_buffers $::env(PORT_BUFFER_REACH_UM)
+detailed_placement
+
+source $::env(FLOW_DIR)/reset_tree.tcl
+
+# ---------------------------------------------------------------------------
+# Functional setup
+# ---------------------------------------------------------------------------
 
 # The flow repairs setup only after the clock tree. The wide selects of the
 # search and the stream decisions then leave chains of the smallest buffers
 # on long wires, so the placed design is sized and buffered here, at the slow
 # corner with estimated parasitics, and legalized again.
+read_mode func
 estimate_parasitics -placement
+report_mode "Placement before repair"
 repair_timing -setup -setup_margin 0.05 -skip_last_gasp
-
 detailed_placement
+
+# Hold is repaired from the clock tree on, since ideal clocks here would ask
+# for buffers that the tree's latency makes needless (743 on run p1). Both
+# modes are reported.
+read_mode shift
+estimate_parasitics -placement
+report_mode "Placement"
+
 optimize_mirroring
 utl::info FLW 12 "Placement violations [check_placement -verbose]."
 
 source $::env(FLOW_DIR)/supplies.tcl
 
+# ---------------------------------------------------------------------------
+# Result
+# ---------------------------------------------------------------------------
+
+# The stage's own reports time the mode read last
+read_mode func
 estimate_parasitics -placement
+report_mode "Placement after repair"
 report_worst_slack -max -digits 3
 report_tns -digits 3
