@@ -1,10 +1,9 @@
 # ===========================================================================
-# flow.sdc    functional constraints with scan_en timed, for the flow
+# flow.sdc    functional constraints as the flow's stock steps read them
 # ===========================================================================
 
-# With scan_en held at 0 the flow would never see the shift paths between
-# neighbouring scan flops and would leave their hold unrepaired. The flow
-# therefore times scan_en as an input, and sign-off holds it by case analysis
-# in each mode.
-set scan_en_timed 1
+# The stock steps and the clock tree hook read one SDC by name, and each stage
+# hands the constraints it last read to the next, so the flow keeps this file
+# as the functional mode. The repair hooks read func.sdc and shift.sdc in turn
+# (flow/modes.tcl), so that the flow repairs and reports the sign-off modes.
 source constraints/func.sdc

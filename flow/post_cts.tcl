@@ -435,19 +435,4 @@ for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -placement
 }
 
-# ---------------------------------------------------------------------------
-# Port budgets and repair
-# ---------------------------------------------------------------------------
-
-# Port budgets count from the registers' mean clock arrival, which exists only
-# once the tree is built, so the constraints are read again before any repair
-set ::clock_tree_built 1
-read_sdc $::env(CONSTRAINTS_SDC)
-estimate_parasitics -placement
-
-repair_timing_helper
-detailed_placement
-check_placement -verbose
-
-# Tree and repair buffers
-global_connect
+source $::env(FLOW_DIR)/cts_repair.tcl
