@@ -29,6 +29,7 @@ Rec Commit     Stage          LANES  WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC 
 09  8b6e805    GDS, sign-off  8      +0.354    0.000     +0.050    0        0     n/a
 10  a777694    GDS, ECO       8      -1.234    n/a       +0.050    0        n/a   n/a
 10  a777694    GDS, sign-off  8      +0.114    0.000     +0.046    0        0     n/a
+11  b88d8ed    global route   8      +0.206    0.000     -0.040    0        n/a   2.125
 === ========== ============== ====== ========= ========= ========= ======== ===== =========
 
 Placement figures use estimated parasitics and ideal clocks; hold at
@@ -40,4 +41,6 @@ and cts10 on the placement of run full2; its last row is run clean_8b6e805,
 with the sign-off command's slack, and DRC as the kit's
 main rules. Record 10's rows are development run r10 (placement of
 clean_8b6e805, flow extraction, recovery slack; TNS not read) and run
-clean_a777694 with the sign-off command's slack.
+clean_a777694 with the sign-off command's slack. Record 11's row is run p2
+at the end of the global-route stage, in func with global-route parasitics,
+and its area is that of the stage before its repair hook.
