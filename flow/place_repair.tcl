@@ -28,6 +28,10 @@ report_mode "Placement before repair"
 repair_timing -setup -setup_margin 0.05 -skip_last_gasp
 detailed_placement
 
+# ---------------------------------------------------------------------------
+# Shift report
+# ---------------------------------------------------------------------------
+
 # Hold is repaired from the clock tree on, since ideal clocks here would ask
 # for buffers that the tree's latency makes needless (743 on run p1). Both
 # modes are reported.

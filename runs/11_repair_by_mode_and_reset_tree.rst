@@ -71,8 +71,9 @@ OpenSTA has no command that clears an SDC, so the test controls' case
 analysis is lifted before each read. On the tree database of clean_a777694,
 func read after the flow's SDC and after shift gave the same worst setup,
 hold, recovery and removal slack as func read alone (+0.009, +0.029, +1.664
-and +0.272 ns), and shift read after func the same as shift alone. Extracted
-and estimated parasitics stay across a read.
+and +0.272 ns), and shift read after func the same as shift alone. The
+placement estimate stayed in place across a read, and gave the same figures
+without a new estimate. Whether extracted parasitics stay was not checked.
 
 Each hook now repairs in func, then repairs hold in shift, then reads func
 again for its report, and ends in func, so that the stage's SDC is the
