@@ -158,7 +158,7 @@ $(STAGE_RESULTS)/clock_period.txt: $(addprefix $(PROJECT_DIR)/constraints/,commo
 $(STAGE_RESULTS)/3_1_place_gp_skip_io.odb: $(FLOW_DIR)/scan_stitch.tcl
 $(STAGE_RESULTS)/2_1_floorplan.odb: $(addprefix $(FLOW_DIR)/,core_size.tcl floorplan.tcl make_tracks.tcl fastroute.tcl)
 $(STAGE_RESULTS)/3_2_place_iop.odb: $(FLOW_DIR)/pins.tcl
-$(STAGE_RESULTS)/3_5_place_dp.odb: $(addprefix $(FLOW_DIR)/,place_repair.tcl supplies.tcl modes.tcl port_buffers.tcl reset_tree.tcl)
-$(STAGE_RESULTS)/4_1_cts.odb: $(addprefix $(FLOW_DIR)/,clock_groups.tcl clock_tree.tcl post_cts.tcl cts_repair.tcl modes.tcl)
-$(STAGE_RESULTS)/5_1_grt.odb: $(addprefix $(FLOW_DIR)/,route_repair.tcl modes.tcl)
-$(STAGE_RESULTS)/6_1_fill.odb: $(addprefix $(FLOW_DIR)/,clock_groups.tcl eco.tcl eco_extract.tcl modes.tcl port_buffers.tcl)
+$(STAGE_RESULTS)/3_5_place_dp.odb: $(addprefix $(FLOW_DIR)/,place_repair.tcl supplies.tcl modes.tcl port_buffers.tcl reset_tree.tcl reset_nets.tcl)
+$(STAGE_RESULTS)/4_1_cts.odb: $(addprefix $(FLOW_DIR)/,clock_groups.tcl clock_tree.tcl post_cts.tcl cts_repair.tcl modes.tcl reset_nets.tcl)
+$(STAGE_RESULTS)/5_1_grt.odb: $(addprefix $(FLOW_DIR)/,route_repair.tcl modes.tcl reset_nets.tcl)
+$(STAGE_RESULTS)/6_1_fill.odb: $(addprefix $(FLOW_DIR)/,clock_groups.tcl eco.tcl eco_extract.tcl modes.tcl port_buffers.tcl reset_nets.tcl)

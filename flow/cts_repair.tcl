@@ -3,6 +3,8 @@
 # ===========================================================================
 
 source $::env(FLOW_DIR)/modes.tcl
+source $::env(FLOW_DIR)/reset_nets.tcl
+hold_reset_trees 1
 
 # ---------------------------------------------------------------------------
 # Functional setup and hold
@@ -41,6 +43,8 @@ report_mode "Tree after shift repair"
 read_mode func
 estimate_parasitics -placement
 report_mode "Tree after repair"
+
+hold_reset_trees 0
 
 # Tree and repair buffers
 global_connect

@@ -10,6 +10,7 @@
 set ::block [ord::get_db_block]
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/modes.tcl
+source $::env(FLOW_DIR)/reset_nets.tcl
 read_mode func
 
 # ---------------------------------------------------------------------------
@@ -155,6 +156,7 @@ proc eco_round {round margin} {
   # (RSZ-0074, seen in the fourth round of run cts9). The round then goes on
   # to route what was changed, and is the last.
   set_dont_use $::env(DONT_USE_CELLS)
+  hold_reset_trees 1
   #
   # Setup is mended by sizing only, since the global-route repair has already
   # buffered what needs it, and a new buffer's wires are unknown here. Hold is
@@ -173,6 +175,7 @@ proc eco_round {round margin} {
     }
   }
   read_mode func
+  hold_reset_trees 0
   detailed_placement
   report_state "round $round after repair, parasitics partly estimated"
   report_checks -path_delay max -group_path_count 5 -format end

@@ -13,6 +13,8 @@ move_port_buffers $::env(PORT_BUFFER_REACH_UM)
 detailed_placement
 
 source $::env(FLOW_DIR)/reset_tree.tcl
+source $::env(FLOW_DIR)/reset_nets.tcl
+hold_reset_trees 1
 
 # ---------------------------------------------------------------------------
 # Functional setup
@@ -42,6 +44,7 @@ report_mode "Placement"
 optimize_mirroring
 utl::info FLW 12 "Placement violations [check_placement -verbose]."
 
+hold_reset_trees 0
 source $::env(FLOW_DIR)/supplies.tcl
 
 # ---------------------------------------------------------------------------

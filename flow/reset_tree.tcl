@@ -7,8 +7,9 @@
 # routed-database repair drove nine reset loads 500 um apart from one new
 # sg13g2_buf_1, which routed to 2.02 ns of slew and -1.234 ns of recovery
 # slack. Each reset net is therefore rebuilt here as a tree of at most
-# RESET_TREE_FANOUT loads a net, sized for slew, and its nets are set
-# dont_touch so that later repairs can only size its buffers. A leaf net is no
+# RESET_TREE_FANOUT loads a net, sized for slew, and its nets are held
+# dont_touch while each later hook repairs, so that repairs can only size its
+# buffers (reset_nets.tcl). A leaf net is no
 # wider than RESET_TREE_REACH_UM (half perimeter of its loads), and each level
 # above may be twice as wide as the one below.
 
@@ -163,21 +164,6 @@ namespace eval reset_tree {
       }
     }
   }
-
-  proc protect {driver} {
-    set pending [list [$driver getNet]]
-    while {[llength $pending]} {
-      set net [lindex $pending 0]
-      set pending [lrange $pending 1 end]
-      $net setDoNotTouch 1
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![$iterm isOutputSignal] && [string match "reset_tree_*" [$inst getName]]} {
-          lappend pending [[$inst findITerm X] getNet]
-        }
-      }
-    }
-  }
 }
 
 # ---------------------------------------------------------------------------
@@ -213,5 +199,3 @@ set reset_buffers [concat [reset_tree::build reset_tree_core $core_driver] \
 detailed_placement
 reset_tree::size $reset_buffers
 detailed_placement
-reset_tree::protect $core_driver
-reset_tree::protect $bus_driver

@@ -10,6 +10,8 @@
 # The stock repair of this stage is skipped (SKIP_INCREMENTAL_REPAIR).
 
 source $::env(FLOW_DIR)/modes.tcl
+source $::env(FLOW_DIR)/reset_nets.tcl
+hold_reset_trees 1
 set ::clock_tree_built 1
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -65,4 +67,5 @@ read_mode func
 global_route_parasitics
 report_mode "Global route after repair"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+hold_reset_trees 0
 write_guides $::env(RESULTS_DIR)/route.guide

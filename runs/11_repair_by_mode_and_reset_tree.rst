@@ -38,9 +38,12 @@ across the longer side of their box until a part holds at most 8 loads
 (RESET_TREE_FANOUT) within 250 um of half perimeter (RESET_TREE_REACH_UM),
 each level above may be twice as wide, and an sg13g2_buf_16 beside the driver
 feeds the top level. Each buffer then grows from sg13g2_buf_2 while a load
-sees more than 0.30 ns at the slow corner (RESET_TREE_SLEW_NS). Every net of
-the trees is set dont_touch, so that later repairs can size its buffers but
-never buffer it again.
+sees more than 0.30 ns at the slow corner (RESET_TREE_SLEW_NS). The trees'
+nets are held dont_touch while each hook repairs (flow/reset_nets.tcl), so
+that the repairs can size their buffers but never buffer them again. On p2,
+after global route, all 234 tree nets were still driven by the tree's own
+buffers (221 sg13g2_buf_2, 6 _4, 4 _8 and 3 _16), with no other buffer on
+them.
 
 On run p2 the core tree has 625 loads and 197 buffers in five levels (147,
 38, 9 and 2, and the root), in place of 108 sg13g2_buf_1, and the bus tree has
@@ -158,13 +161,26 @@ Runs p1 and p2 restarted from the placement of clean_a777694 (results up to
 3_4_place_resized) with the scripts of this record. p1 ran the placement
 stage only, with hold repair and a reach limit at the leaf level alone, where
 the reset tree's sizing did not settle in four rounds (worst slew 0.718,
-1.218, 1.153, 0.762 ns). p2 ran placement, tree and global route, and its
-detailed route was started.
+1.218, 1.153, 0.762 ns). p2 ran placement, tree and global route, and then
+detailed routing, which reached 0 violations in 41 minutes on 4 threads. The
+antenna repair that follows it then stopped:
+
+::
+
+    [ERROR ODB-0373] Attempt to connect iterm to dont_touch net reset_tree_core_3_6_net
+
+The trees were then set dont_touch in the db for good. They are now held only
+inside each hook's repair and released at its end, which a session on p2's
+global-route database confirmed (236 nets held, 0 after release). The route
+was not run again.
 
 Unchecked
 ---------
 
-The routed repair's new steps (sizing only, shift hold) have not run. The
+No database of this record reached the routed repair, so its new steps
+(sizing only, shift hold, the hold on the reset trees) have not run, and no
+routed slack of the new flow exists. The release of the reset trees before
+routing was checked in a session only, not through a detailed route. The
 hold miss of -0.040 ns at global route is left to the routed repair. The
 sign-off command did not run on any database of this record. The figures
 rest on one placement, that of clean_a777694.
