@@ -172,7 +172,8 @@ antenna repair that follows it then stopped:
 The trees were then set dont_touch in the db for good. They are now held only
 inside each hook's repair and released at its end, which a session on p2's
 global-route database confirmed (236 nets held, 0 after release). The route
-was not run again.
+was not run again. Run p3 ran the placement stage again with the final scripts
+and gave the same figures as p2 (func +0.064 ns, recovery +5.333 ns).
 
 Unchecked
 ---------
