@@ -25,6 +25,7 @@ module axis_sink #(
     int          burst_per_mille = 0;
     int          burst_longest  = 1;
     int          burst_left     = 0;
+    bit          hold           = 1'b0;
     int unsigned random_state   = 32'h8765_4321;
     bit          checking       = 1'b0;
     int          error_count    = 0;
@@ -68,6 +69,8 @@ module axis_sink #(
         end else begin
             tready = (random_next() % 100) >= stall_percent;
         end
+        if (hold)
+            tready = 1'b0;
     end
 
     // ------------------------------------------------------------------------

@@ -33,7 +33,7 @@ mkdir -p "$build"
 cd "$root" || exit 1
 
 rtl_files=(rtl/*.v)
-bench_files=(tb/ahb_master.sv tb/axis_source.sv tb/axis_sink.sv tb/tikopia_suu_tb.sv)
+bench_files=(tb/ahb_master.sv tb/axis_source.sv tb/axis_sink.sv tb/tikopia_suu_tb.sv tb/wake_monitor.sv)
 model_files=(tb/models/sg13g2_slgcp_1.v
              "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
              "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
@@ -60,7 +60,7 @@ for plusargs in "${runs[@]}"; do
     "$build/obj_dir/bench" $plusargs +period_ns=$period_ns > "$log" 2>&1
     code=$?
     seconds=$(echo "$(date +%s.%N) - $start" | bc)
-    verdict=$(grep -v -e '^- ' -e '^FIGURE ' -e '^$' "$log" | tail -n 1)
+    verdict=$(grep -E '^BENCH (PASS|FAIL)$' "$log" | tail -n 1)
     if [ $code -ne 0 ] || [ "$verdict" != "BENCH PASS" ] || grep -q -e 'BENCH FAIL' -e '%Error' "$log"; then
         failed=$((failed + 1))
         printf '%-28s FAIL  %6.2f s  %s\n' "$name" "$seconds" "$(grep -m 1 'ERROR' "$log")"

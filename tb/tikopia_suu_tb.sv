@@ -46,6 +46,27 @@ module tikopia_suu_tb;
     localparam int  MISMATCHES_SHOWN    = 8;
     localparam int  ERRORS_BEFORE_STOP  = 40;
 
+    // A change of BUSY or of either count reaches STATUS and FRAME_COUNT
+    // within 5d + 9Th + 7T, and so does the core's status after hresetn
+    localparam real STATUS_LATENCY_NS   = 282.1;
+
+    // Quiet time after which the core is certainly asleep: the last status
+    // handshake, then 16 quiet cycles
+    localparam real SLEEP_WAIT_NS       = 2000.0;
+
+    // A transfer offered to a sleeping core outside a frame is taken four
+    // cycles after the first edge that samples it, two more than when awake
+    localparam int  WAKE_TAKE_CYCLES    = 4;
+
+    // Longer than the sleep delay and the status handshake together
+    localparam int  OUTPUT_HOLD_CYCLES  = 200;
+
+    // Offsets from the last output beat of a frame to the first edge that
+    // samples the next start of frame, spanning the edge where the core
+    // falls asleep
+    localparam int  SLEEP_EDGE_FIRST    = 28;
+    localparam int  SLEEP_EDGE_LAST     = 37;
+
     // ========================================================================
     // Run options
     // ========================================================================
@@ -95,6 +116,10 @@ module tikopia_suu_tb;
     bit          checks_on          = 1'b0;
     realtime     last_activity      = 0.0;
     int          mismatches         = 0;
+
+    // Hooks of tb/wake_monitor.sv, which only tb/run_bench.sh binds in
+    int          probe_errors;
+    bit          idle_window        = 1'b0;
 
     // Frames and transfers
     int          expected_frames [$];
@@ -293,7 +318,7 @@ module tikopia_suu_tb;
     task automatic finish_run();
         int total;
 
-        total = error_count + u_sink.error_count + u_ahb.error_count;
+        total = error_count + u_sink.error_count + u_ahb.error_count + probe_errors;
         $display("run %s: %0d errors, %0d output beats, %0.1f us simulated",
                  test_name, total, output_beats, $realtime / 1000.0);
         if (total == 0)
@@ -318,7 +343,7 @@ module tikopia_suu_tb;
     endfunction
 
     always @(posedge clk)
-        if (error_count + u_sink.error_count + u_ahb.error_count >= ERRORS_BEFORE_STOP) begin
+        if (error_count + u_sink.error_count + u_ahb.error_count + probe_errors >= ERRORS_BEFORE_STOP) begin
             $display("stopping after %0d errors", ERRORS_BEFORE_STOP);
             finish_run();
         end
@@ -923,6 +948,48 @@ module tikopia_suu_tb;
             fail("STATUS.BUSY set with no frame in progress");
     endtask
 
+    // ------------------------------------------------------------------------
+    // Status at a known time
+    // ------------------------------------------------------------------------
+
+    // Reads STATUS and FRAME_COUNT back to back, the first data phase
+    // starting no earlier than not_before
+    task automatic read_counts_after(input realtime not_before, output logic [31:0] status,
+                                     output logic [31:0] count);
+        @(posedge hclk);
+        while ($realtime + hclk_period_ns < not_before)
+            @(posedge hclk);
+        #(DRIVE_DELAY_NS);
+        u_ahb.clear();
+        u_ahb.add_read(ADDR_STATUS);
+        u_ahb.add_read(ADDR_FRAME_COUNT);
+        u_ahb.run(1'b1);
+        status = u_ahb.list_rdata[0];
+        count  = u_ahb.list_rdata[1];
+    endtask
+
+    // The core's counts, read STATUS_LATENCY_NS after the last change. BUSY
+    // is not judged when busy is -1, for a frame that may start in that time.
+    task automatic expect_counts_after(input realtime change_time, input int ended, input int early,
+                                       input logic frame_error, input string what, input int busy = 0);
+        logic [31:0] status;
+        logic [31:0] count;
+
+        read_counts_after(change_time + STATUS_LATENCY_NS, status, count);
+        if (count !== {8'd0, 8'(early), 16'(ended)})
+            fail($sformatf("%s: FRAME_COUNT 0x%08h, expected %0d frames ended and %0d early", what, count, ended, early));
+        if ((busy >= 0 && status[STATUS_BUSY] !== 1'(busy)) || status[STATUS_CORE_RESET] !== 1'b0 ||
+            status[STATUS_FRAME_ERROR] !== frame_error)
+            fail($sformatf("%s: STATUS 0x%08h, expected %sCORE_RESET 0 and FRAME_ERROR %0b", what, status,
+                           busy >= 0 ? $sformatf("BUSY %0d, ", busy) : "", frame_error));
+    endtask
+
+    // The ports and the bus have been quiet long enough for the core to sleep
+    task automatic wait_asleep();
+        while ($realtime - last_activity < SLEEP_WAIT_NS || u_ahb.busy)
+            #100.0;
+    endtask
+
     // ========================================================================
     // Streaming a case
     // ========================================================================
@@ -1074,11 +1141,13 @@ module tikopia_suu_tb;
         #2000.0;
         check_frame_count(frame_total, 0);
         #1000.0;
-        idle_start = $realtime;
-        beats      = output_beats;
-        accepted   = pixels_accepted;
+        idle_start  = $realtime;
+        beats       = output_beats;
+        accepted    = pixels_accepted;
+        idle_window = 1'b1;
         #(IDLE_WINDOW_NS);
-        idle_end = $realtime;
+        idle_window = 1'b0;
+        idle_end    = $realtime;
         if (output_beats != beats || pixels_accepted != accepted)
             fail("transfers during the idle window");
         $display("FIGURE idle_start_ns %0.1f", idle_start);
@@ -1091,6 +1160,25 @@ module tikopia_suu_tb;
     // backpressure
     // ------------------------------------------------------------------------
 
+    // m_depth_tready stays low over the last beats of each frame for longer
+    // than the sleep delay, and the beat on the port must stay offered
+    task automatic hold_output_at_frame_ends();
+        for (int k = 0; k < frame_total; k++) begin
+            int beats_left;
+
+            beats_left = (k == frame_total - 1) ? 1 : 3;
+            while (!(expected_frames.size() != 0 && expected_frames[0] == k &&
+                     output_position >= frame_width[k] * frame_height[k] - beats_left))
+                @(posedge clk);
+            u_sink.hold = 1'b1;
+            repeat (OUTPUT_HOLD_CYCLES) @(posedge clk);
+            if (m_depth_tvalid !== 1'b1)
+                fail($sformatf("frame %0d: no beat offered after %0d cycles of m_depth_tready low with %0d beats to go",
+                               k, OUTPUT_HOLD_CYCLES, frame_width[k] * frame_height[k] - output_position));
+            u_sink.hold = 1'b0;
+        end
+    endtask
+
     task automatic test_backpressure();
         start_up();
         load_case("backpressure");
@@ -1101,7 +1189,10 @@ module tikopia_suu_tb;
         u_sink.stall_percent   = 60;
         u_sink.burst_per_mille = 2;
         u_sink.burst_longest   = 4000;
-        stream_case();
+        fork
+            stream_case();
+            hold_output_at_frame_ends();
+        join
         u_sink.stall_percent   = 0;
         u_sink.burst_per_mille = 0;
         expect_quiet(5000.0);
@@ -1112,17 +1203,126 @@ module tikopia_suu_tb;
     // single_frame
     // ------------------------------------------------------------------------
 
+    // A transfer that starts no frame, offered to a sleeping core
+    task automatic offer_while_asleep(input bit left);
+        realtime offered;
+        realtime taken;
+        int      cycles;
+        string   port;
+
+        wait_asleep();
+        if (left) begin
+            port = "left";
+            u_left.send(20'h0_0000, 1'b0, 1'b0, -1);
+            u_left.idle();
+            offered = u_left.offer_time;
+            taken   = u_left.handshake_time;
+        end else begin
+            port = "right";
+            u_right.send(8'h00, 1'b0, 1'b0, -1);
+            u_right.idle();
+            offered = u_right.offer_time;
+            taken   = u_right.handshake_time;
+        end
+        cycles = int'((taken - offered + DRIVE_DELAY_NS) / clk_period_ns) - 1;
+        $display("single_frame: %s transfer offered while asleep taken %0d cycles after the first edge that sampled it",
+                 port, cycles);
+        if (cycles > WAKE_TAKE_CYCLES)
+            fail($sformatf("%s transfer offered while asleep waited %0d cycles, more than %0d", port, cycles,
+                           WAKE_TAKE_CYCLES));
+    endtask
+
+    // One stream offers its start of frame offset cycles after the last
+    // output beat and the other lag cycles later. Every beat of the frame
+    // must be taken once.
+    task automatic staggered_frame(input bit left_first, input int offset, input int lag);
+        int    left_before;
+        int    right_before;
+        int    completed_before;
+        string first;
+
+        first = "right";
+        if (left_first)
+            first = "left";
+
+        left_before       = u_left.transfers;
+        right_before      = u_right.transfers;
+        completed_before  = frames_completed;
+        frame_release     = 0;
+        left_parked       = -1;
+        right_parked      = -1;
+        case_frames_start = frames_started;
+
+        // The source drives at the edge after the call, and the next edge
+        // samples it
+        while ($realtime < last_output_time + (real'(offset) - 2.5) * clk_period_ns)
+            @(posedge clk);
+        fork
+            begin
+                if (!left_first)
+                    repeat (lag) @(posedge clk);
+                feed_left();
+            end
+            begin
+                if (left_first)
+                    repeat (lag) @(posedge clk);
+                feed_right();
+            end
+        join
+        wait_outputs();
+
+        if (u_left.transfers - left_before != left_total || u_right.transfers - right_before != right_total)
+            fail($sformatf("start %0d cycles after the last output, %s first by %0d: %0d left and %0d right transfers taken, expected %0d and %0d",
+                           offset, first, lag, u_left.transfers - left_before, u_right.transfers - right_before,
+                           left_total, right_total));
+        if (frames_completed - completed_before != 1)
+            fail($sformatf("start %0d cycles after the last output, %s first by %0d: %0d frames completed", offset,
+                           first, lag, frames_completed - completed_before));
+    endtask
+
     task automatic test_single_frame();
+        int ended;
+
         start_up();
         load_case("single_frame");
         stream_case();
         expect_quiet(20_000.0);
         check_frame_count(frame_total, 0);
+        ended = frame_total;
+
+        // Wake by a transfer outside a frame
+        offer_while_asleep(1'b1);
+        offer_while_asleep(1'b0);
+
+        // Starts of frame around the edge where the core falls asleep
+        load_case("smallest");
+        stream_case();
+        ended = ended + 1;
+        for (int offset = SLEEP_EDGE_FIRST; offset <= SLEEP_EDGE_LAST; offset++) begin
+            staggered_frame(1'b1, offset, 1 + offset % 3);
+            staggered_frame(1'b0, offset, 1 + (offset + 1) % 3);
+            ended = ended + 2;
+        end
+        expect_quiet(5000.0);
+        check_frame_count(ended, 0);
     endtask
 
     // ------------------------------------------------------------------------
     // winner_edges
     // ------------------------------------------------------------------------
+
+    // BUSY rises before the start of frame is taken
+    task automatic expect_busy_in_frame(input int started, input int ended);
+        logic [31:0] status;
+        logic [31:0] count;
+
+        while (frames_started == started)
+            @(posedge clk);
+        read_counts_after(tuser_take_time + STATUS_LATENCY_NS, status, count);
+        if (status[STATUS_BUSY] !== 1'b1 || count !== 32'(ended))
+            fail($sformatf("STATUS 0x%08h and FRAME_COUNT 0x%08h during a frame, expected BUSY and %0d frames ended",
+                           status, count, ended));
+    endtask
 
     // coarse_depth sets two phases in each block so that a coarse depth one
     // above or one below the model's changes a wrap count
@@ -1133,10 +1333,21 @@ module tikopia_suu_tb;
         load_case("winner_edges");
         stream_case();
         ended = frame_total;
+        expect_counts_after(last_output_time, ended, 0, 1'b0, "after the last frame of winner_edges");
 
+        // The next set is committed while the core sleeps, and its first
+        // frame must fetch it
+        wait_asleep();
+        expect_counts_after($realtime, ended, 0, 1'b0, "read while the core sleeps");
         load_case("coarse_depth");
-        stream_case();
+        commit_frame_settings(0);
+        wait_asleep();
+        fork
+            stream_case();
+            expect_busy_in_frame(frames_started, ended);
+        join
         ended = ended + frame_total;
+        expect_counts_after(last_output_time, ended, 0, 1'b0, "after the last frame of coarse_depth");
         expect_quiet(5000.0);
         check_frame_count(ended, 0);
     endtask
@@ -1197,6 +1408,20 @@ module tikopia_suu_tb;
         end
     endtask
 
+    // hresetn at its minimum length while the core sleeps. The core's counts
+    // come back within the status latency, as the reference for FRAME_ERROR.
+    task automatic bus_reset_while_asleep(input int ended, input int early, input string what);
+        realtime released;
+
+        wait_asleep();
+        $display("stream_errors: hresetn while asleep %s at %0.1f ns", what, $realtime);
+        pulse_bus_reset(HRESETN_MIN_NS);
+        released = $realtime;
+        expect_counts_after(released, ended, early, 1'b0, {"hresetn while asleep ", what});
+        recover_bus_reset();
+        commit_frame_settings(0);
+    endtask
+
     task automatic test_stream_errors();
         logic [31:0] status;
         int          trials;
@@ -1224,7 +1449,33 @@ module tikopia_suu_tb;
         end
         ahb_write(ADDR_STATUS, 32'h0000_0100);
         check_status_bit(STATUS_FRAME_ERROR, 1'b0, "FRAME_ERROR cleared before the third pass");
-        stream_case();
+        bus_reset_while_asleep(2 * frame_total, 2 * expected_early, "after frame 8, which ended normally");
+
+        // The third pass stops before frame 4 for another hresetn, after
+        // frame 3, which ends early by its own misplaced TLAST. Frames 1 and
+        // 4 are the first early ends after each hresetn.
+        frame_hold = 4;
+        fork
+            stream_case();
+            begin
+                int completed_before;
+
+                completed_before = frames_completed;
+                while (frames_completed - completed_before < 2)
+                    @(posedge clk);
+                expect_counts_after(last_output_time, 2 * frame_total + 2, 2 * expected_early + 1, 1'b1,
+                                    "early end of frame 1 after hresetn", -1);
+                while (!(left_parked == 4 && right_parked == 4 && expected_frames.size() == 0))
+                    @(posedge clk);
+                bus_reset_while_asleep(2 * frame_total + 4, 2 * expected_early + 3, "after frame 3, which ended early");
+                completed_before = frames_completed;
+                frame_hold       = -1;
+                while (frames_completed == completed_before)
+                    @(posedge clk);
+                expect_counts_after(last_output_time, 2 * frame_total + 5, 2 * expected_early + 4, 1'b1,
+                                    "early end of frame 4 after hresetn", -1);
+            end
+        join
         $display("stream_errors: FRAME_ERROR seen set between W1C writes in %0d of %0d trials", seen_count, trials);
         if (trials < 8)
             fail($sformatf("the early count arrived during W1C writes in only %0d trials", trials));
@@ -1367,6 +1618,89 @@ module tikopia_suu_tb;
             fail($sformatf("%0d frames completed after the core resets, expected 1 (frame 2)",
                            frames_completed - completed_before));
         expect_quiet(5000.0);
+
+        // Resets at the minimum length while the core sleeps and while it
+        // wakes for a start of frame, alone and with hresetn
+        load_case("smallest");
+        commit_frame_settings(0);
+        u_left.gap_percent  = 0;
+        u_right.gap_percent = 0;
+        reset_while_asleep(1'b0);
+        reset_while_asleep(1'b1);
+        for (int cycles = 0; cycles < 4; cycles++)
+            reset_while_waking(1'b0, cycles);
+        reset_while_waking(1'b1, 1);
+        expect_quiet(5000.0);
+    endtask
+
+    task automatic pulse_resets(input bit with_bus);
+        if (with_bus) begin
+            fork
+                pulse_core_reset(RST_N_MIN_NS);
+                pulse_bus_reset(HRESETN_MIN_NS);
+            join
+        end else begin
+            pulse_core_reset(RST_N_MIN_NS);
+        end
+    endtask
+
+    // The core reset clears both counts, so the next frame is the first
+    task automatic frame_after_reset(input string what);
+        int completed_before;
+
+        completed_before = frames_completed;
+        stream_case();
+        if (frames_completed - completed_before != 1)
+            fail($sformatf("%s: %0d frames completed", what, frames_completed - completed_before));
+        expect_counts_after(last_output_time, 1, 0, 1'b0, what);
+    endtask
+
+    task automatic reset_while_asleep(input bit with_bus);
+        string what;
+
+        what = "rst_n while asleep";
+        if (with_bus)
+            what = "rst_n and hresetn while asleep";
+        wait_asleep();
+        $display("core_reset: %s at %0.1f ns", what, $realtime);
+        pulse_resets(with_bus);
+        if (with_bus)
+            recover_bus_reset();
+        wait_core_reset_status(1'b0);
+        frame_after_reset(what);
+    endtask
+
+    // The reset falls a given number of edges after the sleeping core first
+    // samples the start of frame on both ports
+    task automatic reset_while_waking(input bit with_bus, input int cycles);
+        string what;
+        int    completed_before;
+
+        what = $sformatf("rst_n %0d cycles into waking", cycles);
+        if (with_bus)
+            what = $sformatf("rst_n and hresetn %0d cycles into waking", cycles);
+        wait_asleep();
+        completed_before = frames_completed;
+        fork
+            feed_case();
+            begin
+                while (!(s_left_tvalid && s_right_tvalid))
+                    #0.5;
+                @(posedge clk);
+                repeat (cycles) @(posedge clk);
+                #(real'(random_range(5, 75)) / 10.0);
+                $display("core_reset: %s at %0.1f ns", what, $realtime);
+                pulse_resets(with_bus);
+                if (with_bus) begin
+                    recover_bus_reset();
+                    commit_frame_settings(0);
+                end
+            end
+        join
+        wait_outputs();
+        if (frames_completed - completed_before != 1)
+            fail($sformatf("%s: %0d frames completed", what, frames_completed - completed_before));
+        expect_counts_after(last_output_time, 1, 0, 1'b0, what);
     endtask
 
     // ------------------------------------------------------------------------
