@@ -3,15 +3,21 @@
 # scan_shift.sh    scan shift simulation of a netlist in Icarus
 # ===========================================================================
 
-# Usage: scripts/scan_shift.sh NETLIST [--broken]
+# Usage: scripts/scan_shift.sh NETLIST [--broken | --broken-gate]
 # With --broken, one scan flop's scan input is tied low in a copy of the
-# netlist, and the simulation must fail.
+# netlist, and the simulation must fail. With --broken-gate, the core gate
+# takes awake alone as its enable, and the capture must fail.
 
 set -eu
 
 netlist=$1
 mode=${2:-}
-work=build/scan_shift${mode:+_broken}
+case "$mode" in
+    "")            work=build/scan_shift ;;
+    --broken)      work=build/scan_shift_broken ;;
+    --broken-gate) work=build/scan_shift_broken_gate ;;
+    *)             echo "SCAN FAIL: unknown option $mode"; exit 1 ;;
+esac
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
@@ -35,6 +41,11 @@ if [ "$mode" = "--broken" ]; then
         "$netlist" > "$work/netlist.v"
     cmp -s "$netlist" "$work/netlist.v" && { echo "SCAN FAIL: no scan input to break"; exit 1; }
 fi
+if [ "$mode" = "--broken-gate" ]; then
+    awk '/u_core_gate\.u_cell/ { gate = 1 } gate && /\.GATE\(/ { sub(/\.GATE\([^)]*\)/, ".GATE(awake)"); gate = 0 } { print }' \
+        "$netlist" > "$work/netlist.v"
+    cmp -s "$netlist" "$work/netlist.v" && { echo "SCAN FAIL: no core gate enable to break"; exit 1; }
+fi
 
 flops=$(grep -cE '^\s*sg13g2_sdf[a-z0-9_]+\s' "$work/netlist.v" || true)
 test "$flops" -gt 0 || { echo "SCAN FAIL: no scan flops in $netlist"; exit 1; }
@@ -51,6 +62,10 @@ if [ "$mode" = "--broken" ]; then
     grep -q '^SCAN FAIL' "$work/sim.log" || { echo "SCAN FAIL: the broken chain was not found"; exit 1; }
     grep -q '^SCAN PASS' "$work/sim.log" && { echo "SCAN FAIL: the broken chain passed"; exit 1; }
     echo "SCAN PASS: the broken chain was found"
+elif [ "$mode" = "--broken-gate" ]; then
+    grep -q '^SCAN CAPTURE FAIL' "$work/sim.log" || { echo "SCAN FAIL: the broken core gate was not found"; exit 1; }
+    grep -q '^SCAN PASS' "$work/sim.log" && { echo "SCAN FAIL: the broken core gate passed"; exit 1; }
+    echo "SCAN PASS: the broken core gate was found"
 else
     grep -q '^SCAN PASS' "$work/sim.log" || exit 1
 fi

@@ -13,6 +13,8 @@ module scan_shift_tb;
     // rising edge takes pattern bit 0. Anything taken earlier is unknown.
     reg              clock = 1'b1;
     reg  [CHAINS-1:0] scan_in = {CHAINS{1'bx}};
+    reg              scan_en = 1'b1;
+    reg              left_valid = 1'b0;
     wire [CHAINS-1:0] scan_out;
 
     integer flops;
@@ -24,6 +26,7 @@ module scan_shift_tb;
     integer shortest;
     integer total;
     integer seed;
+    integer core_edges;
 
     reg pattern [0:CHAINS-1][0:8191];
     integer length [0:CHAINS-1];
@@ -35,7 +38,7 @@ module scan_shift_tb;
         .hclk             (clock),
         .hresetn          (1'b1),
         .s_left_tdata     (20'd0),
-        .s_left_tvalid    (1'b0),
+        .s_left_tvalid    (left_valid),
         .s_left_tuser     (1'b0),
         .s_left_tlast     (1'b0),
         .s_left_tready    (),
@@ -59,13 +62,16 @@ module scan_shift_tb;
         .hreadyout        (),
         .hresp            (),
         .hrdata           (),
-        .scan_en          (1'b1),
+        .scan_en          (scan_en),
         .scan_mode        (1'b1),
         .scan_in          (scan_in),
         .scan_out         (scan_out)
     );
 
     always #(PERIOD / 2) clock = ~clock;
+
+    // Counted at the gate cell, whose name the clock tree keeps
+    always @(posedge dut.\u_core_gate.u_cell .GCLK) core_edges = core_edges + 1;
 
     initial begin
         if (!$value$plusargs("flops=%d", flops)) begin
@@ -137,6 +143,33 @@ module scan_shift_tb;
         if ((longest - shortest) * 100 > 5 * longest) begin
             $display("SCAN FAIL: clk chains from %0d to %0d flops, over 5%%", shortest, longest);
             errors = errors + 1;
+        end
+
+        // Capture through the core gate. Zeros shifted into every chain leave
+        // awake at 0, and one pulse with scan_en low must still reach the core
+        // branch, where left_seen takes s_left_tvalid.
+        for (cycle = 0; cycle < cycles; cycle = cycle + 1) begin
+            @(negedge clock);
+            scan_in = {CHAINS{1'b0}};
+        end
+        @(negedge clock);
+        if (dut.awake !== 1'b0 || dut.\u_stream_input.left_seen  !== 1'b0) begin
+            $display("SCAN CAPTURE FAIL: after shifting zeros awake is %b and left_seen %b", dut.awake,
+                     dut.\u_stream_input.left_seen );
+            errors = errors + 1;
+        end
+        scan_en    = 1'b0;
+        left_valid = 1'b1;
+        core_edges = 0;
+        @(negedge clock);
+        scan_en    = 1'b1;
+        left_valid = 1'b0;
+        if (core_edges != 1 || dut.\u_stream_input.left_seen  !== 1'b1) begin
+            $display("SCAN CAPTURE FAIL: with awake shifted to 0 the capture pulse gave %0d core clock edges and left_seen %b",
+                     core_edges, dut.\u_stream_input.left_seen );
+            errors = errors + 1;
+        end else begin
+            $display("SCAN CAPTURE: with awake shifted to 0 the capture pulse reached the core branch");
         end
 
         if (errors == 0) begin
