@@ -83,10 +83,14 @@ module four_state_tb;
         for (cycle = 0; cycle < 200; cycle = cycle + 1) begin
             @(posedge clk);
             #1;
-            if ((^{s_left_tready, s_right_tready, m_depth_tvalid, m_depth_tuser, m_depth_tlast, hreadyout, hresp}) === 1'bx) begin
+            // awake is checked directly, because an unknown awake still gives
+            // a known TREADY while the stream flop behind it holds 0
+            if ((^{s_left_tready, s_right_tready, m_depth_tvalid, m_depth_tuser, m_depth_tlast, hreadyout, hresp,
+                   dut.awake}) === 1'bx) begin
                 if (unknown < 10) begin
-                    $display("FOUR-STATE UNKNOWN cycle %0d: s_left_tready %b s_right_tready %b m_depth_tvalid %b m_depth_tuser %b m_depth_tlast %b hreadyout %b hresp %b",
-                             cycle, s_left_tready, s_right_tready, m_depth_tvalid, m_depth_tuser, m_depth_tlast, hreadyout, hresp);
+                    $display("FOUR-STATE UNKNOWN cycle %0d: s_left_tready %b s_right_tready %b m_depth_tvalid %b m_depth_tuser %b m_depth_tlast %b hreadyout %b hresp %b awake %b",
+                             cycle, s_left_tready, s_right_tready, m_depth_tvalid, m_depth_tuser, m_depth_tlast, hreadyout, hresp,
+                             dut.awake);
                 end
                 unknown = unknown + 1;
             end
