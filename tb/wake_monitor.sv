@@ -24,6 +24,10 @@ module wake_monitor (
     input  logic       m_depth_tvalid,
     input  int         frames_outstanding,
     input  bit         idle_window,
+    input  logic       hresetn,
+    input  logic [24:0] core_status,
+    input  logic [24:0] bus_status,
+    input  real        latency_bound_ns,
     output int         errors
 );
 
@@ -152,6 +156,44 @@ module wake_monitor (
     end
 
     // ========================================================================
+    // Status latency
+    // ========================================================================
+
+    // Time from a change of BUSY or a count in the core, or from the end of
+    // hresetn, to the hclk copy showing that value or a later one
+    realtime change_times  [$];
+    logic [24:0] change_values [$];
+    real     latency_longest = -1.0;
+
+    always @(core_status or negedge rst_n or negedge hresetn or posedge hresetn) begin
+        if (!rst_n || !hresetn) begin
+            change_times.delete();
+            change_values.delete();
+        end else if (core_status != bus_status) begin
+            change_times.push_back($realtime);
+            change_values.push_back(core_status);
+        end
+    end
+
+    always @(bus_status) begin
+        int found;
+
+        found = -1;
+        foreach (change_values[i])
+            if (change_values[i] == bus_status)
+                found = i;
+        for (int i = 0; i <= found; i++) begin
+            if ($realtime - change_times[0] > latency_longest)
+                latency_longest = $realtime - change_times[0];
+            if ($realtime - change_times[0] > latency_bound_ns)
+                fail($sformatf("status 0x%07h from %0.1f ns reached the hclk side after %0.1f ns, over %0.1f",
+                               change_values[0], change_times[0], $realtime - change_times[0], latency_bound_ns));
+            void'(change_times.pop_front());
+            void'(change_values.pop_front());
+        end
+    end
+
+    // ========================================================================
     // Offers around the sleep edge
     // ========================================================================
 
@@ -195,6 +237,8 @@ module wake_monitor (
                 offsets = {offsets, $sformatf(" %0d (%0d)", i, near_count[i])};
         if (offsets != "")
             $display("wake_monitor: offers at edges from the sleep edge (count):%s", offsets);
+        if (latency_longest >= 0.0)
+            $display("FIGURE status_latency_ns %0.1f", latency_longest);
         if (plain_count > 0)
             $display("FIGURE wake_ready_cycles %0d", plain_longest);
         if (start_count > 0)
@@ -221,5 +265,9 @@ bind tikopia_suu_tb wake_monitor u_wake_monitor (
     .m_depth_tvalid     (m_depth_tvalid),
     .frames_outstanding (expected_frames.size()),
     .idle_window        (idle_window),
+    .hresetn            (hresetn),
+    .core_status        ({dut.status_busy, dut.status_errors, dut.status_frames}),
+    .bus_status         ({dut.u_ahb_registers.core_busy, dut.u_ahb_registers.errors, dut.u_ahb_registers.frames}),
+    .latency_bound_ns   (12.0 * clk_period_ns + 9.0 * hclk_period_ns),
     .errors             (probe_errors)
 );
