@@ -470,6 +470,21 @@ length are given in the interface specification, section 3.5. rst_n is bounded
 by one clk period to its synchronizer, with no hold check. hresetn is timed as
 an AHB-Lite input, which covers recovery and removal at the hclk flops.
 
+The core reset (the output of u_reset_sync's scan_mode mux) and hresetn
+(behind its port buffer) each reach their flops through a buffer tree that
+the placement step builds before the clock tree (flow/reset_tree.tcl). The
+loads are split in halves across the longer side of their box until a part
+holds at most 8 loads within 250 um of half perimeter, each level above may
+span twice as much, and an sg13g2_buf_16 beside the driver feeds the top. Each
+buffer is sized up from sg13g2_buf_2 until its loads see at most 0.30 ns at
+the slow corner, where the die allows. Later repairs may size these buffers
+but never buffer the trees again. On run p2 of record 11 (the flow of commit
+b88d8ed on the previous netlist) the core tree had 625 loads and 197 buffers
+in five levels and the bus tree 183 loads and 37 buffers in three. Recovery
+was met with 4.930 ns to spare and removal with 0.310 ns after the clock tree,
+at the slow and fast corner. Both edges of each reset pass the same tree, so
+the reset lengths of the interface specification are unchanged.
+
 The signals that cross between clk and hclk, and their schemes, are listed in
 the interface specification, section 3.3. The constraints bound every path
 between the two clocks at one clk period (8.51 ns, clock latency ignored), with

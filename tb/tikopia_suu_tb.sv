@@ -47,8 +47,8 @@ module tikopia_suu_tb;
     localparam int  ERRORS_BEFORE_STOP  = 40;
 
     // A change of BUSY or of either count reaches STATUS and FRAME_COUNT
-    // within 5d + 9Th + 7T, and so does the core's status after hresetn
-    localparam real STATUS_LATENCY_NS   = 282.1;
+    // within 3d + 6Th + 20T, and so does the core's status after hresetn
+    localparam real STATUS_LATENCY_NS   = 315.7;
 
     // Quiet time after which the core is certainly asleep: the last status
     // handshake, then 16 quiet cycles

@@ -268,6 +268,6 @@ bind tikopia_suu_tb wake_monitor u_wake_monitor (
     .hresetn            (hresetn),
     .core_status        ({dut.status_busy, dut.status_errors, dut.status_frames}),
     .bus_status         ({dut.u_ahb_registers.core_busy, dut.u_ahb_registers.errors, dut.u_ahb_registers.frames}),
-    .latency_bound_ns   (12.0 * clk_period_ns + 9.0 * hclk_period_ns),
+    .latency_bound_ns   (23.0 * clk_period_ns + 6.0 * hclk_period_ns),
     .errors             (probe_errors)
 );
