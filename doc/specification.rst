@@ -574,31 +574,35 @@ hrdata                          9.0    10.74  Select and register flops through 
 7.1 Outline
 -----------
 
-The floorplan step sizes the outline from the synthesized netlist. Starting
-utilization is the synthesized cells, each flop counted at the area of the scan
-flop that replaces it and synthesis buffers left out, plus the SRAMs, over the
-core area. The target is 46%, with the die 1.5 times as wide as it is tall,
-core margins of whole sites (10.08 um) at the sides and whole rows (11.34 um) at
-top and bottom. The core is rounded up to whole rows and sites.
+The outline was sized from the synthesized netlist at the first RTL freeze and
+is now held fixed (flow/core_size.tcl takes CORE_WIDTH_UM and CORE_HEIGHT_UM).
+Starting utilization is the synthesized cells, each flop counted at the area of
+the scan flop that replaces it and synthesis buffers left out, plus the SRAMs,
+over the core area. The target was 46%, with the die 1.5 times as wide as it
+is tall, core margins of whole sites (10.08 um) at the sides and whole rows
+(11.34 um) at top and bottom, and the core rounded up to whole rows and sites.
+A core of (0.826 + 1.051) / 0.46 = 4.08 mm2, rounded up to 436 rows of 3.78 um
+and 5,180 sites of 0.48 um, gave 45.8%.
 
-The RTL is frozen at commit 001d714, and the outline with it. The frozen
-outline comes from that commit's full flow run (full2 of runs/08), with the
-figures listed below. A core of (0.826 + 1.051) / 0.46 = 4.08 mm2, rounded up
-to 436 rows of 3.78 um and 5,180 sites of 0.48 um, gives 45.8%. The outline is
-the same as that of the first placement at commit ef22168.
+The RTL was first frozen at commit 001d714, with the outline of run full2 of
+runs/08. The core clock gate of section 8.4 changed the RTL after that freeze,
+and the RTL is frozen again at commit 9423aab with the same outline. The
+figures of both netlists are listed below.
 
-================================== ==================================
-Item                               Value
-================================== ==================================
-Logic cells, synthesis             30,543
-Flops                              10,018
-Cell area with scan flops          0.826 mm2
-SRAMs, 7 of 784.48 x 191.34 um     1.051 mm2
-Core                               2,486.40 x 1,648.08 um, 4.098 mm2
-Die                                2,506.56 x 1,670.76 um
-Die aspect                         1.50
-Starting utilization               45.8%
-================================== ==================================
+================================== ================== ==================
+Item                               001d714 (full2)    9423aab (clean3)
+================================== ================== ==================
+Logic cells, synthesis             30,543             30,524
+Flops                              10,018             10,028
+Cell area with scan flops          0.826 mm2          0.827 mm2
+SRAMs, 7 of 784.48 x 191.34 um     1.051 mm2          1.051 mm2
+Core                               2,486.40 x         2,486.40 x
+                                   1,648.08 um        1,648.08 um
+Die                                2,506.56 x         2,506.56 x
+                                   1,670.76 um        1,670.76 um
+Die aspect                         1.50               1.50
+Starting utilization               45.8%              45.8%
+================================== ================== ==================
 
 7.2 SRAM placement
 ------------------
@@ -688,22 +692,34 @@ routed trial, and its dummy loads toggle while every gate is closed. The SRAM
 clock pins and the free-running flops leave their nets before the tree is
 built.
 
-In idle only the trunk, the gates' clock pins, the free-running groups and the
-SRAM clocks switch (section 8.3), so the trunk is built for low power rather
-than for speed. After the tree, flow/post_cts.tcl makes these changes in order:
+On clk the trunk starts at the core gate (section 8.4). Before the tree is
+built, flow/clock_tree.tcl places u_core_gate in the first row above the clk
+pin and makes it FIRM, since the tree builder otherwise moves every clock gate
+towards its loads, and the tree builder builds the core trunk from the gate's
+output, core_clk, to the 244 group gates that synthesis keeps on clk. The clk
+port buffer drives the core gate and the wake branch, whose 21 flops are
+gathered into groups like the free-running flops below. Since the core branch
+stops in idle, its trunk keeps the tree builder's sg13g2_buf_16 for a short
+insertion delay, and only the wake feed and the hclk trunk, which run in idle,
+are sized down (record 12). After the tree, flow/post_cts.tcl makes these
+changes in order:
 
 1. A port buffer (sg13g2_buf_16) is placed just inside the core above each
-   clock pin.
-2. The free-running flops of each clock are split in halves across the longer
-   side of their box until each part holds at most 8 (FREE_GROUP_SIZE). Each
-   part gets an sg13g2_buf_2 at its centre, fed from the nearest trunk net of
-   its clock, one with fewer than 8 loads where there is one.
+   clock pin, and the core gate gets an sg13g2_buf_16 of its own on its output.
+2. The free-running flops of each branch (wake, core and hclk) are split in
+   halves across the longer side of their box until each part holds at most 8
+   (FREE_GROUP_SIZE). Each part gets an sg13g2_buf_2 at its centre, fed from
+   the nearest trunk net of its branch, one with fewer than 8 loads where
+   there is one. The wake groups are fed from the root net through a line of
+   sg13g2_buf_4 at most 250 um apart, since the wake control sits near the
+   centre of the die.
 3. Any clock net with more than 8 loads is split over buffers, for the kit's
    fanout limit of 8.
-4. Every trunk buffer but the port buffers becomes an sg13g2_buf_4, and then
-   the next larger of sg13g2_buf_8 and sg13g2_buf_16 where a load's slew at the
-   slow corner is over 0.25 ns (TRUNK_SLEW_NS), until none is or the buffer is
-   the largest.
+4. Every trunk buffer of the wake feed and of hclk becomes an sg13g2_buf_4,
+   and then the next larger of sg13g2_buf_8 and sg13g2_buf_16 where a load's
+   slew at the slow corner is over 0.25 ns (TRUNK_SLEW_NS), until none is or
+   the buffer is the largest. The port buffers and the core trunk keep their
+   size.
 5. Each free-running group's buffer becomes the next larger of sg13g2_buf_4,
    _8 and _16 while a load's slew at the slow corner, as estimated from
    placement, is over 0.10 ns (FREE_GROUP_SLEW_NS). With an sg13g2_buf_2 for
@@ -711,10 +727,11 @@ than for speed. After the tree, flow/post_cts.tcl makes these changes in order:
    routed-database repair split them with buffers that made their flops about
    0.35 ns later (record 10).
 6. The latest mean register arrival of any gated group, before any delay is
-   added, becomes the target of its clock.
-7. Each SRAM clock pin is taken from the nearest trunk net that still has room
-   for a load and arrives early enough, through an sg13g2_buf_16 beside that
-   net's driver.
+   added, becomes the target of its clock. The wake groups take no part in
+   setting it.
+7. Each SRAM clock pin is taken from the nearest core trunk net that still has
+   room for a load and arrives early enough, through an sg13g2_buf_16 beside
+   that net's driver.
 8. Each group's mean is brought to the target, and each SRAM to 0.5 ns ahead of
    it, to within 0.05 ns, by a chain of delay cells. Below a gate the chain
    stands between the gate and its leaf tree, so that it switches only while
@@ -722,9 +739,15 @@ than for speed. After the tree, flow/post_cts.tcl makes these changes in order:
    the group's buffer or the SRAM's pin.
 
 The SDC is then read again, so that port budgets follow the built tree, and
-setup and hold are repaired at the slow and fast corners. After routing, the
+setup and hold are repaired at the slow and fast corners in each sign-off mode
+in turn (flow/cts_repair.tcl): setup and hold with func.sdc, hold with
+shift.sdc, then func.sdc again to report. The global-route stage repairs the
+same way with global-route parasitics (flow/route_repair.tcl), with a setup
+margin of 0.20 ns for the step to extracted parasitics, so that most of the
+repair is done where every net has a route (record 11). After routing, the
 fill stage's hook (flow/eco.tcl) extracts the parasitics as sign-off does and
-repairs slew, capacitance, setup and hold on the routed database. Where a
+repairs slew, capacitance, setup by sizing, and hold in both modes, on the
+routed database. Where a
 register or SRAM clock pin's slew is over 0.15 ns at the slow corner
 (CLOCK_PIN_SLEW_NS; the limit is 150 ps at typical), the net's driver, if an
 sg13g2_buf_2, _4 or _8, becomes the next larger until the pins are within the
