@@ -186,14 +186,19 @@ fix and its cover.
        rst_n, the hclk side raises status_refresh once after hresetn, and
        both wake the core through wake-branch synchronizers. The handshake
        bounds are derived again in the interface specification, 3.4.
-     - COVER_C1
+     - Bench run stream_errors (hresetn at its minimum length while the core
+       sleeps, after a normal and an early frame end, then STATUS and
+       FRAME_COUNT within 315.7 ns and FRAME_ERROR on the next early end),
+       and the wake monitor's latency check in every run.
    * - C2
      - Scan capture was blocked when shift left awake at 0, since scan_mode
        could set awake only at an edge and the first capture pulse then
        reached no core flop.
      - Minor
      - The core gate's enable is awake OR scan_mode.
-     - COVER_C2
+     - scripts/scan_shift.sh: awake shifted to 0, then one capture pulse must
+       give one edge at u_core_gate and load a core flop (fails with
+       --broken-gate).
    * - C3
      - awake drives s_left_tready and s_right_tready through the AND, so it is
        a port register. Clocked at the root it would switch about 2.5 ns
@@ -203,4 +208,104 @@ fix and its cover.
      - awake and the two port valid copies are clocked at the core branch's
        leaf latency, which leaves about 5 ns for the path to the core gate's
        enable.
-     - COVER_C3
+     - The sign-off command's port skew on the clean run of record 13.
+
+3. Second review of the change as built
+=======================================
+
+The change as built was reviewed once more before its first full run, from
+the requirements, the specification, the interface specification and the RTL
+alone, by working the cases of section 2 and the derived bounds cycle by
+cycle and by simulating the crossing with every crossing net delayed by up to
+d. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - hclk captures a status request and acknowledges it, and hresetn clears
+       the acknowledge just after the core has seen it and dropped the
+       request. The hclk side, with empty synchronizers, still takes the
+       request before its fall arrives, captures once more and acknowledges
+       again. The core takes that acknowledge as the answer to its next
+       request, and from then on every acknowledge answers the request before
+       it, so a snapshot can be captured while it changes. With about 8 ns on
+       each crossing net, 58 early acknowledges came in 1,500 random runs.
+     - Serious
+     - The status request stays low for 16 cycles after each handshake, as
+       after rst_n (commit 9423aab). Interface 3.4 has a row for the second
+       acknowledge (94.0 ns needed against 127.7 ns), and the change bound
+       grows to 315.7 ns.
+     - The crossing simulation of the review passed 800 runs with the fix. The
+       bench's hresetn cases (runs stream_errors, core_reset, min_resets,
+       handshake_resets) and the wake monitor's latency check pass with it.
+   * - V2
+     - A frame that ends early between the end of hresetn and the first
+       status capture after it only sets the reference, and the 256th early
+       end wraps the count to 0, so FRAME_ERROR is not set by either.
+     - Minor
+     - Both exceptions are stated in interface 2.3. The RTL is unchanged.
+     - Documents only.
+   * - V3
+     - Specification 7.5 and 8.1 to 8.3 still described the design before the
+       change (polled status, free-running flops and gate clock pins in idle,
+       250 gates, 97.3% gated).
+     - Minor
+     - Sections rewritten with the figures of the clean run of record 13.
+     - Documents only.
+   * - V4
+     - Specification 6.4 gave each TREADY as a flop driving the port, and 8.4
+       gave the AND with awake as the reason no transfer is lost, although a
+       TREADY flop cannot be 1 while awake falls.
+     - Minor
+     - 6.4 names the AND, and 8.4 gives the real reason and keeps the AND as a
+       safeguard.
+     - Documents only, and the wake monitor, which judges every handshake from
+       the clock that the core receives.
+   * - V5
+     - The path from awake to the core gate's enable had no budget, and the
+       floorplan stretches it from the centre of the die to the south edge.
+     - Note
+     - The path is reported by the tree stage (2.78 ns of setup slack on run
+       t3 of record 12) and timed at sign-off like any other. The suggested
+       second awake flop beside the gate was not added.
+     - The sign-off command's setup check.
+   * - V6
+     - In capture, scan_mode holds the core gate open, so no scan pattern
+       tests the path from awake to the gate's enable. A stuck-at-0 there
+       stops the whole core.
+     - Note
+     - Listed as a test gap. The functional bench covers the path, since
+       every frame needs the core to wake.
+     - Every bench run (a stopped core fails each one).
+   * - V7
+     - Interface 3.4 said the core's first edge came one cycle after the
+       release of rst_n, where it is the second clk edge after the reset
+       synchronizer releases the core.
+     - Note
+     - Wording corrected. The 17- and 18-cycle figures were right.
+     - Documents only.
+   * - V8
+     - Specification 8.4 left fetched out of the causes, row 4 of 3.4 left out
+       the core's synchronizer time (102.6 ns, still under 153.2 ns), and at
+       the lowest stated hclk period one row has no margin.
+     - Note
+     - Corrected and stated in the documents.
+     - Documents only.
+
+Cases that held in this review were a frame after a long idle, the wake
+timing, a TUSER pair around the edge where awake falls, backpressure at a
+frame's end, the gaps between wake causes (all under 16 cycles, so no strobe,
+divider step, SRAM access or FIFO transfer is cut), a commit while asleep,
+reads in idle, every row and formula of interface 3.4, the reset lengths, a
+core reset while the core sleeps or wakes, the settings fetch across hresetn,
+scan shift and capture, and four-state after reset. The top-level cases of
+rst_n while asleep and of an early end right after hresetn were worked by
+reasoning and in the crossing simulation only, and are covered by the bench
+runs core_reset and stream_errors.
