@@ -17,6 +17,19 @@ source $::env(FLOW_DIR)/reset_nets.tcl
 hold_reset_trees 1
 
 # ---------------------------------------------------------------------------
+# Scan enable
+# ---------------------------------------------------------------------------
+
+# scan_en is held constant by case analysis in both modes, so neither the
+# flow's port buffering nor any repair buffers it, and unbuffered its 10,277
+# loads stopped the global-route antenna check for over 30 minutes (run
+# clean3). It is released here for one repair of slew, capacitance and fanout.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# ---------------------------------------------------------------------------
 # Functional setup
 # ---------------------------------------------------------------------------
 
