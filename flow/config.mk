@@ -120,6 +120,7 @@ export HOLD_SLACK_MARGIN      = 0.05
 
 # The stage's repair runs by mode in the hook, after the stock steps
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/route_repair.tcl
 # Setup margin at global route, for the step to extracted parasitics
 export ROUTE_SETUP_MARGIN_NS   = 0.20
@@ -166,5 +167,5 @@ $(STAGE_RESULTS)/2_1_floorplan.odb: $(addprefix $(FLOW_DIR)/,core_size.tcl floor
 $(STAGE_RESULTS)/3_2_place_iop.odb: $(FLOW_DIR)/pins.tcl
 $(STAGE_RESULTS)/3_5_place_dp.odb: $(addprefix $(FLOW_DIR)/,place_repair.tcl supplies.tcl modes.tcl port_buffers.tcl reset_tree.tcl reset_nets.tcl)
 $(STAGE_RESULTS)/4_1_cts.odb: $(addprefix $(FLOW_DIR)/,clock_groups.tcl clock_tree.tcl post_cts.tcl cts_repair.tcl modes.tcl reset_nets.tcl)
-$(STAGE_RESULTS)/5_1_grt.odb: $(addprefix $(FLOW_DIR)/,route_repair.tcl modes.tcl reset_nets.tcl)
+$(STAGE_RESULTS)/5_1_grt.odb: $(addprefix $(FLOW_DIR)/,route_layers.tcl route_repair.tcl modes.tcl reset_nets.tcl)
 $(STAGE_RESULTS)/6_1_fill.odb: $(addprefix $(FLOW_DIR)/,clock_groups.tcl eco.tcl eco_extract.tcl modes.tcl port_buffers.tcl reset_nets.tcl)
