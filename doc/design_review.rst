@@ -208,7 +208,8 @@ fix and its cover.
      - awake and the two port valid copies are clocked at the core branch's
        leaf latency, which leaves about 5 ns for the path to the core gate's
        enable.
-     - The sign-off command's port skew on the clean run of record 13.
+     - The sign-off command's port skew on run clean4 of record 13: 0.374 ns
+       at awake, against 0.5 ns.
 
 3. Second review of the change as built
 =======================================

@@ -17,11 +17,12 @@ depth stream from its east edge, and has its AHB-Lite port, clocks, resets and
 scan ports on its south edge. Its function, registers and handshakes are given
 in the design specification and the interface specification.
 
-Every measured figure in these notes is of run clean_a777694 (record 10), the
-last complete ``make signoff`` run. The core clock gate added after that run
-changes the idle power, the gated-flop share, the clock latencies and the
-status latency. Those figures are marked as figures of clean_a777694 before
-the core clock gate, and the next full run replaces them.
+Every measured figure in these notes is of run clean4 (record 13, commit
+836455a), the first complete ``make signoff`` run with the core clock gate,
+unless another run is named. The supply straps and the layers over the block
+were read from run clean_a777694, whose grid script and outline are the same.
+The block is not signed off: the sign-off command does not yet prove its final
+netlist equal to the RTL (section 10).
 
 2. Outline and pins
 ===================
@@ -64,13 +65,13 @@ The streams enter at the mouth of the census channel and the depth stream
 leaves at the mouth of the phase channel, at the same height, so the warp
 engine abuts the west edge and the depth wires cross to the packer from the
 east edge. The picture below shows the pins by edge with the placed cells of
-run clean_a777694, coloured by unit, drawn from its final database by
+run clean4, coloured by unit, drawn from its final database by
 flow/unit_image.py (``make cell-pictures``).
 
 .. figure:: units.png
    :width: 900
 
-   Placed cells of run clean_a777694 by unit, the seven SRAMs and the pins
+   Placed cells of run clean4 by unit, the seven SRAMs and the pins
 
 3. Supplies and layers
 ======================
@@ -128,8 +129,8 @@ Each signal pin of the LEF carries the antenna areas of the cells on its net
 inside the block, the gate area of the cells that it drives (ANTENNAGATEAREA)
 and the diffusion area of its driver and diodes (ANTENNADIFFAREA), taken from
 the cells' LEF, because OpenROAD's abstract writes none. On clean_a777694, 93
-inputs carry a gate area (30 of them a diode as well), 71 outputs a diffusion
-area, and the 8 unread inputs neither.
+inputs carried a gate area (30 of them a diode as well), 71 outputs a
+diffusion area, and the 8 unread inputs neither.
 
 4. Clocks
 =========
@@ -155,8 +156,7 @@ block's constraints. In shift mode both run at 25 MHz (40 ns).
 -------------------
 
 The chip's clock tree must balance its own registers at each interface against
-the block's insertion delay. The figures below are of clean_a777694 before the
-core clock gate. The mean register arrival comes from the sign-off command,
+the block's insertion delay. The figures below are of clean4. The mean register arrival comes from the sign-off command,
 which measures the port budgets from it. The Liberty figures are the
 min_clock_tree_path and max_clock_tree_path arcs of the timing views, rising
 edge, which a chip timer takes as the block's insertion delay.
@@ -166,22 +166,23 @@ Figure (ns)                   clk                     hclk
 ----------------------------- ----------------------- -----------------------
                               slow    typ     fast    slow    typ     fast
 ============================= ======= ======= ======= ======= ======= =======
-Mean register arrival         2.835   1.767   1.159   1.215   0.758   0.500
-Liberty, min clock tree path  2.136   1.326   0.871   1.154   0.719   0.472
-Liberty, max clock tree path  3.111   1.954   1.309   1.209   0.755   0.505
-Port skew                     0.232   0.144   0.103   0.030   0.021   0.018
+Mean register arrival         2.647   1.718   1.184   1.145   0.721   0.482
+Liberty, min clock tree path  1.982   1.297   0.906   1.056   0.669   0.449
+Liberty, max clock tree path  2.977   1.860   1.246   1.139   0.719   0.483
+Port skew                     0.374   0.151   0.055   0.051   0.032   0.021
 ============================= ======= ======= ======= ======= ======= =======
 
 Port skew is the largest distance of a port register's arrival from the mean
-(0.5 ns allowed on clk, 0.6 ns on hclk). In the slow session of the timing
-views, with the constraints' derates, clk reaches its earliest sink, the A_CLK
-pin of u_census_left, at 2.03 ns and its latest register at 3.27 ns, and hclk
-its registers at 1.10 to 1.27 ns. With the flow's extraction at the slow
-corner, the 9,777 clk registers arrive from 2.650 to 3.234 ns and the 241 hclk
-registers from 1.219 to 1.282 ns, and the SRAM clocks come 0.31 to 0.70 ns
-ahead of their I/O flops.
+(0.5 ns allowed on clk, 0.6 ns on hclk). The clk figure is set by awake,
+the wake-branch flop that gates the TREADY outputs. With the flow's extraction
+at the slow corner, the core branch's 9,768 registers arrive from 2.474 to
+2.879 ns, the wake branch's 21 from 3.021 to 3.140 ns and the 239 hclk
+registers from 1.153 to 1.239 ns, and the SRAM clocks come 0.34 to 0.55 ns
+ahead of their I/O flops. clk first reaches u_core_gate at the root (0.149 ns
+at its CLK pin, 0.362 ns at GCLK), which stops the core branch while the core
+is idle.
 
-The tree of clean_a777694 is shown below, with each clock net drawn as lines
+The tree of clean4 is shown below, with each clock net drawn as lines
 from its driver to the clock cells and SRAM clock pins that it feeds. Both
 trunks start at the clock pins on the south edge. The picture is drawn from
 the final database by flow/unit_image.py (``make cell-pictures``).
@@ -189,7 +190,7 @@ the final database by flow/unit_image.py (``make cell-pictures``).
 .. figure:: clock_tree.png
    :width: 900
 
-   Clock tree of run clean_a777694 before the core clock gate
+   Clock tree of run clean4
 
 5. Port budgets
 ===============
@@ -203,7 +204,7 @@ the same delays outside the block.
 Ports                           Clock  Delay  Left   Register at the port
 =============================== ====== ====== ====== ==================================
 s_left_*, s_right_* inputs      clk    3.4    4.85   Registered copy, no logic in front
-s_left_tready, s_right_tready   clk    3.4    4.85   A flop each
+s_left_tready, s_right_tready   clk    3.4    4.85   A flop each, ANDed with awake
 m_depth_* outputs               clk    4.25   4.00   FIFO output register
 m_depth_tready                  clk    4.25   4.00   FIFO counts and read pointer
 AHB-Lite inputs and hresetn     hclk   9.0    10.74  Address-phase selects
@@ -236,10 +237,12 @@ bring-up from power-on follows these steps:
    starts no frame before the first accepted commit.
 
 While the core is in reset, s_left_tready, s_right_tready and m_depth_tvalid
-are 0 and STATUS.CORE_RESET reads 1. In clean_a777694, before the core clock
-gate, STATUS.BUSY and FRAME_COUNT were refreshed every 12 or 13 hclk cycles and
-were at most 328.5 ns old when read. The change makes the status handshake run
-on events, and the interface specification gives the new latency.
+are 0 and STATUS.CORE_RESET reads 1. The core sends its status on each change,
+so STATUS.BUSY and FRAME_COUNT show a change within 315.7 ns, read the core's
+status again within 315.7 ns of the end of hresetn, and read 0 within 221.7 ns
+of the end of rst_n (interface specification, section 3.4). While the core
+sleeps its clock is stopped, and a transfer offered at either input waits two
+cycles longer than in a running core.
 
 6.2 Minimum lengths
 -------------------
@@ -289,49 +292,54 @@ while shifting, since scan_mode routes it straight to every core flop.
 ----------
 
 The chains are stitched by position without clock mixing, and each starts and
-ends near the south edge. Their lengths in clean_a777694 are listed below.
+ends near the south edge. Their lengths in clean4 are listed below.
 
 ========= ====== =============== =====================================
 Chains    Clock  Flops each      Scan ports
 ========= ====== =============== =====================================
-0 to 6    clk    1,396 or 1,397  scan_in[0] to [6], scan_out[0] to [6]
-7         hclk   241             scan_in[7], scan_out[7]
+0 to 6    clk    1,398 or 1,399  scan_in[0] to [6], scan_out[0] to [6]
+7         hclk   239             scan_in[7], scan_out[7]
 ========= ====== =============== =====================================
 
 The shift simulation passes a pattern through every chain of the final
-netlist. The core clock gate adds a few flops to the clk chains.
+netlist, then shifts awake to 0 and checks that one capture pulse
+(scan_en 0, scan_mode 1) passes the core gate and loads a core flop. In
+capture scan_mode holds the core gate open, so no scan pattern tests the path
+from awake to the gate's enable.
 
 8. Power
 ========
 
-The power figures of clean_a777694 are listed below, at the typical corner
-with the extracted parasitics. The workload streams three 128 x 32 frames back
-to back, and idle means the core clock running with no frame in progress and a
-quiet port. The idle figures and the gated share are before the core clock
-gate.
+The power figures of clean4 are listed below, at the typical corner with the
+extracted parasitics. The workload streams three 128 x 32 frames back to back.
+Idle means the core clock running with no frame in progress and quiet ports,
+and the core gate is then closed. The load window runs from 643 to 997,632 ns
+of the workload run and the idle window from 1,000,752 to 1,020,752 ns.
 
 ==================================== ============== =========================
 Figure                               Value          Source
 ==================================== ============== =========================
-Workload, block total                21.67 mW       Sign-off command
+Workload, block total                23.08 mW       Sign-off command
 Workload, SRAMs                      5.43 mW        Sign-off command
-Load window, standard cells          16.19 mW       scripts/power_ratio.sh
-Idle window, standard cells          4.99 mW        scripts/power_ratio.sh
-Idle to load, standard cells         30.8%          scripts/power_ratio.sh
-SRAMs, idle and load windows         0.30, 5.42 mW  scripts/power_ratio.sh
-Flops behind clock gates             97.3%          scripts/clock_report.tcl
-                                     (9,745 of
-                                     10,018)
-Static IR drop, VSS                  0.071%         Sign-off command
-                                     (0.852 mV)
-Static IR drop, VDD                  0.063%         Sign-off command
-                                     (0.753 mV)
+Load window, standard cells          17.60 mW       scripts/power_ratio.sh
+Idle window, standard cells          0.506 mW       scripts/power_ratio.sh
+Idle to load, standard cells         2.87%          scripts/power_ratio.sh
+SRAMs, idle and load windows         0.008, 5.42 mW scripts/power_ratio.sh
+Flops behind clock gates             99.5%          scripts/clock_report.tcl
+                                     (9,976 of
+                                     10,028)
+Static IR drop, VDD                  0.080%         Sign-off command
+                                     (0.955 mV)
+Static IR drop, VSS                  0.069%         Sign-off command
+                                     (0.829 mV)
 ==================================== ============== =========================
 
-The idle ratio misses its target of 15%, which the core clock gate is meant to
-close. The IR drop is the block's own, with ideal supplies on all 33 straps of
-each net. The chip grid's drop down to the straps adds to it, and the two must
-share the 3% limit of each rail.
+In idle the wake branch draws 0.205 mW, the flops 0.193 mW and the clock
+buffers up to the core gate and of hclk 0.074 mW. The split of each window by
+kind of instance is given in the specification, section 8.3. The IR drop is
+the block's own, with ideal supplies on all 33 straps of each net. The chip
+grid's drop down to the straps adds to it, and the two must share the 3% limit
+of each rail.
 
 9. Hand-off views
 =================
@@ -397,7 +405,7 @@ make cell-pictures                                  doc/units.png, doc/clock_tre
 The read check loads the kit's technology LEF, the block LEF and one Liberty
 view in a fresh OpenROAD session for each corner. It fails on any warning or
 error, a missing file, a crash or a time-out of 300 s. On the views of
-clean_a777694 all three sessions read without a warning. A Liberty view cut
+clean4 all three sessions read without a warning. A Liberty view cut
 short at 60,000 bytes failed with a syntax error, and a LEF with an unknown
 layer failed on its warning.
 
@@ -412,14 +420,17 @@ views' port arcs do not pass through an SRAM.
 
 The following items are open:
 
-* The idle-to-load ratio of section 8 misses its target. The figures of run
-  clean_a777694 before the core clock gate are given, and the next full run
-  measures the change.
-* The committed LEF and Liberty views come from the next full run. Until they
-  are committed the sign-off command's rebuilt check fails.
-* The DRC verdict covers the kit's main rules. The extra rules were not run.
+* The sign-off command does not prove the final netlist of clean4 equal to the
+  RTL (2,341 of 10,016 registers' next states, unproved at the search lanes'
+  lane_select registers and one SRAM's A_MEN). The gate-level bench passes on
+  that netlist and synthesis is proved equal to the RTL. The cause was not
+  found, and the block is not signed off.
+* The DRC verdict covers the kit's main rules. The extra rules are left out
+  because the command leaves them out at a release of a block of over 10,000
+  cells.
 * The LEF's antenna areas count gates and diffusion only, not the block's own
   metal on each pin's net, so a chip antenna check sees only the chip's wire.
   The block's own wires passed its antenna check.
 * The timing views hold no power data. Chip power analysis takes section 8 or
   the netlist with its parasitics.
+* No release has been made: ``signoff run --release`` was not run.

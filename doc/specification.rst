@@ -772,10 +772,15 @@ cells behind the gates and no dummy loads, and run cts10 also takes the
 free-running flops out of the tree builder's nets (record 09). The trunk
 buffers include the SRAM taps and port buffers.
 
-On the routed tree of run clean_a777694 (record 10, flow extraction, slow
-corner), the clk registers have a mean insertion delay of 2.88 ns (2.65 to
-3.23 ns), hclk's 1.25 ns (1.22 to 1.28 ns), and the seven SRAM clocks come
-0.31 to 0.70 ns ahead of their I/O flops. scripts/clock_report.tcl gives these
+On the routed tree of run clean4 (record 13, flow extraction, slow corner),
+the core branch's registers have a mean insertion delay of 2.72 ns (2.47 to
+2.88 ns), the wake branch's 3.07 ns (3.02 to 3.14 ns), hclk's 1.19 ns (1.15 to
+1.24 ns), and the seven SRAM clocks come 0.34 to 0.55 ns ahead of their I/O
+flops. The sign-off port skew is 0.374 ns on clk, at awake, against 0.5. On
+run clean_a777694 before the core gate (record 10), the clk registers had a
+mean insertion delay of 2.88 ns (2.65 to 3.23 ns), hclk's 1.25 ns (1.22 to
+1.28 ns), and the seven SRAM clocks came 0.31 to 0.70 ns ahead of their I/O
+flops. scripts/clock_report.tcl gives these
 figures per group. The clk spread was 0.84 ns on run clean_8b6e805 (record
 09), where the routed-database repair had split 29 free-running group nets
 with slew buffers of about 0.35 ns each; with the group buffers sized it is
@@ -789,8 +794,8 @@ with slew buffers of about 0.35 ns each; with the group buffers sized it is
 
 Register groups that load on a slot, block, row or bus event sit behind a
 clock_gate, an sg13g2_slgcp_1 whose enable is latched while the clock is low,
-with SCE driven by scan_en. The RTL has 250 of them at LANES = 8, listed by unit
-below.
+with SCE driven by scan_en. The RTL has 250 group gates at LANES = 8, listed by
+unit below, and the core gate of section 8.4 above those on clk.
 
 ================= ===== ==============================================================
 Unit              Gates Groups
@@ -810,12 +815,15 @@ settings_sync     2     Active set, status snapshot
 ahb_registers     4     Staging set, published set, settings snapshot, status
 ================= ===== ==============================================================
 
-The flops that run free are the frame and slot state, the slot spacing and
-position counters, the stage strobes, valid bits and chunk selects, the divider
-step counters, the synchronizers, the handshake requests, acknowledges, pulses
-and low-time counters, the AHB-Lite address-phase selects and status bits, and
-the stream ports' registered copies. The copies sample every cycle so that
-TREADY is decided from flops.
+The flops of the core branch that are behind no group gate are the frame and
+slot state, the slot spacing and position counters, the stage strobes, valid
+bits and chunk selects, the divider step counters, the handshake requests,
+pulses and low-time counters, the output FIFO's pointers and counts, and the
+stream ports' registered copies, which sample every cycle so that TREADY is
+decided from flops. The core gate stops all of them in idle. Only the 21 flops
+of the wake branch (u_reset_sync, u_wake_control and the clk side of the three
+synchronizers) and the hclk domain's free flops (the address-phase selects,
+status bits and synchronizers) run free.
 
 8.2 Gated flops
 ---------------
@@ -844,60 +852,57 @@ Total             10,148   9,910 (97.7%) 238
 --------------
 
 Idle means that the core clock is running, no frame is in progress and the
-ports are quiet. No slot starts then, so the slot, block and row gates stay
-closed. The clock tree up to the gates, the gates' clock pins, the 273
-free-running flops and the SRAM clocks still switch, and the status handshake
-opens the status gates on both sides every 12 or 13 hclk cycles (the interface
-specification, section 3.2).
+ports are quiet. The core gate then stops the whole core branch, its trunk,
+the group gates' clock pins and the SRAM clocks (section 8.4). Only the wake
+branch, the clk root up to the core gate and the hclk domain switch, and no
+status handshake runs while the status is unchanged (interface specification,
+section 3.2).
 
 The targets are idle standard-cell power at most 15% of the workload's, and at
-least 90% of flops behind clock gates. The RTL count gives 97.7% before the
-change of record 08, which moved the output FIFO's pointers, counts and output
-register (35 flops) to the free clock. scripts/clock_report.tcl finds 9,745 of
-10,018 flops behind gates (97.3%) on the final netlists of records 08 and 09.
+least 90% of flops behind clock gates. scripts/clock_report.tcl counts a flop
+as gated when a group gate or the core gate lies on its clock path, and finds
+9,976 of 10,028 flops gated (99.5%) on the final netlist of run clean4 (record
+13). Before the core gate it found 9,745 of 10,018 (97.3%, record 10).
 
-scripts/power_ratio.sh simulates the workload run on the final netlist with
-cell models from the Liberty functions and reads each window's activity with
-the extracted parasitics at the typical corner. It splits each window's power
-by kind of instance. Three trees, and the third with its group buffers
-sized (record 10), were measured so, each on its own routed database:
+scripts/power_ratio.sh simulates the workload run (test=workload, three
+cropped frames of 128 x 32 sent back to back) on the final netlist with cell
+models from the Liberty functions, writes each window's activity, and reads
+it with the extracted parasitics at the typical corner (typ_1p20V_25C). The
+load window runs from 643 to 997,632 ns, over the frames, and the idle window
+from 1,000,752 to 1,020,752 ns, after the core has gone to sleep (the bench's
+wake monitor asserts that the core gate stays closed through it). Each
+window's power is split by kind of instance below, for run clean4 and for run
+clean_a777694 before the core gate.
 
-=============================== =========== ========== ============== ==============
-Tree                            First       Sized      Free flops     Group buffers
-                                (record 07)  trunk      grouped        sized
-=============================== =========== ========== ============== ==============
-Run                             first       cts9x      clean_8b6e805  clean_a777694
-                                routed
-Idle window (mW)                9.88        5.94       4.95           4.99
-Load window (mW)                21.20       17.12      16.16          16.19
-Idle to load                    46.6%       34.7%      30.7%          30.8%
-Idle: clock buffers (mW)        5.37        2.97       2.73           2.69
-Idle: balancing delay cells     2.92        1.21       0.47           0.54
-Idle: clock gates               0.44        0.42       0.42           0.42
-Idle: flops                     1.14        1.32       1.32           1.32
-Idle: other logic               0.02        0.02       0.02           0.02
-=============================== =========== ========== ============== ==============
+=============================== ============== ============== ==============
+Kind of instance (mW)           clean4 load    clean4 idle    clean_a777694
+                                                              idle
+=============================== ============== ============== ==============
+Clock buffers                   7.369          0.074          2.69
+Balancing delay cells           0.572          0.015          0.54
+Core gate                       0.007          0.002          n/a
+Group gates                     0.476          0.003          0.42
+Wake branch                     0.205          0.205          n/a
+Flops                           6.493          0.193          1.32
+Other logic                     2.482          0.014          0.02
+Standard cells, total           17.603         0.506          4.99
+Idle to load                                   2.87%          30.8%
+SRAMs                           5.422          0.008          0.30
+=============================== ============== ============== ==============
 
-The first tree built its trunk of the tree builder's sg13g2_buf_16 and stood
-its balancing delay cells ahead of the gates, so that both toggled while every
-gate was closed. The second sizes the trunk down to sg13g2_buf_4 where the
-slew allows and moves the delay cells of the gated groups behind their gates.
-The third also gathers the free-running flops by place into groups of at most
-8, which halves the trunk and the delay cells ahead of groups (section 7.5).
+The idle ratio is 2.87% (0.506 of 17.60 mW), against 15%. The wake branch
+(its 21 flops with their clock buffers and delay cells, and the feed from the
+root) is the largest part of what remains, followed by the leakage and clock
+pins of the flops and the hclk domain. In the load window the core trunk keeps
+the tree builder's sg13g2_buf_16 (section 7.5), so clock buffers draw 7.37 mW
+against the smaller trunk of run clean_a777694, and the sign-off command's
+workload power rose from 21.67 to 23.08 mW. Earlier trees without the core
+gate measured 46.6%, 34.7%, 30.7% and 30.8% (records 07, 09 and 10): their
+trunk, gate clock pins and free-running flops switched in idle, and no tree
+could stop them.
 
-Standard-cell power leaves out the SRAMs (0.30 mW in idle, 5.42 mW in load).
-The split comes from power_ratio.sh on each database; for the first tree it was
-read again from record 07's activity with the split of commit 7a07ed5. Run
-cts9x is run cts9 of record 09 after one more repair round.
-
-The target is still missed. In the third tree's idle window the free-running
-flops' clock pins and the gates' clock pins alone draw 1.74 mW, 10.8% of the
-load window's power, before any trunk: the 273 free-running flops and the 250
-gates are the frozen RTL's. The trunk and group buffers that reach them draw
-2.73 mW and the delay cells that balance the free-running groups and the SRAMs
-0.47 mW. Sizing the group buffers for clock-pin slew (record 10) moved the
-ratio from 30.7% to 30.8%. A lower figure would need fewer free-running flops or gates, which is
-an RTL change after freeze, or a trunk that reaches the gates with less wire.
+Standard-cell power leaves out the SRAMs. Their figures, and the block totals
+that include them, rest on the kit's SRAM Liberty and are estimates.
 
 8.4 Core clock gate
 -------------------

@@ -32,6 +32,8 @@ Rec Commit     Stage          LANES  WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC 
 11  b88d8ed    global route   8      +0.206    0.000     -0.040    0        n/a   2.125
 12  ac3079d    clock tree     8      +0.031    0.000     repaired  n/a      n/a   n/a
 12  ac3079d    global route   8      +0.049    0.000     +0.002    0        n/a   2.125
+13  836455a    global route   8      +0.205    0.000     -0.012    0        n/a   n/a
+13  836455a    GDS, sign-off  8      +0.072    0.000     +0.051    0        0     2.130
 === ========== ============== ====== ========= ========= ========= ======== ===== =========
 
 Placement figures use estimated parasitics and ideal clocks; hold at
@@ -48,4 +50,6 @@ at the end of the global-route stage, in func with global-route parasitics,
 and its area is that of the stage before its repair hook. Record 12's rows
 are run t3 on the placement of run g1 (commit f40ec92), at the tree stage with
 placement parasitics and at global routing from the flow's report, whose
-hold figure is the worst corner's.
+hold figure is the worst corner's. Record 13's rows are run clean4, at the end of
+the global-route stage (func, global-route parasitics) and with the sign-off
+command's slack, and DRC as the kit's main rules.
