@@ -848,6 +848,11 @@ reset_sync        2        0             2
 Total             10,148   9,910 (97.7%) 238
 ================= ======== ============= =========
 
+The table counts group gates only, as the RTL was before the core gate of
+section 8.4. The core gate stops every free flop of the core branch as well,
+which leaves the 21 wake-branch flops and the free hclk flops running (section
+8.3).
+
 8.3 Idle power
 --------------
 

@@ -112,6 +112,18 @@ on run clean_a777694. On the same netlist the gate-level bench passed all 24
 items, and synthesis was proved equal to the RTL (equiv). The cause was not
 found in this session, and the item stands in signoff/pending.
 
+Run record_clean4 then ran the whole command on clean4's results from this
+checkout, with the committed views and the lock, and ``--record``:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    FAIL  rtl          4 of 6 items passed, 1134 s
+    SIGNOFF FAIL tikopia_suu (not signed off): 29 passed; failed: rtl; not applicable: frozen, levels, faults, record
+
+runs/signoff.csv holds the figures of that run.
+
 The main figures of the passing checks are listed below.
 
 ================================ ===============================================
