@@ -47,7 +47,8 @@ three:
 The own checks all ran on the same database: scan_shift, four_state, clock_report (99.5% of flops behind gates), the views with their fresh-session read, and power_ratio (idle 2.87% of the workload's standard-cell power, 0.506 of 17.60 mW, against 15%) all passed. The kit's extra
 DRC rules are left out because the command leaves them out at a release of a
 block of over 10,000 cells. `signoff run --release` has not been run, so there
-is no release 1.0 yet.
+is no release 1.0 yet. Commits after 836455a change no flow input, only the
+committed views, pictures, documents and runs/signoff.csv.
 
 The targets are listed against the results of run clean4 below.
 
