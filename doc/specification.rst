@@ -926,8 +926,8 @@ Input (stream_input)    A frame in progress at the input, a pair in the pair buf
                         TREADY pulse, a start request or an input error strobe
 Frame (slot_control)    Any state but IDLE (fetch, sizing, start and run), and the
                         fetch, start and slot strobes
-Pipeline                code_go of both census units, cost_go and final_go, and the
-                        block winner's search, divider and coarse-write steps
+Pipeline                code_go of the left census unit, cost_go and final_go, and
+                        the block winner's search, divider and coarse-write steps
 Output (unwrap)         A pixel reserved in the output FIFO or held in it, the output
                         register full (m_depth_tvalid) and frame_done
 Crossing                A settings request, a waiting fetch or fetched, an unsent
@@ -943,6 +943,14 @@ core_busy is low whenever the core sleeps after the start window. The causes
 cover every place where a pixel, a frame or a handshake can wait, so the
 gate is never closed while work is pending, and a stopped core resumes exactly
 where it stopped.
+
+The right census unit's code_go is left out of core_busy. Both units take the
+same slot strobes, so the two census control chains are equal from the first
+clock edge (an assertion at the top level checks it), and synthesis merges
+them into one. With both strobes in core_busy, the sign-off command's rtl
+check gave the RTL's unmerged copies free start values and could not prove
+the netlist equal to the RTL (run clean4). core_busy is the same with either
+strobe.
 
 When awake is 1 during a cycle, the gate passes the next edge. The core
 therefore sees the edge on which awake falls and none after it until awake

@@ -499,8 +499,10 @@ module tikopia_suu #(
     // =======================================================================
 
     // Every term is a flop of the core branch, so none changes while the core
-    // sleeps
-    assign core_busy = input_busy | slot_busy | code_go | right_code_go | cost_go | final_go
+    // sleeps. right_code_go equals code_go from the first edge and synthesis
+    // merges the two census control chains, so only the left one is taken:
+    // with both, the netlist could not be proved equal to the RTL.
+    assign core_busy = input_busy | slot_busy | code_go | cost_go | final_go
                      | winner_busy | output_busy | handshake_busy;
 
 endmodule
