@@ -586,23 +586,25 @@ and 5,180 sites of 0.48 um, gave 45.8%.
 
 The RTL was first frozen at commit 001d714, with the outline of run full2 of
 runs/08. The core clock gate of section 8.4 changed the RTL after that freeze,
-and the RTL is frozen again at commit 9423aab with the same outline. The
-figures of both netlists are listed below.
+and the RTL was frozen again at commit 9423aab with the same outline. Commit
+7fbb9dd then took the right census unit's code_go out of core_busy (section
+8.4), which changes no behaviour, and the RTL is frozen at that commit with
+the same outline. The figures of the three netlists are listed below.
 
-================================== ================== ==================
-Item                               001d714 (full2)    9423aab (clean3)
-================================== ================== ==================
-Logic cells, synthesis             30,543             30,524
-Flops                              10,018             10,028
-Cell area with scan flops          0.826 mm2          0.827 mm2
-SRAMs, 7 of 784.48 x 191.34 um     1.051 mm2          1.051 mm2
-Core                               2,486.40 x         2,486.40 x
-                                   1,648.08 um        1,648.08 um
-Die                                2,506.56 x         2,506.56 x
-                                   1,670.76 um        1,670.76 um
-Die aspect                         1.50               1.50
-Starting utilization               45.8%              45.8%
-================================== ================== ==================
+================================== ================== ================== ==================
+Item                               001d714 (full2)    9423aab (clean3)   7fbb9dd (clean5)
+================================== ================== ================== ==================
+Logic cells, synthesis             30,543             30,524             30,522
+Flops                              10,018             10,028             10,028
+Cell area with scan flops          0.826 mm2          0.827 mm2          0.827 mm2
+SRAMs, 7 of 784.48 x 191.34 um     1.051 mm2          1.051 mm2          1.051 mm2
+Core                               2,486.40 x         2,486.40 x         2,486.40 x
+                                   1,648.08 um        1,648.08 um        1,648.08 um
+Die                                2,506.56 x         2,506.56 x         2,506.56 x
+                                   1,670.76 um        1,670.76 um        1,670.76 um
+Die aspect                         1.50               1.50               1.50
+Starting utilization               45.8%              45.8%              45.8%
+================================== ================== ================== ==================
 
 7.2 SRAM placement
 ------------------
