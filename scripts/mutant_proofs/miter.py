@@ -237,8 +237,12 @@ def wrapper(module, state, shared, mutant):
                 lines.append(f"        .{copy}_{pin}({copy}_{pins[wire]}),")
         lines[-1] = lines[-1].rstrip(",")
         lines += ["    );", ""]
+    running = set(mutant.get("while_running", []))
     lines += ["    always @(*) begin", "        if (armed) begin"]
-    lines += [f"            output_{name}: assert (gold_{name} == gate_{name});" for name in outputs]
+    lines += [f"            output_{name}: assert (gold_{name} == gate_{name});"
+              for name in outputs if name not in running]
+    lines += [f"            output_{name}: assert (!rst_n || gold_{name} == gate_{name});"
+              for name in outputs if name in running]
     lines += ["        end", "    end", ""]
 
     if mutant.get("registers", True):
