@@ -5,8 +5,33 @@
 
 set -u
 
+# Usage: tb/run_bench.sh [--rtl DIR] [--no-probes] [TEST ...]
+# --rtl builds the bench on another copy of the RTL, such as a mutant, in a
+# build folder of its own. --no-probes leaves tb/wake_monitor.sv out, as the
+# sign-off bench does. Named tests run alone, with their listed plusargs.
+
 root=$(cd "$(dirname "$0")/.." && pwd)
+rtl=$root/rtl
+probes=(tb/wake_monitor.sv)
+selected=()
+
+while [ $# -gt 0 ]; do
+    case $1 in
+        --rtl)
+            [ $# -ge 2 ] && [ -d "$2" ] || { echo "no RTL folder given for --rtl"; exit 1; }
+            rtl=$(cd "$2" && pwd)
+            shift ;;
+        --no-probes)
+            probes=() ;;
+        *) selected+=("$1") ;;
+    esac
+    shift
+done
+
 build=$root/build/tb
+[ "$rtl" = "$root/rtl" ] || build=${build}_$(basename "$rtl")
+[ ${#probes[@]} -gt 0 ] || build=${build}_no_probes
+
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 period_ns=8.51
 
@@ -32,8 +57,8 @@ runs=(
 mkdir -p "$build"
 cd "$root" || exit 1
 
-rtl_files=(rtl/*.v)
-bench_files=(tb/ahb_master.sv tb/axis_source.sv tb/axis_sink.sv tb/tikopia_suu_tb.sv tb/wake_monitor.sv)
+rtl_files=("$rtl"/*.v)
+bench_files=(tb/ahb_master.sv tb/axis_source.sv tb/axis_sink.sv tb/tikopia_suu_tb.sv "${probes[@]}")
 model_files=(tb/models/sg13g2_slgcp_1.v
              "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
              "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
@@ -50,26 +75,40 @@ fi
 # Runs
 # ---------------------------------------------------------------------------
 
+# Each run prints its wall time and the simulator's own CPU time, which is
+# what the sign-off command's budget for the runs counts
 failed=0
-total_start=$(date +%s.%N)
+ran=0
+cpu_total=0
 for plusargs in "${runs[@]}"; do
     name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
+    test=$(echo "$plusargs" | sed 's/^+test=//; s/ .*//')
+    if [ ${#selected[@]} -gt 0 ] && [[ " ${selected[*]} " != *" $test "* ]]; then
+        continue
+    fi
+    ran=$((ran + 1))
     log=$build/run.$name.log
     start=$(date +%s.%N)
     # shellcheck disable=SC2086
     "$build/obj_dir/bench" $plusargs +period_ns=$period_ns > "$log" 2>&1
     code=$?
     seconds=$(echo "$(date +%s.%N) - $start" | bc)
+    cpu=$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' "$log")
+    cpu=${cpu:-0}
+    cpu_total=$(echo "$cpu_total + $cpu" | bc)
     verdict=$(grep -E '^BENCH (PASS|FAIL)$' "$log" | tail -n 1)
     if [ $code -ne 0 ] || [ "$verdict" != "BENCH PASS" ] || grep -q -e 'BENCH FAIL' -e '%Error' "$log"; then
         failed=$((failed + 1))
-        printf '%-28s FAIL  %6.2f s  %s\n' "$name" "$seconds" "$(grep -m 1 'ERROR' "$log")"
+        printf '%-28s FAIL  %6.2f s  cpu %6.2f s  %s\n' "$name" "$seconds" "$cpu" "$(grep -m 1 'ERROR' "$log")"
     else
-        printf '%-28s PASS  %6.2f s\n' "$name" "$seconds"
+        printf '%-28s PASS  %6.2f s  cpu %6.2f s\n' "$name" "$seconds" "$cpu"
     fi
     grep '^FIGURE ' "$log" | sed 's/^/    /'
 done
-total=$(echo "$(date +%s.%N) - $total_start" | bc)
-printf 'all runs: %.2f s, %d failed\n' "$total" "$failed"
+if [ $ran -eq 0 ]; then
+    echo "no run matches ${selected[*]}"
+    exit 1
+fi
+printf '%d runs: cpu %.2f s, %d failed\n' "$ran" "$cpu_total" "$failed"
 
 [ $failed -eq 0 ]
