@@ -58,6 +58,10 @@ module tikopia_suu_tb;
     // cycles after the first edge that samples it, two more than when awake
     localparam int  WAKE_TAKE_CYCLES    = 4;
 
+    // Edges from one handshake to the first edge that samples the next
+    // offer are QUIET_OFFER_CYCLES + 2, well inside the 16 quiet cycles
+    localparam int  QUIET_OFFER_CYCLES  = 8;
+
     // Longer than the sleep delay and the status handshake together
     localparam int  OUTPUT_HOLD_CYCLES  = 200;
 
@@ -1203,33 +1207,46 @@ module tikopia_suu_tb;
     // single_frame
     // ------------------------------------------------------------------------
 
-    // A transfer that starts no frame, offered to a sleeping core
-    task automatic offer_while_asleep(input bit left);
+    // Offers one transfer that starts no frame and returns the cycles from
+    // the first edge that samples it to its handshake
+    task automatic offer_plain(input bit left, output int cycles);
         realtime offered;
         realtime taken;
-        int      cycles;
-        string   port;
 
-        wait_asleep();
         if (left) begin
-            port = "left";
             u_left.send(20'h0_0000, 1'b0, 1'b0, -1);
             u_left.idle();
             offered = u_left.offer_time;
             taken   = u_left.handshake_time;
         end else begin
-            port = "right";
             u_right.send(8'h00, 1'b0, 1'b0, -1);
             u_right.idle();
             offered = u_right.offer_time;
             taken   = u_right.handshake_time;
         end
         cycles = int'((taken - offered + DRIVE_DELAY_NS) / clk_period_ns) - 1;
-        $display("single_frame: %s transfer offered while asleep taken %0d cycles after the first edge that sampled it",
-                 port, cycles);
-        if (cycles > WAKE_TAKE_CYCLES)
-            fail($sformatf("%s transfer offered while asleep waited %0d cycles, more than %0d", port, cycles,
-                           WAKE_TAKE_CYCLES));
+    endtask
+
+    // A transfer offered to a sleeping core waits two cycles longer than one
+    // offered while the core runs through its quiet cycles after a transfer
+    task automatic offer_while_asleep(input bit left);
+        int    asleep_cycles;
+        int    awake_cycles;
+        string port;
+
+        port = left ? "left" : "right";
+        wait_asleep();
+        offer_plain(left, asleep_cycles);
+        repeat (QUIET_OFFER_CYCLES) @(posedge clk);
+        offer_plain(left, awake_cycles);
+        $display("single_frame: %s transfer taken %0d cycles after the first edge that sampled it while asleep, %0d while awake",
+                 port, asleep_cycles, awake_cycles);
+        if (asleep_cycles != WAKE_TAKE_CYCLES)
+            fail($sformatf("%s transfer offered while asleep taken after %0d cycles, expected %0d", port,
+                           asleep_cycles, WAKE_TAKE_CYCLES));
+        if (awake_cycles != WAKE_TAKE_CYCLES - 2)
+            fail($sformatf("%s transfer offered %0d cycles after the last one taken after %0d cycles, expected %0d while the core still runs",
+                           port, QUIET_OFFER_CYCLES + 2, awake_cycles, WAKE_TAKE_CYCLES - 2));
     endtask
 
     // One stream offers its start of frame offset cycles after the last
