@@ -62,6 +62,11 @@ module tikopia_suu_tb;
     // offer are QUIET_OFFER_CYCLES + 2, well inside the 16 quiet cycles
     localparam int  QUIET_OFFER_CYCLES  = 8;
 
+    // The core is released two edges after rst_n rises, raises its first
+    // settings request 17 cycles after that and captures the set at least
+    // 10 cycles later, so no frame can start on an earlier edge
+    localparam int  RESET_START_EDGES   = 2 + 17 + 10;
+
     // Longer than the sleep delay and the status handshake together
     localparam int  OUTPUT_HOLD_CYCLES  = 200;
 
@@ -144,6 +149,8 @@ module tikopia_suu_tb;
 
     // Core reset
     int          edges_after_reset  = 2;
+    int          edges_since_reset  = 0;
+    int          start_edges        = -1;
     realtime     clk_edge_time      = -1.0;
 
     // Published set, as the bench last committed it
@@ -615,6 +622,8 @@ module tikopia_suu_tb;
         right_taken = s_right_tvalid && s_right_tready;
         left_start  = left_taken && s_left_tuser;
         right_start = right_taken && s_right_tuser;
+        if (rst_n)
+            edges_since_reset = edges_since_reset + 1;
 
         if (checks_on && rst_n) begin
             if (left_taken && left_taken_before)
@@ -638,6 +647,7 @@ module tikopia_suu_tb;
                     expected_serials.push_back(frames_started);
                 end
                 frames_started   = frames_started + 1;
+                start_edges      = edges_since_reset;
                 tuser_offer_time = (u_left.offer_time > u_right.offer_time) ? u_left.offer_time : u_right.offer_time;
                 tuser_take_time  = $realtime;
             end
@@ -719,6 +729,7 @@ module tikopia_suu_tb;
 
     always @(negedge rst_n) begin
         edges_after_reset = 0;
+        edges_since_reset = 0;
         #0.1;
         if (checks_on && (s_left_tready || s_right_tready || m_depth_tvalid))
             fail("a stream port still takes or offers a transfer after rst_n fell");
@@ -1717,6 +1728,10 @@ module tikopia_suu_tb;
         wait_outputs();
         if (frames_completed - completed_before != 1)
             fail($sformatf("%s: %0d frames completed", what, frames_completed - completed_before));
+        $display("core_reset: %s, start of frame taken on edge %0d after rst_n rose", what, start_edges);
+        if (start_edges < RESET_START_EDGES)
+            fail($sformatf("%s: start of frame taken on edge %0d after rst_n rose, before the settings fetch can end (edge %0d)",
+                           what, start_edges, RESET_START_EDGES));
         expect_counts_after(last_output_time, 1, 0, 1'b0, what);
     endtask
 
