@@ -56,21 +56,33 @@ module axis_sink #(
     // ------------------------------------------------------------------------
 
     // Random stalls, and now and then a long one that fills the design's
-    // output buffer
+    // output buffer. The next tready is drawn at each clk edge and driven
+    // after the drive delay only when it changes, so that a cycle without a
+    // change adds no time step to the simulation.
     always @(posedge clk) begin
-        #(drive_delay_ns);
+        logic ready_next;
+
         if (burst_left == 0 && burst_per_mille > 0 && (random_next() % 1000) < burst_per_mille)
             burst_left = 1 + (random_next() % burst_longest);
         if (burst_left > 0) begin
             burst_left = burst_left - 1;
-            tready     = 1'b0;
+            ready_next = 1'b0;
         end else if (stall_percent == 0) begin
-            tready = 1'b1;
+            ready_next = 1'b1;
         end else begin
-            tready = (random_next() % 100) >= stall_percent;
+            ready_next = (random_next() % 100) >= stall_percent;
         end
-        if (hold)
-            tready = 1'b0;
+        ready_next = ready_next && !hold;
+        if (ready_next !== tready) begin
+            #(drive_delay_ns);
+            tready = ready_next && !hold;
+        end
+    end
+
+    // hold is raised in the time step of a clk edge, possibly after the draw
+    always @(posedge hold) begin
+        #(drive_delay_ns);
+        tready = 1'b0;
     end
 
     // ------------------------------------------------------------------------
