@@ -26,6 +26,7 @@ module axis_sink #(
     int          burst_longest  = 1;
     int          burst_left     = 0;
     bit          hold           = 1'b0;
+    logic        ready_drawn    = 1'b1;
     int unsigned random_state   = 32'h8765_4321;
     bit          checking       = 1'b0;
     int          error_count    = 0;
@@ -60,29 +61,26 @@ module axis_sink #(
     // after the drive delay only when it changes, so that a cycle without a
     // change adds no time step to the simulation.
     always @(posedge clk) begin
-        logic ready_next;
-
         if (burst_left == 0 && burst_per_mille > 0 && (random_next() % 1000) < burst_per_mille)
             burst_left = 1 + (random_next() % burst_longest);
         if (burst_left > 0) begin
-            burst_left = burst_left - 1;
-            ready_next = 1'b0;
+            burst_left  = burst_left - 1;
+            ready_drawn = 1'b0;
         end else if (stall_percent == 0) begin
-            ready_next = 1'b1;
+            ready_drawn = 1'b1;
         end else begin
-            ready_next = (random_next() % 100) >= stall_percent;
+            ready_drawn = (random_next() % 100) >= stall_percent;
         end
-        ready_next = ready_next && !hold;
-        if (ready_next !== tready) begin
+        if ((ready_drawn && !hold) !== tready) begin
             #(drive_delay_ns);
-            tready = ready_next && !hold;
+            tready = ready_drawn && !hold;
         end
     end
 
-    // hold is raised in the time step of a clk edge, possibly after the draw
-    always @(posedge hold) begin
+    // hold changes in the time step of a clk edge, possibly after the draw
+    always @(hold) begin
         #(drive_delay_ns);
-        tready = 1'b0;
+        tready = ready_drawn && !hold;
     end
 
     // ------------------------------------------------------------------------
