@@ -162,6 +162,7 @@ module tikopia_suu_tb;
     // Case streaming
     int          frame_release      = 0;
     int          frame_hold         = -1;
+    int          frame_stop         = MAX_FRAMES;
     int          left_parked        = -1;
     int          right_parked       = -1;
     int          case_frames_start  = 0;
@@ -1014,6 +1015,8 @@ module tikopia_suu_tb;
             int rank;
 
             rank = left_rank[i];
+            if (rank >= frame_stop)
+                break;
             if (rank >= 1 && rank < frame_total && (frame_pause[rank] || rank == frame_hold)) begin
                 u_left.idle();
                 left_parked = rank;
@@ -1030,6 +1033,8 @@ module tikopia_suu_tb;
             int rank;
 
             rank = right_rank[i];
+            if (rank >= frame_stop)
+                break;
             if (rank >= 1 && rank < frame_total && (frame_pause[rank] || rank == frame_hold)) begin
                 u_right.idle();
                 right_parked = rank;
@@ -1044,7 +1049,7 @@ module tikopia_suu_tb;
     // A changed set is published only once both streams wait at the frame's
     // start of frame and every output of the earlier frames has left
     task automatic publish_changes();
-        for (int k = 1; k < frame_total; k++) begin
+        for (int k = 1; k < frame_total && k < frame_stop; k++) begin
             if (frame_pause[k]) begin
                 while (!(left_parked == k && right_parked == k && frames_started - case_frames_start == k &&
                          expected_frames.size() == 0))
@@ -1072,18 +1077,21 @@ module tikopia_suu_tb;
             @(posedge clk);
     endtask
 
-    // Streams every frame of a loaded case and waits for all of its output
+    // Streams every frame of a loaded case, or those before frame_stop, and
+    // waits for all of their output
     task automatic stream_case();
         int completed_before;
+        int frames;
 
         completed_before = frames_completed;
+        frames           = (frame_stop < frame_total) ? frame_stop : frame_total;
         if (!frame_settings_active(0))
             commit_frame_settings(0);
         feed_case();
         wait_outputs();
-        if (frames_completed - completed_before != frame_total)
+        if (frames_completed - completed_before != frames)
             fail($sformatf("case %s: %0d of %0d frames completed", case_name, frames_completed - completed_before,
-                           frame_total));
+                           frames));
     endtask
 
     // No output may follow once every frame has completed
@@ -1481,8 +1489,10 @@ module tikopia_suu_tb;
 
         // The third pass stops before frame 4 for another hresetn, after
         // frame 3, which ends early by its own misplaced TLAST. Frames 1 and
-        // 4 are the first early ends after each hresetn.
+        // 4 are the first early ends after each hresetn. It ends after frame
+        // 4, since frames 5 to 8 would only repeat the first two passes.
         frame_hold = 4;
+        frame_stop = 5;
         fork
             stream_case();
             begin
@@ -1504,13 +1514,14 @@ module tikopia_suu_tb;
                                     "early end of frame 4 after hresetn", -1);
             end
         join
+        frame_stop = MAX_FRAMES;
         $display("stream_errors: FRAME_ERROR seen set between W1C writes in %0d of %0d trials", seen_count, trials);
         if (trials < 8)
             fail($sformatf("the early count arrived during W1C writes in only %0d trials", trials));
         else if (seen_count == 0)
             fail("FRAME_ERROR never seen set between W1C writes, as if a clear in its set cycle wins");
         expect_quiet(5000.0);
-        check_frame_count(3 * frame_total, 3 * expected_early);
+        check_frame_count(2 * frame_total + 5, 2 * expected_early + 4);
 
         ahb_write(ADDR_STATUS, 32'h0000_0000);
         check_status_bit(STATUS_FRAME_ERROR, 1'b1, "FRAME_ERROR after writing 0");
