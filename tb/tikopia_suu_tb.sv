@@ -1264,7 +1264,7 @@ module tikopia_suu_tb;
             fail($sformatf("%s transfer offered while asleep taken after %0d cycles, expected %0d", port,
                            asleep_cycles, WAKE_TAKE_CYCLES));
         if (awake_cycles != WAKE_TAKE_CYCLES - 2)
-            fail($sformatf("%s transfer offered %0d cycles after the last one taken after %0d cycles, expected %0d while the core still runs",
+            fail($sformatf("%s transfer sampled %0d edges after the previous handshake taken after %0d cycles, expected %0d while the core still runs",
                            port, QUIET_OFFER_CYCLES + 2, awake_cycles, WAKE_TAKE_CYCLES - 2));
     endtask
 
