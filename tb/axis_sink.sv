@@ -26,6 +26,7 @@ module axis_sink #(
     int          burst_longest  = 1;
     int          burst_left     = 0;
     bit          hold           = 1'b0;
+    logic        ready_drawn    = 1'b1;
     int unsigned random_state   = 32'h8765_4321;
     bit          checking       = 1'b0;
     int          error_count    = 0;
@@ -56,21 +57,30 @@ module axis_sink #(
     // ------------------------------------------------------------------------
 
     // Random stalls, and now and then a long one that fills the design's
-    // output buffer
+    // output buffer. The next tready is drawn at each clk edge and driven
+    // after the drive delay only when it changes, so that a cycle without a
+    // change adds no time step to the simulation.
     always @(posedge clk) begin
-        #(drive_delay_ns);
         if (burst_left == 0 && burst_per_mille > 0 && (random_next() % 1000) < burst_per_mille)
             burst_left = 1 + (random_next() % burst_longest);
         if (burst_left > 0) begin
-            burst_left = burst_left - 1;
-            tready     = 1'b0;
+            burst_left  = burst_left - 1;
+            ready_drawn = 1'b0;
         end else if (stall_percent == 0) begin
-            tready = 1'b1;
+            ready_drawn = 1'b1;
         end else begin
-            tready = (random_next() % 100) >= stall_percent;
+            ready_drawn = (random_next() % 100) >= stall_percent;
         end
-        if (hold)
-            tready = 1'b0;
+        if ((ready_drawn && !hold) !== tready) begin
+            #(drive_delay_ns);
+            tready = ready_drawn && !hold;
+        end
+    end
+
+    // hold changes in the time step of a clk edge, possibly after the draw
+    always @(hold) begin
+        #(drive_delay_ns);
+        tready = ready_drawn && !hold;
     end
 
     // ------------------------------------------------------------------------

@@ -58,6 +58,15 @@ module tikopia_suu_tb;
     // cycles after the first edge that samples it, two more than when awake
     localparam int  WAKE_TAKE_CYCLES    = 4;
 
+    // Edges from one handshake to the first edge that samples the next
+    // offer are QUIET_OFFER_CYCLES + 2, well inside the 16 quiet cycles
+    localparam int  QUIET_OFFER_CYCLES  = 8;
+
+    // The core is released two edges after rst_n rises, raises its first
+    // settings request 17 cycles after that and captures the set at least
+    // 10 cycles later, so no frame can start on an earlier edge
+    localparam int  RESET_START_EDGES   = 2 + 17 + 10;
+
     // Longer than the sleep delay and the status handshake together
     localparam int  OUTPUT_HOLD_CYCLES  = 200;
 
@@ -140,6 +149,8 @@ module tikopia_suu_tb;
 
     // Core reset
     int          edges_after_reset  = 2;
+    int          edges_since_reset  = 0;
+    int          start_edges        = -1;
     realtime     clk_edge_time      = -1.0;
 
     // Published set, as the bench last committed it
@@ -151,6 +162,7 @@ module tikopia_suu_tb;
     // Case streaming
     int          frame_release      = 0;
     int          frame_hold         = -1;
+    int          frame_stop         = MAX_FRAMES;
     int          left_parked        = -1;
     int          right_parked       = -1;
     int          case_frames_start  = 0;
@@ -611,6 +623,8 @@ module tikopia_suu_tb;
         right_taken = s_right_tvalid && s_right_tready;
         left_start  = left_taken && s_left_tuser;
         right_start = right_taken && s_right_tuser;
+        if (rst_n)
+            edges_since_reset = edges_since_reset + 1;
 
         if (checks_on && rst_n) begin
             if (left_taken && left_taken_before)
@@ -634,6 +648,7 @@ module tikopia_suu_tb;
                     expected_serials.push_back(frames_started);
                 end
                 frames_started   = frames_started + 1;
+                start_edges      = edges_since_reset;
                 tuser_offer_time = (u_left.offer_time > u_right.offer_time) ? u_left.offer_time : u_right.offer_time;
                 tuser_take_time  = $realtime;
             end
@@ -715,6 +730,7 @@ module tikopia_suu_tb;
 
     always @(negedge rst_n) begin
         edges_after_reset = 0;
+        edges_since_reset = 0;
         #0.1;
         if (checks_on && (s_left_tready || s_right_tready || m_depth_tvalid))
             fail("a stream port still takes or offers a transfer after rst_n fell");
@@ -999,6 +1015,8 @@ module tikopia_suu_tb;
             int rank;
 
             rank = left_rank[i];
+            if (rank >= frame_stop)
+                break;
             if (rank >= 1 && rank < frame_total && (frame_pause[rank] || rank == frame_hold)) begin
                 u_left.idle();
                 left_parked = rank;
@@ -1015,6 +1033,8 @@ module tikopia_suu_tb;
             int rank;
 
             rank = right_rank[i];
+            if (rank >= frame_stop)
+                break;
             if (rank >= 1 && rank < frame_total && (frame_pause[rank] || rank == frame_hold)) begin
                 u_right.idle();
                 right_parked = rank;
@@ -1029,7 +1049,7 @@ module tikopia_suu_tb;
     // A changed set is published only once both streams wait at the frame's
     // start of frame and every output of the earlier frames has left
     task automatic publish_changes();
-        for (int k = 1; k < frame_total; k++) begin
+        for (int k = 1; k < frame_total && k < frame_stop; k++) begin
             if (frame_pause[k]) begin
                 while (!(left_parked == k && right_parked == k && frames_started - case_frames_start == k &&
                          expected_frames.size() == 0))
@@ -1057,18 +1077,21 @@ module tikopia_suu_tb;
             @(posedge clk);
     endtask
 
-    // Streams every frame of a loaded case and waits for all of its output
+    // Streams every frame of a loaded case, or those before frame_stop, and
+    // waits for all of their output
     task automatic stream_case();
         int completed_before;
+        int frames;
 
         completed_before = frames_completed;
+        frames           = (frame_stop < frame_total) ? frame_stop : frame_total;
         if (!frame_settings_active(0))
             commit_frame_settings(0);
         feed_case();
         wait_outputs();
-        if (frames_completed - completed_before != frame_total)
+        if (frames_completed - completed_before != frames)
             fail($sformatf("case %s: %0d of %0d frames completed", case_name, frames_completed - completed_before,
-                           frame_total));
+                           frames));
     endtask
 
     // No output may follow once every frame has completed
@@ -1203,33 +1226,46 @@ module tikopia_suu_tb;
     // single_frame
     // ------------------------------------------------------------------------
 
-    // A transfer that starts no frame, offered to a sleeping core
-    task automatic offer_while_asleep(input bit left);
+    // Offers one transfer that starts no frame and returns the cycles from
+    // the first edge that samples it to its handshake
+    task automatic offer_plain(input bit left, output int cycles);
         realtime offered;
         realtime taken;
-        int      cycles;
-        string   port;
 
-        wait_asleep();
         if (left) begin
-            port = "left";
             u_left.send(20'h0_0000, 1'b0, 1'b0, -1);
             u_left.idle();
             offered = u_left.offer_time;
             taken   = u_left.handshake_time;
         end else begin
-            port = "right";
             u_right.send(8'h00, 1'b0, 1'b0, -1);
             u_right.idle();
             offered = u_right.offer_time;
             taken   = u_right.handshake_time;
         end
         cycles = int'((taken - offered + DRIVE_DELAY_NS) / clk_period_ns) - 1;
-        $display("single_frame: %s transfer offered while asleep taken %0d cycles after the first edge that sampled it",
-                 port, cycles);
-        if (cycles > WAKE_TAKE_CYCLES)
-            fail($sformatf("%s transfer offered while asleep waited %0d cycles, more than %0d", port, cycles,
-                           WAKE_TAKE_CYCLES));
+    endtask
+
+    // A transfer offered to a sleeping core waits two cycles longer than one
+    // offered while the core runs through its quiet cycles after a transfer
+    task automatic offer_while_asleep(input bit left);
+        int    asleep_cycles;
+        int    awake_cycles;
+        string port;
+
+        port = left ? "left" : "right";
+        wait_asleep();
+        offer_plain(left, asleep_cycles);
+        repeat (QUIET_OFFER_CYCLES) @(posedge clk);
+        offer_plain(left, awake_cycles);
+        $display("single_frame: %s transfer taken %0d cycles after the first edge that sampled it while asleep, %0d while awake",
+                 port, asleep_cycles, awake_cycles);
+        if (asleep_cycles != WAKE_TAKE_CYCLES)
+            fail($sformatf("%s transfer offered while asleep taken after %0d cycles, expected %0d", port,
+                           asleep_cycles, WAKE_TAKE_CYCLES));
+        if (awake_cycles != WAKE_TAKE_CYCLES - 2)
+            fail($sformatf("%s transfer sampled %0d edges after the previous handshake taken after %0d cycles, expected %0d while the core still runs",
+                           port, QUIET_OFFER_CYCLES + 2, awake_cycles, WAKE_TAKE_CYCLES - 2));
     endtask
 
     // One stream offers its start of frame offset cycles after the last
@@ -1453,8 +1489,10 @@ module tikopia_suu_tb;
 
         // The third pass stops before frame 4 for another hresetn, after
         // frame 3, which ends early by its own misplaced TLAST. Frames 1 and
-        // 4 are the first early ends after each hresetn.
+        // 4 are the first early ends after each hresetn. It ends after frame
+        // 4, since frames 5 to 8 would only repeat the first two passes.
         frame_hold = 4;
+        frame_stop = 5;
         fork
             stream_case();
             begin
@@ -1476,13 +1514,14 @@ module tikopia_suu_tb;
                                     "early end of frame 4 after hresetn", -1);
             end
         join
+        frame_stop = MAX_FRAMES;
         $display("stream_errors: FRAME_ERROR seen set between W1C writes in %0d of %0d trials", seen_count, trials);
         if (trials < 8)
             fail($sformatf("the early count arrived during W1C writes in only %0d trials", trials));
         else if (seen_count == 0)
             fail("FRAME_ERROR never seen set between W1C writes, as if a clear in its set cycle wins");
         expect_quiet(5000.0);
-        check_frame_count(3 * frame_total, 3 * expected_early);
+        check_frame_count(2 * frame_total + 5, 2 * expected_early + 4);
 
         ahb_write(ADDR_STATUS, 32'h0000_0000);
         check_status_bit(STATUS_FRAME_ERROR, 1'b1, "FRAME_ERROR after writing 0");
@@ -1700,6 +1739,10 @@ module tikopia_suu_tb;
         wait_outputs();
         if (frames_completed - completed_before != 1)
             fail($sformatf("%s: %0d frames completed", what, frames_completed - completed_before));
+        $display("core_reset: %s, start of frame taken on edge %0d after rst_n rose", what, start_edges);
+        if (start_edges < RESET_START_EDGES)
+            fail($sformatf("%s: start of frame taken on edge %0d after rst_n rose, before the settings fetch can end (edge %0d)",
+                           what, start_edges, RESET_START_EDGES));
         expect_counts_after(last_output_time, 1, 0, 1'b0, what);
     endtask
 
