@@ -1031,7 +1031,7 @@ MACRO tikopia_suu
   PIN m_depth_tready
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.3146 ;
+    ANTENNAGATEAREA 0.7254 ;
     PORT
       LAYER Metal3 ;
         RECT  2505.84 1283 2506.56 1283.2 ;
