@@ -1,6 +1,10 @@
 # ===========================================================================
-# route_layers.tcl    global-route capacity of Metal5
+# route_layers.tcl    global-route capacity and wire parasitics
 # ===========================================================================
+
+# ---------------------------------------------------------------------------
+# Capacity
+# ---------------------------------------------------------------------------
 
 # Two gcells above the gap between the south cost SRAMs (x 778 to 785 um,
 # y 216 to 230 um) needed 21 horizontal tracks against 20 once scan_en was
@@ -9,3 +13,35 @@
 # only the SRAMs' macro grid also uses, so global routing may take more of
 # Metal5 than the floorplan's 0.15 leaves it.
 set_global_routing_layer_adjustment Metal5 0.05
+
+# ---------------------------------------------------------------------------
+# Wire parasitics
+# ---------------------------------------------------------------------------
+
+# The platform's layer values give Metal5 half the capacitance of Metal2 to
+# Metal4, where the extraction rules treat the four alike, and leave out the
+# scaling that sign-off applies by corner. On run clean4 the winner's long
+# Metal5 nets came out at 2.3 times their estimate once extracted, and the
+# routed repair started 1.7 ns below this stage. The values below are fitted
+# to clean4's extraction of nets over 50 um, in fF/um before scaling, with
+# Metal5 raised from 0.18 to 0.20 for its bundled nets in the busy centre.
+# Resistance and vias are those of the extraction rules and the LEF.
+set wire_capacitance {
+  Metal2  0.118
+  Metal3  0.146
+  Metal4  0.144
+  Metal5  0.200
+}
+set wire_resistance 0.44
+set via_resistance  20.0
+
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  foreach {layer capacitance} $wire_capacitance {
+    set_layer_rc -corner $corner -layer $layer \
+      -resistance [expr {$wire_resistance * 1e-3}] \
+      -capacitance [expr {$capacitance * $scale * 1e-3}]
+  }
+  foreach via {Via1 Via2 Via3 Via4} {
+    set_layer_rc -corner $corner -via $via -resistance [expr {$via_resistance * 1e-3}]
+  }
+}
