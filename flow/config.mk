@@ -123,9 +123,9 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/route_repair.tcl
 # Setup margin at global route, for the step to extracted parasitics. With
-# the fitted wire values in route_layers.tcl, clean4's worst endpoints still
-# read 0.55 ns (median) better here than extracted, on the winner's Metal5
-# bundles, and this margin covers most of that.
+# the fitted wire values of route_layers.tcl, the worst endpoints of run
+# clean4, all in the block winner, still read 0.55 ns (median) better here
+# than extracted, and this margin covers most of that.
 export ROUTE_SETUP_MARGIN_NS   = 0.40
 
 # ---------------------------------------------------------------------------

@@ -18,14 +18,12 @@ set_global_routing_layer_adjustment Metal5 0.05
 # Wire parasitics
 # ---------------------------------------------------------------------------
 
-# The platform's layer values give Metal5 half the capacitance of Metal2 to
-# Metal4, where the extraction rules treat the four alike, and leave out the
-# scaling that sign-off applies by corner. On run clean4 the winner's long
-# Metal5 nets came out at 2.3 times their estimate once extracted, and the
-# routed repair started 1.7 ns below this stage. The values below are fitted
-# to clean4's extraction of nets over 50 um, in fF/um before scaling, with
-# Metal5 raised from 0.18 to 0.20 for its bundled nets in the busy centre.
-# Resistance and vias are those of the extraction rules and the LEF.
+# The platform's values give Metal5 half the capacitance of Metal2 to Metal4,
+# which the extraction rules treat alike, and leave out sign-off's scaling by
+# corner, so the winner's long Metal5 nets of run clean4 extracted at 2.3
+# times their estimate. Capacitance (fF/um before scaling) is fitted to
+# clean4's extraction, with Metal5 raised from 0.18 to 0.20 for the nets above
+# the south cost SRAMs. Resistance (ohm/um, ohm a via) is the rules' and the LEF's.
 set wire_capacitance {
   Metal2  0.118
   Metal3  0.146
