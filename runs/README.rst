@@ -34,6 +34,8 @@ Rec Commit     Stage          LANES  WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC 
 12  ac3079d    global route   8      +0.049    0.000     +0.002    0        n/a   2.125
 13  836455a    global route   8      +0.205    0.000     -0.012    0        n/a   n/a
 13  836455a    GDS, sign-off  8      +0.072    0.000     +0.051    0        0     2.130
+14  90d866a    global route   8      +0.242    0.000     +0.051    0        n/a   n/a
+14  90d866a    detailed route 8      +0.086    0.000     +0.027    0        0     2.127
 === ========== ============== ====== ========= ========= ========= ======== ===== =========
 
 Placement figures use estimated parasitics and ideal clocks; hold at
@@ -53,3 +55,8 @@ placement parasitics and at global routing from the flow's report, whose
 hold figure is the worst corner's. Record 13's rows are run clean4, at the end of
 the global-route stage (func, global-route parasitics) and with the sign-off
 command's slack, and DRC as the kit's main rules.
+Record 14's rows are run rc1, which repeated clean4's global and detailed
+routing with the global-route wire values fitted to the extraction: at the end
+of the global-route stage (func, global-route parasitics) and at the first
+extraction of its routed database, before the routed repair, with hold at the
+worst corner.
