@@ -86,8 +86,8 @@ repair and the repair in flow/route_repair.tcl. Capacitance is the
 extraction fit above, scaled by 1.12 at slow and 0.88 at fast as sign-off
 scales it. Metal5 is raised from the fit's 0.180 fF/um (before scaling) to
 0.200, because the Metal5 nets that stay above the south cost SRAMs and the
-winner read 1.17 to 1.26 times the fit. Resistance is the rules' 0.44 ohm/um on every layer and 20 ohm
-a via. Read with these values, clean4's own global-route database gave
+winner read 1.17 to 1.26 times the fit. Resistance is the rules' 0.44 ohm/um
+on every layer and 20 ohm a via. Read with these values, clean4's own global-route database gave
 -0.801 ns of setup and -0.270 ns of hold, against -1.484 and -0.270 ns
 extracted.
 
