@@ -208,8 +208,9 @@ fix and its cover.
      - awake and the two port valid copies are clocked at the core branch's
        leaf latency, which leaves about 5 ns for the path to the core gate's
        enable.
-     - The sign-off command's port skew on run clean4 of record 13: 0.374 ns
-       at awake, against 0.5 ns.
+     - The sign-off command's port skew at awake, against 0.5 ns: 0.374 ns
+       on run clean4 of record 13, and 0.368 ns in the release run of
+       record 15.
 
 3. Second review of the change as built
 =======================================

@@ -17,12 +17,11 @@ depth stream from its east edge, and has its AHB-Lite port, clocks, resets and
 scan ports on its south edge. Its function, registers and handshakes are given
 in the design specification and the interface specification.
 
-Every measured figure in these notes is of run clean4 (record 13, commit
-836455a), the first complete ``make signoff`` run with the core clock gate,
-unless another run is named. The supply straps and the layers over the block
-were read from run clean_a777694, whose grid script and outline are the same.
-The block is not signed off: the sign-off command does not yet prove its final
-netlist equal to the RTL (section 10).
+Every measured figure in these notes is of run clean5 (record 15, RTL commit
+7fbb9dd), the layout of release 1.0, unless another run is named. The supply
+straps and the layers over the block were read from run clean_a777694, whose
+grid script and outline are the same. The release run's verdict is given in
+section 10.
 
 2. Outline and pins
 ===================
@@ -65,13 +64,13 @@ The streams enter at the mouth of the census channel and the depth stream
 leaves at the mouth of the phase channel, at the same height, so the warp
 engine abuts the west edge and the depth wires cross to the packer from the
 east edge. The picture below shows the pins by edge with the placed cells of
-run clean4, coloured by unit, drawn from its final database by
+run clean5, coloured by unit, drawn from its final database by
 flow/unit_image.py (``make cell-pictures``).
 
 .. figure:: units.png
    :width: 900
 
-   Placed cells of run clean4 by unit, the seven SRAMs and the pins
+   Placed cells of run clean5 by unit, the seven SRAMs and the pins
 
 3. Supplies and layers
 ======================
@@ -156,7 +155,8 @@ block's constraints. In shift mode both run at 25 MHz (40 ns).
 -------------------
 
 The chip's clock tree must balance its own registers at each interface against
-the block's insertion delay. The figures below are of clean4. The mean register arrival comes from the sign-off command,
+the block's insertion delay. The figures below are of clean5. The mean register
+arrival comes from the sign-off command,
 which measures the port budgets from it. The Liberty figures are the
 min_clock_tree_path and max_clock_tree_path arcs of the timing views, rising
 edge, which a chip timer takes as the block's insertion delay.
@@ -166,23 +166,23 @@ Figure (ns)                   clk                     hclk
 ----------------------------- ----------------------- -----------------------
                               slow    typ     fast    slow    typ     fast
 ============================= ======= ======= ======= ======= ======= =======
-Mean register arrival         2.647   1.718   1.184   1.145   0.721   0.482
-Liberty, min clock tree path  1.982   1.297   0.906   1.056   0.669   0.449
-Liberty, max clock tree path  2.977   1.860   1.246   1.139   0.719   0.483
-Port skew                     0.374   0.151   0.055   0.051   0.032   0.021
+Mean register arrival         2.647   1.717   1.183   1.146   0.722   0.482
+Liberty, min clock tree path  1.981   1.295   0.905   1.056   0.669   0.450
+Liberty, max clock tree path  2.981   1.861   1.271   1.139   0.719   0.483
+Port skew                     0.368   0.146   0.053   0.050   0.032   0.021
 ============================= ======= ======= ======= ======= ======= =======
 
 Port skew is the largest distance of a port register's arrival from the mean
 (0.5 ns allowed on clk, 0.6 ns on hclk). The clk figure is set by awake,
 the wake-branch flop that gates the TREADY outputs. With the flow's extraction
-at the slow corner, the core branch's 9,768 registers arrive from 2.474 to
-2.879 ns, the wake branch's 21 from 3.021 to 3.140 ns and the 239 hclk
-registers from 1.153 to 1.239 ns, and the SRAM clocks come 0.34 to 0.55 ns
+at the slow corner, the core branch's 9,768 registers arrive from 2.481 to
+2.964 ns, the wake branch's 21 from 3.018 to 3.142 ns and the 239 hclk
+registers from 1.153 to 1.239 ns, and the SRAM clocks come 0.35 to 0.55 ns
 ahead of their I/O flops. clk first reaches u_core_gate at the root (0.149 ns
 at its CLK pin, 0.362 ns at GCLK), which stops the core branch while the core
 is idle.
 
-The tree of clean4 is shown below, with each clock net drawn as lines
+The tree of clean5 is shown below, with each clock net drawn as lines
 from its driver to the clock cells and SRAM clock pins that it feeds. Both
 trunks start at the clock pins on the south edge. The picture is drawn from
 the final database by flow/unit_image.py (``make cell-pictures``).
@@ -190,7 +190,7 @@ the final database by flow/unit_image.py (``make cell-pictures``).
 .. figure:: clock_tree.png
    :width: 900
 
-   Clock tree of run clean4
+   Clock tree of run clean5
 
 5. Port budgets
 ===============
@@ -292,7 +292,7 @@ while shifting, since scan_mode routes it straight to every core flop.
 ----------
 
 The chains are stitched by position without clock mixing, and each starts and
-ends near the south edge. Their lengths in clean4 are listed below.
+ends near the south edge. Their lengths in clean5 are listed below.
 
 ========= ====== =============== =====================================
 Chains    Clock  Flops each      Scan ports
@@ -310,7 +310,7 @@ from awake to the gate's enable.
 8. Power
 ========
 
-The power figures of clean4 are listed below, at the typical corner with the
+The power figures of clean5 are listed below, at the typical corner with the
 extracted parasitics. The workload streams three 128 x 32 frames back to back.
 Idle means the core clock running with no frame in progress and quiet ports,
 and the core gate is then closed. The load window runs from 643 to 997,632 ns
@@ -319,9 +319,9 @@ of the workload run and the idle window from 1,000,752 to 1,020,752 ns.
 ==================================== ============== =========================
 Figure                               Value          Source
 ==================================== ============== =========================
-Workload, block total                23.08 mW       Sign-off command
+Workload, block total                23.09 mW       Sign-off command
 Workload, SRAMs                      5.43 mW        Sign-off command
-Load window, standard cells          17.60 mW       scripts/power_ratio.sh
+Load window, standard cells          17.61 mW       scripts/power_ratio.sh
 Idle window, standard cells          0.506 mW       scripts/power_ratio.sh
 Idle to load, standard cells         2.87%          scripts/power_ratio.sh
 SRAMs, idle and load windows         0.008, 5.42 mW scripts/power_ratio.sh
@@ -331,7 +331,7 @@ Flops behind clock gates             99.5%          scripts/clock_report.tcl
 Static IR drop, VDD                  0.080%         Sign-off command
                                      (0.955 mV)
 Static IR drop, VSS                  0.069%         Sign-off command
-                                     (0.829 mV)
+                                     (0.828 mV)
 ==================================== ============== =========================
 
 In idle the wake branch draws 0.205 mW, the flops 0.193 mW and the clock
@@ -405,7 +405,7 @@ make cell-pictures                                  doc/units.png, doc/clock_tre
 The read check loads the kit's technology LEF, the block LEF and one Liberty
 view in a fresh OpenROAD session for each corner. It fails on any warning or
 error, a missing file, a crash or a time-out of 300 s. On the views of
-clean4 all three sessions read without a warning. A Liberty view cut
+clean5 all three sessions read without a warning. A Liberty view cut
 short at 60,000 bytes failed with a syntax error, and a LEF with an unknown
 layer failed on its warning.
 
@@ -420,11 +420,6 @@ views' port arcs do not pass through an SRAM.
 
 The following items are open:
 
-* The sign-off command does not prove the final netlist of clean4 equal to the
-  RTL (2,341 of 10,016 registers' next states, unproved at the search lanes'
-  lane_select registers and one SRAM's A_MEN). The gate-level bench passes on
-  that netlist and synthesis is proved equal to the RTL. The cause was not
-  found, and the block is not signed off.
 * The DRC verdict covers the kit's main rules. The extra rules are left out
   because the command leaves them out at a release of a block of over 10,000
   cells.
@@ -433,4 +428,9 @@ The following items are open:
   The block's own wires passed its antenna check.
 * The timing views hold no power data. Chip power analysis takes section 8 or
   the netlist with its parasitics.
-* No release has been made: ``signoff run --release`` was not run.
+* The routed repair of clean5 started 1.311 ns below the global-route slack
+  and needed three rounds. The cause and a fix are in record 14; the fix came
+  after release 1.0 and has not been through a clean run.
+
+Release 1.0 is commit 5599b8d with the layout of clean5. Its release run
+(``signoff run --release``) ended SIGNOFF PASS with 31 checks passed, as record 15 gives.

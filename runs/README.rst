@@ -36,6 +36,9 @@ Rec Commit     Stage          LANES  WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC 
 13  836455a    GDS, sign-off  8      +0.072    0.000     +0.051    0        0     2.130
 14  90d866a    global route   8      +0.242    0.000     +0.051    0        n/a   n/a
 14  90d866a    detailed route 8      +0.086    0.000     +0.027    0        0     2.127
+15  7fbb9dd    synthesis      8      n/a       n/a       n/a       n/a      n/a   n/a
+15  7fbb9dd    global route   8      +0.205    0.000     -0.012    0        n/a   n/a
+15  7fbb9dd    GDS, sign-off  8      +0.249    0.000     +0.050    0        0     2.130
 === ========== ============== ====== ========= ========= ========= ======== ===== =========
 
 Placement figures use estimated parasitics and ideal clocks; hold at
@@ -60,3 +63,7 @@ routing with the global-route wire values fitted to the extraction: at the end
 of the global-route stage (func, global-route parasitics) and at the first
 extraction of its routed database, before the routed repair, with hold at the
 worst corner.
+Record 15's rows are the rtl trials on synthesized netlists (no timing), and
+run clean5 at the end of the global-route stage (func, global-route
+parasitics) and with the release run's slack, DRC as the kit's main rules and
+area as the sign-off command's cell area with the SRAMs.

@@ -9,9 +9,9 @@ flat block in IHP SG13G2 with seven 512x64 SRAMs, built for 117.5 MHz at the
 slow corner, with LANES = 8 Hamming lanes. A core clock gate stops the core
 while no frame is in progress.
 
-![Placed cells by unit, SRAMs and pins of run clean4](doc/units.png)
+![Placed cells by unit, SRAMs and pins of run clean5](doc/units.png)
 
-The picture shows the placed cells of run clean4 (runs/13, commit 836455a) by
+The picture shows the placed cells of run clean5 (runs/15, commit 7fbb9dd) by
 unit, the seven SRAMs and the pins by edge, drawn from its final database by
 `flow/unit_image.py` (`make cell-pictures`). `doc/clock_tree.png` shows the
 same run's clock tree, and `doc/layout.png` the routed layout of run
@@ -19,63 +19,59 @@ clean_a777694.
 
 ## Status
 
-The RTL is **frozen again** at commit 9423aab, after the core clock gate of
-specification 8.4, with the outline of the first freeze (commit 001d714): core
-2,486.40 x 1,648.08 um, die 2,506.56 x 1,670.76 um.
+The RTL is **frozen** at commit 7fbb9dd, with the outline of the first freeze
+(commit 001d714): core 2,486.40 x 1,648.08 um, die 2,506.56 x 1,670.76 um.
+That commit took the right census unit's strobe out of core_busy (a term equal
+to the left one's) after the core clock gate of specification 8.4, so that the
+final netlist could be proved equal to the RTL (runs/15).
 
-The design is **not signed off**. `make signoff` ran from a clean clone of
-commit 943c687, which was brought to 836455a (a global-route hook, no earlier
-stage's input) after global routing had stopped on two gcells of overflow, and
-then reached GDS (run clean4, runs/13). The sign-off command passed 27 checks,
-among them setup and hold in both modes at every corner, clocks (port skew
-0.374 ns), electrical, antenna, DRC (the kit's main rules) and LVS. It failed
-three:
+**Release 1.0 is commit 5599b8d**, with the layout of run clean5: a clean clone
+of commit 7fbb9dd through `make gds`, brought to 45c413f (bench, mutant proofs
+and documents, no flow input) for `make signoff`. The release run
+(`signoff run signoff/tikopia_suu.toml --release`, run release_clean5 in a
+clean checkout of 5599b8d on clean5's results) gave **SIGNOFF PASS** with the release bars: 31 checks passed, and frozen,
+levels and faults had nothing to judge. See the
+release section below. `make signoff` in the clone itself passed every own
+check, and its run of the command passed 28 checks and failed two for reasons
+of that checkout: rebuilt, since the clone still held clean4's committed views,
+and record, since setup slack had moved from +0.072 to +0.249 ns. The views and
+runs/signoff.csv of clean5 were committed before the release run (runs/15).
 
-- rtl: the final netlist is not proved equal to the RTL (2,341 of 10,016
-  registers' next states differ, unproved points at the search lanes'
-  lane_select and one SRAM's A_MEN). The gate-level bench passes on the same
-  netlist and synthesis is proved equal to the RTL, but the cause was not
-  found. It stands in `signoff/pending`.
-- rebuilt: the clone held no committed views, since they are written from the
-  run they describe. They were committed after it (commit 23ca44a).
-- record: the csv held the figures of run clean_a777694 (workload power 21.67
-  mW against 23.08). It was renewed from clean4's results with `--record`
-  (run record_clean4). That whole run of the command, in the
-  checkout with the committed views and the lock, gave 29 passes and failed
-  only rtl (lock and rebuilt passed, record not compared while it writes).
+Commits after the release add the documents of this section and change the
+global-route wire values (runs/14, merged as 5db897b). No clean run has used
+that change yet, so `make` at the head of main builds a layout that differs
+from release 1.0 after the tree stage.
 
-The own checks all ran on the same database: scan_shift, four_state, clock_report (99.5% of flops behind gates), the views with their fresh-session read, and power_ratio (idle 2.87% of the workload's standard-cell power, 0.506 of 17.60 mW, against 15%) all passed. The kit's extra
-DRC rules are left out because the command leaves them out at a release of a
-block of over 10,000 cells. `signoff run --release` has not been run, so there
-is no release 1.0 yet. Commits after 836455a change no flow input, only the
-committed views, pictures, documents and runs/signoff.csv.
+The kit's extra DRC rules are left out because the command leaves them out at a
+release of a block of over 10,000 cells.
 
-The targets are listed against the results of run clean4 below.
+The targets are listed against the results of run clean5 below, from the
+release run unless another source is named.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, 8.51 ns, func and shift | >= 0 | +0.072 ns (func, slow) | clean4 |
-| Hold, slow, typical and fast | >= 0 | +0.051 ns (func and shift, fast) | clean4 |
-| Recovery, removal | >= 0 | +5.105 ns, +0.275 ns | clean4 |
-| Slew, capacitance, fanout | Liberty and kit limits | met (worst 297.3 of 300 fF) | clean4 |
-| Clock-pin slew, typical | <= 150 ps | 113.5 ps | clean4 |
-| Port skew, clk and hclk, slow | <= 0.5 ns, 0.6 ns | 0.374 ns (awake), 0.051 ns | clean4 |
-| Antenna ratio | <= 200 | no net over | clean4 |
-| DRC (main rules), LVS | clean | both pass; extra rules left out at this size | clean4 |
-| Netlist against RTL (rtl) | proved | fails, cause not found | clean4 |
-| Throughput, workload run | >= 9.2 Mpixel/s | 12.966 Mpixel/s | bench workload |
-| Size | about 31,000 cells | 30,522 cells (sign-off count), 10,028 flops | clean4 |
-| Outline | frozen, die 4,187,000 to 4,189,000 um2 | 4,187,860 um2 (goal passes) | clean4 |
-| Bench, coverage | all pass, 90% | every bench item; lines 99.8%, branches 98.7% | clean4 |
-| Mutants | 85% of all, 70% of control | 28 of 30, 14 of 20 | clean4 |
-| Gate-level bench | every run | 24 of 24 on the final netlist | clean4 |
-| Static IR drop | 3% per rail | 0.080% (0.955 mV) | clean4 |
-| Scan chains | 8, clk chains within 5% | shift and capture through the core gate pass, and fail on the broken netlists | clean4 |
-| SRAM clocks ahead of I/O flops | about 0.5 ns | 0.34 to 0.55 ns | clean4 |
-| Flops behind clock gates | >= 90% | 99.5% (9,976 of 10,028) | clean4 |
-| Idle to load standard-cell power | <= 15% | 2.87% (0.506 of 17.60 mW, typical) | clean4 |
-| Workload power (sign-off) | recorded | 23.08 mW (typical) | clean4 |
-| Clock latency | recorded | clk 2.474 to 3.140 ns, core branch mean 2.722 ns; hclk 1.153 to 1.239 ns (slow, flow extraction) | clean4 |
+| Setup, 8.51 ns, func and shift | >= 0 | +0.249 ns (func, slow); typical +1.834, fast +2.673 | release_clean5 |
+| Hold, slow, typical and fast | >= 0 | +0.050 ns (func and shift, fast) | release_clean5 |
+| Recovery, removal | >= 0 | +5.107 ns, +0.276 ns | release_clean5 |
+| Slew, capacitance, fanout | Liberty and kit limits | met (worst 298.4 of 300 fF) | release_clean5 |
+| Clock-pin slew, typical | <= 150 ps | 92.7 ps | release_clean5 |
+| Port skew, clk and hclk, slow | <= 0.5 ns, 0.6 ns | 0.368 ns (awake), 0.050 ns | release_clean5 |
+| Antenna ratio | <= 200 | no net over | release_clean5 |
+| DRC (main rules), LVS | clean | both pass; extra rules left out at this size | release_clean5 |
+| Netlist against RTL (rtl, equiv) | proved | both pass; 9 of 32,809 rtl compare points rest on 20,000 random cycles | release_clean5 |
+| Throughput, workload run | >= 9.2 Mpixel/s | 12.966 Mpixel/s | release_clean5 |
+| Size | about 31,000 cells | 30,522 cells (sign-off count), 10,028 flops | release_clean5 |
+| Outline | frozen, die 4,187,000 to 4,189,000 um2 | 4,187,860 um2 (goal passes) | release_clean5 |
+| Bench, coverage | all pass, 90% | every bench item (37.3 s of CPU); lines 99.8%, branches 98.7% | release_clean5 |
+| Mutants | 85% of all, 70% of control | 29 of 30, 18 of 20 | release_clean5 |
+| Gate-level bench | every run | 24 of 24 on the synthesized and final netlists | release_clean5 |
+| Static IR drop | 3% per rail | 0.080% (0.955 mV) | release_clean5 |
+| Workload power (typical) | recorded | 23.09 mW, of it clock 8.63 mW and SRAMs 5.43 mW | release_clean5 |
+| Scan chains | 8, clk chains within 5% | 10,028 flops in 8 chains, clk chains 1,398 to 1,399; shift and capture through the core gate pass, and fail on the broken netlists | clean5, make scan-shift |
+| SRAM clocks ahead of I/O flops | about 0.5 ns | 0.35 to 0.55 ns | clean5, make clock-report |
+| Flops behind clock gates | >= 90% | 99.5% (9,976 of 10,028) | clean5, make clock-report |
+| Idle to load standard-cell power | <= 15% | 2.87% (0.506 of 17.61 mW, typical) | clean5, make power-ratio |
+| Clock latency, slow | recorded | clk mean register arrival 2.647 ns, hclk 1.146 ns | release_clean5 |
 
 ## Test command
 
@@ -85,8 +81,8 @@ It runs the sign-off command's lock, design, bench, mutant and coverage checks,
 the bench with the wake monitor bound in (`tb/run_bench.sh`), the flow through
 placement with its checks (unconstrained endpoints, constraints that match
 nothing, illegal macros, unconnected supplies), `signoff run --early` on the
-placed database, and the floorplan and scan check. It took 945 s in a clean
-clone of commit 836455a with an empty HOME.
+placed database, and the floorplan and scan check. It took 1,217 s in a clean
+clone of commit 45c413f with an empty HOME, beside a flow run.
 
 ## Tools
 
@@ -108,7 +104,7 @@ the IHP SG13G2 PDK with its SRAM views in `$PDK_ROOT`. Nothing else is fetched.
 | `tb/` | Self-checking testbench and its scripts, the scan, four-state and power benches |
 | `constraints/` | SDC for modes func and shift, the flow's functional SDC and the views' SDC |
 | `flow/`, `Makefile` | Flow settings and hook scripts: floorplan, pins, grid, scan stitching, reset trees, clock tree with the core gate, repair by mode, global-route repair, routed-database ECO |
-| `handoff/` | LEF and Liberty views of run clean4, written by `make views` and held to the rebuilt ones by the sign-off command |
+| `handoff/` | LEF and Liberty views of run clean5, written by `make views` and held to the rebuilt ones by the sign-off command |
 | `scripts/` | Own checks (below) |
 | `signoff/` | Sign-off configuration, the specification's limits and the pending list |
 | `runs/` | Run records |
@@ -134,14 +130,14 @@ flat level.
 | `flow/checks.tcl` (`make checks`) | Constraints, SRAMs, supplies of the placed design, both modes | passes, in CI |
 | `scripts/check_floorplan.tcl` | Frozen core, utilization, aspect, keep-outs, pin sides, macro orientation, routing layers, scan chains | passes, in CI |
 | `tb/run_bench.sh` with `tb/wake_monitor.sv` | The bench runs with probes that the sign-off bench may not hold: every stream handshake on an edge that reaches the core, no sleep with work pending, status latency within 315.7 ns, the core gate closed through the idle window | passes, in CI; each probe failed once on a broken copy of the RTL |
-| `scripts/scan_shift.sh` (`make scan-shift`) | A pattern through every chain of the final netlist in Icarus, then awake shifted to 0 and one capture pulse through the core gate; `--broken` and `--broken-gate` must fail | passes, and fails on both broken netlists (clean4) |
-| `scripts/four_state.sh` (`make four-state`) | No unknown control output, awake and TREADY included, for 200 cycles after reset, RTL and final netlist | passes (clean4) |
-| `scripts/clock_report.tcl` (`make clock-report`) | Insertion delay per branch and group, SRAM clock lead, gated-flop share | figures above (clean4) |
-| `scripts/power_ratio.sh` (`make power-ratio`) | Idle-to-load standard-cell power from the workload's windows on the final netlist, split by kind of instance | passes: 2.87% (clean4); 30.8% (clean_a777694) and up to 46.6% for the trees before the core clock gate |
-| `scripts/check_views.sh` (`make check-views`, run by `make views`) | Each Liberty view and the LEF read in a fresh OpenROAD session with the kit's technology LEF, failing on any warning | passes (clean4); failed on a cut Liberty and on a LEF with an unknown layer |
+| `scripts/scan_shift.sh` (`make scan-shift`) | A pattern through every chain of the final netlist in Icarus, then awake shifted to 0 and one capture pulse through the core gate; `--broken` and `--broken-gate` must fail | passes, and fails on both broken netlists (clean5) |
+| `scripts/four_state.sh` (`make four-state`) | No unknown control output, awake and TREADY included, for 200 cycles after reset, RTL and final netlist | passes (clean5) |
+| `scripts/clock_report.tcl` (`make clock-report`) | Insertion delay per branch and group, SRAM clock lead, gated-flop share | figures above (clean5) |
+| `scripts/power_ratio.sh` (`make power-ratio`) | Idle-to-load standard-cell power from the workload's windows on the final netlist, split by kind of instance | passes: 2.87% (clean5), as on clean4; 30.8% (clean_a777694) and up to 46.6% for the trees before the core clock gate |
+| `scripts/check_views.sh` (`make check-views`, run by `make views`) | Each Liberty view and the LEF read in a fresh OpenROAD session with the kit's technology LEF, failing on any warning | passes (clean5); failed on a cut Liberty and on a LEF with an unknown layer |
 | `scripts/trunk_power.tcl` | Estimate of the clock power that runs in idle, with placement parasitics, to compare trees before routing | an estimate, not a check (runs/12) |
-| `scripts/mutant_proofs.sh` (`make mutant-proofs`) | Equivalence of the three surviving mutants of the earlier draw at the level that reaches the ports, by k-induction | three proved on the RTL before the core clock gate (LANES 8, under the assumptions in Open items); not run again |
-| `tb/run_lanes.sh` | Bench at LANES 8 and 32 with assertions on | not run after the core clock gate |
+| `scripts/mutant_proofs.sh` (`make mutant-proofs`) | Equivalence of the three mutants that survive the draw (block_winner.v:66, phase_delay.v:35, subpixel_divider.v:55) at the level that reaches the ports, by k-induction | three proved on the RTL of commit 104b024 (LANES 8, under the assumptions in Open items); a caught mutant is reported as differing |
+| `tb/run_lanes.sh` | Bench at LANES 8 and 32 with assertions on | passes on commit 7fbb9dd (12.966 and 36.263 Mpixel/s) |
 
 `scripts/signoff.sh` runs the power benches beside the sign-off command, then
 the hand-off views and the other own checks, and fails unless all six wrote a
@@ -149,37 +145,70 @@ passing line (build/logs/signoff_summary.txt).
 
 ## Open items
 
-- rtl: the sign-off command does not prove the final netlist of run clean4
-  equal to the RTL (above, runs/13). The check passed on run clean_a777694
-  before the core clock gate. The gate-level bench and the synthesis proof
-  pass; the cause was not found.
-- The routed repair started 1.484 ns short of setup on run clean4, where the
-  global-route repair had left +0.205 ns, and took two rounds (44 minutes).
-  The cause of that step was not found. The reset trees, repair by mode and
-  the global-route repair of runs/11 are in the flow, so the flow's slack is
-  the sign-off modes' slack.
-- Mutant survivors of run clean4's draw without a test: u_wake_control.wake
-  stuck at 1, the busy term of u_stream_input inverted (two draws), and the
-  settings request's low-time compare stuck at 1. A wake cause stuck at 1
-  keeps the core awake, which only the power figures show. The three earlier
-  survivors (block_winner.v:65, phase_delay.v:35, subpixel_divider.v:55) were
-  proved equivalent on the RTL before the change by `scripts/mutant_proofs.sh`,
-  under written assumptions on the slot bus and block spacing, at LANES = 8,
-  with ideal clock gates and the kit's behavioural SRAM model; the proof was
-  not run again.
+- The routed repair started 1.311 ns short of setup on run clean5 (1.484 ns
+  on clean4), where the global-route repair had left +0.205 ns, and took three
+  rounds. Record 14 traces the step to the global-route wire values (Metal5 at
+  0.086 fF/um against 0.20 extracted, no corner scaling) and fits them to the
+  extraction. Its fix was merged after the release (commit 5db897b). On
+  run rc1 (clean4's tree, 4 threads) the routed repair then started at +0.086
+  ns and needed one round, but rc1 ended at +0.004 ns and has not been through
+  the sign-off command, and no clean run has used the fix yet.
+- Three mutants of the draw survive: u_block_winner.pair_valid never reset
+  (block_winner.v:66), the prefetch lane compare inverted (phase_delay.v:35)
+  and the divider's start stuck at 0 for magnitude (subpixel_divider.v:55).
+  `scripts/mutant_proofs.sh` proves each equivalent at the level that reaches
+  the ports, under written assumptions on the reset, the slot bus and block
+  spacing, at LANES = 8, with ideal clock gates and the kit's behavioural SRAM
+  model. block_winner's busy output is compared only outside reset there,
+  since wake_control, its one reader, is held in reset by the same core reset.
 - No scan pattern tests the path from awake to the core gate's enable, since
   scan_mode holds the gate open in capture (design review V6). Every bench run
   needs the core to wake, so the functional bench covers it.
 - FRAME_ERROR is not set by the 256th early end, where the count wraps to 0,
   nor by an early end between the end of hresetn and the first status capture
   after it (interface 2.3).
-- The wake branch came out 0.35 ns after the core branch's mean on run clean4,
-  as the routed repair's clock-slew fixes sit on it; port skew still passes
-  (0.374 ns against 0.5).
-- `signoff run --release` was not run, so there is no release 1.0.
+- The wake branch came out after the core branch's mean on run clean5, as the
+  routed repair's clock-slew fixes sit on it; port skew still passes (0.368 ns
+  against 0.5).
 - The SRAM wrapper drives A_REN through an inverter and A_MEN through an AND
   with scan_mode, so two SRAM inputs are one gate from their flops.
-- The bench's twelve runs took 42 s of CPU inside the sign-off run of clean4,
-  against the 40 s that the command allows before it slows gatesim and mutants.
+- The bench's twelve runs took 37.3 s of CPU in the release run, under the 40
+  s that the command allows, but 43.6 s inside a combined bench and mutant run
+  on a loaded machine.
+- fetch_resets, written for a stale acknowledge after rst_n, still passes with
+  the settings request's 16-cycle low time removed (seeds 0 to 8). core_reset
+  catches that mutant through the start timing instead. Why fetch_resets does
+  not was not found.
+- The interface specification states the wake delay of a transfer offered to
+  a sleeping core (two cycles more than a running core) but not the running
+  core's own delay, which the bench takes as 2 cycles.
 - Verilator drops the clock's activity from its trace unless its gate and DFG
   passes are off, so the power bench builds without them (about 15 minutes).
+
+## Release 1.0
+
+Release 1.0 is commit 5599b8d. It holds the RTL frozen at 7fbb9dd, the
+flow that built run clean5, the hand-off LEF and Liberty views of clean5 under
+`handoff/` (listed with their hashes in `handoff/views.txt`), the
+specification, the interface specification, the integration notes and
+runs/signoff.csv written from clean5's results. `make signoff` at that commit
+rebuilds the layout, the GDS, netlist, SPEF and SDC views and every own check.
+
+The release run, `signoff run signoff/tikopia_suu.toml --release` in a clean
+checkout of 5599b8d on clean5's results, ended:
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    PASS  rtl          7 of 7 items passed, 1036 s
+    PASS  drc          3 of 3 items passed, 1116 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS tikopia_suu: 31 passed; not applicable: frozen, levels, faults
+
+Its main figures are setup +0.249 ns and hold +0.050 ns at the worst corners,
+port skew 0.368 ns on clk, clock-pin slew 92.7 ps, IR drop 0.080%, workload
+power 23.09 mW (typical), and idle 2.87% of the workload's
+standard-cell power with 99.5% of flops behind gates. The open items are
+listed above: the routed repair's first step, whose fix came after the release,
+and the items of the design's behaviour that the documents state. Figures that
+rest on the kit's SRAM views (SRAM power, IR drop, SRAM path slack) are
+estimates.
