@@ -81,8 +81,8 @@ It runs the sign-off command's lock, design, bench, mutant and coverage checks,
 the bench with the wake monitor bound in (`tb/run_bench.sh`), the flow through
 placement with its checks (unconstrained endpoints, constraints that match
 nothing, illegal macros, unconnected supplies), `signoff run --early` on the
-placed database, and the floorplan and scan check. It took 1,217 s in a clean
-clone of commit 45c413f with an empty HOME, beside a flow run.
+placed database, and the floorplan and scan check. It took 1,135 s in a clean
+clone of commit f8b41d0 with an empty HOME, beside other runs.
 
 ## Tools
 
