@@ -59,10 +59,18 @@ depends on no input in the same cycle. The two streams are taken in pairs
 (specification 2.9). While the core is in reset, s_left_tready, s_right_tready
 and m_depth_tvalid are 0.
 
+In a running core a transfer completes on the second edge after the first
+edge that samples its TVALID. That edge registers the port, the next raises
+TREADY from a flop, and the one after completes the handshake. Inside a frame
+this needs a transfer on both ports and room in the output FIFO. Outside a
+frame a transfer without TUSER is taken and dropped on its own, and a TUSER
+transfer waits for its pair.
+
 The core's clock stops while it is idle (specification 8.4). s_left_tready and
 s_right_tready are then 0 and a transfer waits on its port. TVALID at either
-port wakes the core, and TREADY comes two cycles later than it would in a
-running core. The core never stops with m_depth_tvalid high.
+port wakes the core, and the transfer completes two cycles later than in a
+running core, on the fourth edge after the first that samples TVALID. The core
+never stops with m_depth_tvalid high.
 
 m_depth_tvalid, m_depth_tdata, m_depth_tuser and m_depth_tlast come from flops.
 While m_depth_tvalid is 0 the other three hold the last transfer. After rst_n,

@@ -179,9 +179,6 @@ passing line (build/logs/signoff_summary.txt).
   the settings request's 16-cycle low time removed (seeds 0 to 8). core_reset
   catches that mutant through the start timing instead. Why fetch_resets does
   not was not found.
-- The interface specification states the wake delay of a transfer offered to
-  a sleeping core (two cycles more than a running core) but not the running
-  core's own delay, which the bench takes as 2 cycles.
 - Verilator drops the clock's activity from its trace unless its gate and DFG
   passes are off, so the power bench builds without them (about 15 minutes).
 
