@@ -136,7 +136,9 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # Repair of the routed database, in the fill stage, which has no fill to add
 export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/eco.tcl
-export ECO_SETUP_MARGINS_NS  = 0.05 0.05 0.40 0.0
+# The first round's setup margin covers its own reroute, which took 82 ps from
+# a slack of +0.086 ns on run rc1 while that round sized no cell for setup
+export ECO_SETUP_MARGINS_NS  = 0.20 0.05 0.40 0.0
 export ECO_HOLD_MARGIN_NS    = 0.05
 # Clock pins over this slew at the slow corner get a larger driver, else a
 # buffer beside them; the
