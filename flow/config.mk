@@ -136,9 +136,11 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # Repair of the routed database, in the fill stage, which has no fill to add
 export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/eco.tcl
-# The first round's setup margin covers its own reroute, which took 82 ps from
-# a slack of +0.086 ns on run rc1 while that round sized no cell for setup
-export ECO_SETUP_MARGINS_NS  = 0.20 0.05 0.40 0.0
+# A round runs while setup is short of ECO_SETUP_TARGET_NS. The first two
+# rounds' margins cover the new nets that each round sizes without wires:
+# on run ecom, a fanout buffer so sized took 0.20 ns in its reroute.
+export ECO_SETUP_MARGINS_NS  = 0.20 0.20 0.40 0.0
+export ECO_SETUP_TARGET_NS   = 0.10
 export ECO_HOLD_MARGIN_NS    = 0.05
 # Clock pins over this slew at the slow corner get a larger driver, else a
 # buffer beside them; the

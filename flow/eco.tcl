@@ -36,18 +36,28 @@ proc shift_hold {} {
 }
 
 proc report_state {label} {
-  utl::info FLW 30 [format "ECO %s: setup %.3f ns, hold %.3f ns, shift hold %.3f ns, %d slew and %d capacitance violations, %d clock nets with slow pins." \
+  utl::info FLW 30 [format "ECO %s: setup %.3f ns, hold %.3f ns, shift hold %.3f ns, %d slew, %d capacitance and %d fanout violations, %d clock nets with slow pins." \
     $label [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
     [sta::time_sta_ui [shift_hold]] \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count] \
     [dict size [clock_groups::slow_clock_pins $::env(CLOCK_PIN_SLEW_NS)]]]
 }
 
-# Nothing left to repair: setup and hold met in func, hold in shift, no slew
-# or capacitance violation, and no clock pin over CLOCK_PIN_SLEW_NS
+# Nothing left to repair: setup met in func with ECO_SETUP_TARGET_NS to
+# spare, hold in func and shift, no slew, capacitance or fanout violation, and
+# no clock pin over CLOCK_PIN_SLEW_NS.
+#
+# A round's new buffers are sized without their wires (EST-0027), so only the
+# next round's extraction shows them. On run ecom one of them, an sg13g2_buf_1
+# that repair_design put on a net of nine loads, drove 0.226 pF of routed wire
+# in 1.19 ns and took setup from +0.201 ns as repaired to +0.004 ns.
+# Antenna diodes count as loads, so the antenna passes can leave a fanout
+# violation as well.
 proc eco_clean {} {
-  return [expr {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && [shift_hold] >= 0
+  return [expr {[sta::worst_slack_cmd max] >= [sta::time_ui_sta $::env(ECO_SETUP_TARGET_NS)]
+                && [sta::worst_slack_cmd min] >= 0 && [shift_hold] >= 0
                 && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0
+                && [sta::max_fanout_violation_count] == 0
                 && [dict size [clock_groups::slow_clock_pins $::env(CLOCK_PIN_SLEW_NS)]] == 0}]
 }
 
