@@ -40,6 +40,7 @@ module tikopia_suu_tb;
     localparam real HRESETN_MIN_NS = 20.0;
 
     localparam real DRIVE_DELAY_NS      = 1.0;
+    localparam real RESET_AFTER_EDGE_NS = 0.2;
     localparam real WATCHDOG_QUIET_NS   = 200_000.0;
     localparam real WATCHDOG_TOTAL_NS   = 40_000_000.0;
     localparam real IDLE_WINDOW_NS      = 20_000.0;
@@ -152,6 +153,7 @@ module tikopia_suu_tb;
     int          edges_since_reset  = 0;
     int          start_edges        = -1;
     realtime     clk_edge_time      = -1.0;
+    realtime     hclk_edge_time     = -1.0;
 
     // Published set, as the bench last committed it
     bit          active_valid       = 1'b0;
@@ -347,6 +349,10 @@ module tikopia_suu_tb;
         error_count = error_count + 1;
         if (error_count <= ERRORS_BEFORE_STOP)
             $display("ERROR %0.1f ns: %s", $realtime, message);
+    endfunction
+
+    function automatic bit close_to(input realtime time_ns, input realtime planned_ns);
+        return time_ns - planned_ns < 0.001 && planned_ns - time_ns < 0.001;
     endfunction
 
     function automatic void expect_equal(input string what, input logic [31:0] got, input logic [31:0] expected);
@@ -769,6 +775,9 @@ module tikopia_suu_tb;
     always @(posedge hclk)
         if (u_ahb.busy)
             last_activity = $realtime;
+
+    always @(posedge hclk)
+        hclk_edge_time = $realtime;
 
     // hrdata is 0 outside the data phase of a read
     logic read_data_phase = 1'b0;
@@ -1887,10 +1896,82 @@ module tikopia_suu_tb;
             fail($sformatf("no frame completed after a commit and core reset at offset %0.2f ns", offset_ns));
     endtask
 
+    // ahb_registers can take the request at the hclk edge just before rst_n
+    // falls and raise its acknowledge two hclk edges later. With an hclk
+    // period above 29.8 ns and a minimum rst_n that rises just before a clk
+    // edge, that acknowledge can rise between the core's samples at the
+    // third and fourth clk edges after the release. The core would then
+    // raise its first request on the low sample and capture the snapshot
+    // loaded before the reset on the high one, if the request's low time did
+    // not hold it back. rise_edge counts clk edges from the first that
+    // samples the offer to the first after rst_n rises, and each frame covers
+    // a request that rises on one of the edges rise_edge - 10 to rise_edge - 7.
+    task automatic frame_with_late_acknowledge(input int rise_edge, input int decoy_range);
+        real     window_ns;
+        realtime sample_time;
+        realtime rise_edge_time;
+        realtime edge_time;
+        realtime fall_time;
+        realtime rise_time;
+        int      completed_before;
+
+        window_ns = 2.0 * hclk_period_ns - 4.0 * clk_period_ns - RST_N_MIN_NS - RESET_AFTER_EDGE_NS;
+        if (window_ns < 1.0) begin
+            fail($sformatf("fetch_resets: an hclk period of %0.1f ns leaves no time for a late acknowledge", hclk_period_ns));
+            return;
+        end
+
+        commit_settings(frame_width[0], frame_height[0], decoy_range, frame_focal[0]);
+        stage_settings(frame_width[0], frame_height[0], frame_range[0], frame_focal[0]);
+        wait_asleep();
+
+        // Offer edge, with rst_n rising in the middle of the window
+        do begin
+            @(posedge clk);
+            sample_time    = $realtime + 2.0 * clk_period_ns;
+            rise_edge_time = sample_time + real'(rise_edge) * clk_period_ns;
+            edge_time      = hclk_edge_time;
+            while (rise_edge_time - (edge_time + RESET_AFTER_EDGE_NS + RST_N_MIN_NS) > 0.5 * window_ns + 0.4)
+                edge_time = edge_time + hclk_period_ns;
+        end while (rise_edge_time - (edge_time + RESET_AFTER_EDGE_NS + RST_N_MIN_NS) < 0.5 * window_ns - 0.4);
+        #(DRIVE_DELAY_NS);
+
+        completed_before = frames_completed;
+        fork
+            feed_case();
+            begin
+                #(edge_time + RESET_AFTER_EDGE_NS - $realtime);
+                fall_time = $realtime;
+                if (!close_to(u_left.offer_time, sample_time - clk_period_ns + DRIVE_DELAY_NS) ||
+                    !close_to(u_right.offer_time, sample_time - clk_period_ns + DRIVE_DELAY_NS) ||
+                    !close_to(hclk_edge_time, edge_time))
+                    fail($sformatf("fetch_resets: offers at %0.3f and %0.3f ns and hclk edge at %0.3f ns, planned at %0.3f and %0.3f ns",
+                                   u_left.offer_time, u_right.offer_time, hclk_edge_time,
+                                   sample_time - clk_period_ns + DRIVE_DELAY_NS, edge_time));
+                $display("fetch_resets: rst_n falls at %0.2f ns, %0.2f ns after an hclk edge, and rises %0.2f ns before clk edge %0d of the offer",
+                         fall_time, RESET_AFTER_EDGE_NS, rise_edge_time - fall_time - RST_N_MIN_NS, rise_edge);
+                pulse_core_reset(RST_N_MIN_NS);
+                rise_time = $realtime;
+                @(posedge clk);
+                if (!close_to($realtime, rise_edge_time))
+                    fail($sformatf("fetch_resets: first clk edge after rst_n rose at %0.3f ns, planned at %0.3f ns", $realtime,
+                                   rise_edge_time));
+                #(rise_time + hclk_period_ns / 2.0 - $realtime);
+                ahb_write(ADDR_COMMIT, 32'h1);
+                active_range = 32'(frame_range[0]);
+            end
+        join
+        wait_outputs();
+
+        if (frames_completed - completed_before != 1)
+            fail($sformatf("fetch_resets: %0d frames completed after rst_n fell at %0.2f ns", frames_completed - completed_before,
+                           fall_time));
+    endtask
+
     // With hclk near the slowest period that the crossing allows (31.2 ns),
-    // the acknowledge of a handshake that rst_n cut short can still rise or
-    // stay high when the core asks again, which the request's low time
-    // after a reset has to cover
+    // the acknowledge of a handshake that rst_n cut short can still rise
+    // when the core asks again, which the request's low time after a reset
+    // has to cover
     task automatic test_fetch_resets();
         real window_ns;
         real step_ns;
@@ -1913,6 +1994,10 @@ module tikopia_suu_tb;
             #(real'(random_range(0, 4000)) / 100.0);
             frame_with_fetch_reset(real'(k) * step_ns, decoy_range);
         end
+
+        // Late acknowledge, for requests in the first twelve cycles after the offer
+        for (int rise_edge = 10; rise_edge <= 18; rise_edge += 4)
+            frame_with_late_acknowledge(rise_edge, decoy_range);
         expect_quiet(5000.0);
     endtask
 
