@@ -175,10 +175,14 @@ passing line (build/logs/signoff_summary.txt).
 - The bench's twelve runs took 37.3 s of CPU in the release run, under the 40
   s that the command allows, but 43.6 s inside a combined bench and mutant run
   on a loaded machine.
-- fetch_resets, written for a stale acknowledge after rst_n, still passes with
-  the settings request's 16-cycle low time removed (seeds 0 to 8). core_reset
-  catches that mutant through the start timing instead. Why fetch_resets does
-  not was not found.
+- The settings request's 16-cycle low time changes what the ports see only
+  where the hclk period exceeds 29.8 ns: ahb_registers can then raise an
+  acknowledge for a request that rst_n has cleared, between the core's third
+  and fourth samples after the release. fetch_resets places rst_n against
+  both clocks to reach that case at an hclk period of 31 ns, and fails with
+  the low time removed. Its three frames rest on the core's fetch at the
+  fourth edge after the release; if that latency moves they still pass but may
+  no longer reach the case.
 - Verilator drops the clock's activity from its trace unless its gate and DFG
   passes are off, so the power bench builds without them (about 15 minutes).
 
