@@ -35,11 +35,20 @@ proc shift_hold {} {
   return $slack
 }
 
+# sta::max_fanout_violation_count stops OpenROAD with signal 11 here, so the
+# violations are counted from the report
+proc fanout_violations {} {
+  sta::redirect_string_begin
+  report_check_types -max_fanout -violators
+  set report [sta::redirect_string_end]
+  return [regexp -all -line {\(VIOLATED\)\s*$} $report]
+}
+
 proc report_state {label} {
   utl::info FLW 30 [format "ECO %s: setup %.3f ns, hold %.3f ns, shift hold %.3f ns, %d slew, %d capacitance and %d fanout violations, %d clock nets with slow pins." \
     $label [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
     [sta::time_sta_ui [shift_hold]] \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [fanout_violations] \
     [dict size [clock_groups::slow_clock_pins $::env(CLOCK_PIN_SLEW_NS)]]]
 }
 
@@ -57,7 +66,7 @@ proc eco_clean {} {
   return [expr {[sta::worst_slack_cmd max] >= [sta::time_ui_sta $::env(ECO_SETUP_TARGET_NS)]
                 && [sta::worst_slack_cmd min] >= 0 && [shift_hold] >= 0
                 && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0
-                && [sta::max_fanout_violation_count] == 0
+                && [fanout_violations] == 0
                 && [dict size [clock_groups::slow_clock_pins $::env(CLOCK_PIN_SLEW_NS)]] == 0}]
 }
 
