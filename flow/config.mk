@@ -152,6 +152,8 @@ export PORT_BUFFER_REACH_UM  = 100
 export OUTPUT_PORT_BUFFER    = sg13g2_buf_8
 # Antenna check, repair and route after each ECO round's route, at most
 export ECO_ANTENNA_PASSES    = 3
+# Antenna diode, which the timing tools count as a load
+export ECO_DIODE_CELL        = sg13g2_antennanp
 export ECO_FILL_CELLS        = $(FILL_CELLS)
 
 # ---------------------------------------------------------------------------

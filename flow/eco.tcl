@@ -199,6 +199,12 @@ proc eco_round {round margin} {
   report_state "round $round after repair, parasitics partly estimated"
   report_checks -path_delay max -group_path_count 5 -format end
 
+  route_changes "round $round" $before
+}
+
+# Unroutes every net whose pins changed since the signatures in before, routes
+# them, repeats the antenna check and repair, and fills
+proc route_changes {label before} {
   set after [net_signatures]
   set touched 0
   dict for {name pins} $after {
@@ -210,7 +216,7 @@ proc eco_round {round margin} {
       incr touched
     }
   }
-  utl::info FLW 31 "ECO round $round: $touched nets to route again."
+  utl::info FLW 31 "ECO $label: $touched nets to route again."
 
   global_route -end_incremental
   set arguments [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 -or_seed $::env(OR_SEED)]
@@ -220,7 +226,7 @@ proc eco_round {round margin} {
   # check is repeated after it, as the stock flow's detailed-routing step does
   for {set pass 1} {$pass <= $::env(ECO_ANTENNA_PASSES)} {incr pass} {
     set violations [check_antennas]
-    utl::info FLW 37 "ECO round $round: antenna pass $pass, $violations nets over the antenna rule."
+    utl::info FLW 37 "ECO $label: antenna pass $pass, $violations nets over the antenna rule."
     if {!$violations} {
       break
     }
@@ -231,6 +237,107 @@ proc eco_round {round margin} {
   filler_placement $::env(ECO_FILL_CELLS)
   global_connect
   check_placement
+}
+
+# ---------------------------------------------------------------------------
+# Diodes over the fanout limit
+# ---------------------------------------------------------------------------
+
+# The timing tools count an antenna diode as a load. On run clean6 the
+# antenna pass of the second round put eight diodes on a 700 um net to two
+# gates, which then had a fanout of 11, and the third round's repair_design
+# stopped on it (RSZ-0074). Each such net loses its diodes and gets an
+# sg13g2_buf_4 halfway from its driver to its loads, which drives the loads
+# nearer to it than to the driver. Each half then carries about half the
+# metal, and the antenna pass that follows the route adds what each half
+# still needs.
+proc diode_fanout_nets {} {
+  sta::redirect_string_begin
+  report_check_types -max_fanout -violators
+  set report [sta::redirect_string_end]
+  set nets [dict create]
+  foreach line [split $report "\n"] {
+    if {![regexp {\(VIOLATED\)\s*$} $line]} {
+      continue
+    }
+    if {![regexp {^\s*(\S+)\s+\d+\s+\d+\s+-?\d+\s+\(VIOLATED\)\s*$} $line -> name]} {
+      error "eco: fanout report line not read: $line"
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $name]
+    }
+    if {$pin eq ""} {
+      error "eco: pin $name of the fanout report not found"
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq $::env(ECO_DIODE_CELL)} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+proc split_diode_net {net} {
+  set source [clock_groups::driver $net]
+  if {$source eq "" || [sta::is_clock [clock_groups::sta_pin $source]]} {
+    error "eco: [$net getName] is over the fanout limit by its diodes and has no data driver"
+  }
+  lassign [$source getAvgXY] found sx sy
+  set diodes {}
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[[[$iterm getInst] getMaster] getName] eq $::env(ECO_DIODE_CELL)} {
+      lappend diodes [$iterm getInst]
+    } else {
+      lappend loads $iterm
+    }
+  }
+  set x 0
+  set y 0
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found lx ly
+    incr x $lx
+    incr y $ly
+  }
+  set bx [expr {int($sx + 0.5 * ($x / [llength $loads] - $sx))}]
+  set by [expr {int($sy + 0.5 * ($y / [llength $loads] - $sy))}]
+  set far {}
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found lx ly
+    if {abs($lx - $bx) + abs($ly - $by) < abs($lx - $sx) + abs($ly - $sy)} {
+      lappend far [clock_groups::sta_pin $iterm]
+    }
+  }
+  foreach diode $diodes {
+    odb::dbInst_destroy $diode
+  }
+  incr ::eco_wire_count
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $far \
+    -location [list [ord::dbu_to_microns $bx] [ord::dbu_to_microns $by]] \
+    -buffer_name "eco_wire_$::eco_wire_count" -net_name "eco_wire_net_$::eco_wire_count"
+  utl::info FLW 39 "ECO: [$net getName] lost [llength $diodes] diodes and drives [llength $far] of [llength $loads] loads through a buffer."
+}
+
+proc split_diode_nets {} {
+  set nets [diode_fanout_nets]
+  if {![llength $nets]} {
+    return
+  }
+  set before [net_signatures]
+  remove_fillers
+  source $::env(FLOW_DIR)/fastroute.tcl
+  global_route -start_incremental
+  foreach net $nets {
+    split_diode_net $net
+  }
+  detailed_placement
+  route_changes "diode split" $before
 }
 
 # ---------------------------------------------------------------------------
@@ -266,6 +373,8 @@ foreach margin $::env(ECO_SETUP_MARGINS_NS) {
     break
   }
 }
+
+split_diode_nets
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 extract_corners $::env(RESULTS_DIR)/6_1_fill.odb
