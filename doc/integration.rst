@@ -17,8 +17,9 @@ depth stream from its east edge, and has its AHB-Lite port, clocks, resets and
 scan ports on its south edge. Its function, registers and handshakes are given
 in the design specification and the interface specification.
 
-Every measured figure in these notes is of run clean5 (record 15, RTL commit
-7fbb9dd), the layout of release 1.0, unless another run is named. The supply
+Every measured figure in these notes is of run clean6 (record 16, RTL commit
+7fbb9dd, flow commit fdeebae), the layout of the committed hand-off views,
+unless another run is named. The supply
 straps and the layers over the block were read from run clean_a777694, whose
 grid script and outline are the same. The release run's verdict is given in
 section 10.
@@ -64,13 +65,13 @@ The streams enter at the mouth of the census channel and the depth stream
 leaves at the mouth of the phase channel, at the same height, so the warp
 engine abuts the west edge and the depth wires cross to the packer from the
 east edge. The picture below shows the pins by edge with the placed cells of
-run clean5, coloured by unit, drawn from its final database by
+run clean6, coloured by unit, drawn from its final database by
 flow/unit_image.py (``make cell-pictures``).
 
 .. figure:: units.png
    :width: 900
 
-   Placed cells of run clean5 by unit, the seven SRAMs and the pins
+   Placed cells of run clean6 by unit, the seven SRAMs and the pins
 
 3. Supplies and layers
 ======================
@@ -155,7 +156,7 @@ block's constraints. In shift mode both run at 25 MHz (40 ns).
 -------------------
 
 The chip's clock tree must balance its own registers at each interface against
-the block's insertion delay. The figures below are of clean5. The mean register
+the block's insertion delay. The figures below are of clean6. The mean register
 arrival comes from the sign-off command,
 which measures the port budgets from it. The Liberty figures are the
 min_clock_tree_path and max_clock_tree_path arcs of the timing views, rising
@@ -166,23 +167,23 @@ Figure (ns)                   clk                     hclk
 ----------------------------- ----------------------- -----------------------
                               slow    typ     fast    slow    typ     fast
 ============================= ======= ======= ======= ======= ======= =======
-Mean register arrival         2.647   1.717   1.183   1.146   0.722   0.482
-Liberty, min clock tree path  1.981   1.295   0.905   1.056   0.669   0.450
-Liberty, max clock tree path  2.981   1.861   1.271   1.139   0.719   0.483
-Port skew                     0.368   0.146   0.053   0.050   0.032   0.021
+Mean register arrival         2.637   1.709   1.177   1.144   0.721   0.482
+Liberty, min clock tree path  1.975   1.290   0.901   1.052   0.667   0.449
+Liberty, max clock tree path  3.022   1.885   1.260   1.135   0.717   0.482
+Port skew                     0.422   0.181   0.075   0.048   0.031   0.021
 ============================= ======= ======= ======= ======= ======= =======
 
 Port skew is the largest distance of a port register's arrival from the mean
 (0.5 ns allowed on clk, 0.6 ns on hclk). The clk figure is set by awake,
 the wake-branch flop that gates the TREADY outputs. With the flow's extraction
-at the slow corner, the core branch's 9,768 registers arrive from 2.481 to
-2.964 ns, the wake branch's 21 from 3.018 to 3.142 ns and the 239 hclk
-registers from 1.153 to 1.239 ns, and the SRAM clocks come 0.35 to 0.55 ns
-ahead of their I/O flops. clk first reaches u_core_gate at the root (0.149 ns
+at the slow corner, the core branch's 9,768 registers arrive from 2.478 to
+2.948 ns, the wake branch's 21 from 3.065 to 3.184 ns and the 239 hclk
+registers from 1.150 to 1.236 ns, and the SRAM clocks come 0.36 to 0.55 ns
+ahead of their I/O flops. clk first reaches u_core_gate at the root (0.148 ns
 at its CLK pin, 0.362 ns at GCLK), which stops the core branch while the core
 is idle.
 
-The tree of clean5 is shown below, with each clock net drawn as lines
+The tree of clean6 is shown below, with each clock net drawn as lines
 from its driver to the clock cells and SRAM clock pins that it feeds. Both
 trunks start at the clock pins on the south edge. The picture is drawn from
 the final database by flow/unit_image.py (``make cell-pictures``).
@@ -190,7 +191,7 @@ the final database by flow/unit_image.py (``make cell-pictures``).
 .. figure:: clock_tree.png
    :width: 900
 
-   Clock tree of run clean5
+   Clock tree of run clean6
 
 5. Port budgets
 ===============
@@ -292,7 +293,7 @@ while shifting, since scan_mode routes it straight to every core flop.
 ----------
 
 The chains are stitched by position without clock mixing, and each starts and
-ends near the south edge. Their lengths in clean5 are listed below.
+ends near the south edge. Their lengths in clean6 are listed below.
 
 ========= ====== =============== =====================================
 Chains    Clock  Flops each      Scan ports
@@ -310,7 +311,7 @@ from awake to the gate's enable.
 8. Power
 ========
 
-The power figures of clean5 are listed below, at the typical corner with the
+The power figures of clean6 are listed below, at the typical corner with the
 extracted parasitics. The workload streams three 128 x 32 frames back to back.
 Idle means the core clock running with no frame in progress and quiet ports,
 and the core gate is then closed. The load window runs from 643 to 997,632 ns
@@ -322,19 +323,19 @@ Figure                               Value          Source
 Workload, block total                23.09 mW       Sign-off command
 Workload, SRAMs                      5.43 mW        Sign-off command
 Load window, standard cells          17.61 mW       scripts/power_ratio.sh
-Idle window, standard cells          0.506 mW       scripts/power_ratio.sh
-Idle to load, standard cells         2.87%          scripts/power_ratio.sh
+Idle window, standard cells          0.509 mW       scripts/power_ratio.sh
+Idle to load, standard cells         2.89%          scripts/power_ratio.sh
 SRAMs, idle and load windows         0.008, 5.42 mW scripts/power_ratio.sh
 Flops behind clock gates             99.5%          scripts/clock_report.tcl
                                      (9,976 of
                                      10,028)
-Static IR drop, VDD                  0.080%         Sign-off command
-                                     (0.955 mV)
-Static IR drop, VSS                  0.069%         Sign-off command
-                                     (0.828 mV)
+Static IR drop, VDD                  0.078%         Sign-off command
+                                     (0.930 mV)
+Static IR drop, VSS                  0.067%         Sign-off command
+                                     (0.798 mV)
 ==================================== ============== =========================
 
-In idle the wake branch draws 0.205 mW, the flops 0.193 mW and the clock
+In idle the wake branch draws 0.208 mW, the flops 0.193 mW and the clock
 buffers up to the core gate and of hclk 0.074 mW. The split of each window by
 kind of instance is given in the specification, section 8.3. The IR drop is
 the block's own, with ideal supplies on all 33 straps of each net. The chip
@@ -405,7 +406,7 @@ make cell-pictures                                  doc/units.png, doc/clock_tre
 The read check loads the kit's technology LEF, the block LEF and one Liberty
 view in a fresh OpenROAD session for each corner. It fails on any warning or
 error, a missing file, a crash or a time-out of 300 s. On the views of
-clean5 all three sessions read without a warning. A Liberty view cut
+clean6 all three sessions read without a warning. A Liberty view cut
 short at 60,000 bytes failed with a syntax error, and a LEF with an unknown
 layer failed on its warning.
 
@@ -428,9 +429,10 @@ The following items are open:
   The block's own wires passed its antenna check.
 * The timing views hold no power data. Chip power analysis takes section 8 or
   the netlist with its parasitics.
-* The routed repair of clean5 started 1.311 ns below the global-route slack
-  and needed three rounds. The cause and a fix are in record 14; the fix came
-  after release 1.0 and has not been through a clean run.
+* Setup slack at the slow corner is +0.144 ns on clean6, against +0.249 ns
+  on clean5 (release 1.0), and the clk port skew 0.422 ns against the 0.5 ns
+  allowed. The clk port registers that set it are the wake branch's.
 
-Release 1.0 is commit 5599b8d with the layout of clean5. Its release run
-(``signoff run --release``) ended SIGNOFF PASS with 31 checks passed, as record 15 gives.
+Release 1.1 is commit 54575ac with the layout of clean6. Its release run
+(``signoff run --release``) ended SIGNOFF PASS with 31 checks passed, as record
+16 gives. Release 1.0 is commit 5599b8d with the layout of clean5 (record 15).

@@ -774,12 +774,12 @@ cells behind the gates and no dummy loads, and run cts10 also takes the
 free-running flops out of the tree builder's nets (record 09). The trunk
 buffers include the SRAM taps and port buffers.
 
-On the routed tree of run clean5 (record 15, the layout of release 1.0, flow
-extraction, slow corner), the core branch's registers have a mean insertion
-delay of 2.72 ns (2.48 to 2.96 ns), the wake branch's 3.07 ns (3.02 to 3.14
-ns), hclk's 1.19 ns (1.15 to 1.24 ns), and the seven SRAM clocks come 0.35 to
-0.55 ns ahead of their I/O flops. The sign-off port skew is 0.368 ns on clk,
-at awake, against 0.5 (0.374 ns on run clean4 of record 13). On
+On the routed tree of run clean6 (record 16, flow extraction, slow corner),
+the core branch's registers have a mean insertion delay of 2.71 ns (2.48 to
+2.95 ns), the wake branch's 3.11 ns (3.07 to 3.18 ns), hclk's 1.18 ns (1.15
+to 1.24 ns), and the seven SRAM clocks come 0.36 to 0.55 ns ahead of their I/O
+flops. The sign-off port skew is 0.422 ns on clk, at awake, against 0.5
+(0.368 ns on run clean5 of record 15, the layout of release 1.0). On
 run clean_a777694 before the core gate (record 10), the clk registers had a
 mean insertion delay of 2.88 ns (2.65 to 3.23 ns), hclk's 1.25 ns (1.22 to
 1.28 ns), and the seven SRAM clocks came 0.31 to 0.70 ns ahead of their I/O
@@ -870,7 +870,7 @@ The targets are idle standard-cell power at most 15% of the workload's, and at
 least 90% of flops behind clock gates. scripts/clock_report.tcl counts a flop
 as gated when a group gate or the core gate lies on its clock path, and finds
 9,976 of 10,028 flops gated (99.5%) on the final netlists of runs clean4
-(record 13) and clean5 (record 15). Before the core gate it found 9,745 of
+(record 13), clean5 (record 15) and clean6 (record 16). Before the core gate it found 9,745 of
 10,018 (97.3%, record 10).
 
 scripts/power_ratio.sh simulates the workload run (test=workload, three
@@ -880,31 +880,31 @@ it with the extracted parasitics at the typical corner (typ_1p20V_25C). The
 load window runs from 643 to 997,632 ns, over the frames, and the idle window
 from 1,000,752 to 1,020,752 ns, after the core has gone to sleep (the bench's
 wake monitor asserts that the core gate stays closed through it). Each
-window's power is split by kind of instance below, for run clean5 (record 15,
-the layout of release 1.0) and for run clean_a777694 before the core gate.
-Run clean4 of record 13 gave the same figures within 0.005 mW.
+window's power is split by kind of instance below, for run clean6 (record 16)
+and for run clean_a777694 before the core gate. Runs clean4 and clean5
+(records 13 and 15) gave the same figures within 0.01 mW.
 
 =============================== ============== ============== ==============
-Kind of instance (mW)           clean5 load    clean5 idle    clean_a777694
+Kind of instance (mW)           clean6 load    clean6 idle    clean_a777694
                                                               idle
 =============================== ============== ============== ==============
-Clock buffers                   7.374          0.074          2.69
-Balancing delay cells           0.572          0.015          0.54
+Clock buffers                   7.360          0.074          2.69
+Balancing delay cells           0.573          0.015          0.54
 Core gate                       0.007          0.002          n/a
 Group gates                     0.476          0.003          0.42
-Wake branch                     0.205          0.205          n/a
-Flops                           6.493          0.193          1.32
-Other logic                     2.482          0.014          0.02
-Standard cells, total           17.608         0.506          4.99
-Idle to load                                   2.87%          30.8%
+Wake branch                     0.208          0.208          n/a
+Flops                           6.491          0.193          1.32
+Other logic                     2.500          0.014          0.02
+Standard cells, total           17.614         0.509          4.99
+Idle to load                                   2.89%          30.8%
 SRAMs                           5.422          0.008          0.30
 =============================== ============== ============== ==============
 
-The idle ratio is 2.87% (0.506 of 17.61 mW), against 15%. The wake branch
+The idle ratio is 2.89% (0.509 of 17.61 mW), against 15%. The wake branch
 (its 21 flops with their clock buffers and delay cells, and the feed from the
 root) is the largest part of what remains, followed by the leakage and clock
 pins of the flops and the hclk domain. In the load window the core trunk keeps
-the tree builder's sg13g2_buf_16 (section 7.5), so clock buffers draw 7.37 mW
+the tree builder's sg13g2_buf_16 (section 7.5), so clock buffers draw 7.36 mW
 against the smaller trunk of run clean_a777694, and the sign-off command's
 workload power rose from 21.67 to 23.08 mW. Earlier trees without the core
 gate measured 46.6%, 34.7%, 30.7% and 30.8% (records 07, 09 and 10): their

@@ -39,6 +39,8 @@ Rec Commit     Stage          LANES  WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC 
 15  7fbb9dd    synthesis      8      n/a       n/a       n/a       n/a      n/a   n/a
 15  7fbb9dd    global route   8      +0.205    0.000     -0.012    0        n/a   n/a
 15  7fbb9dd    GDS, sign-off  8      +0.249    0.000     +0.050    0        0     2.130
+16  fdeebae    global route   8      +0.242    0.000     +0.051    0        n/a   n/a
+16  fdeebae    GDS, sign-off  8      +0.144    0.000     +0.047    0        0     2.128
 === ========== ============== ====== ========= ========= ========= ======== ===== =========
 
 Placement figures use estimated parasitics and ideal clocks; hold at
@@ -67,3 +69,6 @@ Record 15's rows are the rtl trials on synthesized netlists (no timing), and
 run clean5 at the end of the global-route stage (func, global-route
 parasitics) and with the release run's slack, DRC as the kit's main rules and
 area as the sign-off command's cell area with the SRAMs.
+Record 16's rows are run clean6, whose flow up to detailed routing is that of
+commit cc3170a and whose routed repair is that of fdeebae, in the same form as
+record 15's.

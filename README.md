@@ -9,10 +9,10 @@ flat block in IHP SG13G2 with seven 512x64 SRAMs, built for 117.5 MHz at the
 slow corner, with LANES = 8 Hamming lanes. A core clock gate stops the core
 while no frame is in progress.
 
-![Placed cells by unit, SRAMs and pins of run clean5](doc/units.png)
+![Placed cells by unit, SRAMs and pins of run clean6](doc/units.png)
 
-The picture shows the placed cells of run clean5 (runs/15, commit 7fbb9dd) by
-unit, the seven SRAMs and the pins by edge, drawn from its final database by
+The picture shows the placed cells of run clean6 (runs/16, RTL commit 7fbb9dd)
+by unit, the seven SRAMs and the pins by edge, drawn from its final database by
 `flow/unit_image.py` (`make cell-pictures`). `doc/clock_tree.png` shows the
 same run's clock tree, and `doc/layout.png` the routed layout of run
 clean_a777694.
@@ -25,53 +25,59 @@ That commit took the right census unit's strobe out of core_busy (a term equal
 to the left one's) after the core clock gate of specification 8.4, so that the
 final netlist could be proved equal to the RTL (runs/15).
 
-**Release 1.0 is commit 5599b8d**, with the layout of run clean5: a clean clone
-of commit 7fbb9dd through `make gds`, brought to 45c413f (bench, mutant proofs
-and documents, no flow input) for `make signoff`. The release run
-(`signoff run signoff/tikopia_suu.toml --release`, run release_clean5 in a
-clean checkout of 5599b8d on clean5's results) gave **SIGNOFF PASS** with the release bars: 31 checks passed, and frozen,
-levels and faults had nothing to judge. See the
-release section below. `make signoff` in the clone itself passed every own
-check, and its run of the command passed 28 checks and failed two for reasons
-of that checkout: rebuilt, since the clone still held clean4's committed views,
-and record, since setup slack had moved from +0.072 to +0.249 ns. The views and
-runs/signoff.csv of clean5 were committed before the release run (runs/15).
+**Release 1.1 is commit 54575ac**, with the layout of run clean6: a clean
+clone of commit cc3170a through detailed routing, whose routed repair ran with
+the flow of commits 81d5456 (three rounds) and fdeebae (the split of nets that
+antenna diodes had put over the fanout limit), as runs/16 describes. The
+release run (`signoff run signoff/tikopia_suu.toml --release`, run
+release_clean6 in a clean checkout of 54575ac on clean6's results) gave
+**SIGNOFF PASS** with the release bars: 31 checks passed, and frozen, levels
+and faults had nothing to judge. See the release section
+below. `make signoff` in the clone passed every own check, and its run of the
+command passed 29 checks and failed rebuilt only, since the clone still held
+clean5's committed views. The views and runs/signoff.csv of clean6 were
+committed before the release run.
 
-Commits after the release add the documents of this section and change the
-global-route wire values (runs/14, merged as 5db897b). No clean run has used
-that change yet, so `make` at the head of main builds a layout that differs
-from release 1.0 after the tree stage.
+Release 1.0 (commit 5599b8d, run clean5, runs/15) also passed its release
+run, with setup slack +0.249 ns. Run clean6 ends at +0.144 ns, as its routed
+repair now starts near the global-route figure (+0.037 ns, against -1.311 ns
+on clean5) and stops once 0.10 ns is left, where clean5's three rounds of
+upsizing from -1.311 ns had overshot.
+
+`make` at the head of main runs the flow of clean6 in one go. The run itself
+took its routed repair in two sessions (runs/16), and a rerun from scratch
+has not been made.
 
 The kit's extra DRC rules are left out because the command leaves them out at a
 release of a block of over 10,000 cells.
 
-The targets are listed against the results of run clean5 below, from the
+The targets are listed against the results of run clean6 below, from the
 release run unless another source is named.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, 8.51 ns, func and shift | >= 0 | +0.249 ns (func, slow); typical +1.834, fast +2.673 | release_clean5 |
-| Hold, slow, typical and fast | >= 0 | +0.050 ns (func and shift, fast) | release_clean5 |
-| Recovery, removal | >= 0 | +5.107 ns, +0.276 ns | release_clean5 |
-| Slew, capacitance, fanout | Liberty and kit limits | met (worst 298.4 of 300 fF) | release_clean5 |
-| Clock-pin slew, typical | <= 150 ps | 92.7 ps | release_clean5 |
-| Port skew, clk and hclk, slow | <= 0.5 ns, 0.6 ns | 0.368 ns (awake), 0.050 ns | release_clean5 |
-| Antenna ratio | <= 200 | no net over | release_clean5 |
-| DRC (main rules), LVS | clean | both pass; extra rules left out at this size | release_clean5 |
-| Netlist against RTL (rtl, equiv) | proved | both pass; 9 of 32,809 rtl compare points rest on 20,000 random cycles | release_clean5 |
-| Throughput, workload run | >= 9.2 Mpixel/s | 12.966 Mpixel/s | release_clean5 |
-| Size | about 31,000 cells | 30,522 cells (sign-off count), 10,028 flops | release_clean5 |
-| Outline | frozen, die 4,187,000 to 4,189,000 um2 | 4,187,860 um2 (goal passes) | release_clean5 |
-| Bench, coverage | all pass, 90% | every bench item (37.3 s of CPU); lines 99.8%, branches 98.7% | release_clean5 |
-| Mutants | 85% of all, 70% of control | 29 of 30, 18 of 20 | release_clean5 |
-| Gate-level bench | every run | 24 of 24 on the synthesized and final netlists | release_clean5 |
-| Static IR drop | 3% per rail | 0.080% (0.955 mV) | release_clean5 |
-| Workload power (typical) | recorded | 23.09 mW, of it clock 8.63 mW and SRAMs 5.43 mW | release_clean5 |
-| Scan chains | 8, clk chains within 5% | 10,028 flops in 8 chains, clk chains 1,398 to 1,399; shift and capture through the core gate pass, and fail on the broken netlists | clean5, make scan-shift |
-| SRAM clocks ahead of I/O flops | about 0.5 ns | 0.35 to 0.55 ns | clean5, make clock-report |
-| Flops behind clock gates | >= 90% | 99.5% (9,976 of 10,028) | clean5, make clock-report |
-| Idle to load standard-cell power | <= 15% | 2.87% (0.506 of 17.61 mW, typical) | clean5, make power-ratio |
-| Clock latency, slow | recorded | clk mean register arrival 2.647 ns, hclk 1.146 ns | release_clean5 |
+| Setup, 8.51 ns, func and shift | >= 0 | +0.144 ns (func, slow); typical +1.872, fast +2.657 | release_clean6 |
+| Hold, slow, typical and fast | >= 0 | +0.047 ns (func and shift, fast) | release_clean6 |
+| Recovery, removal | >= 0 | +5.061 ns, +0.278 ns | release_clean6 |
+| Slew, capacitance, fanout | Liberty and kit limits | met (worst capacitance 51.5 of 64 fF at an SRAM output, fanout 8 of 8) | release_clean6 |
+| Clock-pin slew, typical | <= 150 ps | 103.0 ps | release_clean6 |
+| Port skew, clk and hclk, slow | <= 0.5 ns, 0.6 ns | 0.422 ns (awake), 0.048 ns | release_clean6 |
+| Antenna ratio | <= 200 | no net over | release_clean6 |
+| DRC (main rules), LVS | clean | both pass; extra rules left out at this size | release_clean6 |
+| Netlist against RTL (rtl, equiv) | proved | both pass; 9 of 32,809 rtl compare points rest on 20,000 random cycles | release_clean6 |
+| Throughput, workload run | >= 9.2 Mpixel/s | 12.966 Mpixel/s | release_clean6 |
+| Size | about 31,000 cells | 30,522 cells (sign-off count), 10,028 flops | release_clean6 |
+| Outline | frozen, die 4,187,000 to 4,189,000 um2 | 4,187,860 um2 (goal passes) | release_clean6 |
+| Bench, coverage | all pass, 90% | every bench item (30.7 s of CPU); lines 99.8%, branches 98.7% | release_clean6 |
+| Mutants | 85% of all, 70% of control | 29 of 30, 18 of 20 | release_clean6 |
+| Gate-level bench | every run | 24 of 24 on the synthesized and final netlists | release_clean6 |
+| Static IR drop | 3% per rail | 0.078% (0.930 mV) | release_clean6 |
+| Workload power (typical) | recorded | 23.09 mW, of it clock 8.62 mW and SRAMs 5.43 mW | release_clean6 |
+| Scan chains | 8, clk chains within 5% | 10,028 flops in 8 chains, clk chains 1,398 to 1,399; shift and capture through the core gate pass, and fail on the broken netlists | clean6, make scan-shift |
+| SRAM clocks ahead of I/O flops | about 0.5 ns | 0.36 to 0.55 ns | clean6, make clock-report |
+| Flops behind clock gates | >= 90% | 99.5% (9,976 of 10,028) | clean6, make clock-report |
+| Idle to load standard-cell power | <= 15% | 2.89% (0.509 of 17.61 mW, typical) | clean6, make power-ratio |
+| Clock latency, slow | recorded | clk mean register arrival 2.637 ns, hclk 1.144 ns | release_clean6 |
 
 ## Test command
 
@@ -103,8 +109,8 @@ the IHP SG13G2 PDK with its SRAM views in `$PDK_ROOT`. Nothing else is fetched.
 | `rtl/` | Verilog, one module per file |
 | `tb/` | Self-checking testbench and its scripts, the scan, four-state and power benches |
 | `constraints/` | SDC for modes func and shift, the flow's functional SDC and the views' SDC |
-| `flow/`, `Makefile` | Flow settings and hook scripts: floorplan, pins, grid, scan stitching, reset trees, clock tree with the core gate, repair by mode, global-route repair, routed-database ECO |
-| `handoff/` | LEF and Liberty views of run clean5, written by `make views` and held to the rebuilt ones by the sign-off command |
+| `flow/`, `Makefile` | Flow settings and hook scripts: floorplan, pins, grid, scan stitching, reset trees, clock tree with the core gate, repair by mode, global-route repair, routed-database ECO with the split of nets over the fanout limit by their diodes |
+| `handoff/` | LEF and Liberty views of run clean6, written by `make views` and held to the rebuilt ones by the sign-off command |
 | `scripts/` | Own checks (below) |
 | `signoff/` | Sign-off configuration, the specification's limits and the pending list |
 | `runs/` | Run records |
@@ -130,11 +136,11 @@ flat level.
 | `flow/checks.tcl` (`make checks`) | Constraints, SRAMs, supplies of the placed design, both modes | passes, in CI |
 | `scripts/check_floorplan.tcl` | Frozen core, utilization, aspect, keep-outs, pin sides, macro orientation, routing layers, scan chains | passes, in CI |
 | `tb/run_bench.sh` with `tb/wake_monitor.sv` | The bench runs with probes that the sign-off bench may not hold: every stream handshake on an edge that reaches the core, no sleep with work pending, status latency within 315.7 ns, the core gate closed through the idle window | passes, in CI; each probe failed once on a broken copy of the RTL |
-| `scripts/scan_shift.sh` (`make scan-shift`) | A pattern through every chain of the final netlist in Icarus, then awake shifted to 0 and one capture pulse through the core gate; `--broken` and `--broken-gate` must fail | passes, and fails on both broken netlists (clean5) |
-| `scripts/four_state.sh` (`make four-state`) | No unknown control output, awake and TREADY included, for 200 cycles after reset, RTL and final netlist | passes (clean5) |
-| `scripts/clock_report.tcl` (`make clock-report`) | Insertion delay per branch and group, SRAM clock lead, gated-flop share | figures above (clean5) |
-| `scripts/power_ratio.sh` (`make power-ratio`) | Idle-to-load standard-cell power from the workload's windows on the final netlist, split by kind of instance | passes: 2.87% (clean5), as on clean4; 30.8% (clean_a777694) and up to 46.6% for the trees before the core clock gate |
-| `scripts/check_views.sh` (`make check-views`, run by `make views`) | Each Liberty view and the LEF read in a fresh OpenROAD session with the kit's technology LEF, failing on any warning | passes (clean5); failed on a cut Liberty and on a LEF with an unknown layer |
+| `scripts/scan_shift.sh` (`make scan-shift`) | A pattern through every chain of the final netlist in Icarus, then awake shifted to 0 and one capture pulse through the core gate; `--broken` and `--broken-gate` must fail | passes, and fails on both broken netlists (clean6) |
+| `scripts/four_state.sh` (`make four-state`) | No unknown control output, awake and TREADY included, for 200 cycles after reset, RTL and final netlist | passes (clean6) |
+| `scripts/clock_report.tcl` (`make clock-report`) | Insertion delay per branch and group, SRAM clock lead, gated-flop share | figures above (clean6) |
+| `scripts/power_ratio.sh` (`make power-ratio`) | Idle-to-load standard-cell power from the workload's windows on the final netlist, split by kind of instance | passes: 2.89% (clean6), 2.87% on clean4 and clean5; 30.8% (clean_a777694) and up to 46.6% for the trees before the core clock gate |
+| `scripts/check_views.sh` (`make check-views`, run by `make views`) | Each Liberty view and the LEF read in a fresh OpenROAD session with the kit's technology LEF, failing on any warning | passes (clean6); failed on a cut Liberty and on a LEF with an unknown layer |
 | `scripts/trunk_power.tcl` | Estimate of the clock power that runs in idle, with placement parasitics, to compare trees before routing | an estimate, not a check (runs/12) |
 | `scripts/mutant_proofs.sh` (`make mutant-proofs`) | Equivalence of the three mutants that survive the draw (block_winner.v:66, phase_delay.v:35, subpixel_divider.v:55) at the level that reaches the ports, by k-induction | three proved on the RTL of commit 104b024 (LANES 8, under the assumptions in Open items); a caught mutant is reported as differing |
 | `tb/run_lanes.sh` | Bench at LANES 8 and 32 with assertions on | passes on commit 7fbb9dd (12.966 and 36.263 Mpixel/s) |
@@ -145,14 +151,18 @@ passing line (build/logs/signoff_summary.txt).
 
 ## Open items
 
-- The routed repair started 1.311 ns short of setup on run clean5 (1.484 ns
-  on clean4), where the global-route repair had left +0.205 ns, and took three
-  rounds. Record 14 traces the step to the global-route wire values (Metal5 at
-  0.086 fF/um against 0.20 extracted, no corner scaling) and fits them to the
-  extraction. Its fix was merged after the release (commit 5db897b). On
-  run rc1 (clean4's tree, 4 threads) the routed repair then started at +0.086
-  ns and needed one round, but rc1 ended at +0.004 ns and has not been through
-  the sign-off command, and no clean run has used the fix yet.
+- Antenna diodes count as loads at sign-off. The antenna repair of the
+  routing stages and of each routed-repair round can therefore put a net of
+  eight loads over the fanout limit of 8. Run clean6 had five such nets before
+  its routed repair, and one net with eight diodes after its second round.
+  flow/eco.tcl mends them after its rounds (runs/16), but each round's
+  repair_design sizes its new fanout buffers without their wires, and a round
+  that repair_design stops on such a net (RSZ-0074) is the last. The stages
+  before routing still fill nets to eight loads, leaving no room for a diode.
+  Repair to seven loads there has not been tried.
+- The split of those nets ran on clean6 in a session of its own on the result
+  of the rounds, and `make` from scratch at the head of main has not been run
+  to see that it gives the same layout.
 - Three mutants of the draw survive: u_block_winner.pair_valid never reset
   (block_winner.v:66), the prefetch lane compare inverted (phase_delay.v:35)
   and the divider's start stuck at 0 for magnitude (subpixel_divider.v:55).
@@ -167,14 +177,15 @@ passing line (build/logs/signoff_summary.txt).
 - FRAME_ERROR is not set by the 256th early end, where the count wraps to 0,
   nor by an early end between the end of hresetn and the first status capture
   after it (interface 2.3).
-- The wake branch came out after the core branch's mean on run clean5, as the
-  routed repair's clock-slew fixes sit on it; port skew still passes (0.368 ns
-  against 0.5).
+- The wake branch came out after the core branch's mean on runs clean5 and
+  clean6, as the routed repair's clock-slew fixes sit on it. Port skew still
+  passes, with less margin on clean6 (0.422 ns against 0.5, 0.368 ns on
+  clean5).
 - The SRAM wrapper drives A_REN through an inverter and A_MEN through an AND
   with scan_mode, so two SRAM inputs are one gate from their flops.
-- The bench's twelve runs took 37.3 s of CPU in the release run, under the 40
-  s that the command allows, but 43.6 s inside a combined bench and mutant run
-  on a loaded machine.
+- The bench's twelve runs took 30.7 s of CPU in the release run of release
+  1.1 and 37.3 s in that of release 1.0, under 40 s, but 43.6 s inside a
+  combined bench and mutant run on a loaded machine.
 - The settings request's 16-cycle low time changes what the ports see only
   where the hclk period exceeds 29.8 ns: ahb_registers can then raise an
   acknowledge for a request that rst_n has cleared, between the core's third
@@ -185,6 +196,36 @@ passing line (build/logs/signoff_summary.txt).
   no longer reach the case.
 - Verilator drops the clock's activity from its trace unless its gate and DFG
   passes are off, so the power bench builds without them (about 15 minutes).
+
+## Release 1.1
+
+Release 1.1 is commit 54575ac. It holds the RTL frozen at 7fbb9dd, the flow
+that built run clean6 (its routed repair that of commit fdeebae), the bench
+with the fetch_resets frames of runs/16, the hand-off LEF and Liberty views
+of clean6 under `handoff/` (listed with their hashes in `handoff/views.txt`)
+and runs/signoff.csv written from clean6's results. Against release 1.0 its
+routed repair starts near the global-route figure and adds less area, and it
+ends with less setup slack (+0.144 against +0.249 ns) and more clk port skew
+(0.422 against 0.368 ns), both within their limits.
+
+The release run, `signoff run signoff/tikopia_suu.toml --release` in a clean
+checkout of 54575ac on clean6's results, ended:
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 977 s
+        note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  rtl          7 of 7 items passed, 1003 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS tikopia_suu: 31 passed; not applicable: frozen, levels, faults
+
+Its main figures are setup +0.144 ns and hold +0.047 ns at the worst corners,
+port skew 0.422 ns on clk, clock-pin slew 103.0 ps, IR drop 0.078%, workload
+power 23.09 mW (typical). The own checks of clean6 gave idle 2.89% of the
+workload's standard-cell power and 99.5% of flops behind gates. The open items
+are listed above. Figures
+that rest on the kit's SRAM views (SRAM power, IR drop, SRAM path slack) are
+estimates.
 
 ## Release 1.0
 
@@ -209,7 +250,7 @@ Its main figures are setup +0.249 ns and hold +0.050 ns at the worst corners,
 port skew 0.368 ns on clk, clock-pin slew 92.7 ps, IR drop 0.080%, workload
 power 23.09 mW (typical), and idle 2.87% of the workload's
 standard-cell power with 99.5% of flops behind gates. The open items are
-listed above: the routed repair's first step, whose fix came after the release,
-and the items of the design's behaviour that the documents state. Figures that
+listed in runs/15: the routed repair's first step, whose fix came after
+that release, and the items of the design's behaviour that the documents state. Figures that
 rest on the kit's SRAM views (SRAM power, IR drop, SRAM path slack) are
 estimates.
