@@ -215,11 +215,35 @@ Idle to load                     2.89%                     2.87%
 Bench CPU                        30.7 s                    37.3 s
 ================================ ========================= =========================
 
+Fill stage in one session
+-------------------------
+
+Run fill7 ran the fill stage of commit 932e2cd, whose flow files equal
+fdeebae's, in one session on 8 threads from clean6's routed database, as
+``make`` does. The three rounds gave the same lines as on clean6, to the
+picosecond, and the split took the same net. The route after the split then
+differed:
+
+::
+
+    clean6  [INFO FLW-0037] ECO diode split: antenna pass 1, 0 nets over the antenna rule.
+    fill7   [INFO FLW-0037] ECO diode split: antenna pass 1, 1 nets over the antenna rule.
+    fill7   [INFO GRT-0015] Inserted 1 diodes.
+    fill7   [INFO FLW-0037] ECO diode split: antenna pass 2, 0 nets over the antenna rule.
+    fill7   [INFO FLW-0030] ECO result: setup 0.151 ns, hold 0.049 ns, shift hold 0.049 ns, 0 slew, 0 capacitance and 0 fanout violations, 0 clock nets with slow pins.
+
+The likely cause is that the detailed router keeps state from the routes it
+has made in the session, which a fresh session that reads the database does
+not have. This was not checked further. ``make`` at the head of main therefore builds a layout
+that differs from release 1.1 in its last route. That layout was not taken
+through the sign-off command.
+
 What was not run
 ----------------
 
-``make`` from scratch at commit fdeebae or later was not run. Run clean6 took
-its routed repair in two sessions. The GDS was written a second time from the
+``make`` from scratch at commit fdeebae or later was not run; run fill7
+repeated its fill stage only. Run clean6 took its routed repair in two
+sessions. The GDS was written a second time from the
 same database, when the power bench's make call found the merge step out of
 date. strmcmp found no difference between the two layouts (the first is the
 one listed in handoff/views.txt), and the record and release runs read the

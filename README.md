@@ -44,9 +44,14 @@ repair now starts near the global-route figure (+0.037 ns, against -1.311 ns
 on clean5) and stops once 0.10 ns is left, where clean5's three rounds of
 upsizing from -1.311 ns had overshot.
 
-`make` at the head of main runs the flow of clean6 in one go. The run itself
-took its routed repair in two sessions (runs/16), and a rerun from scratch
-has not been made.
+`make` at the head of main runs the flow of clean6 with its routed repair in
+one session. Run fill7 repeated that stage so from clean6's routed database.
+Its three rounds came out as on clean6 to the picosecond, but the route after
+the diode split left one net over the antenna rule, which got a diode, and the
+stage ended at +0.151 ns of setup and +0.049 ns of hold (the repair's
+extraction), against +0.144 and +0.047 ns on clean6. `make` therefore builds a
+layout that differs from release 1.1 in its last route, and that layout has
+not been through the sign-off command.
 
 The kit's extra DRC rules are left out because the command leaves them out at a
 release of a block of over 10,000 cells.
@@ -161,8 +166,9 @@ passing line (build/logs/signoff_summary.txt).
   before routing still fill nets to eight loads, leaving no room for a diode.
   Repair to seven loads there has not been tried.
 - The split of those nets ran on clean6 in a session of its own on the result
-  of the rounds, and `make` from scratch at the head of main has not been run
-  to see that it gives the same layout.
+  of the rounds. In one session (run fill7) its route came out differently
+  and needed one more diode, so `make` at the head of main does not rebuild
+  release 1.1's layout exactly (Status above).
 - Three mutants of the draw survive: u_block_winner.pair_valid never reset
   (block_winner.v:66), the prefetch lane compare inverted (phase_delay.v:35)
   and the divider's start stuck at 0 for magnitude (subpixel_divider.v:55).
