@@ -36,6 +36,7 @@ set core      [$block getCoreArea]
 $core_gate setLocation [expr {([$pin xMin] + [$pin xMax]) / 2 + [ord::microns_to_dbu 10.0]}] [$core yMin]
 $core_gate setPlacementStatus PLACED
 detailed_placement
+set_max_fanout $::env(PLACE_MAX_FANOUT) [current_design]
 estimate_parasitics -placement
 repair_design
 detailed_placement

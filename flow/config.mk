@@ -83,9 +83,41 @@ export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# Spare cells for metal-only fixes, placed after global placement: one
+# cluster at each point of SPARE_GRID (columns, lines) that has room, the
+# status clusters at their places (x y flops, um), whose flops serve the
+# listed clock domains, then more clusters at the farthest cell until every
+# cell lies within SPARE_REACH_UM of one. A status cluster holds what the two
+# FRAME_ERROR fixes of the specification (section 6.4) need, about three
+# times over with the four of them.
+export PRE_RESIZE_TCL            = $(FLOW_DIR)/pre_resize.tcl
+export SPARE_GATES               = sg13g2_inv_2 sg13g2_inv_2 sg13g2_nand2_1 sg13g2_nand2_1 \
+                                   sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 \
+                                   sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_buf_2 sg13g2_buf_8
+export SPARE_STATUS_GATES        = sg13g2_inv_2 sg13g2_inv_2 sg13g2_inv_2 \
+                                   sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nand2_1 \
+                                   sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nand2_1 \
+                                   sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_a21oi_1 \
+                                   sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_buf_2 sg13g2_buf_8
+export SPARE_FLOP                = sg13g2_sdfrbpq_1
+export SPARE_DIODE               = sg13g2_antennanp
+export SPARE_DIODES              = 2
+export SPARE_GRID                = 8 6
+export SPARE_STATUS_CLUSTERS_UM  = 1600 300 hclk,clk,clk  1690 300 hclk,clk,clk \
+                                   1600 390 hclk,clk,clk  1690 390 hclk,clk,clk
+export SPARE_REACH_UM            = 250
+export SPARE_TIE_LOADS           = 7
+export SPARE_LINE_UM             = 30
+export SPARE_SEARCH_UM           = 10
+export SPARE_CLEARANCE_UM        = 5
+
+# Repairs before routing keep one load of room on every net for an antenna
+# diode, which counts as a load against the Liberty's fanout limit of 8
+export PLACE_MAX_FANOUT          = 7
+
 # Reset trees: loads a net, width of a leaf net (half perimeter) and the slew
 # at the loads that sizes each buffer (slow corner, placement estimate)
-export RESET_TREE_FANOUT      = 8
+export RESET_TREE_FANOUT      = 7
 export RESET_TREE_REACH_UM    = 250
 export RESET_TREE_SLEW_NS     = 0.30
 
@@ -113,6 +145,9 @@ export FREE_GROUP_SIZE        = 8
 # placement estimate)
 export FREE_GROUP_SLEW_NS     = 0.10
 export HOLD_SLACK_MARGIN      = 0.05
+# The wake branch's groups are balanced this far ahead of the core branch's
+# target, for the wire delay that extraction takes off the core branch
+export WAKE_LEAD_NS           = 0.30
 
 # ---------------------------------------------------------------------------
 # Global route
@@ -152,6 +187,9 @@ export PORT_BUFFER_REACH_UM  = 100
 export OUTPUT_PORT_BUFFER    = sg13g2_buf_8
 # Antenna check, repair and route after each ECO round's route, at most
 export ECO_ANTENNA_PASSES    = 3
+# The Liberty's fanout limit, which the routed repair works to; the stage
+# SDCs carry PLACE_MAX_FANOUT from the tree stage on
+export ECO_MAX_FANOUT        = 8
 # Antenna diode, which the timing tools count as a load
 export ECO_DIODE_CELL        = sg13g2_antennanp
 export ECO_FILL_CELLS        = $(FILL_CELLS)
@@ -174,6 +212,7 @@ $(STAGE_RESULTS)/clock_period.txt: $(addprefix $(PROJECT_DIR)/constraints/,commo
 $(STAGE_RESULTS)/3_1_place_gp_skip_io.odb: $(FLOW_DIR)/scan_stitch.tcl
 $(STAGE_RESULTS)/2_1_floorplan.odb: $(addprefix $(FLOW_DIR)/,core_size.tcl floorplan.tcl make_tracks.tcl fastroute.tcl)
 $(STAGE_RESULTS)/3_2_place_iop.odb: $(FLOW_DIR)/pins.tcl
+$(STAGE_RESULTS)/3_4_place_resized.odb: $(addprefix $(FLOW_DIR)/,pre_resize.tcl spares.tcl)
 $(STAGE_RESULTS)/3_5_place_dp.odb: $(addprefix $(FLOW_DIR)/,place_repair.tcl supplies.tcl modes.tcl port_buffers.tcl reset_tree.tcl reset_nets.tcl)
 $(STAGE_RESULTS)/4_1_cts.odb: $(addprefix $(FLOW_DIR)/,clock_groups.tcl clock_tree.tcl post_cts.tcl cts_repair.tcl modes.tcl reset_nets.tcl)
 $(STAGE_RESULTS)/5_1_grt.odb: $(addprefix $(FLOW_DIR)/,route_layers.tcl route_repair.tcl modes.tcl reset_nets.tcl)

@@ -7,8 +7,13 @@
 # before and after the repair. Every net whose pins change is unrouted and
 # routed again.
 
+# The stage has already copied its input to its result: that copy goes, so
+# that a stopped run leaves no result and make runs the stage again
+file delete $::env(RESULTS_DIR)/6_1_fill.odb
+
 set ::block [ord::get_db_block]
 set ::clock_tree_built 1
+set ::routed_repair 1
 source $::env(FLOW_DIR)/modes.tcl
 source $::env(FLOW_DIR)/reset_nets.tcl
 read_mode func
@@ -17,11 +22,15 @@ read_mode func
 # Parasitics
 # ---------------------------------------------------------------------------
 
+# The placement estimate comes first, so that a net that the repair makes or
+# changes is judged by its placement instead of by wire-load models
+# (EST-0027), while every other net keeps its extracted parasitics
 proc extract_corners {odb} {
   set prefix $::env(RESULTS_DIR)/eco_[file rootname [file tail $odb]]
   exec env ECO_EXTRACT_ODB=$odb ECO_EXTRACT_PREFIX=$prefix \
     $::env(OPENROAD_EXE) -exit -no_splash -threads $::env(NUM_CORES) $::env(FLOW_DIR)/eco_extract.tcl \
     >@ stdout 2>@ stderr
+  estimate_parasitics -placement
   foreach corner {slow fast} {
     read_spef -corner $corner ${prefix}_$corner.spef
   }

@@ -7,10 +7,13 @@
 # bound of their own again. Case analysis is the exception: shift holds rst_n,
 # which func leaves free, so the test controls are released before each read.
 # Clocks come back ideal from create_clock and are propagated again once the
-# tree is built.
+# tree is built. Before routing, every repair keeps one load of room for an
+# antenna diode (PLACE_MAX_FANOUT); the routed repair sets ::routed_repair
+# and works to the Liberty's limit.
 proc read_mode {mode} {
   unset_case_analysis [get_ports {scan_en scan_mode rst_n}]
   read_sdc $::env(FLOW_DIR)/../constraints/$mode.sdc
+  set_max_fanout [expr {[info exists ::routed_repair] ? $::env(ECO_MAX_FANOUT) : $::env(PLACE_MAX_FANOUT)}] [current_design]
   if {[info exists ::clock_tree_built]} {
     set_propagated_clock [all_clocks]
   }

@@ -3,6 +3,7 @@
 # ===========================================================================
 
 source $::env(FLOW_DIR)/modes.tcl
+set_max_fanout $::env(PLACE_MAX_FANOUT) [current_design]
 
 # ---------------------------------------------------------------------------
 # Port buffers and reset trees

@@ -331,6 +331,11 @@ detailed_placement
 # at the TREADY outputs. Each SRAM is brought to SRAM_EARLY_NS ahead of that
 # target. The delays are the cells' slow-corner
 # figures at the load of one clock pin, as measured on this tree.
+#
+# The wake groups stop WAKE_LEAD_NS short of the target. The core branch's
+# wire delays shrink once extracted, while the wake branch's delay cells do
+# not: on run clean6 the core branch's mean came out 0.36 ns under its
+# placement-estimated target of 3.070 ns, and the wake branch 0.04 ns over it.
 set delay_cells {
   sg13g2_dlygate4sd3_1 0.70
   sg13g2_dlygate4sd2_1 0.36
@@ -339,6 +344,7 @@ set delay_cells {
 }
 set tolerance 0.05
 set early     $::env(SRAM_EARLY_NS)
+set wake_lead $::env(WAKE_LEAD_NS)
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -466,7 +472,7 @@ for {set round 1} {$round <= 3} {incr round} {
   set worst 0.0
   foreach group [group_means] {
     lassign $group name kind iterm clock mean
-    set wanted [expr {[dict get $targets $clock] - ($kind eq "sram" ? $early : 0.0)}]
+    set wanted [expr {[dict get $targets $clock] - ($kind eq "sram" ? $early : 0.0) - ($kind eq "wake" ? $wake_lead : 0.0)}]
     set deficit [expr {$wanted - $mean}]
     set worst [expr {max($worst, $deficit)}]
     set pin $iterm

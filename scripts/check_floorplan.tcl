@@ -316,11 +316,14 @@ result [expr {![llength $top_metal2]}] "TopMetal2 free" \
 
 # Every flop must be a scan flop. Chains are counted from the scan inputs once
 # stitched: each scan_in[i] starts one chain through the flops' SCD pins.
+# Spare flops stand outside the chains.
 set plain 0
 set scan  {}
 foreach inst $cells {
   set name [[$inst getMaster] getName]
-  if {[regexp {^sg13g2_sdf} $name]} {
+  if {[string match "spare_*" [$inst getName]]} {
+    continue
+  } elseif {[regexp {^sg13g2_sdf} $name]} {
     lappend scan $inst
   } elseif {[regexp {^sg13g2_df} $name]} {
     incr plain

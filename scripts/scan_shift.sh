@@ -37,7 +37,7 @@ sed -e '/^\s*specify/,/^\s*endspecify/d' \
 
 cp "$netlist" "$work/netlist.v"
 if [ "$mode" = "--broken" ]; then
-    awk '/\.SCD\(/ && !done { count++; if (count == 1000) { sub(/\.SCD\([^)]*\)/, ".SCD(1'"'"'b0)"); done = 1 } } { print }' \
+    awk '/\.SCD\(/ && !/spare_/ && !done { count++; if (count == 1000) { sub(/\.SCD\([^)]*\)/, ".SCD(1'"'"'b0)"); done = 1 } } { print }' \
         "$netlist" > "$work/netlist.v"
     cmp -s "$netlist" "$work/netlist.v" && { echo "SCAN FAIL: no scan input to break"; exit 1; }
 fi
@@ -47,7 +47,8 @@ if [ "$mode" = "--broken-gate" ]; then
     cmp -s "$netlist" "$work/netlist.v" && { echo "SCAN FAIL: no core gate enable to break"; exit 1; }
 fi
 
-flops=$(grep -cE '^\s*sg13g2_sdf[a-z0-9_]+\s' "$work/netlist.v" || true)
+# Spare flops stand outside the chains
+flops=$(grep -E '^\s*sg13g2_sdf[a-z0-9_]+\s' "$work/netlist.v" | grep -cvE '^\s*\S+\s+spare_' || true)
 test "$flops" -gt 0 || { echo "SCAN FAIL: no scan flops in $netlist"; exit 1; }
 
 iverilog -g2012 -o "$work/sim" -s scan_shift_tb \
