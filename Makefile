@@ -13,7 +13,7 @@ export TMPDIR := /tmp
 
 .PHONY: synth floorplan global-place place cts route gds signoff early checks floorplan-check place-report picture \
         scan-shift four-state clock-report power-ratio views handoff check-views own-checks routed-picture \
-        cell-pictures mutant-proofs
+        cell-pictures mutant-proofs spare-report
 
 # ---------------------------------------------------------------------------
 # Stages
@@ -104,7 +104,22 @@ clock-report: gds
 power-ratio: gds
 	scripts/power_ratio.sh $(FINAL_V) $(FINAL_ODB) $(FINAL_SPEF)
 
-own-checks: scan-shift four-state clock-report power-ratio
+# Spare cells by kind, their reach and connections (flow/spares.tcl). The
+# largest distance allows for the legalization after the spares are placed
+# at SPARE_REACH_UM, and the status need is that of the two FRAME_ERROR fixes
+# of the specification, section 7.6, required three times over.
+SPARE_REPORT_ODB ?= $(FINAL_ODB)
+SPARE_KINDS       = sg13g2_inv_2 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 \
+                    sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_buf_2 sg13g2_buf_8 sg13g2_sdfrbpq_1
+SPARE_STATUS_NEED = sg13g2_nand2_1:7 sg13g2_nor2_1:2 sg13g2_a21oi_1:2 sg13g2_inv_2:3 \
+                    sg13g2_sdfrbpq_1/clk:2 sg13g2_sdfrbpq_1/hclk:1
+
+spare-report: $(if $(filter $(FINAL_ODB),$(SPARE_REPORT_ODB)),gds)
+	SPARE_ODB=$(SPARE_REPORT_ODB) SPARE_KINDS="$(SPARE_KINDS)" SPARE_REACH_UM=275 \
+	  SPARE_STATUS_REACH_UM=60 SPARE_STATUS_NEED="$(SPARE_STATUS_NEED)" \
+	  openroad -exit -no_splash -threads 2 scripts/spare_report.tcl
+
+own-checks: scan-shift four-state clock-report power-ratio spare-report
 
 # Equivalence of the surviving mutants at the level that reaches the ports
 mutant-proofs:

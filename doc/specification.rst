@@ -789,6 +789,93 @@ figures per group. The clk spread was 0.84 ns on run clean_8b6e805 (record
 with slew buffers of about 0.35 ns each; with the group buffers sized it is
 0.58 ns, and the sign-off port skew 0.232 ns against 0.5.
 
+7.6 Spare cells
+---------------
+
+The layout carries spare cells, so that a logic fix can be made in the metal
+and via layers alone, from the final database, with the base layers unchanged
+and the spares as the only cells whose connections change. They are placed in
+clusters after the first global placement (flow/spares.tcl), locked at legal
+sites before detailed placement, so that repair, legalization and fill work
+around them. Each cluster holds the cells below, one sg13g2_tielo for every
+seven tied inputs, and two sg13g2_antennanp diodes.
+
+================== ============ ============== =========================
+Cell               Grid cluster Status cluster Use in a fix
+================== ============ ============== =========================
+sg13g2_inv_2       2            3              Inverter
+sg13g2_nand2_1     2            6              NAND2, AND with inverter
+sg13g2_nor2_1      2            2              NOR2, OR with inverter
+sg13g2_a21oi_1     1            2              AND-OR-invert
+sg13g2_o21ai_1     1            1              OR-AND-invert
+sg13g2_mux2_1      1            1              Select, hold register
+sg13g2_xor2_1      1            1              Compare, parity
+sg13g2_buf_2       1            1              Buffer
+sg13g2_buf_8       1            1              Strong buffer, long net
+sg13g2_sdfrbpq_1   1 (clk)      2 clk, 1 hclk  Register with reset
+================== ============ ============== =========================
+
+The clusters are placed in three sets:
+
+1. A grid of 8 by 6 points over the core. A point inside an SRAM or its halo
+   gets no cluster, and any other point takes the nearest free spot within
+   100 um.
+2. Four status clusters at (1600, 300), (1690, 300), (1600, 390) and (1690,
+   390) um, where u_ahb_registers, u_settings_sync and the status count of
+   u_slot_control meet.
+3. Further grid clusters, each at the cell that is then farthest from any
+   cluster, until every cell lies within 250 um of one (SPARE_REACH_UM).
+
+The status clusters are sized against the two FRAME_ERROR cases that the
+interface specification leaves open in section 2.3. The first is the 256th
+early end, which wraps the 8-bit count in u_slot_control.status_errors to 0,
+so that the status compare in u_ahb_registers sees no change. The second is an
+early end before the first status capture after hresetn, since that capture
+only sets the reference in previous_errors. The fix of the first lets the
+count step from 255 to 1: bit 0's next state is ORed with the count's all-ones
+term, so the compare sees a change, at the cost of FRAME_COUNT[23:16] running
+from 1 after the first wrap. The fix of the second adds a sticky flag in clk,
+set on each count step and cleared by each status pulse, which travels as one
+more snapshot bit into hclk, where it sets FRAME_ERROR in the cycle after the
+capture that carries it. The second fix alone also covers the first case,
+since the snapshot that wraps the count carries the flag. The cells of the
+two fixes, mapped on the spare kinds, are:
+
+====== ========== ===== ===== ===== ===== =========
+Fix    Domain     Flops NAND2 NOR2  AOI   Inverters
+====== ========== ===== ===== ===== ===== =========
+First  clk        0     4     2     1     1
+Second clk        2     3     0     0     1
+Second hclk       1     0     0     1     1
+Both   clk, hclk  3     7     2     2     3
+====== ========== ===== ===== ===== ===== =========
+
+Each fix taps nets within about 80 um of (1643, 338) um on run clean6. The four
+status clusters hold 24 NAND2, 12 inverters, 8 NOR2, 8 AOI, 8 clk flops and
+4 hclk flops, so that both fixes can be made three times over within 60 um
+of the status logic (SPARE_STATUS_NEED of the spare report).
+
+Every input of a spare gate and D, SCD and SCE of a spare flop are tied low,
+and every output is open. A spare flop's CLK is on its domain's tree as a
+free-running register: the clk flops hang on the core branch below the core
+gate, which stops in idle, and the hclk flops on the hclk tree. RESET_B is on
+the domain's reset tree (the core reset for clk, hresetn for hclk), so that a
+fix's register is reset like its neighbours. The spare flops are in no scan
+chain, so a fix's register is not tested by scan. Gates and tie cells are
+dont_touch; flops are not, since the tree builder must connect their clock
+pins (ODB-0370), and no repair has a path through them. A metal-only fix
+cannot add diodes, so each cluster's two diodes are there to be connected to
+the gate of a long new net; a shorter one can instead be routed up to a higher
+layer just ahead of its gates.
+
+scripts/spare_report.tcl (make spare-report) reports the spares by kind, the
+count within 60 um of a cell of u_ahb_registers or u_settings_sync, and the
+largest distance from any other placed cell to the nearest spare of each kind,
+and fails on a missing kind, a distance over 275 um, a status count short of
+three times the two fixes' need, or a spare that is not tied, open, locked and
+on its domain's clock and reset trees as above. It fails on the layout of run
+clean6, which has no spares.
+
 8. Power and clock gating
 =========================
 

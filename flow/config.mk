@@ -88,7 +88,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # status clusters at their places (x y flops, um), whose flops serve the
 # listed clock domains, then more clusters at the farthest cell until every
 # cell lies within SPARE_REACH_UM of one. A status cluster holds what the two
-# FRAME_ERROR fixes of the specification (section 6.4) need, about three
+# FRAME_ERROR fixes of the specification (section 7.6) need, about three
 # times over with the four of them.
 export PRE_RESIZE_TCL            = $(FLOW_DIR)/pre_resize.tcl
 export SPARE_GATES               = sg13g2_inv_2 sg13g2_inv_2 sg13g2_nand2_1 sg13g2_nand2_1 \

@@ -35,9 +35,10 @@ run signoff      signoff run signoff/tikopia_suu.toml
 run scan_shift   make --no-print-directory scan-shift
 run four_state   make --no-print-directory four-state
 run clock_report make --no-print-directory clock-report
+run spare_report make --no-print-directory spare-report
 wait $power
 
 # Every check must have written its line, and none may have failed
-test "$(wc -l < "$summary")" -eq 6 || failed=1
+test "$(wc -l < "$summary")" -eq 7 || failed=1
 grep -q '^FAIL' "$summary" && failed=1
 exit $failed
