@@ -171,11 +171,11 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # Repair of the routed database, in the fill stage, which has no fill to add
 export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/eco.tcl
-# A round runs while setup is short of ECO_SETUP_TARGET_NS. The first two
-# rounds' margins cover the new nets that each round sizes without wires:
-# on run ecom, a fanout buffer so sized took 0.20 ns in its reroute.
-export ECO_SETUP_MARGINS_NS  = 0.20 0.20 0.40 0.0
-export ECO_SETUP_TARGET_NS   = 0.10
+# A round runs while setup is short of ECO_SETUP_TARGET_NS, which keeps the
+# margin of release 1.1 (+0.144 ns). The first two rounds' margins cover the
+# routes of the nets that each round changes.
+export ECO_SETUP_MARGINS_NS  = 0.25 0.25 0.40 0.0
+export ECO_SETUP_TARGET_NS   = 0.15
 export ECO_HOLD_MARGIN_NS    = 0.05
 # Clock pins over this slew at the slow corner get a larger driver, else a
 # buffer beside them; the

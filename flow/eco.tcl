@@ -65,10 +65,6 @@ proc report_state {label} {
 # spare, hold in func and shift, no slew, capacitance or fanout violation, and
 # no clock pin over CLOCK_PIN_SLEW_NS.
 #
-# A round's new buffers are sized without their wires (EST-0027), so only the
-# next round's extraction shows them. On run ecom one of them, an sg13g2_buf_1
-# that repair_design put on a net of nine loads, drove 0.226 pF of routed wire
-# in 1.19 ns and took setup from +0.201 ns as repaired to +0.004 ns.
 # Antenna diodes count as loads, so the antenna passes can leave a fanout
 # violation as well.
 proc eco_clean {} {
@@ -353,17 +349,17 @@ proc split_diode_nets {} {
 # Rounds
 # ---------------------------------------------------------------------------
 
-# The repair sees the nets it changes without parasitics, and their routes
-# came out 0.35 to 0.45 ns slower than it expected in each round. Each round
-# repairs with the next setup margin of ECO_SETUP_MARGINS_NS, with the
-# parasitics extracted after the round before. A round also runs while slew or
-# capacitance violations are left, which the previous round's new routes can
-# bring; the last margin is 0 for such a round.
+# Each round repairs with the next setup margin of ECO_SETUP_MARGINS_NS, with
+# the parasitics extracted after the round before. A round also runs while
+# slew or capacitance violations are left, which the previous round's new
+# routes can bring; the last margin is 0 for such a round.
 #
-# A resized cell's output net loses its extracted parasitics, and the resizer
-# then judges it by wire-load models (EST-0027). On run r10 three upsized
-# cells took the repair's worst slack from -1.49 to +0.13 ns while the routed
-# result stayed at -1.23 ns, in each of two further rounds.
+# Without the placement estimate of extract_corners, the nets that a round
+# made or changed were judged by wire-load models (EST-0027): on run ecom an
+# sg13g2_buf_1 that repair_design put on a net of nine loads drove 0.226 pF
+# of routed wire in 1.19 ns and took setup from +0.201 ns as repaired to
+# +0.004 ns, and on run r10 three upsized cells took the repair's worst slack
+# from -1.49 to +0.13 ns while the routed result stayed at -1.23 ns.
 source $::env(FLOW_DIR)/clock_groups.tcl
 source $::env(FLOW_DIR)/port_buffers.tcl
 set database $::env(RESULTS_DIR)/5_route.odb

@@ -155,15 +155,21 @@ set free_groups 0
 set ::wake_repeaters 0
 foreach branch {core wake hclk} {
   set items {}
+  set spares {}
   foreach entry $::free_registers {
     lassign $entry iterm entry_branch
     if {$entry_branch eq $branch} {
       lassign [[$iterm getInst] getLocation] x y
-      lappend items [list $iterm $x $y]
+      if {[string match "spare_*" [[$iterm getInst] getName]]} {
+        lappend spares [list $iterm $x $y]
+      } else {
+        lappend items [list $iterm $x $y]
+      }
     }
   }
   set prefix [expr {$branch eq "wake" ? $clock_groups::wake_prefix : ""}]
-  foreach part [split_by_place $items $::env(FREE_GROUP_SIZE)] {
+  set parts [concat [split_by_place $items $::env(FREE_GROUP_SIZE)] [split_by_place $spares $::env(FREE_GROUP_SIZE)]]
+  foreach part $parts {
     if {![llength $part]} {
       continue
     }
@@ -371,10 +377,22 @@ proc group_means {} {
   return $found
 }
 
+# Spare flops form groups of their own, which take no part in the target,
+# since they time no path until a fix uses them. On run s1, mixed into the
+# free-running groups, they raised the clk target from 3.070 to 3.200 ns.
+proc spare_group {iterm} {
+  foreach sink [clock_groups::sinks $iterm] {
+    if {![string match "spare_*" [[$sink getInst] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set targets [dict create]
 foreach group [group_means] {
   lassign $group name kind iterm clock mean
-  if {$kind ni {sram wake} && (![dict exists $targets $clock] || $mean > [dict get $targets $clock])} {
+  if {$kind ni {sram wake} && ![spare_group $iterm] && (![dict exists $targets $clock] || $mean > [dict get $targets $clock])} {
     dict set targets $clock $mean
   }
 }

@@ -137,10 +137,12 @@ namespace eval reset_tree {
   }
 
   # Each buffer becomes the next larger size while a load's slew at the slow
-  # corner, as estimated from placement, is over RESET_TREE_SLEW_NS
+  # corner, as estimated from placement, is over RESET_TREE_SLEW_NS. A level's
+  # load slew shows only once the level below is sized, and with seven loads
+  # a net the core tree has four levels: six rounds left 0.80 ns on run s1.
   proc size {buffers} {
     variable sizes
-    for {set round 1} {$round <= 6} {incr round} {
+    for {set round 1} {$round <= 10} {incr round} {
       estimate_parasitics -placement
       set larger 0
       set worst 0.0
