@@ -225,7 +225,7 @@ proc trunk_buffers {sizes branches} {
       lappend found $inst
     }
   }
-  return [lsort -unique $found]
+  return [lmap name [lsort -unique [lmap inst $found {$inst getName}]] {[ord::get_db_block] findInst $name}]
 }
 
 # Worst slew at the loads of a buffer's output, in ns

@@ -86,13 +86,18 @@ namespace eval reset_tree {
     set reach  [ord::microns_to_dbu $::env(RESET_TREE_REACH_UM)]
     set root_net [$driver getNet]
 
-    # Old buffers out
+    # Old buffers out, in the order of their names. The database puts the
+    # next new cells and nets in the places that these free, and the detailed
+    # router works in that order: taken in the order of their handles, which
+    # follows memory addresses, they parted runs s2 and s3 of one commit.
     set old {}
     set sinks [collect $root_net old]
     foreach iterm $sinks {
       $iterm disconnect
     }
-    foreach inst [lsort -unique $old] {
+    set old_names [lsort -unique [lmap inst $old {$inst getName}]]
+    foreach name $old_names {
+      set inst [[ord::get_db_block] findInst $name]
       set out [[$inst findITerm X] getNet]
       odb::dbInst_destroy $inst
       odb::dbNet_destroy $out
@@ -132,7 +137,7 @@ namespace eval reset_tree {
     foreach item $items {
       [lindex $item 0] connect $root_out
     }
-    utl::info FLW 42 "Reset tree $name: [llength $sinks] loads, [llength [lsort -unique $old]] buffers removed, [llength $buffers] placed."
+    utl::info FLW 42 "Reset tree $name: [llength $sinks] loads, [llength $old_names] buffers removed, [llength $buffers] placed."
     return $buffers
   }
 
