@@ -96,8 +96,8 @@ namespace eval reset_tree {
       $iterm disconnect
     }
     set old_names [lsort -unique [lmap inst $old {$inst getName}]]
-    foreach name $old_names {
-      set inst [[ord::get_db_block] findInst $name]
+    foreach old_name $old_names {
+      set inst [[ord::get_db_block] findInst $old_name]
       set out [[$inst findITerm X] getNet]
       odb::dbInst_destroy $inst
       odb::dbNet_destroy $out

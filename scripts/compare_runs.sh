@@ -61,7 +61,7 @@ for stage in $stages; do
         differ=1
     fi
     if cmp -s "$work/a/$stage.def" "$work/b/$stage.def"; then
-        echo "same    $stage"
+        echo "same    $stage: DEF"
         continue
     fi
     # The order in which a supply net lists its pins follows the order of
@@ -71,7 +71,7 @@ for stage in $stages; do
             { echo "COMPARE FAIL: DEF of $stage ($side) not read"; exit 1; }
     done
     if cmp -s "$work/a/$stage.sorted.def" "$work/b/$stage.sorted.def"; then
-        echo "same    $stage (supply nets list their pins in another order)"
+        echo "same    $stage: DEF, but for the order in which supply nets list their pins"
     else
         lines=$(diff "$work/a/$stage.sorted.def" "$work/b/$stage.sorted.def" | grep -c '^[<>]')
         echo "differs $stage: $lines DEF lines"
