@@ -22,15 +22,11 @@ read_mode func
 # Parasitics
 # ---------------------------------------------------------------------------
 
-# The placement estimate comes first, so that a net that the repair makes or
-# changes is judged by its placement instead of by wire-load models
-# (EST-0027), while every other net keeps its extracted parasitics
 proc extract_corners {odb} {
   set prefix $::env(RESULTS_DIR)/eco_[file rootname [file tail $odb]]
   exec env ECO_EXTRACT_ODB=$odb ECO_EXTRACT_PREFIX=$prefix \
     $::env(OPENROAD_EXE) -exit -no_splash -threads $::env(NUM_CORES) $::env(FLOW_DIR)/eco_extract.tcl \
     >@ stdout 2>@ stderr
-  estimate_parasitics -placement
   foreach corner {slow fast} {
     read_spef -corner $corner ${prefix}_$corner.spef
   }
@@ -354,12 +350,15 @@ proc split_diode_nets {} {
 # slew or capacitance violations are left, which the previous round's new
 # routes can bring; the last margin is 0 for such a round.
 #
-# Without the placement estimate of extract_corners, the nets that a round
-# made or changed were judged by wire-load models (EST-0027): on run ecom an
-# sg13g2_buf_1 that repair_design put on a net of nine loads drove 0.226 pF
-# of routed wire in 1.19 ns and took setup from +0.201 ns as repaired to
-# +0.004 ns, and on run r10 three upsized cells took the repair's worst slack
-# from -1.49 to +0.13 ns while the routed result stayed at -1.23 ns.
+# The nets that a round makes or changes are judged by wire-load models
+# (EST-0027): on run ecom an sg13g2_buf_1 that repair_design put on a net of
+# nine loads drove 0.226 pF of routed wire in 1.19 ns and took setup from
+# +0.201 ns as repaired to +0.004 ns, and on run r10 three upsized cells took
+# the repair's worst slack from -1.49 to +0.13 ns while the routed result
+# stayed at -1.23 ns. A placement estimate made before each extraction is
+# read would judge them by their placement, but the second round's first
+# buffer insertion then stopped with EST-0104 (inconsistent parasitics
+# state) on runs s4 and s5.
 source $::env(FLOW_DIR)/clock_groups.tcl
 source $::env(FLOW_DIR)/port_buffers.tcl
 set database $::env(RESULTS_DIR)/5_route.odb
