@@ -22,7 +22,7 @@ Every measured figure in these notes is of run clean6 (record 16, RTL commit
 unless another run is named. The supply
 straps and the layers over the block were read from run clean_a777694, whose
 grid script and outline are the same. The release run's verdict is given in
-section 10.
+section 11.
 
 2. Outline and pins
 ===================
@@ -410,7 +410,58 @@ clean6 all three sessions read without a warning. A Liberty view cut
 short at 60,000 bytes failed with a syntax error, and a LEF with an unknown
 layer failed on its warning.
 
-10. Estimates and open items
+10. Spare cells
+===============
+
+The block carries spare cells for a logic fix in the metal and via layers
+alone. They stand in clusters over the standard-cell area, which the
+specification gives in section 7.6 with the cells of each cluster. The table
+below gives the counts of runs s4 and s5 (runs/17), which are the same: 617
+logic spares in 45 clusters, or 2.0% of the logic cells, with 192 tie cells
+and 90 diodes. The distances are those of s5's final database, which is not
+signed off.
+
+================ ============ ============ ====================
+Cell             Count        Within 60 um Largest distance to
+                              of status    the nearest (um)
+================ ============ ============ ====================
+sg13g2_inv_2     94           18           249.6
+sg13g2_nand2_1   106          30           248.8
+sg13g2_nor2_1    90           14           245.7
+sg13g2_a21oi_1   49           11           244.3
+sg13g2_o21ai_1   45           7            245.8
+sg13g2_mux2_1    45           7            246.0
+sg13g2_xor2_1    45           7            248.6
+sg13g2_buf_2     45           7            246.5
+sg13g2_buf_8     45           7            247.8
+sg13g2_sdfrbpq_1 49 clk,      11 clk,      248.2
+                 4 hclk       4 hclk
+================ ============ ============ ====================
+
+Every input of a spare gate, and D, SCD and SCE of a spare flop, is tied low
+through an sg13g2_tielo beside it (at most seven inputs to a tie cell), and
+every output is open. A spare flop's CLK is on its clock domain's tree and
+its RESET_B on that domain's reset tree: clk flops below the core gate, with
+the core reset, and hclk flops on the hclk tree, with hresetn. The clk spares
+stop with the core clock in idle, and the four hclk spares and their group
+buffer run in idle. The clk spares sit below the core gate and count as gated
+in the gated-flop share, which is 99.4% on run s5 (10,025 of 10,081 flops).
+The spare flops are in no scan chain.
+
+A metal-only fix starts from the release's final database:
+
+1. Disconnect the inputs of each spare that the fix uses from its tie net, and
+   connect its pins to the fix's nets. A spare flop keeps its CLK and RESET_B.
+2. Destroy the wires of every net whose pins changed (odb::dbWire_destroy),
+   between ``global_route -start_incremental`` and
+   ``global_route -end_incremental``, then run ``detailed_route``.
+3. Meet the antenna rule without new cells: connect one of the cluster's two
+   sg13g2_antennanp diodes to the gate pin of a long new net, or route the net
+   up to a higher layer just ahead of its gates. check_antennas must then pass.
+4. Extract and sign off with a [frozen] table that keeps the base layers and
+   lists the spares that changed under ``except``.
+
+11. Estimates and open items
 ============================
 
 These figures rest on the kit's SRAM views (RM_IHPSG13_1P_512x64_c2_bm_bist

@@ -729,13 +729,18 @@ changes in order:
    routed-database repair split them with buffers that made their flops about
    0.35 ns later (record 10).
 6. The latest mean register arrival of any gated group, before any delay is
-   added, becomes the target of its clock. The wake groups take no part in
-   setting it.
+   added, becomes the target of its clock. The wake groups and the groups of
+   spare flops (section 7.6), which the flow gathers apart from the others,
+   take no part in setting it.
 7. Each SRAM clock pin is taken from the nearest core trunk net that still has
    room for a load and arrives early enough, through an sg13g2_buf_16 beside
    that net's driver.
-8. Each group's mean is brought to the target, and each SRAM to 0.5 ns ahead of
-   it, to within 0.05 ns, by a chain of delay cells. Below a gate the chain
+8. Each group's mean is brought to the target, each SRAM to 0.5 ns ahead of
+   it and each wake group to 0.30 ns ahead of it (WAKE_LEAD_NS), to within
+   0.05 ns, by a chain of delay cells. The wake lead allows for the wire delay
+   that extraction takes off the core branch but not off the wake branch,
+   which is mostly delay cells: on run clean6 the core branch came out 0.36 ns
+   under its placement-estimated target and the wake branch 0.04 ns over it. Below a gate the chain
    stands between the gate and its leaf tree, so that it switches only while
    the gate is open; for a free-running group and an SRAM it stands ahead of
    the group's buffer or the SRAM's pin.

@@ -41,6 +41,8 @@ Rec Commit     Stage          LANES  WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC 
 15  7fbb9dd    GDS, sign-off  8      +0.249    0.000     +0.050    0        0     2.130
 16  fdeebae    global route   8      +0.242    0.000     +0.051    0        n/a   n/a
 16  fdeebae    GDS, sign-off  8      +0.144    0.000     +0.047    0        0     2.128
+17  a721f01    global route   8      +0.391    0.000     +0.050    0        n/a   n/a
+17  026911f    routed repair  8      +0.272    0.000     +0.040    0        0     n/a
 === ========== ============== ====== ========= ========= ========= ======== ===== =========
 
 Placement figures use estimated parasitics and ideal clocks; hold at
@@ -72,3 +74,7 @@ area as the sign-off command's cell area with the SRAMs.
 Record 16's rows are run clean6, whose flow up to detailed routing is that of
 commit cc3170a and whose routed repair is that of fdeebae, in the same form as
 record 15's.
+Record 17's rows are runs s4 and s5, which gave the same figures: at the end of
+the global-route stage (func, global-route parasitics), and at the extraction
+before the third round of the routed repair (func setup, hold at the worst
+corner), with detailed routing's violation count.

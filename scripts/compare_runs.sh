@@ -9,7 +9,8 @@
 # files themselves differ between checkouts, since they keep the source
 # paths of the netlist. The final netlists are compared as text, the GDS
 # shape by shape on every layer (strmcmp), and the views file by file, less
-# views.txt, which names the run. Exits 1 on any difference or missing file.
+# views.txt, which names the run, and the SPEF's *DATE line. Exits 1 on any
+# difference or missing file.
 
 set -u
 
@@ -116,6 +117,8 @@ if [ -n "$handoff_a" ]; then
             exit 1
         elif cmp -s "$file" "$handoff_b/$name"; then
             echo "same    $name"
+        elif [ "${name##*.}" = spef ] && diff -q -I '^\*DATE ' "$file" "$handoff_b/$name" > /dev/null; then
+            echo "same    $name, but for the date of extraction"
         else
             echo "differs $name: $(diff "$file" "$handoff_b/$name" | grep -c '^[<>]') lines"
             differ=1

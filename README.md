@@ -14,8 +14,9 @@ while no frame is in progress.
 The picture shows the placed cells of run clean6 (runs/16, RTL commit 7fbb9dd)
 by unit, the seven SRAMs and the pins by edge, drawn from its final database by
 `flow/unit_image.py` (`make cell-pictures`). `doc/clock_tree.png` shows the
-same run's clock tree, and `doc/layout.png` the routed layout of run
-clean_a777694.
+same run's clock tree, and `doc/layout.png` the routed layout of run s5
+(Metal4, Metal5 and TopMetal1, `make routed-picture`), which is not signed
+off.
 
 ## Status
 
@@ -25,33 +26,28 @@ That commit took the right census unit's strobe out of core_busy (a term equal
 to the left one's) after the core clock gate of specification 8.4, so that the
 final netlist could be proved equal to the RTL (runs/15).
 
-**Release 1.1 is commit 54575ac**, with the layout of run clean6: a clean
-clone of commit cc3170a through detailed routing, whose routed repair ran with
-the flow of commits 81d5456 (three rounds) and fdeebae (the split of nets that
-antenna diodes had put over the fanout limit), as runs/16 describes. The
-release run (`signoff run signoff/tikopia_suu.toml --release`, run
-release_clean6 in a clean checkout of 54575ac on clean6's results) gave
-**SIGNOFF PASS** with the release bars: 31 checks passed, and frozen, levels
-and faults had nothing to judge. See the release section
-below. `make signoff` in the clone passed every own check, and its run of the
-command passed 29 checks and failed rebuilt only, since the clone still held
-clean5's committed views. The views and runs/signoff.csv of clean6 were
-committed before the release run.
+**Release 1.2 is not made yet.** The flow at the head of main adds spare
+cells for metal-only fixes (specification 7.6, `make spare-report`), keeps
+fanout room for antenna diodes before routing, balances the wake branch for
+the wire delay that extraction takes off the core branch, and no longer
+places the reset tree's cells in an order that follows memory addresses, which
+had made two runs of one commit route differently. runs/17 gives the work and
+its runs. Two `make` runs of commit a721f01, s4 and s5, side by side at 8
+threads, both stopped in the fill stage and taken up again by make (whose
+fill stage ran at last with commit 026911f), gave the same GDS (same SHA-1),
+final netlist, LEF, Liberty and SDC views, and the same DEF at every stage
+(`scripts/compare_runs.sh`). That layout is **not signed off**: the sign-off
+command, scan-shift, four-state and power-ratio were not run on it, the
+routed repair left one net over the fanout limit by nine diodes, and the spare
+report fails on three spare flops that the global-route stage left PLACED
+instead of LOCKED. The committed views are still those of clean6.
 
-Release 1.0 (commit 5599b8d, run clean5, runs/15) also passed its release
-run, with setup slack +0.249 ns. Run clean6 ends at +0.144 ns, as its routed
-repair now starts near the global-route figure (+0.037 ns, against -1.311 ns
-on clean5) and stops once 0.10 ns is left, where clean5's three rounds of
-upsizing from -1.311 ns had overshot.
-
-`make` at the head of main runs the flow of clean6 with its routed repair in
-one session. Run fill7 repeated that stage so from clean6's routed database.
-Its three rounds came out as on clean6 to the picosecond, but the route after
-the diode split left one net over the antenna rule, which got a diode, and the
-stage ended at +0.151 ns of setup and +0.049 ns of hold (the repair's
-extraction), against +0.144 and +0.047 ns on clean6. `make` therefore builds a
-layout that differs from release 1.1 in its last route, and that layout has
-not been through the sign-off command.
+**Release 1.1 is commit 54575ac**, with the layout of run clean6, which
+passed its release run (31 checks, SIGNOFF PASS). Its commit does not build
+that layout again: clean6's fill stage ran in two sessions over four commits,
+and a clean run of the same flow, rebuild_714faab, routed differently and
+failed rebuilt on the committed Liberty views (runs/17 gives the cause). The
+release 1.1 and 1.0 sections below give what each release run showed.
 
 The kit's extra DRC rules are left out because the command leaves them out at a
 release of a block of over 10,000 cells.
@@ -92,8 +88,9 @@ It runs the sign-off command's lock, design, bench, mutant and coverage checks,
 the bench with the wake monitor bound in (`tb/run_bench.sh`), the flow through
 placement with its checks (unconstrained endpoints, constraints that match
 nothing, illegal macros, unconnected supplies), `signoff run --early` on the
-placed database, and the floorplan and scan check. It took 1,135 s in a clean
-clone of commit f8b41d0 with an empty HOME, beside other runs.
+placed database, the floorplan and scan check, and the spare report on the
+placed database. It took about 1,073 s in a clean
+clone of commit a721f01 with an empty HOME, beside two flow runs.
 
 ## Tools
 
@@ -146,29 +143,33 @@ flat level.
 | `scripts/clock_report.tcl` (`make clock-report`) | Insertion delay per branch and group, SRAM clock lead, gated-flop share | figures above (clean6) |
 | `scripts/power_ratio.sh` (`make power-ratio`) | Idle-to-load standard-cell power from the workload's windows on the final netlist, split by kind of instance | passes: 2.89% (clean6), 2.87% on clean4 and clean5; 30.8% (clean_a777694) and up to 46.6% for the trees before the core clock gate |
 | `scripts/check_views.sh` (`make check-views`, run by `make views`) | Each Liberty view and the LEF read in a fresh OpenROAD session with the kit's technology LEF, failing on any warning | passes (clean6); failed on a cut Liberty and on a LEF with an unknown layer |
+| `scripts/spare_report.tcl` (`make spare-report`) | Spare cells by kind, count within 60 um of the status logic, largest distance to the nearest spare of each kind, and their ties, open outputs, locked places and clock and reset nets | fails on three spare flops left PLACED (run s5); passes on s2's placed database and in CI; failed on clean6, which has no spares |
+| `scripts/compare_runs.sh` | Two runs' stage databases (DEF, order of cells and nets), final netlist, GDS shape by shape and views | passes on runs s4 and s5; failed on runs s2 and s3 (order of cells and nets from 3_5_place_dp) |
 | `scripts/trunk_power.tcl` | Estimate of the clock power that runs in idle, with placement parasitics, to compare trees before routing | an estimate, not a check (runs/12) |
 | `scripts/mutant_proofs.sh` (`make mutant-proofs`) | Equivalence of the three mutants that survive the draw (block_winner.v:66, phase_delay.v:35, subpixel_divider.v:55) at the level that reaches the ports, by k-induction | three proved on the RTL of commit 104b024 (LANES 8, under the assumptions in Open items); a caught mutant is reported as differing |
 | `tb/run_lanes.sh` | Bench at LANES 8 and 32 with assertions on | passes on commit 7fbb9dd (12.966 and 36.263 Mpixel/s) |
 
 `scripts/signoff.sh` runs the power benches beside the sign-off command, then
-the hand-off views and the other own checks, and fails unless all six wrote a
-passing line (build/logs/signoff_summary.txt).
+the hand-off views and the other own checks, and fails unless all seven wrote
+a passing line (build/logs/signoff_summary.txt).
 
 ## Open items
 
-- Antenna diodes count as loads at sign-off. The antenna repair of the
-  routing stages and of each routed-repair round can therefore put a net of
-  eight loads over the fanout limit of 8. Run clean6 had five such nets before
-  its routed repair, and one net with eight diodes after its second round.
-  flow/eco.tcl mends them after its rounds (runs/16), but each round's
-  repair_design sizes its new fanout buffers without their wires, and a round
-  that repair_design stops on such a net (RSZ-0074) is the last. The stages
-  before routing still fill nets to eight loads, leaving no room for a diode.
-  Repair to seven loads there has not been tried.
-- The split of those nets ran on clean6 in a session of its own on the result
-  of the rounds. In one session (run fill7) its route came out differently
-  and needed one more diode, so `make` at the head of main does not rebuild
-  release 1.1's layout exactly (Status above).
+- Antenna diodes count as loads at sign-off. The repairs before routing now
+  keep one load of room (fanout 7), which removed the nets of eight loads and
+  one diode, but the antenna repair still gives some long nets several diodes,
+  and the clock tree still builds nets of eight loads: run s4 started its
+  routed repair with five nets over the limit (two data nets with 4 and 5
+  diodes, three clock nets with 1 or 2). The routed repair mends them, and
+  flow/eco.tcl still splits a net left over the limit by its diodes
+  (runs/17).
+- Each routed-repair round judges the nets it makes or changes by wire-load
+  models (EST-0027), so its repaired figure is better than the next
+  extraction. A placement estimate ahead of each extraction stopped the second
+  round with EST-0104 and was taken out again (runs/17).
+- The spare flops count as free-running registers: they lower the gated-flop
+  share and add their groups' clock buffers, which run in idle on hclk only.
+  They are in no scan chain, so a fix's register is not covered by scan.
 - Three mutants of the draw survive: u_block_winner.pair_valid never reset
   (block_winner.v:66), the prefetch lane compare inverted (phase_delay.v:35)
   and the divider's start stuck at 0 for magnitude (subpixel_divider.v:55).
@@ -182,11 +183,22 @@ passing line (build/logs/signoff_summary.txt).
   needs the core to wake, so the functional bench covers it.
 - FRAME_ERROR is not set by the 256th early end, where the count wraps to 0,
   nor by an early end between the end of hresetn and the first status capture
-  after it (interface 2.3).
+  after it (interface 2.3). The spare cells are sized for a metal-only fix of
+  both (specification 7.6); no fix has been made.
 - The wake branch came out after the core branch's mean on runs clean5 and
-  clean6, as the routed repair's clock-slew fixes sit on it. Port skew still
-  passes, with less margin on clean6 (0.422 ns against 0.5, 0.368 ns on
-  clean5).
+  clean6 (3.11 against 2.71 ns on clean6), since extraction takes wire delay
+  off the core branch and not off the wake branch's delay cells. The wake
+  groups are now balanced 0.30 ns ahead of the target: on run s5 the wake
+  branch arrives at 2.81 to 2.85 ns against a core mean of 2.74 ns (flow
+  extraction). The sign-off command's port skew has not been measured on it.
+- On run s5 the routed repair's rounds 3 and 4 ran only for a reset-tree net
+  over the fanout limit by its diodes, which the rounds cannot repair while
+  the reset trees are held dont_touch, and the antenna pass after the diode
+  split put nine diodes on the new buffer's net (fanout 12). The split must
+  repeat until no net is over the limit.
+- Three spare flops of run s5 were LOCKED in the tree stage's database and
+  PLACED, at the same places, after the global-route stage; the step that
+  changes them has not been found (runs/17).
 - The SRAM wrapper drives A_REN through an inverter and A_MEN through an AND
   with scan_mode, so two SRAM inputs are one gate from their flops.
 - The bench's twelve runs took 30.7 s of CPU in the release run of release
@@ -212,7 +224,14 @@ of clean6 under `handoff/` (listed with their hashes in `handoff/views.txt`)
 and runs/signoff.csv written from clean6's results. Against release 1.0 its
 routed repair starts near the global-route figure and adds less area, and it
 ends with less setup slack (+0.144 against +0.249 ns) and more clk port skew
-(0.422 against 0.368 ns), both within their limits.
+(0.422 against 0.368 ns), both within their limits. Its commit does not build
+its layout and views again. Clean6's fill stage ran in two sessions over four
+commits, and run rebuild_714faab, `make signoff` in a clean checkout of
+714faab (whose flow inputs equal 54575ac's), routed differently from the
+start of detailed routing (setup -0.007 ns at its first extraction against
++0.037 ns), ended at +0.198 ns, and failed rebuilt on the committed Liberty
+views (up to 2% apart) while every other check passed. runs/17 gives the
+cause.
 
 The release run, `signoff run signoff/tikopia_suu.toml --release` in a clean
 checkout of 54575ac on clean6's results, ended:
@@ -239,8 +258,12 @@ Release 1.0 is commit 5599b8d. It holds the RTL frozen at 7fbb9dd, the
 flow that built run clean5, the hand-off LEF and Liberty views of clean5 under
 `handoff/` (listed with their hashes in `handoff/views.txt`), the
 specification, the interface specification, the integration notes and
-runs/signoff.csv written from clean5's results. `make signoff` at that commit
-rebuilds the layout, the GDS, netlist, SPEF and SDC views and every own check.
+runs/signoff.csv written from clean5's results. Run clean5 was `make signoff`
+in a clean clone of that commit's flow, but no second run of the commit was
+made, so it was never shown that the commit builds the same layout again. The
+detailed-routing fault of record 17 (cells and nets of the core reset tree
+placed in the database in an order that follows memory addresses) is in that
+commit's flow too, so a second run would most likely have routed differently.
 
 The release run, `signoff run signoff/tikopia_suu.toml --release` in a clean
 checkout of 5599b8d on clean5's results, ended:
