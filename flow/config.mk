@@ -164,6 +164,15 @@ export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/route_repair.tcl
 export ROUTE_SETUP_MARGIN_NS   = 0.40
 
 # ---------------------------------------------------------------------------
+# Detailed route
+# ---------------------------------------------------------------------------
+
+# The stage's antenna repair sets the cells on the nets it repairs to PLACED;
+# the hooks take the FIRM and LOCKED cells' status before and set it back
+export PRE_DETAIL_ROUTE_TCL    = $(FLOW_DIR)/pre_detail_route.tcl
+export POST_DETAIL_ROUTE_TCL   = $(FLOW_DIR)/post_detail_route.tcl
+
+# ---------------------------------------------------------------------------
 # Finishing
 # ---------------------------------------------------------------------------
 
@@ -192,6 +201,9 @@ export ECO_ANTENNA_PASSES    = 3
 export ECO_MAX_FANOUT        = 8
 # Antenna diode, which the timing tools count as a load
 export ECO_DIODE_CELL        = sg13g2_antennanp
+# Passes of the split of nets that diodes put over the fanout limit, after
+# each round and once more at the end
+export ECO_DIODE_SPLIT_PASSES = 3
 export ECO_FILL_CELLS        = $(FILL_CELLS)
 
 # ---------------------------------------------------------------------------
@@ -215,5 +227,6 @@ $(STAGE_RESULTS)/3_2_place_iop.odb: $(FLOW_DIR)/pins.tcl
 $(STAGE_RESULTS)/3_4_place_resized.odb: $(addprefix $(FLOW_DIR)/,pre_resize.tcl spares.tcl)
 $(STAGE_RESULTS)/3_5_place_dp.odb: $(addprefix $(FLOW_DIR)/,place_repair.tcl supplies.tcl modes.tcl port_buffers.tcl reset_tree.tcl reset_nets.tcl)
 $(STAGE_RESULTS)/4_1_cts.odb: $(addprefix $(FLOW_DIR)/,clock_groups.tcl clock_tree.tcl post_cts.tcl cts_repair.tcl modes.tcl reset_nets.tcl)
-$(STAGE_RESULTS)/5_1_grt.odb: $(addprefix $(FLOW_DIR)/,route_layers.tcl route_repair.tcl modes.tcl reset_nets.tcl)
-$(STAGE_RESULTS)/6_1_fill.odb: $(addprefix $(FLOW_DIR)/,clock_groups.tcl eco.tcl eco_extract.tcl modes.tcl port_buffers.tcl reset_nets.tcl)
+$(STAGE_RESULTS)/5_1_grt.odb: $(addprefix $(FLOW_DIR)/,route_layers.tcl route_repair.tcl modes.tcl reset_nets.tcl placement_hold.tcl)
+$(STAGE_RESULTS)/5_2_route.odb: $(addprefix $(FLOW_DIR)/,pre_detail_route.tcl post_detail_route.tcl placement_hold.tcl)
+$(STAGE_RESULTS)/6_1_fill.odb: $(addprefix $(FLOW_DIR)/,clock_groups.tcl eco.tcl eco_extract.tcl modes.tcl port_buffers.tcl reset_nets.tcl placement_hold.tcl)

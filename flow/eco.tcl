@@ -16,6 +16,7 @@ set ::clock_tree_built 1
 set ::routed_repair 1
 source $::env(FLOW_DIR)/modes.tcl
 source $::env(FLOW_DIR)/reset_nets.tcl
+source $::env(FLOW_DIR)/placement_hold.tcl
 read_mode func
 
 # ---------------------------------------------------------------------------
@@ -231,7 +232,9 @@ proc route_changes {label before} {
     if {!$violations} {
       break
     }
+    placement_hold_record
     repair_antennas
+    placement_hold_restore "$label, antenna pass $pass"
     detailed_route {*}$arguments
   }
 
@@ -278,13 +281,20 @@ proc diode_fanout_nets {} {
       }
     }
   }
-  return [dict values $nets]
+  return [lsort -command compare_net_names [dict values $nets]]
 }
 
+proc compare_net_names {a b} {
+  return [string compare [$a getName] [$b getName]]
+}
+
+# A net without a data driver (a clock net, which the round's clock-net
+# split serves) is left as it is and counted in the state that follows.
 proc split_diode_net {net} {
   set source [clock_groups::driver $net]
   if {$source eq "" || [sta::is_clock [clock_groups::sta_pin $source]]} {
-    error "eco: [$net getName] is over the fanout limit by its diodes and has no data driver"
+    utl::warn FLW 45 "ECO: [$net getName] is over the fanout limit by its diodes and has no data driver; not split."
+    return 0
   }
   lassign [$source getAvgXY] found sx sy
   set diodes {}
@@ -323,22 +333,38 @@ proc split_diode_net {net} {
     -location [list [ord::dbu_to_microns $bx] [ord::dbu_to_microns $by]] \
     -buffer_name "eco_wire_$::eco_wire_count" -net_name "eco_wire_net_$::eco_wire_count"
   utl::info FLW 39 "ECO: [$net getName] lost [llength $diodes] diodes and drives [llength $far] of [llength $loads] loads through a buffer."
+  return 1
 }
 
-proc split_diode_nets {} {
+# The antenna passes after a split's route can put a half over the limit
+# again (run s5: nine diodes on the new buffer's net, fanout 12), so the
+# split repeats, at most ECO_DIODE_SPLIT_PASSES times, and what is left is
+# reported.
+proc split_diode_nets {label} {
+  for {set pass 1} {$pass <= $::env(ECO_DIODE_SPLIT_PASSES)} {incr pass} {
+    set nets [diode_fanout_nets]
+    utl::info FLW 46 "ECO $label: diode split pass $pass, [llength $nets] nets over the fanout limit with diodes."
+    if {![llength $nets]} {
+      return
+    }
+    set before [net_signatures]
+    remove_fillers
+    source $::env(FLOW_DIR)/fastroute.tcl
+    global_route -start_incremental
+    set split 0
+    foreach net $nets {
+      incr split [split_diode_net $net]
+    }
+    detailed_placement
+    route_changes "$label, diode split $pass" $before
+    if {!$split} {
+      return
+    }
+  }
   set nets [diode_fanout_nets]
-  if {![llength $nets]} {
-    return
+  if {[llength $nets]} {
+    utl::warn FLW 47 "ECO $label: [llength $nets] nets still over the fanout limit with diodes after $::env(ECO_DIODE_SPLIT_PASSES) split passes: [lmap net $nets {$net getName}]"
   }
-  set before [net_signatures]
-  remove_fillers
-  source $::env(FLOW_DIR)/fastroute.tcl
-  global_route -start_incremental
-  foreach net $nets {
-    split_diode_net $net
-  }
-  detailed_placement
-  route_changes "diode split" $before
 }
 
 # ---------------------------------------------------------------------------
@@ -371,6 +397,7 @@ foreach margin $::env(ECO_SETUP_MARGINS_NS) {
     break
   }
   eco_round $round $margin
+  split_diode_nets "round $round"
   set database $::env(RESULTS_DIR)/6_1_eco_$round.odb
   orfs_write_db $database
   if {$::eco_stopped} {
@@ -378,7 +405,7 @@ foreach margin $::env(ECO_SETUP_MARGINS_NS) {
   }
 }
 
-split_diode_nets
+split_diode_nets "result"
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 extract_corners $::env(RESULTS_DIR)/6_1_fill.odb

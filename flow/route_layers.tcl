@@ -2,6 +2,11 @@
 # route_layers.tcl    global-route capacity and wire parasitics
 # ===========================================================================
 
+# The stage's antenna repair, ahead of route_repair.tcl, sets the cells on
+# its nets to PLACED: their status is taken here and set back there
+source $::env(FLOW_DIR)/placement_hold.tcl
+placement_hold_record
+
 # ---------------------------------------------------------------------------
 # Capacity
 # ---------------------------------------------------------------------------

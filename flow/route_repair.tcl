@@ -11,6 +11,7 @@
 
 source $::env(FLOW_DIR)/modes.tcl
 source $::env(FLOW_DIR)/reset_nets.tcl
+placement_hold_restore "global-route antenna repair"
 hold_reset_trees 1
 set ::clock_tree_built 1
 set_dont_use $::env(DONT_USE_CELLS)
