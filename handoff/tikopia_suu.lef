@@ -1373,7 +1373,7 @@ MACRO tikopia_suu
   PIN s_right_tuser
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.1807 ;
+    ANTENNAGATEAREA 0.2132 ;
     PORT
       LAYER Metal3 ;
         RECT  0 1270.4 0.72 1270.6 ;
@@ -1391,8 +1391,8 @@ MACRO tikopia_suu
   PIN scan_en
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.3614 ;
-    ANTENNADIFFAREA 6.0462 ;
+    ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
         RECT  1725.5 0 1725.7 0.72 ;
@@ -1474,7 +1474,7 @@ MACRO tikopia_suu
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAGATEAREA 1.5496 ;
-    ANTENNADIFFAREA 58.4466 ;
+    ANTENNADIFFAREA 28.2156 ;
     PORT
       LAYER Metal2 ;
         RECT  1722.62 0 1722.82 0.72 ;

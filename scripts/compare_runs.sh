@@ -9,7 +9,8 @@
 # files themselves differ between checkouts, since they keep the source
 # paths of the netlist. The final netlists are compared as text, the GDS
 # shape by shape on every layer (strmcmp), and the views file by file, less
-# views.txt, which names the run, and the SPEF's *DATE line. Exits 1 on any
+# views.txt, which names the run, the SPEF's *DATE line and the GDS's header
+# dates (the GDS view is compared shape by shape). Exits 1 on any
 # difference or missing file.
 
 set -u
@@ -117,6 +118,15 @@ if [ -n "$handoff_a" ]; then
             exit 1
         elif cmp -s "$file" "$handoff_b/$name"; then
             echo "same    $name"
+        elif [ "${name##*.}" = gds ]; then
+            # A GDS holds the dates it was written in its library and cell
+            # headers, so it is compared shape by shape on every layer
+            if timeout 1800 strmcmp "$file" "$handoff_b/$name" > "$work/gds_$name.txt" 2>&1; then
+                echo "same    $name, shape by shape (not byte for byte: header dates)"
+            else
+                echo "differs $name: $(grep -c . "$work/gds_$name.txt") lines of strmcmp output"
+                differ=1
+            fi
         elif [ "${name##*.}" = spef ] && diff -q -I '^\*DATE ' "$file" "$handoff_b/$name" > /dev/null; then
             echo "same    $name, but for the date of extraction"
         else
