@@ -17,9 +17,10 @@ depth stream from its east edge, and has its AHB-Lite port, clocks, resets and
 scan ports on its south edge. Its function, registers and handshakes are given
 in the design specification and the interface specification.
 
-Every measured figure in these notes is of run clean6 (record 16, RTL commit
-7fbb9dd, flow commit fdeebae), the layout of the committed hand-off views,
-unless another run is named. The supply
+Every measured figure in these notes is of runs s6 and s7 (record 18, RTL
+commit 7fbb9dd, flow commit 2910d77), two clean runs of one commit that gave
+the same layout, which is that of the committed hand-off views, unless another
+run is named. The supply
 straps and the layers over the block were read from run clean_a777694, whose
 grid script and outline are the same. The release run's verdict is given in
 section 11.
@@ -65,13 +66,13 @@ The streams enter at the mouth of the census channel and the depth stream
 leaves at the mouth of the phase channel, at the same height, so the warp
 engine abuts the west edge and the depth wires cross to the packer from the
 east edge. The picture below shows the pins by edge with the placed cells of
-run clean6, coloured by unit, drawn from its final database by
+run s6, coloured by unit, drawn from its final database by
 flow/unit_image.py (``make cell-pictures``).
 
 .. figure:: units.png
    :width: 900
 
-   Placed cells of run clean6 by unit, the seven SRAMs and the pins
+   Placed cells of run s6 by unit, the seven SRAMs and the pins
 
 3. Supplies and layers
 ======================
@@ -156,7 +157,7 @@ block's constraints. In shift mode both run at 25 MHz (40 ns).
 -------------------
 
 The chip's clock tree must balance its own registers at each interface against
-the block's insertion delay. The figures below are of clean6. The mean register
+the block's insertion delay. The figures below are of s7's release run. The mean register
 arrival comes from the sign-off command,
 which measures the port budgets from it. The Liberty figures are the
 min_clock_tree_path and max_clock_tree_path arcs of the timing views, rising
@@ -167,23 +168,27 @@ Figure (ns)                   clk                     hclk
 ----------------------------- ----------------------- -----------------------
                               slow    typ     fast    slow    typ     fast
 ============================= ======= ======= ======= ======= ======= =======
-Mean register arrival         2.637   1.709   1.177   1.144   0.721   0.482
-Liberty, min clock tree path  1.975   1.290   0.901   1.052   0.667   0.449
-Liberty, max clock tree path  3.022   1.885   1.260   1.135   0.717   0.482
-Port skew                     0.422   0.181   0.075   0.048   0.031   0.021
+Mean register arrival         2.662   1.724   1.187   1.152   0.726   0.485
+Liberty, min clock tree path  2.064   1.354   0.937   1.062   0.673   0.452
+Liberty, max clock tree path  3.024   2.005   1.411   1.158   0.731   0.491
+Port skew                     0.124   0.072   0.073   0.064   0.040   0.026
 ============================= ======= ======= ======= ======= ======= =======
 
 Port skew is the largest distance of a port register's arrival from the mean
-(0.5 ns allowed on clk, 0.6 ns on hclk). The clk figure is set by awake,
-the wake-branch flop that gates the TREADY outputs. With the flow's extraction
-at the slow corner, the core branch's 9,768 registers arrive from 2.478 to
-2.948 ns, the wake branch's 21 from 3.065 to 3.184 ns and the 239 hclk
-registers from 1.150 to 1.236 ns, and the SRAM clocks come 0.36 to 0.55 ns
-ahead of their I/O flops. clk first reaches u_core_gate at the root (0.148 ns
-at its CLK pin, 0.362 ns at GCLK), which stops the core branch while the core
+(0.5 ns allowed on clk, 0.6 ns on hclk). At the slow corner the clk figure
+is set by u_stream_input.left_last, a core-branch flop, and at the fast
+corner by awake, the wake-branch flop that gates the TREADY outputs; on
+release 1.1 (run clean6) awake set it at 0.422 ns, since the wake branch
+then arrived after the core branch's mean. With the flow's extraction
+at the slow corner, the core branch's 9,817 registers (spare flops
+included) arrive from 2.495 to 3.143 ns (mean 2.738 ns), the wake branch's 21
+from 2.793 to 2.829 ns and the 243 hclk
+registers from 1.160 to 1.258 ns, and the SRAM clocks come 0.43 to 0.55 ns
+ahead of their I/O flops (s7, make clock-report). clk first reaches
+u_core_gate at the root (0.149 ns at its CLK pin, 0.362 ns at GCLK), which stops the core branch while the core
 is idle.
 
-The tree of clean6 is shown below, with each clock net drawn as lines
+The tree of s6 is shown below, with each clock net drawn as lines
 from its driver to the clock cells and SRAM clock pins that it feeds. Both
 trunks start at the clock pins on the south edge. The picture is drawn from
 the final database by flow/unit_image.py (``make cell-pictures``).
@@ -191,7 +196,7 @@ the final database by flow/unit_image.py (``make cell-pictures``).
 .. figure:: clock_tree.png
    :width: 900
 
-   Clock tree of run clean6
+   Clock tree of run s6
 
 5. Port budgets
 ===============
@@ -293,7 +298,7 @@ while shifting, since scan_mode routes it straight to every core flop.
 ----------
 
 The chains are stitched by position without clock mixing, and each starts and
-ends near the south edge. Their lengths in clean6 are listed below.
+ends near the south edge. Their lengths in s7 are listed below.
 
 ========= ====== =============== =====================================
 Chains    Clock  Flops each      Scan ports
@@ -311,7 +316,7 @@ from awake to the gate's enable.
 8. Power
 ========
 
-The power figures of clean6 are listed below, at the typical corner with the
+The power figures of s7 are listed below, at the typical corner with the
 extracted parasitics. The workload streams three 128 x 32 frames back to back.
 Idle means the core clock running with no frame in progress and quiet ports,
 and the core gate is then closed. The load window runs from 643 to 997,632 ns
@@ -320,23 +325,23 @@ of the workload run and the idle window from 1,000,752 to 1,020,752 ns.
 ==================================== ============== =========================
 Figure                               Value          Source
 ==================================== ============== =========================
-Workload, block total                23.09 mW       Sign-off command
+Workload, block total                25.12 mW       Sign-off command
 Workload, SRAMs                      5.43 mW        Sign-off command
-Load window, standard cells          17.61 mW       scripts/power_ratio.sh
-Idle window, standard cells          0.509 mW       scripts/power_ratio.sh
-Idle to load, standard cells         2.89%          scripts/power_ratio.sh
+Load window, standard cells          19.65 mW       scripts/power_ratio.sh
+Idle window, standard cells          0.518 mW       scripts/power_ratio.sh
+Idle to load, standard cells         2.63%          scripts/power_ratio.sh
 SRAMs, idle and load windows         0.008, 5.42 mW scripts/power_ratio.sh
-Flops behind clock gates             99.5%          scripts/clock_report.tcl
-                                     (9,976 of
-                                     10,028)
-Static IR drop, VDD                  0.078%         Sign-off command
-                                     (0.930 mV)
-Static IR drop, VSS                  0.067%         Sign-off command
-                                     (0.798 mV)
+Flops behind clock gates             99.4%          scripts/clock_report.tcl
+                                     (10,025 of
+                                     10,081)
+Static IR drop, VDD                  0.115%         Sign-off command
+                                     (1.37 mV)
+Static IR drop, VSS                  0.066%         Sign-off command
+                                     (0.794 mV)
 ==================================== ============== =========================
 
-In idle the wake branch draws 0.208 mW, the flops 0.193 mW and the clock
-buffers up to the core gate and of hclk 0.074 mW. The split of each window by
+In idle the wake branch draws 0.195 mW, the flops 0.202 mW and the clock
+buffers up to the core gate and of hclk 0.083 mW. The split of each window by
 kind of instance is given in the specification, section 8.3. The IR drop is
 the block's own, with ideal supplies on all 33 straps of each net. The chip
 grid's drop down to the straps adds to it, and the two must share the 3% limit
@@ -406,7 +411,7 @@ make cell-pictures                                  doc/units.png, doc/clock_tre
 The read check loads the kit's technology LEF, the block LEF and one Liberty
 view in a fresh OpenROAD session for each corner. It fails on any warning or
 error, a missing file, a crash or a time-out of 300 s. On the views of
-clean6 all three sessions read without a warning. A Liberty view cut
+s6 and s7 all three sessions read without a warning. A Liberty view cut
 short at 60,000 bytes failed with a syntax error, and a LEF with an unknown
 layer failed on its warning.
 
@@ -416,10 +421,10 @@ layer failed on its warning.
 The block carries spare cells for a logic fix in the metal and via layers
 alone. They stand in clusters over the standard-cell area, which the
 specification gives in section 7.6 with the cells of each cluster. The table
-below gives the counts of runs s4 and s5 (runs/17), which are the same: 617
-logic spares in 45 clusters, or 2.0% of the logic cells, with 192 tie cells
-and 90 diodes. The distances are those of s5's final database, which is not
-signed off.
+below gives the counts and distances of the final database of run s7
+(``make spare-report``, runs/18), the layout of release 1.2: 617 logic spares
+in 45 clusters, or 2.0% of the logic cells, with 192 tie cells and 90
+diodes. Runs s4 and s5 of record 17 had the same.
 
 ================ ============ ============ ====================
 Cell             Count        Within 60 um Largest distance to
@@ -445,7 +450,7 @@ its RESET_B on that domain's reset tree: clk flops below the core gate, with
 the core reset, and hclk flops on the hclk tree, with hresetn. The clk spares
 stop with the core clock in idle, and the four hclk spares and their group
 buffer run in idle. The clk spares sit below the core gate and count as gated
-in the gated-flop share, which is 99.4% on run s5 (10,025 of 10,081 flops).
+in the gated-flop share, which is 99.4% on run s7 (10,025 of 10,081 flops).
 The spare flops are in no scan chain.
 
 A metal-only fix starts from the release's final database:
@@ -480,10 +485,14 @@ The following items are open:
   The block's own wires passed its antenna check.
 * The timing views hold no power data. Chip power analysis takes section 8 or
   the netlist with its parasitics.
-* Setup slack at the slow corner is +0.144 ns on clean6, against +0.249 ns
-  on clean5 (release 1.0), and the clk port skew 0.422 ns against the 0.5 ns
-  allowed. The clk port registers that set it are the wake branch's.
+* Workload power is 25.12 mW, 2.03 mW above release 1.1 (23.09 mW), of it
+  1.70 mW of clock power (section 8).
 
-Release 1.1 is commit 54575ac with the layout of clean6. Its release run
-(``signoff run --release``) ended SIGNOFF PASS with 31 checks passed, as record
-16 gives. Release 1.0 is commit 5599b8d with the layout of clean5 (record 15).
+Release 1.2 is commit d215189 with the layout of runs s6 and s7, two clean
+runs of flow commit 2910d77 that gave the same layout (record 18). Its
+release run (``signoff run --release`` on s7's results) ended SIGNOFF PASS
+with 31 checks passed: setup +0.271 ns at the slow corner, hold +0.040 ns at
+the fast corner, clk port skew 0.124 ns. Release 1.1 is commit 54575ac with
+the layout of clean6 (record 16), whose commit does not build that layout
+again (record 17). Release 1.0 is commit 5599b8d with the layout of clean5
+(record 15).

@@ -779,12 +779,16 @@ cells behind the gates and no dummy loads, and run cts10 also takes the
 free-running flops out of the tree builder's nets (record 09). The trunk
 buffers include the SRAM taps and port buffers.
 
-On the routed tree of run clean6 (record 16, flow extraction, slow corner),
-the core branch's registers have a mean insertion delay of 2.71 ns (2.48 to
-2.95 ns), the wake branch's 3.11 ns (3.07 to 3.18 ns), hclk's 1.18 ns (1.15
-to 1.24 ns), and the seven SRAM clocks come 0.36 to 0.55 ns ahead of their I/O
-flops. The sign-off port skew is 0.422 ns on clk, at awake, against 0.5
-(0.368 ns on run clean5 of record 15, the layout of release 1.0). On
+On the routed tree of runs s6 and s7 (record 18, the layout of release 1.2,
+flow extraction, slow corner), the core branch's registers have a mean
+insertion delay of 2.74 ns (2.50 to 3.14 ns), the wake branch's 2.81 ns
+(2.79 to 2.83 ns), hclk's 1.19 ns (1.16 to 1.26 ns), and the seven SRAM
+clocks come 0.43 to 0.55 ns ahead of their I/O flops. The sign-off port skew
+is 0.124 ns on clk against 0.5, set by a core-branch flop. On run clean6
+(record 16, release 1.1), before the wake lead, the wake branch came at 3.11
+ns (3.07 to 3.18 ns) against a core mean of 2.71 ns, and the sign-off port
+skew was 0.422 ns on clk, at awake (0.368 ns on run clean5 of record 15, the
+layout of release 1.0). On
 run clean_a777694 before the core gate (record 10), the clk registers had a
 mean insertion delay of 2.88 ns (2.65 to 3.23 ns), hclk's 1.25 ns (1.22 to
 1.28 ns), and the seven SRAM clocks came 0.31 to 0.70 ns ahead of their I/O
@@ -802,8 +806,13 @@ and via layers alone, from the final database, with the base layers unchanged
 and the spares as the only cells whose connections change. They are placed in
 clusters after the first global placement (flow/spares.tcl), locked at legal
 sites before detailed placement, so that repair, legalization and fill work
-around them. Each cluster holds the cells below, one sg13g2_tielo for every
-seven tied inputs, and two sg13g2_antennanp diodes.
+around them. The antenna repairs of the global-route, detailed-route and
+routed-repair steps set every gate on a net that they repair to PLACED, so
+the flow takes the status of each FIRM or LOCKED cell before each such repair
+and sets it back after (flow/placement_hold.tcl); on run s6 that held three
+spare flops and the core gate. Each cluster holds the cells below, one
+sg13g2_tielo for every seven tied inputs, and two sg13g2_antennanp
+diodes.
 
 ================== ============ ============== =========================
 Cell               Grid cluster Status cluster Use in a fix
@@ -962,7 +971,9 @@ The targets are idle standard-cell power at most 15% of the workload's, and at
 least 90% of flops behind clock gates. scripts/clock_report.tcl counts a flop
 as gated when a group gate or the core gate lies on its clock path, and finds
 9,976 of 10,028 flops gated (99.5%) on the final netlists of runs clean4
-(record 13), clean5 (record 15) and clean6 (record 16). Before the core gate it found 9,745 of
+(record 13), clean5 (record 15) and clean6 (record 16), and 10,025 of 10,081
+(99.4%) on runs s6 and s7 (record 18), whose 53 spare flops are on the
+trees, 49 of them below the core gate. Before the core gate it found 9,745 of
 10,018 (97.3%, record 10).
 
 scripts/power_ratio.sh simulates the workload run (test=workload, three
@@ -972,27 +983,32 @@ it with the extracted parasitics at the typical corner (typ_1p20V_25C). The
 load window runs from 643 to 997,632 ns, over the frames, and the idle window
 from 1,000,752 to 1,020,752 ns, after the core has gone to sleep (the bench's
 wake monitor asserts that the core gate stays closed through it). Each
-window's power is split by kind of instance below, for run clean6 (record 16)
-and for run clean_a777694 before the core gate. Runs clean4 and clean5
-(records 13 and 15) gave the same figures within 0.01 mW.
+window's power is split by kind of instance below, for run s7 (record 18,
+the layout of release 1.2), run clean6 (record 16) and run clean_a777694
+before the core gate. Runs clean4 and clean5 (records 13 and 15) gave
+clean6's figures within 0.01 mW.
 
-=============================== ============== ============== ==============
-Kind of instance (mW)           clean6 load    clean6 idle    clean_a777694
-                                                              idle
-=============================== ============== ============== ==============
-Clock buffers                   7.360          0.074          2.69
-Balancing delay cells           0.573          0.015          0.54
-Core gate                       0.007          0.002          n/a
-Group gates                     0.476          0.003          0.42
-Wake branch                     0.208          0.208          n/a
-Flops                           6.491          0.193          1.32
-Other logic                     2.500          0.014          0.02
-Standard cells, total           17.614         0.509          4.99
-Idle to load                                   2.89%          30.8%
-SRAMs                           5.422          0.008          0.30
-=============================== ============== ============== ==============
+=========================== ========= ========= ========= ========= =============
+Kind of instance (mW)       s7 load   s7 idle   clean6    clean6    clean_a777694
+                                                load      idle      idle
+=========================== ========= ========= ========= ========= =============
+Clock buffers               8.933     0.083     7.360     0.074     2.69
+Balancing delay cells       0.713     0.019     0.573     0.015     0.54
+Core gate                   0.007     0.002     0.007     0.002     n/a
+Group gates                 0.476     0.003     0.476     0.003     0.42
+Wake branch                 0.195     0.195     0.208     0.208     n/a
+Flops                       6.720     0.202     6.491     0.193     1.32
+Other logic                 2.602     0.015     2.500     0.014     0.02
+Standard cells, total       19.645    0.518     17.614    0.509     4.99
+Idle to load                          2.63%               2.89%     30.8%
+SRAMs                       5.422     0.008     5.422     0.008     0.30
+=========================== ========= ========= ========= ========= =============
 
-The idle ratio is 2.89% (0.509 of 17.61 mW), against 15%. The wake branch
+The idle ratio is 2.63% on s7 (0.518 of 19.65 mW) and was 2.89% on clean6
+(0.509 of 17.61 mW), against 15%. The load window's clock buffers draw 1.57
+mW more on s7 than on clean6: 0.21 mW in the spare flops' group buffers,
+0.40 mW in the routed repair's clock-net splits, and the rest in the tree
+builder's leaf buffers, not traced further (record 18). The wake branch
 (its 21 flops with their clock buffers and delay cells, and the feed from the
 root) is the largest part of what remains, followed by the leakage and clock
 pins of the flops and the hclk domain. In the load window the core trunk keeps

@@ -43,6 +43,8 @@ Rec Commit     Stage          LANES  WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC 
 16  fdeebae    GDS, sign-off  8      +0.144    0.000     +0.047    0        0     2.128
 17  a721f01    global route   8      +0.391    0.000     +0.050    0        n/a   n/a
 17  026911f    routed repair  8      +0.272    0.000     +0.040    0        0     n/a
+18  2910d77    global route   8      +0.391    0.000     +0.050    0        n/a   n/a
+18  2910d77    GDS, sign-off  8      +0.271    0.000     +0.040    0        0     2.166
 === ========== ============== ====== ========= ========= ========= ======== ===== =========
 
 Placement figures use estimated parasitics and ideal clocks; hold at
@@ -78,3 +80,8 @@ Record 17's rows are runs s4 and s5, which gave the same figures: at the end of
 the global-route stage (func, global-route parasitics), and at the extraction
 before the third round of the routed repair (func setup, hold at the worst
 corner), with detailed routing's violation count.
+Record 18's rows are runs s6 and s7, which gave the same layout: at the end
+of the global-route stage (func, global-route parasitics), and with the
+release run's slack (release_s7, the same as the record run on s6), DRC as
+the kit's main rules and area as the sign-off command's cell area with the
+SRAMs.

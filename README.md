@@ -9,14 +9,14 @@ flat block in IHP SG13G2 with seven 512x64 SRAMs, built for 117.5 MHz at the
 slow corner, with LANES = 8 Hamming lanes. A core clock gate stops the core
 while no frame is in progress.
 
-![Placed cells by unit, SRAMs and pins of run clean6](doc/units.png)
+![Placed cells by unit, SRAMs and pins of run s6](doc/units.png)
 
-The picture shows the placed cells of run clean6 (runs/16, RTL commit 7fbb9dd)
-by unit, the seven SRAMs and the pins by edge, drawn from its final database by
-`flow/unit_image.py` (`make cell-pictures`). `doc/clock_tree.png` shows the
-same run's clock tree, and `doc/layout.png` the routed layout of run s5
-(Metal4, Metal5 and TopMetal1, `make routed-picture`), which is not signed
-off.
+The picture shows the placed cells of run s6 (runs/18, RTL commit 7fbb9dd,
+flow commit 2910d77), the layout of release 1.2, by unit, the seven SRAMs and
+the pins by edge, drawn from its final database by `flow/unit_image.py`
+(`make cell-pictures`). `doc/clock_tree.png` shows the same run's clock tree,
+and `doc/layout.png` its routed layout (Metal4, Metal5 and TopMetal1,
+`flow/gds_image.py`, `make routed-picture`).
 
 ## Status
 
@@ -26,59 +26,62 @@ That commit took the right census unit's strobe out of core_busy (a term equal
 to the left one's) after the core clock gate of specification 8.4, so that the
 final netlist could be proved equal to the RTL (runs/15).
 
-**Release 1.2 is not made yet.** The flow at the head of main adds spare
-cells for metal-only fixes (specification 7.6, `make spare-report`), keeps
-fanout room for antenna diodes before routing, balances the wake branch for
-the wire delay that extraction takes off the core branch, and no longer
-places the reset tree's cells in an order that follows memory addresses, which
-had made two runs of one commit route differently. runs/17 gives the work and
-its runs. Two `make` runs of commit a721f01, s4 and s5, side by side at 8
-threads, both stopped in the fill stage and taken up again by make (whose
-fill stage ran at last with commit 026911f), gave the same GDS (same SHA-1),
-final netlist, LEF, Liberty and SDC views, and the same DEF at every stage
-(`scripts/compare_runs.sh`). That layout is **not signed off**: the sign-off
-command, scan-shift, four-state and power-ratio were not run on it, the
-routed repair left one net over the fanout limit by nine diodes, and the spare
-report fails on three spare flops that the global-route stage left PLACED
-instead of LOCKED. The committed views are still those of clean6.
+**Release 1.2 is commit d215189** (tag release-1.2), with the layout of
+runs s6 and s7. Its flow (commit 2910d77; d215189 adds only the views, the
+record, pictures and the compare script) adds spare cells for metal-only fixes
+(specification 7.6, `make spare-report`), keeps fanout room for antenna
+diodes before routing and splits the nets that diodes still put over the limit,
+holds FIRM and LOCKED cells through the antenna repairs, balances the wake
+branch for the wire delay that extraction takes off the core branch, and no
+longer places the reset tree's cells in an order that follows memory
+addresses. Runs s6 and s7, `make signoff` in clean clones of 2910d77 side by
+side at 8 threads, gave the same DEF and cell order at every stage, the same
+final netlist, LEF, Liberty and SDC views, and GDS files that are the same on
+every layer, shape by shape, and differ only in the dates in their headers
+(`scripts/compare_runs.sh`, runs/18). The record run on s6 and the release
+run on s7 both ended SIGNOFF PASS; s7's `make signoff`, with s6's views and
+record committed, passed rebuilt and record. runs/17 and runs/18 give the
+work and its runs. A run stopped in the fill stage and taken up again by make
+was shown on runs s4 and s5 of the flow before (runs/17), not on this commit.
 
-**Release 1.1 is commit 54575ac**, with the layout of run clean6, which
-passed its release run (31 checks, SIGNOFF PASS). Its commit does not build
-that layout again: clean6's fill stage ran in two sessions over four commits,
-and a clean run of the same flow, rebuild_714faab, routed differently and
-failed rebuilt on the committed Liberty views (runs/17 gives the cause). The
-release 1.1 and 1.0 sections below give what each release run showed.
+Release 1.1 (commit 54575ac, run clean6) passed its release run, but its
+commit does not build that layout again: clean6's fill stage ran in two
+sessions over four commits, and a clean run of the same flow,
+rebuild_714faab, routed differently and failed rebuilt on the committed
+Liberty views (runs/17 gives the cause). The release sections below give what
+each release run showed.
 
 The kit's extra DRC rules are left out because the command leaves them out at a
 release of a block of over 10,000 cells.
 
-The targets are listed against the results of run clean6 below, from the
-release run unless another source is named.
+The targets are listed against the layout of runs s6 and s7 below, from the
+release run release_s7 unless another source is named; the own checks ran in
+s7's `make signoff`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, 8.51 ns, func and shift | >= 0 | +0.144 ns (func, slow); typical +1.872, fast +2.657 | release_clean6 |
-| Hold, slow, typical and fast | >= 0 | +0.047 ns (func and shift, fast) | release_clean6 |
-| Recovery, removal | >= 0 | +5.061 ns, +0.278 ns | release_clean6 |
-| Slew, capacitance, fanout | Liberty and kit limits | met (worst capacitance 51.5 of 64 fF at an SRAM output, fanout 8 of 8) | release_clean6 |
-| Clock-pin slew, typical | <= 150 ps | 103.0 ps | release_clean6 |
-| Port skew, clk and hclk, slow | <= 0.5 ns, 0.6 ns | 0.422 ns (awake), 0.048 ns | release_clean6 |
-| Antenna ratio | <= 200 | no net over | release_clean6 |
-| DRC (main rules), LVS | clean | both pass; extra rules left out at this size | release_clean6 |
-| Netlist against RTL (rtl, equiv) | proved | both pass; 9 of 32,809 rtl compare points rest on 20,000 random cycles | release_clean6 |
-| Throughput, workload run | >= 9.2 Mpixel/s | 12.966 Mpixel/s | release_clean6 |
-| Size | about 31,000 cells | 30,522 cells (sign-off count), 10,028 flops | release_clean6 |
-| Outline | frozen, die 4,187,000 to 4,189,000 um2 | 4,187,860 um2 (goal passes) | release_clean6 |
-| Bench, coverage | all pass, 90% | every bench item (30.7 s of CPU); lines 99.8%, branches 98.7% | release_clean6 |
-| Mutants | 85% of all, 70% of control | 29 of 30, 18 of 20 | release_clean6 |
-| Gate-level bench | every run | 24 of 24 on the synthesized and final netlists | release_clean6 |
-| Static IR drop | 3% per rail | 0.078% (0.930 mV) | release_clean6 |
-| Workload power (typical) | recorded | 23.09 mW, of it clock 8.62 mW and SRAMs 5.43 mW | release_clean6 |
-| Scan chains | 8, clk chains within 5% | 10,028 flops in 8 chains, clk chains 1,398 to 1,399; shift and capture through the core gate pass, and fail on the broken netlists | clean6, make scan-shift |
-| SRAM clocks ahead of I/O flops | about 0.5 ns | 0.36 to 0.55 ns | clean6, make clock-report |
-| Flops behind clock gates | >= 90% | 99.5% (9,976 of 10,028) | clean6, make clock-report |
-| Idle to load standard-cell power | <= 15% | 2.89% (0.509 of 17.61 mW, typical) | clean6, make power-ratio |
-| Clock latency, slow | recorded | clk mean register arrival 2.637 ns, hclk 1.144 ns | release_clean6 |
+| Setup, 8.51 ns, func and shift | >= 0 | +0.271 ns (func, slow); typical +1.819, fast +2.664 | release_s7 |
+| Hold, slow, typical and fast | >= 0 | +0.040 ns (func and shift, fast) | release_s7 |
+| Recovery, removal | >= 0 | +4.747 ns, +0.291 ns | release_s7 |
+| Slew, capacitance, fanout | Liberty and kit limits | met (worst capacitance 300 of 300 fF at a census flop's output at slow, 54.2 of 64 fF at an SRAM output at typical; fanout 8 of 8) | release_s7 |
+| Clock-pin slew, typical | <= 150 ps | 108.3 ps | release_s7 |
+| Port skew, clk and hclk, slow | <= 0.5 ns, 0.6 ns | 0.124 ns, 0.064 ns | release_s7 |
+| Antenna ratio | <= 200 | no net over | release_s7 |
+| DRC (main rules), LVS | clean | both pass; extra rules left out at this size | release_s7 |
+| Netlist against RTL (rtl, equiv) | proved | both pass; 9 of 32,809 rtl compare points rest on 20,000 random cycles | release_s7 |
+| Throughput, workload run | >= 9.2 Mpixel/s | 12.966 Mpixel/s | release_s7 |
+| Size | about 31,000 cells | 30,522 cells (sign-off count), 10,028 flops; 617 spare cells, 192 spare ties and 90 spare diodes beside them | release_s7, runs/18 |
+| Outline | frozen, die 4,187,000 to 4,189,000 um2 | 4,187,860 um2 (goal passes) | release_s7 |
+| Bench, coverage | all pass, 90% | every bench item; lines 99.8%, branches 98.7% | release_s7 |
+| Mutants | 85% of all, 70% of control | 29 of 30, 18 of 20 | release_s7 |
+| Gate-level bench | every run | 24 of 24 on the synthesized and final netlists | release_s7 |
+| Static IR drop | 3% per rail | 0.115% (1.37 mV, VDD) | release_s7 |
+| Workload power (typical) | recorded | 25.12 mW, of it clock 10.32 mW and SRAMs 5.43 mW | release_s7 |
+| Scan chains | 8, clk chains within 5% | 10,028 flops in 8 chains, clk chains 1,398 to 1,399; shift and capture through the core gate pass, and fail on the broken netlists | s7, make scan-shift |
+| SRAM clocks ahead of I/O flops | about 0.5 ns | 0.43 to 0.55 ns | s7, make clock-report |
+| Flops behind clock gates | >= 90% | 99.4% (10,025 of 10,081, spare flops included) | s7, make clock-report |
+| Idle to load standard-cell power | <= 15% | 2.63% (0.518 of 19.65 mW, typical) | s7, make power-ratio |
+| Clock latency, slow | recorded | clk mean register arrival 2.662 ns, hclk 1.152 ns | release_s7 |
 
 ## Test command
 
@@ -90,7 +93,8 @@ placement with its checks (unconstrained endpoints, constraints that match
 nothing, illegal macros, unconnected supplies), `signoff run --early` on the
 placed database, the floorplan and scan check, and the spare report on the
 placed database. It took about 1,073 s in a clean
-clone of commit a721f01 with an empty HOME, beside two flow runs.
+clone of commit a721f01 with an empty HOME, beside two flow runs, and 661 s
+in CI at commit f3aca13.
 
 ## Tools
 
@@ -112,7 +116,7 @@ the IHP SG13G2 PDK with its SRAM views in `$PDK_ROOT`. Nothing else is fetched.
 | `tb/` | Self-checking testbench and its scripts, the scan, four-state and power benches |
 | `constraints/` | SDC for modes func and shift, the flow's functional SDC and the views' SDC |
 | `flow/`, `Makefile` | Flow settings and hook scripts: floorplan, pins, grid, scan stitching, reset trees, clock tree with the core gate, repair by mode, global-route repair, routed-database ECO with the split of nets over the fanout limit by their diodes |
-| `handoff/` | LEF and Liberty views of run clean6, written by `make views` and held to the rebuilt ones by the sign-off command |
+| `handoff/` | LEF and Liberty views of run s6, written by `make views` and held to the rebuilt ones by the sign-off command |
 | `scripts/` | Own checks (below) |
 | `signoff/` | Sign-off configuration, the specification's limits and the pending list |
 | `runs/` | Run records |
@@ -138,13 +142,13 @@ flat level.
 | `flow/checks.tcl` (`make checks`) | Constraints, SRAMs, supplies of the placed design, both modes | passes, in CI |
 | `scripts/check_floorplan.tcl` | Frozen core, utilization, aspect, keep-outs, pin sides, macro orientation, routing layers, scan chains | passes, in CI |
 | `tb/run_bench.sh` with `tb/wake_monitor.sv` | The bench runs with probes that the sign-off bench may not hold: every stream handshake on an edge that reaches the core, no sleep with work pending, status latency within 315.7 ns, the core gate closed through the idle window | passes, in CI; each probe failed once on a broken copy of the RTL |
-| `scripts/scan_shift.sh` (`make scan-shift`) | A pattern through every chain of the final netlist in Icarus, then awake shifted to 0 and one capture pulse through the core gate; `--broken` and `--broken-gate` must fail | passes, and fails on both broken netlists (clean6) |
-| `scripts/four_state.sh` (`make four-state`) | No unknown control output, awake and TREADY included, for 200 cycles after reset, RTL and final netlist | passes (clean6) |
-| `scripts/clock_report.tcl` (`make clock-report`) | Insertion delay per branch and group, SRAM clock lead, gated-flop share | figures above (clean6) |
-| `scripts/power_ratio.sh` (`make power-ratio`) | Idle-to-load standard-cell power from the workload's windows on the final netlist, split by kind of instance | passes: 2.89% (clean6), 2.87% on clean4 and clean5; 30.8% (clean_a777694) and up to 46.6% for the trees before the core clock gate |
-| `scripts/check_views.sh` (`make check-views`, run by `make views`) | Each Liberty view and the LEF read in a fresh OpenROAD session with the kit's technology LEF, failing on any warning | passes (clean6); failed on a cut Liberty and on a LEF with an unknown layer |
-| `scripts/spare_report.tcl` (`make spare-report`) | Spare cells by kind, count within 60 um of the status logic, largest distance to the nearest spare of each kind, and their ties, open outputs, locked places and clock and reset nets | fails on three spare flops left PLACED (run s5); passes on s2's placed database and in CI; failed on clean6, which has no spares |
-| `scripts/compare_runs.sh` | Two runs' stage databases (DEF, order of cells and nets), final netlist, GDS shape by shape and views | passes on runs s4 and s5; failed on runs s2 and s3 (order of cells and nets from 3_5_place_dp) |
+| `scripts/scan_shift.sh` (`make scan-shift`) | A pattern through every chain of the final netlist in Icarus, then awake shifted to 0 and one capture pulse through the core gate; `--broken` and `--broken-gate` must fail | passes, and fails on both broken netlists (s7) |
+| `scripts/four_state.sh` (`make four-state`) | No unknown control output, awake and TREADY included, for 200 cycles after reset, RTL and final netlist | passes (s7) |
+| `scripts/clock_report.tcl` (`make clock-report`) | Insertion delay per branch and group, SRAM clock lead, gated-flop share | figures above (s7) |
+| `scripts/power_ratio.sh` (`make power-ratio`) | Idle-to-load standard-cell power from the workload's windows on the final netlist, split by kind of instance | passes: 2.63% (s7), 2.89% (clean6), 2.87% on clean4 and clean5; 30.8% (clean_a777694) and up to 46.6% for the trees before the core clock gate |
+| `scripts/check_views.sh` (`make check-views`, run by `make views`) | Each Liberty view and the LEF read in a fresh OpenROAD session with the kit's technology LEF, failing on any warning | passes (s6, s7); failed on a cut Liberty and on a LEF with an unknown layer |
+| `scripts/spare_report.tcl` (`make spare-report`) | Spare cells by kind, count within 60 um of the status logic, largest distance to the nearest spare of each kind, and their ties, open outputs, locked places and clock and reset nets | passes on s7's final database and in CI on the placed database; failed on run s5's final database (three spare flops left PLACED) and on clean6, which has no spares |
+| `scripts/compare_runs.sh` | Two runs' stage databases (DEF, order of cells and nets), final netlist, GDS shape by shape and views | passes on runs s6 and s7 and on s4 and s5; failed on runs s2 and s3 (order of cells and nets from 3_5_place_dp) and on a copy of s7's views whose GDS lacked one Metal1 shape |
 | `scripts/trunk_power.tcl` | Estimate of the clock power that runs in idle, with placement parasitics, to compare trees before routing | an estimate, not a check (runs/12) |
 | `scripts/mutant_proofs.sh` (`make mutant-proofs`) | Equivalence of the three mutants that survive the draw (block_winner.v:66, phase_delay.v:35, subpixel_divider.v:55) at the level that reaches the ports, by k-induction | three proved on the RTL of commit 104b024 (LANES 8, under the assumptions in Open items); a caught mutant is reported as differing |
 | `tb/run_lanes.sh` | Bench at LANES 8 and 32 with assertions on | passes on commit 7fbb9dd (12.966 and 36.263 Mpixel/s) |
@@ -155,21 +159,43 @@ a passing line (build/logs/signoff_summary.txt).
 
 ## Open items
 
-- Antenna diodes count as loads at sign-off. The repairs before routing now
-  keep one load of room (fanout 7), which removed the nets of eight loads and
-  one diode, but the antenna repair still gives some long nets several diodes,
-  and the clock tree still builds nets of eight loads: run s4 started its
-  routed repair with five nets over the limit (two data nets with 4 and 5
-  diodes, three clock nets with 1 or 2). The routed repair mends them, and
-  flow/eco.tcl still splits a net left over the limit by its diodes
+- Antenna diodes count as loads at sign-off. The repairs before routing keep
+  one load of room (fanout 7), but the antenna repair still gives some long
+  nets many diodes: on run s6 it put 4, 9 and 8 diodes on three data nets
+  (fanout up to 12) and one on a clock net of eight loads. flow/eco.tcl now
+  splits each such data net after every routed-repair round, and again while
+  the split's own route puts a half over the limit (at most three passes),
+  and the next round's clock-net split takes the clock net; s6 and s7 ended
+  with no fanout violation (runs/18). The cause, stacked diodes on long nets,
+  remains. A split pass that finds only a clock net still routes and checks
+  antennas once with nothing changed, which costs time only.
+- Each routed-repair round still judges the nets it makes or changes by
+  wire-load models (EST-0027). Since the global-route stage does the bulk of
+  the repair, the rounds change little: on s6 the extraction after each round
+  read 0.021 ns (round 1) and 0.001 ns (round 2) below its repaired figure,
+  and the repair ended after two rounds (runs/18). The placement estimate
+  tried ahead of each extraction stopped the second round with EST-0104
   (runs/17).
-- Each routed-repair round judges the nets it makes or changes by wire-load
-  models (EST-0027), so its repaired figure is better than the next
-  extraction. A placement estimate ahead of each extraction stopped the second
-  round with EST-0104 and was taken out again (runs/17).
-- The spare flops count as free-running registers: they lower the gated-flop
-  share and add their groups' clock buffers, which run in idle on hclk only.
-  They are in no scan chain, so a fix's register is not covered by scan.
+- The standard-cell area of release 1.2 is 38,630 um2 (3.6%) above release 1.1's. The
+  spare cells, their ties and diodes are 11,146 um2 of it; the rest comes from
+  the flow changes of records 17 and 18 (repairs to seven loads, reset trees of
+  seven loads, diode splits), but release 1.1's final database was not kept,
+  so the rest is not split by kind.
+- Workload power is 25.12 mW against 23.09 mW on release 1.1, of it clock
+  power 10.32 against 8.62 mW. The power-ratio split (s7, load window, typical) puts 8.93 mW in clock
+  buffers against 7.36 mW on clean6, 0.71 against 0.57 mW in balancing
+  delay cells and 6.72 against 6.49 mW in flops. Of the clock buffers, the
+  spare flops' six group buffers draw 0.21 mW and the 46 sg13g2_buf_16 of
+  the routed repair's clock-net splits 0.40 mW; the tree builder's leaf
+  buffers, mostly sg13g2_buf_16, draw most of the rest. Release 1.1's final
+  database was not kept, so the rise is not traced further (runs/18).
+- The GDS files of two runs differ in the dates in their library and cell
+  headers (414 bytes on s6 and s7), so they are compared shape by shape, not
+  byte for byte.
+- The spare flops are free-running registers in groups of their own: the 49
+  clk spares sit below the core gate and count as gated, and the 4 hclk
+  spares and their group buffer run in idle. They are in no scan chain, so a
+  fix's register is not covered by scan.
 - Three mutants of the draw survive: u_block_winner.pair_valid never reset
   (block_winner.v:66), the prefetch lane compare inverted (phase_delay.v:35)
   and the divider's start stuck at 0 for magnitude (subpixel_divider.v:55).
@@ -185,20 +211,11 @@ a passing line (build/logs/signoff_summary.txt).
   nor by an early end between the end of hresetn and the first status capture
   after it (interface 2.3). The spare cells are sized for a metal-only fix of
   both (specification 7.6); no fix has been made.
-- The wake branch came out after the core branch's mean on runs clean5 and
-  clean6 (3.11 against 2.71 ns on clean6), since extraction takes wire delay
-  off the core branch and not off the wake branch's delay cells. The wake
-  groups are now balanced 0.30 ns ahead of the target: on run s5 the wake
-  branch arrives at 2.81 to 2.85 ns against a core mean of 2.74 ns (flow
-  extraction). The sign-off command's port skew has not been measured on it.
-- On run s5 the routed repair's rounds 3 and 4 ran only for a reset-tree net
-  over the fanout limit by its diodes, which the rounds cannot repair while
-  the reset trees are held dont_touch, and the antenna pass after the diode
-  split put nine diodes on the new buffer's net (fanout 12). The split must
-  repeat until no net is over the limit.
-- Three spare flops of run s5 were LOCKED in the tree stage's database and
-  PLACED, at the same places, after the global-route stage; the step that
-  changes them has not been found (runs/17).
+- A run stopped in the fill stage and taken up again by make was shown on
+  runs s4 and s5 of the flow before (runs/17). Run s8 repeats it for this
+  commit: a copy of s7's checkout through detailed routing, its fill stage
+  stopped in the first round and taken up again by make. It had not
+  finished when this was written.
 - The SRAM wrapper drives A_REN through an inverter and A_MEN through an AND
   with scan_mode, so two SRAM inputs are one gate from their flops.
 - The bench's twelve runs took 30.7 s of CPU in the release run of release
@@ -214,6 +231,45 @@ a passing line (build/logs/signoff_summary.txt).
   no longer reach the case.
 - Verilator drops the clock's activity from its trace unless its gate and DFG
   passes are off, so the power bench builds without them (about 15 minutes).
+
+## Release 1.2
+
+Release 1.2 is commit d215189 (tag release-1.2). It holds the RTL frozen at
+7fbb9dd, the flow of commit 2910d77, which built runs s6 and s7, the
+hand-off LEF and Liberty views of s6 under `handoff/` (listed with their
+hashes in `handoff/views.txt`) and runs/signoff.csv written from s6's results
+by the record run. Commit d215189 differs from 2910d77 only in those views,
+the record, the pictures and scripts/compare_runs.sh. Against release 1.1 it
+adds 617 spare cells in 45 clusters with their 192 tie cells and 90 diodes,
+the spare report, the placement hold through antenna repair and the repeated
+diode split, and it builds the same layout again: runs s6 and s7 (clean
+clones of 2910d77, 8 threads each) match at every stage and in every view,
+and their GDS files are the same shape by shape, differing only in the dates
+in their headers (runs/18).
+
+The release run, `signoff run signoff/tikopia_suu.toml --release` in a clean
+checkout of d215189 on s7's results and views, ended:
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    PASS  rtl          7 of 7 items passed, 1565 s
+    PASS  drc          3 of 3 items passed, 1639 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS tikopia_suu: 31 passed; not applicable: frozen, levels, faults
+
+s7's own `make signoff` (a second run of the command, in a checkout with no
+lock to compare with, so lock was not applicable) passed rebuilt
+and record against s6's committed views and record, and every own check
+(build/logs/signoff_summary.txt, runs/18). Its main figures are setup +0.271
+ns and hold +0.040 ns at the worst corners, port skew 0.124 ns on clk,
+clock-pin slew 108.3 ps, IR drop 0.115%, workload power 25.12 mW (typical).
+Against release 1.1, setup is 0.127 ns better, hold 0.007 ns less, the clk
+port skew 0.298 ns less, and workload power 2.03 mW more, of it 1.70 mW of
+clock power (runs/18). The standard-cell area grew by 38,630 um2 (3.6%), of which the
+spare cells, their ties and diodes are 11,146 um2; release 1.1's final
+database was not kept, so the rest is not split by kind (Open items). Figures
+that rest on the kit's SRAM views (SRAM power, IR drop, SRAM path slack) are
+estimates.
 
 ## Release 1.1
 
