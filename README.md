@@ -92,9 +92,8 @@ the bench with the wake monitor bound in (`tb/run_bench.sh`), the flow through
 placement with its checks (unconstrained endpoints, constraints that match
 nothing, illegal macros, unconnected supplies), `signoff run --early` on the
 placed database, the floorplan and scan check, and the spare report on the
-placed database. It took about 1,073 s in a clean
-clone of commit a721f01 with an empty HOME, beside two flow runs, and 661 s
-in CI at commit f3aca13.
+placed database. It took about 985 s in a clean clone of commit a34c265
+with an empty HOME, beside one flow run, and 661 s in CI at commit f3aca13.
 
 ## Tools
 
