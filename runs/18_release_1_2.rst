@@ -20,6 +20,8 @@ s6, s7          2910d77    ``make signoff`` in clean clones, side by side, 8
 record_s6       d215189    ``signoff run --record`` on s6's results and views
 s7 (second)     d215189    ``make signoff`` again in s7's checkout, with s6's
                            views and record committed
+s8              d215189    Copy of s7's checkout through detailed routing;
+                           fill stage stopped in round 1, taken up by make
 release_s7      d215189    ``signoff run --release`` on s7's results and views
 =============== ========== ======================================================
 
@@ -155,6 +157,20 @@ the final report's log, which the report writes after the DEF; no other
 stage ran. That GDS, too, was the same as s6's
 shape by shape (strmcmp).
 
+Run s8 is a copy of s7's checkout and build with the results of the fill
+stage and after removed. ``make gds`` ran the fill stage, and was stopped by
+a signal to its process group in the first round's detailed route, 10
+minutes in. No 6_1_fill.odb was left, and ``make gds`` run again started the
+stage from 5_route.odb and ended with the same rounds and result
+(``ECO result: setup 0.271 ns, hold 0.040 ns``). Against s6:
+
+::
+
+    strmcmp 6_final.gds (s6, s8): no difference (exit 0)
+    same 6_final.v
+    same 6_1_fill DEF
+    same 6_final DEF
+
 Record, second run and release run
 ----------------------------------
 
@@ -289,10 +305,6 @@ database.
 Not run
 -------
 
-* A run stopped in the fill stage and taken up again by make was shown on
-  s4 and s5 (record 17). Run s8, a copy of s7's checkout through detailed
-  routing whose fill stage was stopped in the first round's route and taken
-  up again by make, had not finished when this record was written.
 * The kit's extra DRC rules, which the command leaves out at a release of
   over 10,000 cells.
 * Routing and extracting new nets before they are sized, and runs at one

@@ -41,8 +41,10 @@ every layer, shape by shape, and differ only in the dates in their headers
 (`scripts/compare_runs.sh`, runs/18). The record run on s6 and the release
 run on s7 both ended SIGNOFF PASS; s7's `make signoff`, with s6's views and
 record committed, passed rebuilt and record. runs/17 and runs/18 give the
-work and its runs. A run stopped in the fill stage and taken up again by make
-was shown on runs s4 and s5 of the flow before (runs/17), not on this commit.
+work and its runs. Run s8, a copy of s7's checkout through detailed routing
+whose fill stage was stopped in its first round and taken up again by make,
+gave the same final DEF and netlist and a GDS the same as s6's on every layer
+(runs/18).
 
 Release 1.1 (commit 54575ac, run clean6) passed its release run, but its
 commit does not build that layout again: clean6's fill stage ran in two
@@ -210,11 +212,6 @@ a passing line (build/logs/signoff_summary.txt).
   nor by an early end between the end of hresetn and the first status capture
   after it (interface 2.3). The spare cells are sized for a metal-only fix of
   both (specification 7.6); no fix has been made.
-- A run stopped in the fill stage and taken up again by make was shown on
-  runs s4 and s5 of the flow before (runs/17). Run s8 repeats it for this
-  commit: a copy of s7's checkout through detailed routing, its fill stage
-  stopped in the first round and taken up again by make. It had not
-  finished when this was written.
 - The SRAM wrapper drives A_REN through an inverter and A_MEN through an AND
   with scan_mode, so two SRAM inputs are one gate from their flops.
 - The bench's twelve runs took 30.7 s of CPU in the release run of release
