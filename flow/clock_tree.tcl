@@ -38,7 +38,7 @@ $core_gate setPlacementStatus PLACED
 detailed_placement
 set_max_fanout $::env(PLACE_MAX_FANOUT) [current_design]
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 detailed_placement
 $core_gate setPlacementStatus FIRM
 lassign [$core_gate getLocation] x y

@@ -115,6 +115,17 @@ export SPARE_CLEARANCE_UM        = 5
 # diode, which counts as a load against the Liberty's fanout limit of 8
 export PLACE_MAX_FANOUT          = 7
 
+# Slew and capacitance margin (percent of each pin's limit) of every
+# repair_design before routing: the stock resize step, the placement and
+# pre-tree hooks and the global-route repair. On run p3 the pins within 10% of
+# their limit read, extracted, from 0.8 to 1.7 times their placement
+# estimate, the long nets highest (a 1,020 um scan hop over the west SRAMs:
+# 0.19 pF estimated, 0.300 pF extracted against 0.300), so 20% covers the bulk
+# of the estimate's error, and the routed repair, which reads extracted
+# parasitics, takes the long tail (ECO_ELECTRICAL_MARGIN_PCT below).
+export CAP_MARGIN                = 20
+export SLEW_MARGIN               = 20
+
 # Reset trees: loads a net, width of a leaf net (half perimeter) and the slew
 # at the loads that sizes each buffer (slow corner, placement estimate)
 export RESET_TREE_FANOUT      = 7
@@ -188,6 +199,14 @@ export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/eco.tcl
 export ECO_SETUP_MARGINS_NS  = 0.25 0.25 0.40 0.0
 export ECO_SETUP_TARGET_NS   = 0.15
 export ECO_HOLD_MARGIN_NS    = 0.05
+# A pin whose slew or capacitance is within this share of its limit (percent,
+# flow extraction, slow and fast corners) counts as a violation for the
+# routed repair's stop test and its splits, so that sign-off's figures lie at
+# least 5% under every limit: on run p3 the flow's extraction read the one
+# pin over its limit at 0.3004 pF, as sign-off did. The round's repair_design
+# then repairs with ECO_REPAIR_MARGIN_PCT.
+export ECO_ELECTRICAL_MARGIN_PCT = 8
+export ECO_REPAIR_MARGIN_PCT     = 20
 # Clock pins over this slew at the slow corner get a larger driver, else a
 # buffer beside them; the
 # limit is 150 ps at the typical corner, where wire-bound slews are 10% less
@@ -231,4 +250,4 @@ $(STAGE_RESULTS)/3_5_place_dp.odb: $(addprefix $(FLOW_DIR)/,place_repair.tcl sup
 $(STAGE_RESULTS)/4_1_cts.odb: $(addprefix $(FLOW_DIR)/,clock_groups.tcl clock_tree.tcl post_cts.tcl cts_repair.tcl modes.tcl reset_nets.tcl)
 $(STAGE_RESULTS)/5_1_grt.odb: $(addprefix $(FLOW_DIR)/,route_layers.tcl route_repair.tcl modes.tcl reset_nets.tcl placement_hold.tcl)
 $(STAGE_RESULTS)/5_2_route.odb: $(addprefix $(FLOW_DIR)/,pre_detail_route.tcl post_detail_route.tcl placement_hold.tcl)
-$(STAGE_RESULTS)/6_1_fill.odb: $(addprefix $(FLOW_DIR)/,clock_groups.tcl eco.tcl eco_extract.tcl modes.tcl port_buffers.tcl reset_nets.tcl placement_hold.tcl)
+$(STAGE_RESULTS)/6_1_fill.odb: $(addprefix $(FLOW_DIR)/,clock_groups.tcl eco.tcl eco_extract.tcl electrical_margin.tcl modes.tcl port_buffers.tcl reset_nets.tcl placement_hold.tcl)

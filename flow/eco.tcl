@@ -17,6 +17,7 @@ set ::routed_repair 1
 source $::env(FLOW_DIR)/modes.tcl
 source $::env(FLOW_DIR)/reset_nets.tcl
 source $::env(FLOW_DIR)/placement_hold.tcl
+source $::env(FLOW_DIR)/electrical_margin.tcl
 read_mode func
 
 # ---------------------------------------------------------------------------
@@ -51,16 +52,22 @@ proc fanout_violations {} {
 }
 
 proc report_state {label} {
-  utl::info FLW 30 [format "ECO %s: setup %.3f ns, hold %.3f ns, shift hold %.3f ns, %d slew, %d capacitance and %d fanout violations, %d clock nets with slow pins." \
+  set ::near_limit_pins [electrical_margin_pins $::env(ECO_ELECTRICAL_MARGIN_PCT)]
+  utl::info FLW 30 [format "ECO %s: setup %.3f ns, hold %.3f ns, shift hold %.3f ns, %d slew, %d capacitance and %d fanout violations, %d pins within %s%% of their slew or capacitance limit, %d clock nets with slow pins." \
     $label [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
     [sta::time_sta_ui [shift_hold]] \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [fanout_violations] \
+    [dict size $::near_limit_pins] $::env(ECO_ELECTRICAL_MARGIN_PCT) \
     [dict size [clock_groups::slow_clock_pins $::env(CLOCK_PIN_SLEW_NS)]]]
+  dict for {pin figures} $::near_limit_pins {
+    utl::info FLW 54 "ECO $label: $pin [lindex $figures 0] [lindex $figures 1] of [lindex $figures 2]."
+  }
 }
 
 # Nothing left to repair: setup met in func with ECO_SETUP_TARGET_NS to
-# spare, hold in func and shift, no slew, capacitance or fanout violation, and
-# no clock pin over CLOCK_PIN_SLEW_NS.
+# spare, hold in func and shift, no slew, capacitance or fanout violation, no
+# pin within ECO_ELECTRICAL_MARGIN_PCT of its slew or capacitance limit (as
+# report_state last found them), and no clock pin over CLOCK_PIN_SLEW_NS.
 #
 # Antenna diodes count as loads, so the antenna passes can leave a fanout
 # violation as well.
@@ -68,6 +75,7 @@ proc eco_clean {} {
   return [expr {[sta::worst_slack_cmd max] >= [sta::time_ui_sta $::env(ECO_SETUP_TARGET_NS)]
                 && [sta::worst_slack_cmd min] >= 0 && [shift_hold] >= 0
                 && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0
+                && [dict size $::near_limit_pins] == 0
                 && [fanout_violations] == 0
                 && [dict size [clock_groups::slow_clock_pins $::env(CLOCK_PIN_SLEW_NS)]] == 0}]
 }
@@ -89,24 +97,19 @@ proc net_signatures {} {
   return $found
 }
 
-# Nets that repair_design leaves over the slew or capacitance limit, as the
-# sign-off parasitics give them. On run cts9 it left a 330 um detour of
+# Nets that repair_design leaves over the slew or capacitance limit, or
+# within ECO_ELECTRICAL_MARGIN_PCT of it, as the sign-off parasitics give
+# them. On run cts9 it left a 330 um detour of
 # 0.15 pF and 2.9 ns as it was in every round. Each such net gets an sg13g2_buf_4 halfway from its
 # driver to its loads, which drives them all, so that each half carries about
 # half the wire. An SRAM output's buffer stands a fifth of the way, for the
 # output's limit of 64 fF.
 proc violating_nets {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -violators
-  set report [sta::redirect_string_end]
   set nets [dict create]
-  foreach line [split $report "\n"] {
-    if {![regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
-      continue
-    }
+  foreach name [dict keys [electrical_margin_pins $::env(ECO_ELECTRICAL_MARGIN_PCT)]] {
     set pin [get_pins -quiet $name]
     if {$pin eq ""} {
-      error "eco: pin $name of the violation report not found"
+      error "eco: pin $name of the slew and capacitance report not found"
     }
     set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
     if {[$net getSigType] eq "SIGNAL"} {
@@ -183,7 +186,7 @@ proc eco_round {round margin} {
   # buffered what needs it, and a new buffer's wires are unknown here. Hold is
   # repaired in func, then in shift, and func is read again for the report.
   foreach step [list \
-      {repair_design -slew_margin 20 -cap_margin 20} \
+      [list repair_design -slew_margin $::env(ECO_REPAIR_MARGIN_PCT) -cap_margin $::env(ECO_REPAIR_MARGIN_PCT)] \
       {split_violating_nets} \
       [list repair_timing -setup -setup_margin $margin -repair_tns 100 -skip_buffering -skip_gate_cloning] \
       [list repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_NS) -allow_setup_violations] \

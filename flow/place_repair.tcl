@@ -27,7 +27,7 @@ hold_reset_trees 1
 # clean3). It is released here for one repair of slew, capacitance and fanout.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 detailed_placement
 
 # ---------------------------------------------------------------------------

@@ -32,7 +32,7 @@ read_mode func
 global_route_parasitics
 report_mode "Global route before repair"
 
-repair_design -slew_margin 20 -cap_margin 20 -verbose
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
