@@ -46,6 +46,8 @@ Rec Commit     Stage          LANES  WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC 
 18  2910d77    global route   8      +0.391    0.000     +0.050    0        n/a   n/a
 18  2910d77    GDS, sign-off  8      +0.271    0.000     +0.040    0        0     2.166
 19  0a7d7f0    GDS, sign-off  8      +0.223    0.000     +0.035    0        0     2.164
+20  7ed639e    global route   8      +0.305    0.000     +0.050    0        n/a   n/a
+20  7ed639e    GDS, sign-off  8      +0.377    0.000     +0.049    0        0     2.166
 === ========== ============== ====== ========= ========= ========= ======== ===== =========
 
 Placement figures use estimated parasitics and ideal clocks; hold at
@@ -92,3 +94,8 @@ stage that of commit 0a7d7f0, with the sign-off command's slack, DRC as the
 kit's main rules and area as the sign-off command's cell area with the SRAMs.
 Its sign-off command failed electrical (one pin 0.4 fF over its capacitance
 limit) and rebuilt.
+Record 20's rows are run m1, a clean clone of 7ed639e: at the end of the
+global-route stage (func, global-route parasitics), and with the sign-off
+command's slack, DRC as the kit's main rules and area as the sign-off
+command's cell area with the SRAMs. Its sign-off command failed only rebuilt,
+against release 1.2's views.
