@@ -73,35 +73,39 @@ early: place
 # Sign-off
 # ---------------------------------------------------------------------------
 
-# The whole sign-off command, then the project's own checks of the same layout
-signoff: gds
+# The base layout, the fix on its spares (eco/) and the patched netlist, then
+# the sign-off command on both and the project's own checks of both layouts
+signoff: gds eco-synth eco-layout
 	scripts/signoff.sh
 
 # ---------------------------------------------------------------------------
 # Own checks of the final layout
 # ---------------------------------------------------------------------------
 
+# Another run's results or the fix's: the flow is then not run
+OWN_RESULTS = $(filter $(WORK_HOME)/results/ihp-sg13g2/tikopia_suu/base,$(RESULTS))
+
 FINAL_V    = $(RESULTS)/6_final.v
 FINAL_ODB  = $(RESULTS)/6_final.odb
 FINAL_SPEF = $(RESULTS)/6_final.spef
 
 # Shift through every chain, then the same with one chain broken, which must fail
-scan-shift: gds
+scan-shift: $(if $(OWN_RESULTS),gds)
 	scripts/scan_shift.sh $(FINAL_V)
 	scripts/scan_shift.sh $(FINAL_V) --broken
 
 # No control output unknown after reset, in the RTL and in the final netlist
-four-state: gds
+four-state: $(if $(OWN_RESULTS),gds)
 	scripts/four_state.sh
 	scripts/four_state.sh $(FINAL_V)
 
 # Insertion delay and skew per register group, and the gated-flop share
-clock-report: gds
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report \
+clock-report: $(if $(OWN_RESULTS),gds)
+	$(ORFS) FLOW_VARIANT=$(notdir $(RESULTS)) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report \
 	  CLOCK_ODB=6_final.odb CLOCK_SDC=6_final.sdc CLOCK_SPEF=$(CURDIR)/$(FINAL_SPEF)
 
 # Idle-to-load standard-cell power from the bench's windows on the final netlist
-power-ratio: gds
+power-ratio: $(if $(OWN_RESULTS),gds)
 	scripts/power_ratio.sh $(FINAL_V) $(FINAL_ODB) $(FINAL_SPEF)
 
 # Spare cells by kind, their reach and connections (flow/spares.tcl). The
@@ -138,7 +142,6 @@ mutant-proofs:
 HANDOFF     = build/handoff
 RUN_COMMIT ?= $(shell git rev-parse --short HEAD)
 RUN_NAME   ?= $(RUN_COMMIT)
-OWN_RESULTS = $(filter $(WORK_HOME)/results/ihp-sg13g2/tikopia_suu/base,$(RESULTS))
 
 VIEW_SESSION = $(ORFS) run NUM_CORES=4 RUN_SCRIPT=$(CURDIR)/scripts/views.tcl \
                  VIEW_RESULTS=$(abspath $(RESULTS)) VIEW_OUTPUT=$(abspath $(HANDOFF))
@@ -174,6 +177,13 @@ handoff: check-views
 	mkdir -p handoff
 	cp $(HANDOFF)/tikopia_suu.lef $(HANDOFF)/tikopia_suu_slow.lib $(HANDOFF)/tikopia_suu_typ.lib \
 	  $(HANDOFF)/tikopia_suu_fast.lib $(HANDOFF)/views.txt handoff/
+
+# ---------------------------------------------------------------------------
+# FRAME_ERROR fix
+# ---------------------------------------------------------------------------
+
+include eco/sources.mk
+include eco/flow.mk
 
 # ---------------------------------------------------------------------------
 # Pictures

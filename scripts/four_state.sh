@@ -4,12 +4,13 @@
 # ===========================================================================
 
 # Usage: scripts/four_state.sh [NETLIST]
-# Without a netlist the RTL is simulated.
+# Without a netlist the RTL is simulated, from FOUR_STATE_RTL if set. CHECK_TAG
+# names a work folder of its own.
 
 set -eu
 
 netlist=${1:-}
-work=build/four_state${netlist:+_netlist}
+work=build/four_state${netlist:+_netlist}${CHECK_TAG:+_$CHECK_TAG}
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
@@ -27,7 +28,7 @@ if [ -n "$netlist" ]; then
         "$cells/sg13g2_stdcell.v" > "$work/cells.v"
     design="$netlist $work/cells.v $cells/sg13g2_udp.v"
 else
-    design="$(ls rtl/*.v | tr '\n' ' ') tb/models/sg13g2_slgcp_1.v"
+    design="$(ls ${FOUR_STATE_RTL:-rtl}/*.v | tr '\n' ' ') tb/models/sg13g2_slgcp_1.v"
 fi
 
 # shellcheck disable=SC2086

@@ -4,6 +4,8 @@
 # ===========================================================================
 
 # Usage: scripts/power_ratio.sh NETLIST ODB SPEF
+# CHECK_TAG names a work folder of its own (build/power_ratio_TAG), and
+# POWER_RTL another RTL folder for the bench that gives the windows.
 # The workload run of the testbench is simulated on the netlist twice, once
 # for its load window and once for its idle window, and each window's
 # activity is read with the extracted parasitics at the typical corner.
@@ -13,7 +15,8 @@ set -eu
 netlist=$1
 odb=$2
 spef=$3
-work=build/power_ratio
+work=build/power_ratio${CHECK_TAG:+_$CHECK_TAG}
+bench_rtl=${POWER_RTL:-rtl}
 limit_pct=15
 lib=$FLOW_HOME/platforms/ihp-sg13g2/lib
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -29,8 +32,9 @@ mkdir -p "$work"
 # ---------------------------------------------------------------------------
 
 # The RTL bench gives the windows, which the netlist repeats cycle for cycle
-tb/run_bench.sh > "$work/bench.log" 2>&1 || { tail -5 "$work/bench.log"; echo "POWER FAIL: bench"; exit 1; }
+tb/run_bench.sh --rtl "$bench_rtl" > "$work/bench.log" 2>&1 || { tail -5 "$work/bench.log"; echo "POWER FAIL: bench"; exit 1; }
 figures=build/tb/run.test=workload.log
+[ "$bench_rtl" = rtl ] || figures=build/tb_$(basename "$bench_rtl")/run.test=workload.log
 window() {
     value=$(sed -n "s/^ *FIGURE $1 \([0-9.]*\)$/\1/p" "$figures" | head -1)
     test -n "$value" || { echo "POWER FAIL: no FIGURE $1" >&2; exit 1; }

@@ -6,16 +6,17 @@
 # Usage: scripts/scan_shift.sh NETLIST [--broken | --broken-gate]
 # With --broken, one scan flop's scan input is tied low in a copy of the
 # netlist, and the simulation must fail. With --broken-gate, the core gate
-# takes awake alone as its enable, and the capture must fail.
+# takes awake alone as its enable, and the capture must fail. CHECK_TAG names
+# a work folder of its own.
 
 set -eu
 
 netlist=$1
 mode=${2:-}
 case "$mode" in
-    "")            work=build/scan_shift ;;
-    --broken)      work=build/scan_shift_broken ;;
-    --broken-gate) work=build/scan_shift_broken_gate ;;
+    "")            work=build/scan_shift${CHECK_TAG:+_$CHECK_TAG} ;;
+    --broken)      work=build/scan_shift_broken${CHECK_TAG:+_$CHECK_TAG} ;;
+    --broken-gate) work=build/scan_shift_broken_gate${CHECK_TAG:+_$CHECK_TAG} ;;
     *)             echo "SCAN FAIL: unknown option $mode"; exit 1 ;;
 esac
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog

@@ -23,22 +23,38 @@ run() {
     echo "$verdict $name $(tail -1 "build/logs/$name.log")" | tee -a "$summary"
 }
 
+eco=build/flow/results/ihp-sg13g2/tikopia_suu/eco
+
 # The power benches simulate for most of an hour on one core each, so they
-# run beside the sign-off command
-run power_ratio  make --no-print-directory power-ratio &
+# run beside the sign-off command, one for each layout
+run power_ratio      make --no-print-directory power-ratio &
 power=$!
+run power_ratio_eco  env CHECK_TAG=eco POWER_RTL=build/eco/src/rtl \
+                     make --no-print-directory power-ratio RESULTS=$eco &
+power_eco=$!
 
 # The sign-off command holds the committed LEF and Liberty to the views
 # just written, so those come first
-run views        make --no-print-directory views
-run signoff      signoff run signoff/tikopia_suu.toml
-run scan_shift   make --no-print-directory scan-shift
-run four_state   make --no-print-directory four-state
-run clock_report make --no-print-directory clock-report
-run spare_report make --no-print-directory spare-report
-wait $power
+run views            make --no-print-directory views
+run views_eco        make --no-print-directory eco-views
+run signoff          signoff run signoff/tikopia_suu.toml
+run signoff_eco      signoff run signoff/tikopia_suu_eco.toml
+
+# Base layout
+run scan_shift       make --no-print-directory scan-shift
+run four_state       make --no-print-directory four-state
+run clock_report     make --no-print-directory clock-report
+run spare_report     make --no-print-directory spare-report
+
+# Fixed layout, whose used spares the spare report lists
+run scan_shift_eco   env CHECK_TAG=eco make --no-print-directory scan-shift RESULTS=$eco
+run four_state_eco   env CHECK_TAG=eco FOUR_STATE_RTL=build/eco/src/rtl \
+                     make --no-print-directory four-state RESULTS=$eco
+run clock_report_eco make --no-print-directory clock-report RESULTS=$eco
+run spare_report_eco env SPARE_USED=1 make --no-print-directory spare-report RESULTS=$eco
+wait $power $power_eco
 
 # Every check must have written its line, and none may have failed
-test "$(wc -l < "$summary")" -eq 7 || failed=1
+test "$(wc -l < "$summary")" -eq 16 || failed=1
 grep -q '^FAIL' "$summary" && failed=1
 exit $failed

@@ -5,6 +5,10 @@
 # openroad -exit -no_splash -threads 2 scripts/spare_report.tcl, with
 # SPARE_ODB naming the placed database and SPARE_KINDS, SPARE_REACH_UM,
 # SPARE_STATUS_REACH_UM and SPARE_STATUS_NEED giving the kinds and limits.
+# With SPARE_USED=1, on a layout after a metal fix, a spare whose output
+# drives a load (a diode: whose pin is on a net) is listed as used, its inputs
+# are not held to the ties, and it is left out of the counts, the reach and
+# the status need, which the spares left must still meet.
 
 set failures {}
 
@@ -78,6 +82,9 @@ foreach entry $::env(SPARE_STATUS_NEED) {
     dict set needs [list $kind $domain] [expr {$count * $fixes}]
   }
 }
+
+set allow_used [expr {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) eq "1"}]
+set used {}
 
 set database $::env(SPARE_ODB)
 if {![file readable $database]} {
@@ -216,6 +223,36 @@ proc clock_domain {iterm} {
   return "no port within $depth levels"
 }
 
+# A spare's output with a load, or a diode on a net
+proc spare_used {inst} {
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+      return 1
+    }
+    if {[$mterm getIoType] eq "OUTPUT" && [loads [$iterm getNet] $iterm]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc spare_connections {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    lappend pins "[$mterm getName]=[expr {$net eq "NULL" ? "-" : [$net getName]}]"
+  }
+  return [join $pins " "]
+}
+
 # ---------------------------------------------------------------------------
 # Connection and placement rules
 # ---------------------------------------------------------------------------
@@ -256,6 +293,12 @@ foreach inst $spares {
   }
   if {$flop && [$inst isDoNotTouch]} {
     lappend problems "flop is dont_touch"
+  }
+
+  # Used by a fix
+  if {$allow_used && $master ni {sg13g2_tielo sg13g2_tiehi} && [spare_used $inst]} {
+    lappend used [list $name $master [spare_connections $inst]]
+    continue
   }
 
   # Pins
@@ -472,6 +515,18 @@ dict for {key required} $needs {
   }
 }
 
+if {$allow_used} {
+  puts ""
+  puts "Used by a fix: [llength $used]"
+  foreach entry [lsort -index 0 $used] {
+    lassign $entry name master pins
+    puts [format "  %-28s %-18s %s" $name $master $pins]
+  }
+  if {![llength $used]} {
+    fail "SPARE_USED is set, but no spare is used"
+  }
+}
+
 puts ""
 foreach break $breaks {
   puts "BREAK $break"
@@ -482,7 +537,7 @@ foreach failure $failures {
     puts "FAIL  $failure"
   }
 }
-puts "Spare report: [llength $spares] spares, [llength $breaks] broken, [llength $failures] failures."
+puts "Spare report: [llength $spares] spares, [llength $used] used, [llength $breaks] broken, [llength $failures] failures."
 if {[llength $failures]} {
   utl::error FLW 81 "Spare report failed with [llength $failures] failures."
 }
