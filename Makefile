@@ -118,7 +118,7 @@ SPARE_KINDS       = sg13g2_inv_2 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg1
 SPARE_STATUS_NEED = sg13g2_nand2_1:7 sg13g2_nor2_1:2 sg13g2_a21oi_1:2 sg13g2_inv_2:3 \
                     sg13g2_sdfrbpq_1/clk:2 sg13g2_sdfrbpq_1/hclk:1
 
-spare-report: $(if $(filter $(FINAL_ODB),$(SPARE_REPORT_ODB)),gds)
+spare-report: $(if $(and $(OWN_RESULTS),$(filter $(FINAL_ODB),$(SPARE_REPORT_ODB))),gds)
 	SPARE_ODB=$(SPARE_REPORT_ODB) SPARE_KINDS="$(SPARE_KINDS)" SPARE_REACH_UM=275 \
 	  SPARE_STATUS_REACH_UM=60 SPARE_STATUS_NEED="$(SPARE_STATUS_NEED)" \
 	  openroad -exit -no_splash -threads 2 scripts/spare_report.tcl

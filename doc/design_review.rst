@@ -311,3 +311,74 @@ scan shift and capture, and four-state after reset. The top-level cases of
 rst_n while asleep and of an early end right after hresetn were worked by
 reasoning and in the crossing simulation only, and are covered by the bench
 runs core_reset and stream_errors.
+
+4. Findings of the FRAME_ERROR fix
+==================================
+
+The findings below came up while the FRAME_ERROR fix of specification 7.7
+was written, tested and laid out on the spares of run m1 (records 20 and 21).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - status_snapshot_error_flag is reset by rst_n, where the other
+       snapshot bits have no reset, so a core reset can change it in the
+       48.5 ns in which hclk may still capture a request that rst_n has
+       cleared.
+     - Note
+     - None. Either value is correct there, since the core reset also clears
+       the counts, and the spare flop that carries the bit has a reset.
+     - Bench run ahb_after_reset with error_resets (rst_n alone in
+       mid-frame). The sign-off command does not judge reset crossings.
+   * - E2
+     - The route of status_pulse to its new loads broke the antenna rule at
+       one gate (cumulative Metal4 ratio 357 against 200), and the spare diode
+       that mends it brings the net to 8 loads, the fanout limit.
+     - Note
+     - None. A later fix that taps status_pulse must buffer it first.
+     - The sign-off command's antenna and electrical checks.
+   * - E3
+     - The spare flops of the fix are in no scan chain, so no scan pattern
+       tests the flag's three registers.
+     - Note
+     - Listed as a test gap, as section 7.6 foresaw.
+     - The bench's new runs on the final netlist (gate-level bench).
+   * - E4
+     - The detailed router reroutes nets that the fix did not touch: 541 of
+       562 rerouted nets on run p3's trial, some of them clock nets on Via4
+       and Metal5.
+     - Note
+     - None. The cells, their places, the clock tree's cells and the top
+       metals are held by the frozen check, and the rerouted nets are timed
+       and extracted like the rest.
+     - The frozen check's nets_rerouted figure, and the sign-off command's
+       slack and parasitics checks.
+   * - E5
+     - The spares are taken one at a time, nearest first, so some sit 85 to
+       127 um from their partners.
+     - Note
+     - None. The fix's paths have over 4.8 ns of setup slack at the slow
+       corner.
+     - Flow timing of the fix's nets (record 21).
+   * - E6
+     - The 256th early end needs 256 frames, which cost 14 to 21 s of the
+       bench's CPU budget of 40 s, so the patched bench takes about 43 s.
+     - Note
+     - The new tests run after three existing runs (+then=), so that the
+       bench keeps 12 runs.
+     - The sign-off command's bench check, which notes the time.
+   * - E7
+     - The test of an early end before the first status capture after
+       hresetn places the end by a measured latency of 7 clk cycles from the
+       second-to-last output beat to the count.
+     - Note
+     - None. The test checks the latency itself and fails with its own
+       message if it moves.
+     - Bench run handshake_resets with error_first_capture.

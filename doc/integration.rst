@@ -466,6 +466,27 @@ A metal-only fix starts from the release's final database:
 4. Extract and sign off with a [frozen] table that keeps the base layers and
    lists the spares that changed under ``except``.
 
+10.1 FRAME_ERROR fix
+--------------------
+
+The fix of the two FRAME_ERROR cases of the interface specification, section
+2.3, is made this way on the spares of the base layout (specification, section
+7.7). ``make eco-layout`` runs eco/frame_error.tcl on the base's final
+database and finishes the result as the flow variant eco
+(build/flow/results/ihp-sg13g2/tikopia_suu/eco), and ``make eco-views``
+writes its views into build/handoff_eco, with the same files as section 9.1.
+Nothing changes at the ports, the pins or the outline, so the chip floorplan
+and its connections stay as they are. Its timing views are written from the
+fixed layout. Once a release carries the fix, its hand-off views are the
+fixed layout's, and handoff/ then holds them.
+
+signoff/tikopia_suu_eco.toml signs the fix off beside the base. It holds the
+fixed layout to the base's final database (no cell added, removed, moved or
+resized, the same ports, pins, outline, clock tree and placement, and
+contacts, TopMetal1 and TopMetal2 unchanged), compares the netlist with the
+patched RTL and its synthesis, and runs the patched bench, whose new runs
+cover both cases and each reset alone in mid-traffic.
+
 11. Estimates and open items
 ============================
 

@@ -173,13 +173,21 @@ CORE_RESET reads 1 in the first two hclk cycles after hresetn ends, while its
 synchronizer fills, and then follows the core. BUSY and FRAME_COUNT are sent by
 the core on each change (section 3.2).
 
-FRAME_ERROR is set when a frames-ended-early count received from the core
-differs from the count received before it and is not 0. A count that returns to
-0 after a core reset therefore sets nothing, and neither does the 256th early
-end, where the count wraps to 0. The first count received after hresetn only
-becomes the reference and sets nothing either, so a frame that ends early
-between the end of hresetn and that first status capture (at most 315.7 ns,
-section 3.4) is not flagged.
+FRAME_ERROR is set in the hclk cycle after a status capture that reports an
+early end. The core holds a flag that each early end sets and each status
+update it sends clears, and the flag travels with the counts. Every early end
+is therefore flagged, the 256th included, where the 8-bit count wraps to 0, as
+is one between the end of hresetn and the first status capture after it (at
+most 315.7 ns, section 3.4). A core reset clears the flag with the counts, so
+their return to 0 sets nothing. An early end whose status was captured before
+hresetn is not flagged again after it.
+
+Release 1.2 and earlier have no such flag. There FRAME_ERROR is set only when
+a frames-ended-early count received from the core differs from the one
+received before it and is not 0, so the 256th early end and an early end
+before the first status capture after hresetn are not flagged. Release 1.3
+adds the flag by a metal-only change on the spare cells (specification,
+section 7.6).
 
 2.4 FRAME_COUNT
 ---------------

@@ -890,6 +890,53 @@ three times the two fixes' need, or a spare that is not tied, open, locked and
 on its domain's clock and reset trees as above. It fails on the layout of run
 clean6, which has no spares.
 
+7.7 FRAME_ERROR fix
+-------------------
+
+The second fix of section 7.6 is made, since it covers both cases alone and
+keeps FRAME_COUNT[23:16] a plain count of early ends. The first would make
+that field run from 1 after each wrap. The change is a patch of the frozen
+RTL (eco/rtl.patch), and the base design's RTL, bench and flow stay as they
+are, so that make rebuilds the base layout.
+
+In clk, status_error_flag is set by each step of status_errors (frame_end and
+error_seen) and cleared by each status_pulse, the set winning. Each
+status_pulse also loads status_snapshot_error_flag, which holds until the next
+pulse like the other snapshot bits. In hclk, error_flag loads that bit with
+status_capture, and FRAME_ERROR is set in the cycle after the capture
+(status_updated) when error_flag is 1. All three registers are reset with
+their domain and load by enable on a free-running clock, as the spare flops
+that carry them do.
+
+The fix is mapped on the spares nearest the nets it taps by
+eco/frame_error.tcl, which runs on the base's final database (make
+eco-layout). A spare flop's scan select serves as the load enable, with the
+flop's own output on D. On the layout of run m1 (record 21) it took the
+cells listed below, and one spare diode on status_pulse, whose new route
+broke the antenna rule.
+
+=================== ================ ==========================================
+Spare               Cell             Function
+=================== ================ ==========================================
+spare_28_nand2_1_5  sg13g2_nand2_1   NAND of frame_end and error_seen
+spare_30_inv_2_2    sg13g2_inv_2     Inverse of status_pulse
+spare_30_nand2_1_0  sg13g2_nand2_1   NAND of the flag and the inverse pulse
+spare_30_nand2_1_1  sg13g2_nand2_1   Next state of the flag
+spare_30_dff_clk_0  sg13g2_sdfrbpq_1 status_error_flag
+spare_30_dff_clk_1  sg13g2_sdfrbpq_1 status_snapshot_error_flag (SCE on
+                                     status_pulse, D on its own output)
+spare_30_dff_hclk_0 sg13g2_sdfrbpq_1 error_flag (SCE on status_capture)
+spare_29_a21oi_1_1  sg13g2_a21oi_1   AND of status_updated and error_flag,
+                                     ORed with FRAME_ERROR's next state,
+                                     inverted
+spare_29_inv_2_2    sg13g2_inv_2     FRAME_ERROR's new next state
+spare_20_diode_1    sg13g2_antennanp Diode on status_pulse
+=================== ================ ==========================================
+
+After the fix the status clusters still hold the spares for three more fixes
+of both kinds within 60 um of the status logic (make spare-report with
+SPARE_USED=1, which lists the used spares and leaves them out of the counts).
+
 8. Power and clock gating
 =========================
 

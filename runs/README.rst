@@ -48,6 +48,7 @@ Rec Commit     Stage          LANES  WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC 
 19  0a7d7f0    GDS, sign-off  8      +0.223    0.000     +0.035    0        0     2.164
 20  7ed639e    global route   8      +0.305    0.000     +0.050    0        n/a   n/a
 20  7ed639e    GDS, sign-off  8      +0.377    0.000     +0.049    0        0     2.166
+21  70e5604    GDS, sign-off  8      +0.375    0.000     +0.048    0        0     2.166
 === ========== ============== ====== ========= ========= ========= ======== ===== =========
 
 Placement figures use estimated parasitics and ideal clocks; hold at
@@ -99,3 +100,6 @@ global-route stage (func, global-route parasitics), and with the sign-off
 command's slack, DRC as the kit's main rules and area as the sign-off
 command's cell area with the SRAMs. Its sign-off command failed only rebuilt,
 against release 1.2's views.
+Record 21's row is run m1e, the FRAME_ERROR fix of commit 70e5604 on m1's
+final database, with the sign-off command's figures on the fix's
+configuration.

@@ -150,6 +150,15 @@ from   = ["u_settings_sync.status_snapshot_*"]
 to     = ["u_ahb_registers.core_busy", "u_ahb_registers.frames", "u_ahb_registers.errors"]
 reason = "the status snapshot loads with the rising request and holds until the next request, and the hclk side captures it on the synchronized request"
 
+# In shift the synchronizers shift scan data, so the capture enable on the
+# flag's scan select follows from no synchronizer there
+[[crossing]]
+scheme = "other"
+from   = ["u_settings_sync.status_snapshot_error_flag"]
+to     = ["u_ahb_registers.error_flag"]
+modes  = ["shift"]
+reason = "while scan shifts, the fix's spare flops are in no chain and their values are neither shifted out nor used, and the path is bounded by the clk to hclk maximum delay"
+
 [[crossing]]
 scheme = "qualified"
 from   = ["u_settings_sync.status_snapshot_error_flag"]

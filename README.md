@@ -46,23 +46,39 @@ whose fill stage was stopped in its first round and taken up again by make,
 gave the same final DEF and netlist and a GDS the same as s6's on every layer
 (runs/18).
 
-**The flow at the head is ahead of release 1.2.** It takes off the antenna
-diodes that the routed nets do not need (flow/diode_prune.tcl, runs/19),
-which release 1.2's flow leaves on, so that the routed repair starts with no
-net over the fanout limit. Its layout differs from release 1.2's, and the
-committed views and runs/signoff.csv are still release 1.2's, so `make
-signoff` at the head fails rebuilt until a release of this flow records its
-own views. Run p3 (s7's build through global routing, where this flow is
-unchanged, then the detailed-route stage with the prune and the fill stage of
-this flow, 8 threads) started the routed repair with no net over the
-limit, against five on s6 and s7, and its repair ended after one round at
-setup +0.223 ns and hold +0.035 ns. The sign-off command on p3 passed every
-check but rebuilt, which must fail against release 1.2's views (record
-passed against release 1.2's figures), and electrical, on one census flop output of 300.4 fF against 300 fF at the slow
-corner (Open items); every own check passed (idle 2.67% of load, 99.4% of
-flops gated). Run p1, the whole flow of commit 0a7d7f0 from the same global-route
-database, gave the same final database, netlist and GDS as p3. runs/19 gives
-the runs and what was not run.
+**The head is ahead of release 1.2 and is not released.** Its flow takes
+off the antenna diodes that the routed nets do not need (runs/19) and keeps a
+slew and capacitance margin in every repair: 20% before routing, and in the
+routed repair no pin within 8% of its limit by the flow's extraction
+(runs/20). Run m1, `make signoff` in a clean clone of commit 7ed639e (8
+threads), passed every check of the sign-off command but rebuilt, which must
+fail against release 1.2's committed views, and every own check. Its worst
+capacitance at the slow corner is 51.6 of 64 fF and its worst slew 0.455 of
+0.595 ns (run p3: 300.4 of 300 fF), setup +0.377 ns and hold +0.049 ns.
+
+The head also holds the fix of the two FRAME_ERROR cases of interface 2.3, as
+a metal-only change on the spare cells (specification 7.7, runs/21). The base
+design's RTL, bench and flow are unchanged; the RTL and bench changes are
+patches in `eco/`, which `make eco-sources` applies to a copy under
+build/eco, and `make eco-layout` runs `eco/frame_error.tcl` on the base's
+final database. `signoff/tikopia_suu_eco.toml` signs the fixed layout off
+beside the base, holding it to the base by its [frozen] table with no cell
+added, removed, moved or resized. On m1's layout (run m1e, commit 70e5604)
+the sign-off command on the fix's configuration passed 29 checks, among them
+frozen (no cell added, removed, moved or resized, 573 nets rerouted), equiv
+and rtl against the patched synthesis and RTL, gatesim with the new bench
+runs, drc and lvs, at setup +0.375 ns and hold +0.048 ns. It failed rebuilt
+and record, which must fail until a release commits the fix's views and
+figures, and crossings in shift mode, which the configuration's shift entry
+for the flag (commit after 70e5604) then passed alone. The fix's own checks
+passed on m1e (scan shift, four-state on the patched RTL and the netlist,
+clock report, spare report with the ten used spares listed, POWER_README).
+
+No release carries the margin or the fix yet. The committed views and
+runs/signoff.csv are still release 1.2's, so rebuilt on both configurations
+and record on the fix's stand in signoff/pending until a release records its
+own views and figures, and the sign-off command at the head can end SIGNOFF
+OPEN at best.
 
 Release 1.1 (commit 54575ac, run clean6) passed its release run, but its
 commit does not build that layout again: clean6's fill stage ran in two
@@ -108,13 +124,14 @@ s7's `make signoff`.
     bash .ci/run
 
 It runs the sign-off command's lock, design, bench, mutant and coverage checks,
-the bench with the wake monitor bound in (`tb/run_bench.sh`), the flow through
+its lock, design and bench checks on the fix's configuration (patched RTL
+and bench, `make eco-sources`), the bench with the wake monitor bound in (`tb/run_bench.sh`), the flow through
 placement with its checks (unconstrained endpoints, constraints that match
 nothing, illegal macros, unconnected supplies), `signoff run --early` on the
 placed database, the floorplan and scan check, and the spare report on the
-placed database. It took about 1,198 s in a clean clone of commit f215428
-with an empty HOME, beside a power bench, 985 s in one of a34c265, and 661 s
-in CI at commit f3aca13.
+placed database. It took about 1,030 s in a clean clone of commit 70e5604
+with an empty HOME, beside a sign-off run and a power bench (the fix's bench
+79 s of it), 1,198 s in one of f215428, and 661 s in CI at commit f3aca13.
 
 ## Tools
 
@@ -137,16 +154,20 @@ the IHP SG13G2 PDK with its SRAM views in `$PDK_ROOT`. Nothing else is fetched.
 | `constraints/` | SDC for modes func and shift, the flow's functional SDC and the views' SDC |
 | `flow/`, `Makefile` | Flow settings and hook scripts: floorplan, pins, grid, scan stitching, reset trees, clock tree with the core gate, repair by mode, global-route repair, routed-database ECO with the split of nets over the fanout limit by their diodes |
 | `handoff/` | LEF and Liberty views of run s6, written by `make views` and held to the rebuilt ones by the sign-off command |
+| `eco/` | The FRAME_ERROR fix: RTL and bench patches, the patched copy's design description, the layout script on the spares (`frame_error.tcl`) and their make targets |
 | `scripts/` | Own checks (below) |
-| `signoff/` | Sign-off configuration, the specification's limits and the pending list |
+| `signoff/` | Sign-off configurations of the base layout and of the fix, the specification's limits and the pending list |
 | `runs/` | Run records |
 
 `make place`, `make cts`, `make route`, `make gds` run the flow stages, each
 restarting from the one whose inputs changed. `make signoff` builds from a
-clean checkout to GDS and runs `scripts/signoff.sh`: the whole
-`signoff run signoff/tikopia_suu.toml`, then every own check and the hand-off
-views (`make views`: GDS, netlist, LEF, SPEF, SDC, and Liberty at slow,
-typical and fast in `build/handoff`). Each Liberty view is written in an
+clean checkout to GDS, then the fix (`make eco-synth`, the patched netlist,
+and `make eco-layout`, the fixed layout in the flow variant eco), and runs
+`scripts/signoff.sh`: the hand-off views of both layouts (`make views` into
+`build/handoff` and `make eco-views` into `build/handoff_eco`: GDS, netlist,
+LEF, SPEF, SDC, and Liberty at slow, typical and fast), the whole sign-off
+command on `signoff/tikopia_suu.toml` and on `signoff/tikopia_suu_eco.toml`,
+and every own check on both layouts. Each Liberty view is written in an
 OpenROAD session of its own with only its corner loaded, from the functional
 constraints without driving cells (`constraints/views.sdc`) and that corner's
 own extraction. The build folder is `build/`.
@@ -167,16 +188,19 @@ flat level.
 | `scripts/clock_report.tcl` (`make clock-report`) | Insertion delay per branch and group, SRAM clock lead, gated-flop share | figures above (s7) |
 | `scripts/power_ratio.sh` (`make power-ratio`) | Idle-to-load standard-cell power from the workload's windows on the final netlist, split by kind of instance | passes: 2.63% (s7), 2.89% (clean6), 2.87% on clean4 and clean5; 30.8% (clean_a777694) and up to 46.6% for the trees before the core clock gate |
 | `scripts/check_views.sh` (`make check-views`, run by `make views`) | Each Liberty view and the LEF read in a fresh OpenROAD session with the kit's technology LEF, failing on any warning | passes (s6, s7); failed on a cut Liberty and on a LEF with an unknown layer |
-| `scripts/spare_report.tcl` (`make spare-report`) | Spare cells by kind, count within 60 um of the status logic, largest distance to the nearest spare of each kind, and their ties, open outputs, locked places and clock and reset nets | passes on s7's final database and in CI on the placed database; failed on run s5's final database (three spare flops left PLACED) and on clean6, which has no spares |
+| `scripts/spare_report.tcl` (`make spare-report`) | Spare cells by kind, count within 60 um of the status logic, largest distance to the nearest spare of each kind, and their ties, open outputs, locked places and clock and reset nets; with `SPARE_USED=1`, on the fixed layout, the spares used are listed and the rest must still meet the need | passes on m1's and s7's final databases and in CI on the placed database; failed on run s5's final database (three spare flops left PLACED), on clean6, which has no spares, and with `SPARE_USED=1` on p3's base, where no spare is used; passes on the fixed layout of m1e with 10 spares used |
 | `scripts/compare_runs.sh` | Two runs' stage databases (DEF, order of cells and nets), final netlist, GDS shape by shape and views | passes on runs s6 and s7 and on s4 and s5; failed on runs s2 and s3 (order of cells and nets from 3_5_place_dp) and on a copy of s7's views whose GDS lacked one Metal1 shape |
 | `scripts/diode_report.tcl` | Antenna diodes on a routed database, by net, with the loads and the diodes that each net keeps when those it passes check_antennas without are taken off | a report, not a check (runs/19); stops on a database without detailed routes |
 | `scripts/trunk_power.tcl` | Estimate of the clock power that runs in idle, with placement parasitics, to compare trees before routing | an estimate, not a check (runs/12) |
 | `scripts/mutant_proofs.sh` (`make mutant-proofs`) | Equivalence of the three mutants that survive the draw (block_winner.v:66, phase_delay.v:35, subpixel_divider.v:55) at the level that reaches the ports, by k-induction | three proved on the RTL of commit 104b024 (LANES 8, under the assumptions in Open items); a caught mutant is reported as differing |
 | `tb/run_lanes.sh` | Bench at LANES 8 and 32 with assertions on | passes on commit 7fbb9dd (12.966 and 36.263 Mpixel/s) |
 
-`scripts/signoff.sh` runs the power benches beside the sign-off command, then
-the hand-off views and the other own checks, and fails unless all seven wrote
-a passing line (build/logs/signoff_summary.txt).
+`scripts/signoff.sh` runs the power benches of both layouts beside the
+sign-off command, then the hand-off views and the other own checks of the
+base layout and of the fixed one (scan shift, four-state with the patched RTL,
+clock report, spare report with the used spares), and fails unless all 16
+wrote a passing line (build/logs/signoff_summary.txt). Run m1's figures above
+come from an earlier form of the script, which checked the base layout alone.
 
 ## Open items
 
@@ -193,12 +217,9 @@ a passing line (build/logs/signoff_summary.txt).
   command's release run (Status). Release 1.2's split pass that finds only a
   clock net still routes once with nothing changed; at the head such a pass
   ends without a route.
-- At the head, run p3's sign-off command failed electrical on one pin,
-  u_census_right.column_pair[10]$_DFF_P_/Q, 300.4 fF against 300 fF at the
-  slow corner; release 1.2 has the same pin at 300 of 300 fF. The flow's
-  extraction read 0.300 pF, and the routed repair stops once no pin is over
-  a limit by that extraction, with no margin on capacitance (eco_clean in
-  flow/eco.tcl). A margin there has not been tried (runs/19).
+- The margins of runs/20 and the FRAME_ERROR fix have been through one clean
+  run (m1) and the fix's layout stage on it (m1e), not through two clean runs
+  of one commit or a release run. Release 1.3 is to carry both.
 - Release 1.2's final database has gaps in its diode names (ANTENNA_93 is
   the first free name; 161 diodes numbered up to 174). repair_antennas in a
   new session on it would take a name that is in use and stop with signal 11
@@ -229,8 +250,10 @@ a passing line (build/logs/signoff_summary.txt).
   byte for byte.
 - The spare flops are free-running registers in groups of their own: the 49
   clk spares sit below the core gate and count as gated, and the 4 hclk
-  spares and their group buffer run in idle. They are in no scan chain, so a
-  fix's register is not covered by scan.
+  spares and their group buffer run in idle. They are in no scan chain, so
+  the three registers of the FRAME_ERROR fix (status_error_flag,
+  status_snapshot_error_flag, error_flag) are not covered by scan (design
+  review E3).
 - Three mutants of the draw survive: u_block_winner.pair_valid never reset
   (block_winner.v:66), the prefetch lane compare inverted (phase_delay.v:35)
   and the divider's start stuck at 0 for magnitude (subpixel_divider.v:55).
@@ -242,15 +265,22 @@ a passing line (build/logs/signoff_summary.txt).
 - No scan pattern tests the path from awake to the core gate's enable, since
   scan_mode holds the gate open in capture (design review V6). Every bench run
   needs the core to wake, so the functional bench covers it.
-- FRAME_ERROR is not set by the 256th early end, where the count wraps to 0,
-  nor by an early end between the end of hresetn and the first status capture
-  after it (interface 2.3). The spare cells are sized for a metal-only fix of
-  both (specification 7.6); no fix has been made.
+- In release 1.2 and in the base layout, FRAME_ERROR is not set by the 256th
+  early end, where the count wraps to 0, nor by an early end between the end
+  of hresetn and the first status capture after it (interface 2.3). The fix
+  at the head (specification 7.7) sets it in both; it is not released.
+- The fix's route of status_pulse needed a spare diode, which brings that net
+  to the fanout limit of 8, and the detailed router rerouted nets that the fix
+  did not touch (design review E2, E4). The script takes its spares nearest
+  first, one at a time (E5), and met no DRT-1231, so its handling of it is
+  untested.
 - The SRAM wrapper drives A_REN through an inverter and A_MEN through an AND
   with scan_mode, so two SRAM inputs are one gate from their flops.
 - The bench's twelve runs took 30.7 s of CPU in the release run of release
   1.1 and 37.3 s in that of release 1.0, under 40 s, but 43.6 s inside a
-  combined bench and mutant run on a loaded machine.
+  combined bench and mutant run on a loaded machine. The patched bench of the
+  fix adds 256 early-ended frames (error_wrap, 14 to 21 s) and took about 43 s,
+  which the sign-off command notes as slow for gatesim and mutants.
 - The settings request's 16-cycle low time changes what the ports see only
   where the hclk period exceeds 29.8 ns: ahb_registers can then raise an
   acknowledge for a request that rst_n has cleared, between the core's third
