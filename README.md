@@ -57,9 +57,9 @@ capacitance at the slow corner is 51.6 of 64 fF and its worst slew 0.455 of
 0.595 ns (run p3: 300.4 of 300 fF), setup +0.377 ns and hold +0.049 ns.
 
 The head also holds the fix of the two FRAME_ERROR cases of interface 2.3, as
-a metal-only change on the spare cells (specification 7.7, runs/21). The base
-design's RTL, bench and flow are unchanged; the RTL and bench changes are
-patches in `eco/`, which `make eco-sources` applies to a copy under
+a metal-only change on the spare cells (specification 7.7, runs/21). The fix
+leaves the base design's RTL, bench and flow scripts as they are. Its RTL
+and bench changes are patches in `eco/`, which `make eco-sources` applies to a copy under
 build/eco, and `make eco-layout` runs `eco/frame_error.tcl` on the base's
 final database. `signoff/tikopia_suu_eco.toml` signs the fixed layout off
 beside the base, holding it to the base by its [frozen] table with no cell
@@ -70,7 +70,7 @@ and rtl against the patched synthesis and RTL, gatesim with the new bench
 runs, drc and lvs, at setup +0.375 ns and hold +0.048 ns. It failed rebuilt
 and record, which must fail until a release commits the fix's views and
 figures, and crossings in shift mode, which the configuration's shift entry
-for the flag (commit after 70e5604) then passed alone. The fix's own checks
+for the flag (commit 5fc7195) then passed alone. The fix's own checks
 passed on m1e (scan shift, four-state on the patched RTL and the netlist,
 clock report, spare report with the ten used spares listed, POWER_README).
 
@@ -183,9 +183,9 @@ flat level.
 | `flow/checks.tcl` (`make checks`) | Constraints, SRAMs, supplies of the placed design, both modes | passes, in CI |
 | `scripts/check_floorplan.tcl` | Frozen core, utilization, aspect, keep-outs, pin sides, macro orientation, routing layers, scan chains | passes, in CI |
 | `tb/run_bench.sh` with `tb/wake_monitor.sv` | The bench runs with probes that the sign-off bench may not hold: every stream handshake on an edge that reaches the core, no sleep with work pending, status latency within 315.7 ns, the core gate closed through the idle window | passes, in CI; each probe failed once on a broken copy of the RTL |
-| `scripts/scan_shift.sh` (`make scan-shift`) | A pattern through every chain of the final netlist in Icarus, then awake shifted to 0 and one capture pulse through the core gate; `--broken` and `--broken-gate` must fail | passes, and fails on both broken netlists (s7) |
-| `scripts/four_state.sh` (`make four-state`) | No unknown control output, awake and TREADY included, for 200 cycles after reset, RTL and final netlist | passes (s7) |
-| `scripts/clock_report.tcl` (`make clock-report`) | Insertion delay per branch and group, SRAM clock lead, gated-flop share | figures above (s7) |
+| `scripts/scan_shift.sh` (`make scan-shift`) | A pattern through every chain of the final netlist in Icarus, then awake shifted to 0 and one capture pulse through the core gate; `--broken` and `--broken-gate` must fail | passes, and fails on both broken netlists (s7, m1; m1e with the broken chain) |
+| `scripts/four_state.sh` (`make four-state`) | No unknown control output, awake and TREADY included, for 200 cycles after reset, RTL and final netlist | passes (s7, m1; m1e with the patched RTL) |
+| `scripts/clock_report.tcl` (`make clock-report`) | Insertion delay per branch and group, SRAM clock lead, gated-flop share | figures above (s7); gated 99.4% on m1 and m1e |
 | `scripts/power_ratio.sh` (`make power-ratio`) | Idle-to-load standard-cell power from the workload's windows on the final netlist, split by kind of instance | passes: 2.63% (s7), 2.89% (clean6), 2.87% on clean4 and clean5; 30.8% (clean_a777694) and up to 46.6% for the trees before the core clock gate |
 | `scripts/check_views.sh` (`make check-views`, run by `make views`) | Each Liberty view and the LEF read in a fresh OpenROAD session with the kit's technology LEF, failing on any warning | passes (s6, s7); failed on a cut Liberty and on a LEF with an unknown layer |
 | `scripts/spare_report.tcl` (`make spare-report`) | Spare cells by kind, count within 60 um of the status logic, largest distance to the nearest spare of each kind, and their ties, open outputs, locked places and clock and reset nets; with `SPARE_USED=1`, on the fixed layout, the spares used are listed and the rest must still meet the need | passes on m1's and s7's final databases and in CI on the placed database; failed on run s5's final database (three spare flops left PLACED), on clean6, which has no spares, and with `SPARE_USED=1` on p3's base, where no spare is used; passes on the fixed layout of m1e with 10 spares used |
