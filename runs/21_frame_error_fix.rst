@@ -139,7 +139,13 @@ four_state on the patched RTL and on the final netlist, clock_report (gated
 ten spares used and finds, among those left within 60 um of the status
 logic, 27 NAND2 of 21 needed for three more fixes of both kinds, 16
 inverters of 9, 14 NOR2 of 6, 10 AOI21 of 6, 9 clk flops of 6 and 3 hclk
-flops of 3. POWER_ECO_RESULT
+flops of 3. The power ratio read idle at 0.5177 mW of 19.556 mW under load, 2.65%
+(m1 2.65%).
+
+The first call of make spare-report on m1e's fixed layout started the base
+flow from synthesis, since the target's dependence on the base GDS held for
+any results folder; it was stopped, the dependence now holds only for the
+flow's own base results (commit 5fc7195), and the report was run again.
 
 Not run: two clean runs of one commit, the record run and the release run of
 the fix's configuration, and make signoff as a whole from a clean checkout

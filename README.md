@@ -72,7 +72,7 @@ and record, which must fail until a release commits the fix's views and
 figures, and crossings in shift mode, which the configuration's shift entry
 for the flag (commit 5fc7195) then passed alone. The fix's own checks
 passed on m1e (scan shift, four-state on the patched RTL and the netlist,
-clock report, spare report with the ten used spares listed, POWER_README).
+clock report, spare report with the ten used spares listed, power ratio, idle 2.65% of load).
 
 No release carries the margin or the fix yet. The committed views and
 runs/signoff.csv are still release 1.2's, so rebuilt on both configurations
