@@ -7,7 +7,9 @@
 # fix is the flow variant eco under the same WORK_HOME.
 ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/tikopia_suu/eco
 ECO_HANDOFF = build/handoff_eco
-NUM_CORES  ?= 4
+# Threads of the fix's sessions, as the base flow's (flow/config.mk): a run
+# repeats exactly only at a fixed count
+NUM_CORES  ?= 8
 ECO_ORFS    = $(ORFS) FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES)
 
 .PHONY: eco-layout eco-views

@@ -3,10 +3,13 @@
 # signoff.sh    sign-off command and own checks of the final layout
 # ===========================================================================
 
+# SIGNOFF_FLAGS goes to both sign-off runs: --record writes the run's figures
+# into runs/signoff.csv, which is why the two run one after the other.
 # Every check runs even when an earlier one fails. The summary names each
 # with its verdict, and the script fails if any of them failed.
 
 set -u
+flags=${SIGNOFF_FLAGS:-}
 mkdir -p build/logs
 summary=build/logs/signoff_summary.txt
 : > "$summary"
@@ -37,8 +40,8 @@ power_eco=$!
 # just written, so those come first
 run views            make --no-print-directory views
 run views_eco        make --no-print-directory eco-views
-run signoff          signoff run signoff/tikopia_suu.toml
-run signoff_eco      signoff run signoff/tikopia_suu_eco.toml
+run signoff          signoff run signoff/tikopia_suu.toml $flags
+run signoff_eco      signoff run signoff/tikopia_suu_eco.toml $flags
 
 # Base layout
 run scan_shift       make --no-print-directory scan-shift
