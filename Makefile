@@ -41,7 +41,7 @@ gds:
 	$(ORFS) finish
 
 # The routed picture for the README
-routed-picture: gds
+routed-picture: $(if $(OWN_RESULTS),gds)
 	klayout -zz -r flow/gds_image.py -rd gds=$(RESULTS)/6_final.gds -rd image=doc/layout.png -rd width=900
 
 # ---------------------------------------------------------------------------
@@ -172,11 +172,17 @@ views: $(if $(OWN_RESULTS),gds)
 check-views:
 	scripts/check_views.sh $(HANDOFF)
 
-# The LEF, the Liberty views and their list from make views, for commit
-handoff: check-views
-	mkdir -p handoff
-	cp $(HANDOFF)/tikopia_suu.lef $(HANDOFF)/tikopia_suu_slow.lib $(HANDOFF)/tikopia_suu_typ.lib \
-	  $(HANDOFF)/tikopia_suu_fast.lib $(HANDOFF)/views.txt handoff/
+# The LEF, the Liberty views and their list, for commit: the base layout's
+# (make views) under handoff/base/, the fixed layout's (make eco-views), the
+# block's hand-off, under handoff/. ECO_HANDOFF comes from eco/flow.mk.
+HANDOFF_VIEWS = tikopia_suu.lef tikopia_suu_slow.lib tikopia_suu_typ.lib tikopia_suu_fast.lib views.txt
+
+handoff:
+	scripts/check_views.sh $(HANDOFF)
+	scripts/check_views.sh $(ECO_HANDOFF)
+	mkdir -p handoff/base
+	cp $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS)) handoff/base/
+	cp $(addprefix $(ECO_HANDOFF)/,$(HANDOFF_VIEWS)) handoff/
 
 # ---------------------------------------------------------------------------
 # FRAME_ERROR fix

@@ -1076,7 +1076,7 @@ MACRO tikopia_suu
   PIN s_left_tdata[10]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.2132 ;
+    ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal3 ;
         RECT  0 1402.28 0.72 1402.48 ;
@@ -1085,7 +1085,7 @@ MACRO tikopia_suu
   PIN s_left_tdata[11]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.2132 ;
+    ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal3 ;
         RECT  0 1391.36 0.72 1391.56 ;
@@ -1094,7 +1094,7 @@ MACRO tikopia_suu
   PIN s_left_tdata[12]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.2132 ;
+    ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal3 ;
         RECT  0 1378.76 0.72 1378.96 ;
@@ -1103,7 +1103,7 @@ MACRO tikopia_suu
   PIN s_left_tdata[13]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.2132 ;
+    ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal3 ;
         RECT  0 1360.28 0.72 1360.48 ;
@@ -1112,7 +1112,7 @@ MACRO tikopia_suu
   PIN s_left_tdata[14]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.2132 ;
+    ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal3 ;
         RECT  0 1348.52 0.72 1348.72 ;
@@ -1121,7 +1121,7 @@ MACRO tikopia_suu
   PIN s_left_tdata[15]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.2132 ;
+    ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal3 ;
         RECT  0 1288.88 0.72 1289.08 ;
@@ -1130,7 +1130,7 @@ MACRO tikopia_suu
   PIN s_left_tdata[16]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.2132 ;
+    ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal3 ;
         RECT  0 1295.6 0.72 1295.8 ;
@@ -1139,7 +1139,7 @@ MACRO tikopia_suu
   PIN s_left_tdata[17]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.2132 ;
+    ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal3 ;
         RECT  0 1299.8 0.72 1300 ;
@@ -1148,7 +1148,7 @@ MACRO tikopia_suu
   PIN s_left_tdata[18]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.2132 ;
+    ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal3 ;
         RECT  0 1336.76 0.72 1336.96 ;
@@ -1157,7 +1157,7 @@ MACRO tikopia_suu
   PIN s_left_tdata[19]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.2132 ;
+    ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal3 ;
         RECT  0 1384.64 0.72 1384.84 ;
@@ -1229,7 +1229,7 @@ MACRO tikopia_suu
   PIN s_left_tdata[8]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.2132 ;
+    ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal3 ;
         RECT  0 1355.24 0.72 1355.44 ;
@@ -1238,7 +1238,7 @@ MACRO tikopia_suu
   PIN s_left_tdata[9]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.2132 ;
+    ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal3 ;
         RECT  0 1368.68 0.72 1368.88 ;
@@ -1247,7 +1247,7 @@ MACRO tikopia_suu
   PIN s_left_tlast
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.2132 ;
+    ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal3 ;
         RECT  0 1271.24 0.72 1271.44 ;
@@ -1265,7 +1265,7 @@ MACRO tikopia_suu
   PIN s_left_tuser
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.2132 ;
+    ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal3 ;
         RECT  0 1267.04 0.72 1267.24 ;
@@ -1274,7 +1274,7 @@ MACRO tikopia_suu
   PIN s_left_tvalid
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.2132 ;
+    ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal3 ;
         RECT  0 1265.36 0.72 1265.56 ;
@@ -1355,7 +1355,7 @@ MACRO tikopia_suu
   PIN s_right_tlast
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.2132 ;
+    ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal3 ;
         RECT  0 1267.88 0.72 1268.08 ;
@@ -1373,7 +1373,7 @@ MACRO tikopia_suu
   PIN s_right_tuser
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.2132 ;
+    ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal3 ;
         RECT  0 1270.4 0.72 1270.6 ;
@@ -1382,7 +1382,7 @@ MACRO tikopia_suu
   PIN s_right_tvalid
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.2132 ;
+    ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal3 ;
         RECT  0 1268.72 0.72 1268.92 ;
@@ -1391,7 +1391,7 @@ MACRO tikopia_suu
   PIN scan_en
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.1807 ;
+    ANTENNAGATEAREA 0.3614 ;
     ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
@@ -1474,7 +1474,7 @@ MACRO tikopia_suu
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAGATEAREA 1.5496 ;
-    ANTENNADIFFAREA 28.2156 ;
+    ANTENNADIFFAREA 8.0616 ;
     PORT
       LAYER Metal2 ;
         RECT  1722.62 0 1722.82 0.72 ;

@@ -165,22 +165,25 @@ to_ns    = "load_end_ns"
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# make views writes these from the final database before the sign-off command
-# runs, and make handoff copies them to handoff/ for commit
+# make views writes these from the base layout's final database before the
+# sign-off command runs, and make handoff copies them to handoff/base/ for
+# commit. They are the base layout's record, not the hand-off: the block is
+# handed off with the fixed layout's views under handoff/
+# (signoff/tikopia_suu_eco.toml)
 [[rebuilt]]
-committed = "handoff/tikopia_suu.lef"
+committed = "handoff/base/tikopia_suu.lef"
 built     = "build/handoff/tikopia_suu.lef"
 
 [[rebuilt]]
-committed = "handoff/tikopia_suu_slow.lib"
+committed = "handoff/base/tikopia_suu_slow.lib"
 built     = "build/handoff/tikopia_suu_slow.lib"
 
 [[rebuilt]]
-committed = "handoff/tikopia_suu_typ.lib"
+committed = "handoff/base/tikopia_suu_typ.lib"
 built     = "build/handoff/tikopia_suu_typ.lib"
 
 [[rebuilt]]
-committed = "handoff/tikopia_suu_fast.lib"
+committed = "handoff/base/tikopia_suu_fast.lib"
 built     = "build/handoff/tikopia_suu_fast.lib"
 
 # ----------------------------------------------------------------------------

@@ -234,7 +234,8 @@ fails = "bench:run/test=handshake_resets,then=error_first_capture"
 # ----------------------------------------------------------------------------
 
 # make eco-views writes these from the fixed database before the sign-off
-# command runs, and they are the block's hand-off views
+# command runs, and make handoff copies them to handoff/ for commit: they are
+# the block's hand-off views
 [[rebuilt]]
 committed = "handoff/tikopia_suu.lef"
 built     = "build/handoff_eco/tikopia_suu.lef"
