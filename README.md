@@ -9,14 +9,16 @@ flat block in IHP SG13G2 with seven 512x64 SRAMs, built for 117.5 MHz at the
 slow corner, with LANES = 8 Hamming lanes. A core clock gate stops the core
 while no frame is in progress.
 
-![Placed cells by unit, SRAMs and pins of run s6](doc/units.png)
+![Placed cells by unit, SRAMs and pins of run r1](doc/units.png)
 
-The picture shows the placed cells of run s6 (runs/18, RTL commit 7fbb9dd,
-flow commit 2910d77), the layout of release 1.2, by unit, the seven SRAMs and
-the pins by edge, drawn from its final database by `flow/unit_image.py`
-(`make cell-pictures`). `doc/clock_tree.png` shows the same run's clock tree,
-and `doc/layout.png` its routed layout (Metal4, Metal5 and TopMetal1,
-`flow/gds_image.py`, `make routed-picture`).
+The picture shows the placed cells of run r1 (runs/22, RTL commit 7fbb9dd
+with the FRAME_ERROR fix's patch, flow commit b409776), the fixed layout that
+release 1.3 is to hand off, by unit, the seven SRAMs and the pins by edge,
+drawn from its final database by `flow/unit_image.py` (`make cell-pictures`).
+The fix moved no cell, so the base layout's placement is the same.
+`doc/clock_tree.png` shows the same run's clock tree, and `doc/layout.png`
+its routed layout (Metal4, Metal5 and TopMetal1, `flow/gds_image.py`,
+`make routed-picture`).
 
 ## Status
 
@@ -26,59 +28,30 @@ That commit took the right census unit's strobe out of core_busy (a term equal
 to the left one's) after the core clock gate of specification 8.4, so that the
 final netlist could be proved equal to the RTL (runs/15).
 
-**Release 1.2 is commit d215189** (tag release-1.2), with the layout of
-runs s6 and s7. Its flow (commit 2910d77; d215189 adds only the views, the
-record, pictures and the compare script) adds spare cells for metal-only fixes
-(specification 7.6, `make spare-report`), keeps fanout room for antenna
-diodes before routing and splits the nets that diodes still put over the limit,
-holds FIRM and LOCKED cells through the antenna repairs, balances the wake
-branch for the wire delay that extraction takes off the core branch, and no
-longer places the reset tree's cells in an order that follows memory
-addresses. Runs s6 and s7, `make signoff` in clean clones of 2910d77 side by
-side at 8 threads, gave the same DEF and cell order at every stage, the same
-final netlist, LEF, Liberty and SDC views, and GDS files that are the same on
-every layer, shape by shape, and differ only in the dates in their headers
-(`scripts/compare_runs.sh`, runs/18). The record run on s6 and the release
-run on s7 both ended SIGNOFF PASS; s7's `make signoff`, with s6's views and
-record committed, passed rebuilt and record. runs/17 and runs/18 give the
-work and its runs. Run s8, a copy of s7's checkout through detailed routing
-whose fill stage was stopped in its first round and taken up again by make,
-gave the same final DEF and netlist and a GDS the same as s6's on every layer
-(runs/18).
+The FRAME_ERROR fix of specification 7.7 is a patch of that RTL
+(`eco/rtl.patch`), which make applies to a copy under build/eco, and a
+metal-only change of the base layout on its spare cells (runs/21).
 
-**The head is ahead of release 1.2 and is not released.** Its flow takes
-off the antenna diodes that the routed nets do not need (runs/19) and keeps a
-slew and capacitance margin in every repair: 20% before routing, and in the
-routed repair no pin within 8% of its limit by the flow's extraction
-(runs/20). Run m1, `make signoff` in a clean clone of commit 7ed639e (8
-threads), passed every check of the sign-off command but rebuilt, which must
-fail against release 1.2's committed views, and every own check. Its worst
-capacitance at the slow corner is 51.6 of 64 fF and its worst slew 0.455 of
-0.595 ns (run p3: 300.4 of 300 fF), setup +0.377 ns and hold +0.049 ns.
+**Release 1.2 (commit d215189, tag release-1.2) is the latest release.** It
+holds the layout of runs s6 and s7, with spare cells for metal-only fixes, and
+its flow (commit 2910d77) builds that layout again exactly (runs/18). In
+release 1.2, FRAME_ERROR is not set in the two cases that interface 2.3 names.
 
-The head also holds the fix of the two FRAME_ERROR cases of interface 2.3, as
-a metal-only change on the spare cells (specification 7.7, runs/21). The fix
-leaves the base design's RTL, bench and flow scripts as they are. Its RTL
-and bench changes are patches in `eco/`, which `make eco-sources` applies to a copy under
-build/eco, and `make eco-layout` runs `eco/frame_error.tcl` on the base's
-final database. `signoff/tikopia_suu_eco.toml` signs the fixed layout off
-beside the base, holding it to the base by its [frozen] table with no cell
-added, removed, moved or resized. On m1's layout (run m1e, commit 70e5604)
-the sign-off command on the fix's configuration passed 29 checks, among them
-frozen (no cell added, removed, moved or resized, 573 nets rerouted), equiv
-and rtl against the patched synthesis and RTL, gatesim with the new bench
-runs, drc and lvs, at setup +0.375 ns and hold +0.048 ns. It failed rebuilt
-and record, which must fail until a release commits the fix's views and
-figures, and crossings in shift mode, which the configuration's shift entry
-for the flag (commit 5fc7195) then passed alone. The fix's own checks
-passed on m1e (scan shift, four-state on the patched RTL and the netlist,
-clock report, spare report with the ten used spares listed, power ratio, idle 2.65% of load).
+**Release 1.3 is under way and not made.** Its layouts are those of runs r1
+and r2 (runs/22): `make signoff` in clean clones of commit b409776, side by
+side at 8 threads each, built the base layout with the slew and capacitance
+margins of runs/20 and the diode prune of runs/19, then the FRAME_ERROR fix on
+its spares in the flow variant eco. `scripts/compare_runs.sh` found the two
+runs the same at every stage of the base (DEF, and the order of cells and
+nets), in the final netlists and GDS, shape by shape, of both layouts, and in
+@@VIEWS. r1's base layout is also the same as run m1's (runs/20). The views of
+r1 are committed: the fixed layout's LEF and Liberty under `handoff/`, the
+block's hand-off, and the base layout's under `handoff/base/`, its record.
+@@RECORD The release runs, `signoff run --release` on both configurations
+with r2's results, have not been run, so release 1.3 has no release verdict
+yet and the views under `handoff/` are not signed off as a release.
 
-No release carries the margin or the fix yet. The committed views and
-runs/signoff.csv are still release 1.2's, so rebuilt on both configurations
-and record on the fix's stand in signoff/pending until a release records its
-own views and figures, and the sign-off command at the head can end SIGNOFF
-OPEN at best.
+@@R1RESULT
 
 Release 1.1 (commit 54575ac, run clean6) passed its release run, but its
 commit does not build that layout again: clean6's fill stage ran in two
