@@ -5,16 +5,16 @@ tikopia_suu,bench_idle_start_ns,1.00075e+06
 tikopia_suu,bench_load_end_ns,997632
 tikopia_suu,bench_load_start_ns,643
 tikopia_suu,bench_mpixel_per_s,12.966
-tikopia_suu,cell_area_um2,1.11569e+06
+tikopia_suu,cell_area_um2,1.11503e+06
 tikopia_suu,core_area_um2,4.09779e+06
 tikopia_suu,die_area_um2,4.18786e+06
 tikopia_suu,excepted_endpoints,360
 tikopia_suu,exceptions,11
-tikopia_suu,hold_slack_ns,0.040034
+tikopia_suu,hold_slack_ns,0.049102
 tikopia_suu,max_delays_ns,48.51
 tikopia_suu,period_ns,8.51
-tikopia_suu,power_mw,25.1231
-tikopia_suu,setup_slack_ns,0.270673
+tikopia_suu,power_mw,25.0332
+tikopia_suu,setup_slack_ns,0.376601
 tikopia_suu,synth_cells,32426
 tikopia_suu,timed_endpoints,42304
-tikopia_suu,wire_length_um,3.53823e+06
+tikopia_suu,wire_length_um,3.53549e+06
