@@ -316,7 +316,8 @@ runs core_reset and stream_errors.
 ==================================
 
 The findings below came up while the FRAME_ERROR fix of specification 7.7
-was written, tested and laid out on the spares of run m1 (records 20 and 21).
+was written, tested and laid out on the spares of run m1 (records 20 and 21)
+and in the two clean runs of release 1.3 (record 22).
 
 .. list-table::
    :header-rows: 1
@@ -382,3 +383,21 @@ was written, tested and laid out on the spares of run m1 (records 20 and 21).
      - None. The test checks the latency itself and fails with its own
        message if it moves.
      - Bench run handshake_resets with error_first_capture.
+   * - E8
+     - The frozen check holds each layer named under its layers key
+       unchanged. Naming the layers that the fix may change (Metal1 to
+       Metal5, Via1 to Via4) failed on each of them on run p3's trial.
+     - Note
+     - The fix's configuration names the layers that the fix leaves
+       (contacts, TopVia1, TopMetal1, TopVia2, TopMetal2), with the reason
+       written beside the key.
+     - The frozen check, 12 of 12 items on run m1e (record 21).
+   * - E9
+     - In make signoff the two power benches each build their model with 8
+       compile jobs beside the sign-off command. Runs r1 and r2 side by side
+       drove the load average to about 70 on 15 cores, and r1's base
+       sign-off run took over 80 minutes.
+     - Note
+     - Open. The compile jobs of the power benches are to be limited so that
+       two runs fit the machine.
+     - Nothing yet (record 22).

@@ -911,9 +911,9 @@ that carry them do.
 The fix is mapped on the spares nearest the nets it taps by
 eco/frame_error.tcl, which runs on the base's final database (make
 eco-layout). A spare flop's scan select serves as the load enable, with the
-flop's own output on D. On the layout of run m1 (record 21) it took the
-cells listed below, and one spare diode on status_pulse, whose new route
-broke the antenna rule.
+flop's own output on D. On the layout of run m1 (record 21), and on the same
+base layout in runs r1 and r2 (record 22), it took the cells listed below,
+and one spare diode on status_pulse, whose new route broke the antenna rule.
 
 =================== ================ ==========================================
 Spare               Cell             Function

@@ -1,0 +1,133 @@
+.. ===========================================================================
+.. 22_release_1_3.rst    runs r1 and r2, release 1.3
+.. ===========================================================================
+
+Release 1.3
+===========
+
+Release 1.3 carries the slew and capacitance margins of record 20 and the
+FRAME_ERROR fix of record 21, made on the spares of its own base layout in
+the metal and via layers alone. This record gives the two clean runs of one
+commit from which it is made, and the record and release runs of both
+sign-off configurations.
+
+=============== ========== ======================================================
+Run             Commit     What it is
+=============== ========== ======================================================
+r1, r2          b409776    ``make signoff`` in clean clones, side by side, 8
+                           threads each (the fix's sessions too); r1 with
+                           SIGNOFF_FLAGS=--record; r2 stopped in
+                           scripts/signoff.sh, r1's fix sign-off stopped
+rebuilt_r2      30fb736    ``signoff run --only rebuilt`` on r2's views, on each
+                           configuration, with r1's views committed
+record_r1_eco   5251e88    ``signoff run --record`` on r1's fixed layout, in a
+                           clone whose pending list was emptied
+=============== ========== ======================================================
+
+Commit b409776 differs from 7ed639e, which built run m1 (record 20), in no
+flow input: it adds the fix (eco/, record 21), runs the fix's sessions at 8
+threads, where m1e ran them at 4, and lets make signoff pass --record to the
+sign-off command. The commits after it add r1's views and figures, the
+hand-off layout of handoff/ (the fixed layout's views there, the base
+layout's under handoff/base/), pictures and documents, and change no flow
+input.
+
+Two clean runs
+--------------
+
+Runs r1 and r2 were started within a second of each other in clean clones of
+b409776 (09:53 UTC). Each reached the base GDS at 12:52, 2 hours 59 minutes
+in, and the fixed layout's GDS at 13:25. The fill stage's routed repair took
+the same rounds as m1's (flow extraction, slow and fast corners):
+
+::
+
+    [INFO FLW-0030] ECO round 1 before: setup 0.144 ns, hold -0.006 ns, shift hold -0.006 ns, 0 slew, 0 capacitance and 1 fanout violations, 2 pins within 8% of their slew or capacitance limit, 3 clock nets with slow pins.
+    [INFO FLW-0031] ECO round 1: 466 nets to route again.
+    ...
+    [INFO FLW-0031] ECO round 3: 42 nets to route again.
+    [INFO FLW-0030] ECO round 4 before: setup 0.377 ns, hold 0.049 ns, shift hold 0.049 ns, 0 slew, 0 capacitance and 0 fanout violations, 0 pins within 8% of their slew or capacitance limit, 0 clock nets with slow pins.
+
+eco/frame_error.tcl took the same ten spares and the same diode as on m1e
+(record 21) and gave the same timing table. At 8 threads its detailed routing
+took 1,416 s (connection 858 s, antenna pass 558 s), against 1,820 s at 4
+threads on m1e:
+
+::
+
+    [INFO FLW-0098] ECO connection: 21 nets routed in 858 s, 0 violations left.
+    [INFO FLW-0102] ECO: spare_20_diode_1 on u_settings_sync.status_pulse, 61.7 um from _34921_/C, one of 1 gates over the rule.
+    [INFO FLW-0098] ECO antenna pass 1: 1 nets routed in 558 s, 0 violations left.
+    [INFO FLW-0104] ECO result: detailed routing 1416 s, 0 violations, 0 nets over the antenna rule.
+
+scripts/compare_runs.sh on the two runs' base results found every stage
+database the same, from 3_3_place_gp to 6_final (DEF, and the order of cells
+and nets), and the same final netlist and GDS. On the fixed layouts' results
+and views:
+
+::
+
+    same    6_1_fill: DEF
+    same    6_final: DEF
+    same    6_final.v
+    same    6_final.gds
+    same    tikopia_suu.gds, shape by shape (not byte for byte: header dates)
+    same    tikopia_suu.lef
+    same    tikopia_suu.v
+    same    tikopia_suu_fast.lib
+    same    tikopia_suu_fast.spef, but for the date of extraction
+    same    tikopia_suu_func.sdc
+    same    tikopia_suu_shift.sdc
+    same    tikopia_suu_slow.lib
+    same    tikopia_suu_slow.spef, but for the date of extraction
+    same    tikopia_suu_typ.lib
+    same    tikopia_suu_typ.spef, but for the date of extraction
+    COMPARE PASS: the two runs are the same
+
+The base layouts' views compared the same way, file by file and the GDS shape
+by shape (COMPARE PASS).
+
+The same script on m1's and r2's base results found every stage and the final
+netlist and GDS the same, so the figures of record 20 hold for the base
+layout of release 1.3.
+
+A loaded machine
+----------------
+
+From 13:25 both runs were in scripts/signoff.sh, and the load average rose to
+about 70 on 15 cores. The four power benches (two for each run) each build
+their Verilator model with 8 compile jobs beside the two sign-off runs, whose
+timing, bench and mutant steps start many processes of their own. The base's
+bench check took 1,902 s in r1, and its static timing sessions ran for over 75
+minutes. r2's make signoff was stopped by a signal to its process group at
+14:49, once its layouts and views were written, as s6 and s7 were stopped in
+release 1.2: its sign-off runs would have repeated what the release runs on
+its results check. While the load was high, the first compare of the base
+views stopped without a message when its OpenROAD session for 5_2_route.odb
+ended with an empty log and no DEF, and was run again.
+
+Sign-off of r1 and the views
+----------------------------
+
+r1's sign-off command on the base configuration, with --record, ended:
+
+::
+
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN tikopia_suu (not signed off): 28 passed; open: rebuilt; not applicable: lock, frozen, levels, faults, record
+
+rebuilt was open because r1's checkout held release 1.2's views, as the
+pending list said. The figures are m1's: setup +0.377 ns (func, slow), hold
++0.049 ns (func and shift, fast), clk port skew 0.156 ns, clock-pin slew
+105.0 ps, IR drop 0.077% (0.92 mV), workload power 25.03 mW (clock 10.22 mW,
+SRAMs 5.43 mW), 30,522 logic cells, mutants 96.7% of all and 90% of control.
+The base rows of runs/signoff.csv were taken from r1's checkout.
+
+With r1's views committed (commit 30fb736), ``signoff run --only rebuilt`` in
+a clone whose build folder is r2's passed 4 of 4 items on each configuration
+and failed only on the pending list's rebuilt rows, under which nothing failed
+any more; the rows were then removed.
+
+@@ECO
+
+Not run in this record: the release runs on r2's results.
