@@ -401,3 +401,10 @@ and in the two clean runs of release 1.3 (record 22).
      - Open. The compile jobs of the power benches are to be limited so that
        two runs fit the machine.
      - Nothing yet (record 22).
+   * - E10
+     - scripts/signoff.sh required 16 lines in its summary where it runs 14
+       checks, so make signoff failed after every check had passed. It was
+       first run as a whole in run r1.
+     - Serious
+     - The count is 14.
+     - Not yet: no run has passed the whole script since (record 22).

@@ -128,6 +128,51 @@ a clone whose build folder is r2's passed 4 of 4 items on each configuration
 and failed only on the pending list's rebuilt rows, under which nothing failed
 any more; the rows were then removed.
 
-@@ECO
+r1's own sign-off run of the fix's configuration was stopped at 15:19 by a
+signal to its processes, to free the machine for a record run of the same
+configuration on r1's results in a clean clone of commit 5251e88 whose pending
+list was emptied (the list's row for the fix's record would otherwise fail
+as a row under which nothing fails). The record run ended:
+
+::
+
+    PASS  faults       2 of 2 items passed, 133 s
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS tikopia_suu_eco: 31 passed; not applicable: lock, levels, record
+
+Its frozen check passed 12 of 12 items against r1's base: no cell added,
+removed, moved or resized, 573 nets rerouted (goals 7 of 7). Setup +0.375 ns
+(func, slow), hold +0.048 ns (fast), clk port skew 0.157 ns, clock-pin slew
+105.0 ps, IR drop 0.077%, workload power 25.03 mW, 30,662 logic cells, lines
+99.8% and branches 98.8% covered. Its rows were added to runs/signoff.csv
+beside r1's base rows (commit 18bec14), and the pending list was emptied.
+
+Own checks
+----------
+
+r1's scripts/signoff.sh gave:
+
+::
+
+    PASS views PASS fast: views read: tikopia_suu.lef, tikopia_suu_fast.lib
+    PASS views_eco PASS fast: views read: tikopia_suu.lef, tikopia_suu_fast.lib
+    PASS signoff SIGNOFF OPEN tikopia_suu (not signed off): 28 passed; open: rebuilt; not applicable: lock, frozen, levels, faults, record
+    FAIL signoff_eco         note: IHP_rcx_patterns.rules is nominal only: max and min RC are its capacitance times 1.12 and 0.88
+    PASS scan_shift SCAN PASS: the broken chain was found
+    PASS four_state FOUR-STATE PASS: no unknown control output in 200 cycles after reset
+    PASS clock_report gated flops 10025 of 10081 (99.4%), registers in the design 10081
+    PASS spare_report Spare report: 899 spares, 0 used, 0 broken, 0 failures.
+    PASS scan_shift_eco SCAN PASS: the broken chain was found
+    PASS four_state_eco FOUR-STATE PASS: no unknown control output in 200 cycles after reset
+    PASS power_ratio_eco POWER PASS: idle 0.5177 mW, load 19.5560 mW, idle-to-load 2.65% (limit 15%)
+    PASS clock_report_eco gated flops 10025 of 10081 (99.4%), registers in the design 10081
+    PASS power_ratio POWER PASS: idle 0.5174 mW, load 19.5550 mW, idle-to-load 2.65% (limit 15%)
+    PASS spare_report_eco Spare report: 899 spares, 10 used, 0 broken, 0 failures.
+
+The FAIL line is the stopped run. The script then failed on its count of
+lines as well, since it expected 16 where it runs 14 checks; the count is now
+14 (scripts/signoff.sh), and no run has yet passed the script as a whole.
+
+@@RELEASE
 
 Not run in this record: the release runs on r2's results.

@@ -58,6 +58,6 @@ run spare_report_eco env SPARE_USED=1 make --no-print-directory spare-report RES
 wait $power $power_eco
 
 # Every check must have written its line, and none may have failed
-test "$(wc -l < "$summary")" -eq 16 || failed=1
+test "$(wc -l < "$summary")" -eq 14 || failed=1
 grep -q '^FAIL' "$summary" && failed=1
 exit $failed

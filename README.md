@@ -44,14 +44,43 @@ margins of runs/20 and the diode prune of runs/19, then the FRAME_ERROR fix on
 its spares in the flow variant eco. `scripts/compare_runs.sh` found the two
 runs the same at every stage of the base (DEF, and the order of cells and
 nets), in the final netlists and GDS, shape by shape, of both layouts, and in
-@@VIEWS. r1's base layout is also the same as run m1's (runs/20). The views of
+every view of both (LEF, Liberty, SDC and netlist file by file, SPEF but for
+the date of extraction, GDS shape by shape). r1's base layout is also the same as run m1's (runs/20). The views of
 r1 are committed: the fixed layout's LEF and Liberty under `handoff/`, the
 block's hand-off, and the base layout's under `handoff/base/`, its record.
-@@RECORD The release runs, `signoff run --release` on both configurations
+runs/signoff.csv holds r1's figures of both layouts: the base's from r1's
+`make signoff` with SIGNOFF_FLAGS=--record, and the fixed layout's from a
+record run on r1's results, since r1's own sign-off run of the fix was stopped
+to free the machine (runs/22). The release runs, `signoff run --release` on both configurations
 with r2's results, have not been run, so release 1.3 has no release verdict
 yet and the views under `handoff/` are not signed off as a release.
 
-@@R1RESULT
+r1's sign-off command on the base configuration ended SIGNOFF OPEN with 28
+checks passed and only rebuilt open, since r1's checkout still held release
+1.2's views, which the pending list named. Its figures are those of m1: setup
++0.377 ns (func, slow), hold +0.049 ns (fast), clk port skew 0.156 ns,
+clock-pin slew 105.0 ps, IR drop 0.077%, workload power 25.03 mW, mutants
+29 of 30 and 90% of control; the worst capacitance at the slow corner is 51.6
+of 64 fF and the worst slew 0.455 of 0.595 ns (runs/20). With r1's views
+committed, rebuilt passed 4 of 4 items on both configurations against r2's
+views (`signoff run --only rebuilt`).
+
+The record run of the fix's configuration on r1's fixed layout ended SIGNOFF
+PASS with 31 checks passed (lock not applicable in a checkout with no lock to
+compare with). Its frozen check held the fixed layout to r1's base with no
+cell added, removed, moved or resized and 573 nets rerouted; equiv and rtl
+passed against the patched synthesis and RTL, gatesim and the bench with the
+fix's runs, both faults, crossings, drc, lvs and antenna. Setup is +0.375 ns
+(func, slow), hold +0.048 ns (fast), clk port skew 0.157 ns, clock-pin slew
+105.0 ps, IR drop 0.077%, workload power 25.03 mW. r1's own checks on the
+base layout (scan shift, four-state, clock report, spare report, power
+ratio 2.65%) and on the fixed one (scan shift, four-state on the patched RTL
+and the netlist, clock report with 99.4% of flops gated, spare report with 10
+spares used, power ratio 2.65%) all passed. r1's `make signoff` still exited
+with an error: its fix sign-off line was FAIL, since that run was stopped,
+and scripts/signoff.sh counted 16 lines where it runs 14 checks, so it would
+have failed in any case; the count is 14 now, and no run has passed the
+whole script yet.
 
 Release 1.1 (commit 54575ac, run clean6) passed its release run, but its
 commit does not build that layout again: clean6's fill stage ran in two
@@ -63,9 +92,10 @@ each release run showed.
 The kit's extra DRC rules are left out because the command leaves them out at a
 release of a block of over 10,000 cells.
 
-The targets are listed against the layout of runs s6 and s7 below, from the
-release run release_s7 unless another source is named; the own checks ran in
-s7's `make signoff`.
+The targets are listed below against the layout of release 1.2 (runs s6 and
+s7), from its release run release_s7 unless another source is named; the own
+checks ran in s7's `make signoff`. Release 1.3's figures are given above
+until its release runs have ended.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -126,7 +156,7 @@ the IHP SG13G2 PDK with its SRAM views in `$PDK_ROOT`. Nothing else is fetched.
 | `tb/` | Self-checking testbench and its scripts, the scan, four-state and power benches |
 | `constraints/` | SDC for modes func and shift, the flow's functional SDC and the views' SDC |
 | `flow/`, `Makefile` | Flow settings and hook scripts: floorplan, pins, grid, scan stitching, reset trees, clock tree with the core gate, repair by mode, global-route repair, routed-database ECO with the split of nets over the fanout limit by their diodes |
-| `handoff/` | LEF and Liberty views of run s6, written by `make views` and held to the rebuilt ones by the sign-off command |
+| `handoff/` | The hand-off LEF and Liberty views, the fixed layout's of run r1 (`make eco-views`), and under `handoff/base/` the base layout's (`make views`); `make handoff` copies both, and the sign-off command holds each to its rebuilt views |
 | `eco/` | The FRAME_ERROR fix: RTL and bench patches, the patched copy's design description, the layout script on the spares (`frame_error.tcl`) and their make targets |
 | `scripts/` | Own checks (below) |
 | `signoff/` | Sign-off configurations of the base layout and of the fix, the specification's limits and the pending list |
@@ -143,7 +173,10 @@ command on `signoff/tikopia_suu.toml` and on `signoff/tikopia_suu_eco.toml`,
 and every own check on both layouts. Each Liberty view is written in an
 OpenROAD session of its own with only its corner loaded, from the functional
 constraints without driving cells (`constraints/views.sdc`) and that corner's
-own extraction. The build folder is `build/`.
+own extraction. The build folder is `build/`. `make signoff
+SIGNOFF_FLAGS=--record` also writes both configurations' figures into
+runs/signoff.csv, the two sign-off runs going one after the other for that
+reason.
 
 ## Own checks
 
@@ -156,13 +189,13 @@ flat level.
 | `flow/checks.tcl` (`make checks`) | Constraints, SRAMs, supplies of the placed design, both modes | passes, in CI |
 | `scripts/check_floorplan.tcl` | Frozen core, utilization, aspect, keep-outs, pin sides, macro orientation, routing layers, scan chains | passes, in CI |
 | `tb/run_bench.sh` with `tb/wake_monitor.sv` | The bench runs with probes that the sign-off bench may not hold: every stream handshake on an edge that reaches the core, no sleep with work pending, status latency within 315.7 ns, the core gate closed through the idle window | passes, in CI; each probe failed once on a broken copy of the RTL |
-| `scripts/scan_shift.sh` (`make scan-shift`) | A pattern through every chain of the final netlist in Icarus, then awake shifted to 0 and one capture pulse through the core gate; `--broken` and `--broken-gate` must fail | passes, and fails on both broken netlists (s7, m1; m1e with the broken chain) |
-| `scripts/four_state.sh` (`make four-state`) | No unknown control output, awake and TREADY included, for 200 cycles after reset, RTL and final netlist | passes (s7, m1; m1e with the patched RTL) |
-| `scripts/clock_report.tcl` (`make clock-report`) | Insertion delay per branch and group, SRAM clock lead, gated-flop share | figures above (s7); gated 99.4% on m1 and m1e |
-| `scripts/power_ratio.sh` (`make power-ratio`) | Idle-to-load standard-cell power from the workload's windows on the final netlist, split by kind of instance | passes: 2.63% (s7), 2.89% (clean6), 2.87% on clean4 and clean5; 30.8% (clean_a777694) and up to 46.6% for the trees before the core clock gate |
-| `scripts/check_views.sh` (`make check-views`, run by `make views`) | Each Liberty view and the LEF read in a fresh OpenROAD session with the kit's technology LEF, failing on any warning | passes (s6, s7); failed on a cut Liberty and on a LEF with an unknown layer |
-| `scripts/spare_report.tcl` (`make spare-report`) | Spare cells by kind, count within 60 um of the status logic, largest distance to the nearest spare of each kind, and their ties, open outputs, locked places and clock and reset nets; with `SPARE_USED=1`, on the fixed layout, the spares used are listed and the rest must still meet the need | passes on m1's and s7's final databases and in CI on the placed database; failed on run s5's final database (three spare flops left PLACED), on clean6, which has no spares, and with `SPARE_USED=1` on p3's base, where no spare is used; passes on the fixed layout of m1e with 10 spares used |
-| `scripts/compare_runs.sh` | Two runs' stage databases (DEF, order of cells and nets), final netlist, GDS shape by shape and views | passes on runs s6 and s7 and on s4 and s5; failed on runs s2 and s3 (order of cells and nets from 3_5_place_dp) and on a copy of s7's views whose GDS lacked one Metal1 shape |
+| `scripts/scan_shift.sh` (`make scan-shift`) | A pattern through every chain of the final netlist in Icarus, then awake shifted to 0 and one capture pulse through the core gate; `--broken` and `--broken-gate` must fail | passes, and fails on both broken netlists (s7, m1; m1e and r1's base and fixed layouts with the broken chain) |
+| `scripts/four_state.sh` (`make four-state`) | No unknown control output, awake and TREADY included, for 200 cycles after reset, RTL and final netlist | passes (s7, m1, r1's base; m1e and r1's fixed layout with the patched RTL) |
+| `scripts/clock_report.tcl` (`make clock-report`) | Insertion delay per branch and group, SRAM clock lead, gated-flop share | figures above (s7); gated 99.4% on m1, m1e and r1's base and fixed layouts |
+| `scripts/power_ratio.sh` (`make power-ratio`) | Idle-to-load standard-cell power from the workload's windows on the final netlist, split by kind of instance | passes: 2.65% on r1's base and fixed layouts, 2.63% (s7), 2.89% (clean6), 2.87% on clean4 and clean5; 30.8% (clean_a777694) and up to 46.6% for the trees before the core clock gate |
+| `scripts/check_views.sh` (`make check-views`, run by `make views`) | Each Liberty view and the LEF read in a fresh OpenROAD session with the kit's technology LEF, failing on any warning | passes (r1 and r2, both layouts; s6, s7); failed on a cut Liberty and on a LEF with an unknown layer |
+| `scripts/spare_report.tcl` (`make spare-report`) | Spare cells by kind, count within 60 um of the status logic, largest distance to the nearest spare of each kind, and their ties, open outputs, locked places and clock and reset nets; with `SPARE_USED=1`, on the fixed layout, the spares used are listed and the rest must still meet the need | passes on m1's and s7's final databases and in CI on the placed database; failed on run s5's final database (three spare flops left PLACED), on clean6, which has no spares, and with `SPARE_USED=1` on p3's base, where no spare is used; passes on the fixed layouts of m1e and r1 with 10 spares used, and on r1's base |
+| `scripts/compare_runs.sh` | Two runs' stage databases (DEF, order of cells and nets), final netlist, GDS shape by shape and views | passes on runs r1 and r2 (base and fixed layouts with views), m1 and r2 (base), s6 and s7, s4 and s5; failed on runs s2 and s3 (order of cells and nets from 3_5_place_dp) and on a copy of s7's views whose GDS lacked one Metal1 shape |
 | `scripts/diode_report.tcl` | Antenna diodes on a routed database, by net, with the loads and the diodes that each net keeps when those it passes check_antennas without are taken off | a report, not a check (runs/19); stops on a database without detailed routes |
 | `scripts/trunk_power.tcl` | Estimate of the clock power that runs in idle, with placement parasitics, to compare trees before routing | an estimate, not a check (runs/12) |
 | `scripts/mutant_proofs.sh` (`make mutant-proofs`) | Equivalence of the three mutants that survive the draw (block_winner.v:66, phase_delay.v:35, subpixel_divider.v:55) at the level that reaches the ports, by k-induction | three proved on the RTL of commit 104b024 (LANES 8, under the assumptions in Open items); a caught mutant is reported as differing |
@@ -171,7 +204,7 @@ flat level.
 `scripts/signoff.sh` runs the power benches of both layouts beside the
 sign-off command, then the hand-off views and the other own checks of the
 base layout and of the fixed one (scan shift, four-state with the patched RTL,
-clock report, spare report with the used spares), and fails unless all 16
+clock report, spare report with the used spares), and fails unless all 14
 wrote a passing line (build/logs/signoff_summary.txt). Run m1's figures above
 come from an earlier form of the script, which checked the base layout alone.
 
@@ -185,14 +218,22 @@ come from an earlier form of the script, which checked the base layout alone.
   global-route stage for wires that the detailed route does not follow, and
   of the 138 diodes on s7's routed database 32 were needed. The flow at the
   head takes off the diodes that a routed net does not need
-  (flow/diode_prune.tcl), and run p1 started the routed repair with no net
-  over the limit; it has not been through a clean run or the sign-off
-  command's release run (Status). Release 1.2's split pass that finds only a
+  (flow/diode_prune.tcl). Run p1 started the routed repair with no net over
+  the limit, and runs m1, r1 and r2 with one, which their first round mended.
+  It has been through the two clean runs r1 and r2 but not through a release
+  run (Status). Release 1.2's split pass that finds only a
   clock net still routes once with nothing changed; at the head such a pass
   ends without a route.
-- The margins of runs/20 and the FRAME_ERROR fix have been through one clean
-  run (m1) and the fix's layout stage on it (m1e), not through two clean runs
-  of one commit or a release run. Release 1.3 is to carry both.
+- The margins of runs/20 and the FRAME_ERROR fix have been through two clean
+  runs of one commit (r1 and r2, runs/22), which built the same layouts and
+  views, but not through a release run: release 1.3 is not made (Status).
+- In `make signoff`, the two power benches build their Verilator models with 8
+  compile jobs each beside the sign-off command. With two runs side by side
+  the load average reached about 70 on 15 cores, and r1's base sign-off run
+  took over 80 minutes against 23 on m1 (runs/22).
+- scripts/signoff.sh counted 16 summary lines where it runs 14 checks, so
+  `make signoff` failed in r1 after its checks; the count is 14 now, and no
+  run has passed the whole script since (design review E10).
 - Release 1.2's final database has gaps in its diode names (ANTENNA_93 is
   the first free name; 161 diodes numbered up to 174). repair_antennas in a
   new session on it would take a name that is in use and stop with signal 11
@@ -241,7 +282,8 @@ come from an earlier form of the script, which checked the base layout alone.
 - In release 1.2 and in the base layout, FRAME_ERROR is not set by the 256th
   early end, where the count wraps to 0, nor by an early end between the end
   of hresetn and the first status capture after it (interface 2.3). The fix
-  at the head (specification 7.7) sets it in both; it is not released.
+  (specification 7.7) sets it in both, and its layout is in the committed
+  hand-off views, but no release run has passed on it yet.
 - The fix's route of status_pulse needed a spare diode, which brings that net
   to the fanout limit of 8, and the detailed router rerouted nets that the fix
   did not touch (design review E2, E4). The script takes its spares nearest
