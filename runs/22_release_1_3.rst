@@ -128,11 +128,12 @@ a clone whose build folder is r2's passed 4 of 4 items on each configuration
 and failed only on the pending list's rebuilt rows, under which nothing failed
 any more; the rows were then removed.
 
-r1's own sign-off run of the fix's configuration was stopped at 15:19 by a
-signal to its processes, to free the machine for a record run of the same
-configuration on r1's results in a clean clone of commit 5251e88 whose pending
-list was emptied (the list's row for the fix's record would otherwise fail
-as a row under which nothing fails). The record run ended:
+A record run of the fix's configuration on r1's results was started at 15:02
+in a clean clone of commit 5251e88 whose pending list was emptied (the list's
+row for the fix's record would otherwise fail as a row under which nothing
+fails). r1's own sign-off run of the fix, which began after its base run at
+15:19, was then stopped by a signal to its processes, to leave the machine to
+the record run. The record run ended:
 
 ::
 
@@ -173,6 +174,13 @@ The FAIL line is the stopped run. The script then failed on its count of
 lines as well, since it expected 16 where it runs 14 checks; the count is now
 14 (scripts/signoff.sh), and no run has yet passed the script as a whole.
 
-@@RELEASE
+Release runs
+------------
 
-Not run in this record: the release runs on r2's results.
+``signoff run --release`` on both configurations, in a clean checkout of
+commit 18bec14 whose build folder is r2's, was started at 15:33 and had not
+ended when this record was written; it was stopped with the session. Release
+1.3 is therefore not made: no tag, and no release verdict for the views under
+handoff/. Its release runs are the next step, on r2's results if they are
+kept, or else on a new clean run of the same flow.
+

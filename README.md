@@ -52,8 +52,9 @@ runs/signoff.csv holds r1's figures of both layouts: the base's from r1's
 `make signoff` with SIGNOFF_FLAGS=--record, and the fixed layout's from a
 record run on r1's results, since r1's own sign-off run of the fix was stopped
 to free the machine (runs/22). The release runs, `signoff run --release` on both configurations
-with r2's results, have not been run, so release 1.3 has no release verdict
-yet and the views under `handoff/` are not signed off as a release.
+with r2's results, were started but had not ended when this state was
+committed, so release 1.3 has no release verdict yet and the views under
+`handoff/` are not signed off as a release.
 
 r1's sign-off command on the base configuration ended SIGNOFF OPEN with 28
 checks passed and only rebuilt open, since r1's checkout still held release
