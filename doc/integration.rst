@@ -17,13 +17,17 @@ depth stream from its east edge, and has its AHB-Lite port, clocks, resets and
 scan ports on its south edge. Its function, registers and handshakes are given
 in the design specification and the interface specification.
 
-Every measured figure in these notes is of runs s6 and s7 (record 18, RTL
-commit 7fbb9dd, flow commit 2910d77), two clean runs of one commit that gave
-the same layout, which is that of the committed hand-off views, unless another
-run is named. The supply
-straps and the layers over the block were read from run clean_a777694, whose
-grid script and outline are the same. The release run's verdict is given in
-section 11.
+Release 1.3 hands off the fixed layout, which is the base layout with the
+FRAME_ERROR fix of section 10.1 made on its spare cells in the metal and via
+layers alone. Every measured figure in these notes is of the fixed layout of
+runs r1 and r2 (records 20 to 22, RTL frozen at 7fbb9dd with the fix's patch
+eco/rtl.patch, flow commit b409776), unless another run is named. These are
+two clean runs of one commit. Their base layouts are the same at every stage
+and the same as that of run m1 (record 20), and their fixed layouts and views
+are the same as well. The committed hand-off views are those of r1. The
+supply straps and the layers over the block were read from run
+clean_a777694, whose grid script and outline are the same. The release run's
+verdict is given in section 11.
 
 2. Outline and pins
 ===================
@@ -66,13 +70,13 @@ The streams enter at the mouth of the census channel and the depth stream
 leaves at the mouth of the phase channel, at the same height, so the warp
 engine abuts the west edge and the depth wires cross to the packer from the
 east edge. The picture below shows the pins by edge with the placed cells of
-run s6, coloured by unit, drawn from its final database by
-flow/unit_image.py (``make cell-pictures``).
+the fixed layout of run r1, coloured by unit, drawn from its final database
+by flow/unit_image.py (``make cell-pictures``).
 
 .. figure:: units.png
    :width: 900
 
-   Placed cells of run s6 by unit, the seven SRAMs and the pins
+   Placed cells of run r1 by unit, the seven SRAMs and the pins
 
 3. Supplies and layers
 ======================
@@ -129,9 +133,14 @@ for chip wiring over the block.
 Each signal pin of the LEF carries the antenna areas of the cells on its net
 inside the block, the gate area of the cells that it drives (ANTENNAGATEAREA)
 and the diffusion area of its driver and diodes (ANTENNADIFFAREA), taken from
-the cells' LEF, because OpenROAD's abstract writes none. On clean_a777694, 93
-inputs carried a gate area (30 of them a diode as well), 71 outputs a
-diffusion area, and the 8 unread inputs neither.
+the cells' LEF, because OpenROAD's abstract writes none. In the LEF of run
+r1, 93 inputs carry a gate area (2 of them a diode as well), 71 outputs a
+diffusion area, and the 8 unread inputs neither. Against release 1.2 the LEF
+differs only in the antenna areas of 20 inputs, which follow the flow changes
+of records 19 and 20. The gate area of s_left_tdata[19:8], s_left_tvalid,
+s_left_tuser, s_left_tlast, s_right_tvalid, s_right_tuser and s_right_tlast
+fell from 0.2132 to 0.1807 um2, that of scan_en rose from 0.1807 to 0.3614
+um2, and the diffusion area of scan_mode fell from 28.2156 to 8.0616 um2.
 
 4. Clocks
 =========
@@ -157,46 +166,46 @@ block's constraints. In shift mode both run at 25 MHz (40 ns).
 -------------------
 
 The chip's clock tree must balance its own registers at each interface against
-the block's insertion delay. The figures below are of s7's release run. The mean register
-arrival comes from the sign-off command,
-which measures the port budgets from it. The Liberty figures are the
-min_clock_tree_path and max_clock_tree_path arcs of the timing views, rising
-edge, which a chip timer takes as the block's insertion delay.
+the block's insertion delay. The figures below are of the fixed layout of run
+r1. The mean register arrival comes from the sign-off command, which measures
+the port budgets from it. The Liberty figures are the min_clock_tree_path and
+max_clock_tree_path arcs of the timing views, rising edge, which a chip timer
+takes as the block's insertion delay.
 
 ============================= ======= ======= ======= ======= ======= =======
 Figure (ns)                   clk                     hclk
 ----------------------------- ----------------------- -----------------------
                               slow    typ     fast    slow    typ     fast
 ============================= ======= ======= ======= ======= ======= =======
-Mean register arrival         2.662   1.724   1.187   1.152   0.726   0.485
-Liberty, min clock tree path  2.064   1.354   0.937   1.062   0.673   0.452
-Liberty, max clock tree path  3.024   2.005   1.411   1.158   0.731   0.491
-Port skew                     0.124   0.072   0.073   0.064   0.040   0.026
+Mean register arrival         2.680   1.731   1.187   1.143   0.720   0.481
+Liberty, min clock tree path  2.146   1.381   0.951   1.063   0.672   0.450
+Liberty, max clock tree path  3.057   2.024   1.428   1.114   0.702   0.473
+Port skew                     0.157   0.128   0.108   0.029   0.013   0.012
 ============================= ======= ======= ======= ======= ======= =======
 
 Port skew is the largest distance of a port register's arrival from the mean
-(0.5 ns allowed on clk, 0.6 ns on hclk). At the slow corner the clk figure
-is set by u_stream_input.left_last, a core-branch flop, and at the fast
-corner by awake, the wake-branch flop that gates the TREADY outputs; on
-release 1.1 (run clean6) awake set it at 0.422 ns, since the wake branch
-then arrived after the core branch's mean. With the flow's extraction
-at the slow corner, the core branch's 9,817 registers (spare flops
-included) arrive from 2.495 to 3.143 ns (mean 2.738 ns), the wake branch's 21
-from 2.793 to 2.829 ns and the 243 hclk
-registers from 1.160 to 1.258 ns, and the SRAM clocks come 0.43 to 0.55 ns
-ahead of their I/O flops (s7, make clock-report). clk first reaches
-u_core_gate at the root (0.149 ns at its CLK pin, 0.362 ns at GCLK), which stops the core branch while the core
-is idle.
+(0.5 ns allowed on clk, 0.6 ns on hclk). At every corner the clk figure is
+set by u_unwrap.u_phase_delay.gen_lane[1].value[11], a core-branch flop that
+arrives after the mean. On release 1.2 (run s7) u_stream_input.left_last set
+it at the slow corner and awake at the fast corner, and on release 1.1 (run
+clean6) awake set it at 0.422 ns, since the wake branch then arrived after
+the core branch's mean. With the flow's extraction at the slow corner, the
+core branch's 9,817 registers (spare flops included) arrive from 2.545 to
+3.185 ns (mean 2.757 ns), the wake branch's 21 from 2.841 to 2.869 ns and the
+243 hclk registers from 1.161 to 1.210 ns, and the SRAM clocks come 0.41 to
+0.59 ns ahead of their I/O flops (r1, make clock-report on the fixed layout).
+clk first reaches u_core_gate at the root (0.148 ns at its CLK pin, 0.362 ns
+at GCLK), which stops the core branch while the core is idle.
 
-The tree of s6 is shown below, with each clock net drawn as lines
-from its driver to the clock cells and SRAM clock pins that it feeds. Both
-trunks start at the clock pins on the south edge. The picture is drawn from
-the final database by flow/unit_image.py (``make cell-pictures``).
+The tree of the fixed layout of run r1 is shown below, with each clock net
+drawn as lines from its driver to the clock cells and SRAM clock pins that it
+feeds. Both trunks start at the clock pins on the south edge. The picture is
+drawn from the final database by flow/unit_image.py (``make cell-pictures``).
 
 .. figure:: clock_tree.png
    :width: 900
 
-   Clock tree of run s6
+   Clock tree of run r1
 
 5. Port budgets
 ===============
@@ -298,7 +307,8 @@ while shifting, since scan_mode routes it straight to every core flop.
 ----------
 
 The chains are stitched by position without clock mixing, and each starts and
-ends near the south edge. Their lengths in s7 are listed below.
+ends near the south edge. Their lengths in the fixed layout of run r1 are
+listed below.
 
 ========= ====== =============== =====================================
 Chains    Clock  Flops each      Scan ports
@@ -316,28 +326,29 @@ from awake to the gate's enable.
 8. Power
 ========
 
-The power figures of s7 are listed below, at the typical corner with the
-extracted parasitics. The workload streams three 128 x 32 frames back to back.
-Idle means the core clock running with no frame in progress and quiet ports,
-and the core gate is then closed. The load window runs from 643 to 997,632 ns
-of the workload run and the idle window from 1,000,752 to 1,020,752 ns.
+The power figures of the fixed layout of run r1 are listed below, at the
+typical corner with the extracted parasitics. The workload streams three
+128 x 32 frames back to back. Idle means the core clock running with no frame
+in progress and quiet ports, and the core gate is then closed. The load window
+runs from 643 to 997,632 ns of the workload run and the idle window from
+1,000,752 to 1,020,752 ns.
 
 ==================================== ============== =========================
 Figure                               Value          Source
 ==================================== ============== =========================
-Workload, block total                25.12 mW       Sign-off command
+Workload, block total                25.03 mW       Sign-off command
 Workload, SRAMs                      5.43 mW        Sign-off command
-Load window, standard cells          19.65 mW       scripts/power_ratio.sh
+Load window, standard cells          19.56 mW       scripts/power_ratio.sh
 Idle window, standard cells          0.518 mW       scripts/power_ratio.sh
-Idle to load, standard cells         2.63%          scripts/power_ratio.sh
+Idle to load, standard cells         2.65%          scripts/power_ratio.sh
 SRAMs, idle and load windows         0.008, 5.42 mW scripts/power_ratio.sh
 Flops behind clock gates             99.4%          scripts/clock_report.tcl
                                      (10,025 of
                                      10,081)
-Static IR drop, VDD                  0.115%         Sign-off command
-                                     (1.37 mV)
-Static IR drop, VSS                  0.066%         Sign-off command
-                                     (0.794 mV)
+Static IR drop, VDD                  0.077%         Sign-off command
+                                     (0.918 mV)
+Static IR drop, VSS                  0.065%         Sign-off command
+                                     (0.774 mV)
 ==================================== ============== =========================
 
 In idle the wake branch draws 0.195 mW, the flops 0.202 mW and the clock
@@ -353,11 +364,16 @@ of each rail.
 9.1 Views
 ---------
 
-``make views`` writes the views from the final database into build/handoff, one
-OpenROAD session for each timing corner and for each mode. The files are listed
-below. The LEF, the three Liberty views and the list are also committed under
-handoff/, and the sign-off command checks that they equal the views just
-rebuilt.
+The block is handed off with the views of the fixed layout. ``make
+eco-views`` writes them from the fixed layout's final database into
+build/handoff_eco, and ``make views`` writes those of the base layout into
+build/handoff, one OpenROAD session for each timing corner and for each mode.
+The files are listed below. The fixed layout's LEF, three Liberty views and
+list are committed under handoff/, and the base layout's under handoff/base/
+as the record of the layout that the fix starts from. The sign-off command
+checks that each equals the view just rebuilt. signoff/tikopia_suu_eco.toml
+holds handoff/ to build/handoff_eco, and signoff/tikopia_suu.toml holds
+handoff/base/ to build/handoff.
 
 ===================== ============ =========================================== =========
 File                  View         Corner or mode, source                      Committed
@@ -380,68 +396,90 @@ Each Liberty view holds library tikopia_suu_CORNER with cell tikopia_suu. It is
 written by write_timing_model from the functional constraints without driving
 cells, since a driving cell on the clock ports would count into every arc, and
 with the source latency set to 0. Its tables hold timing only, no power. The
-slow and fast extractions are those of the routed-database repair, made as the
-sign-off command makes them, and the typical one is the flow's. Each SDC is
-written by write_sdc after reading the mode's constraints on the final
-database, so its port delays refer to a register clock pin of this netlist.
+slow and fast extractions of the fixed layout are those that
+eco/frame_error.tcl makes after the fix, and those of the base layout are the
+routed-database repair's, both made as the sign-off command makes them. The
+typical one is the flow's. Each SDC is written by write_sdc after reading the
+mode's constraints on the final database, so its port delays refer to a
+register clock pin of this netlist.
 The reasons for its exceptions stand in the project's own constraints.
 
 Each committed view starts with a line that names its generator, and the list
-names the run and the commit that the database came from.
+names the run and the commit that the database came from. The fixed layout's
+list names its run as eco, the flow variant.
+
+The chip takes the LEF and Liberty views under handoff/ and the fixed
+layout's GDS, netlist, SPEF and SDC from ``make eco-views``
+(build/handoff_eco). The views under handoff/base/ and build/handoff are of
+the base layout, which lacks the fix, and are not for the chip.
 
 9.2 Rebuilding
 --------------
 
-``make signoff`` writes the views from its own build before the sign-off command
-runs. The commands listed below rebuild or check them alone.
+``make signoff`` writes the views of both layouts from its own build before
+the sign-off command runs. The commands listed below rebuild or check them
+alone.
 
 =================================================== ===================================
 Command                                             Result
 =================================================== ===================================
-make views                                          Views of build/flow's final database
+make views                                          Base layout's views of build/flow's
+                                                    final database, in build/handoff
 make views RESULTS=FOLDER RUN_NAME=NAME             Views of another run's results,
 RUN_COMMIT=HASH                                     without running the flow
+make eco-views                                      Fixed layout's views of the flow
+                                                    variant eco (make eco-layout), in
+                                                    build/handoff_eco
 make check-views                                    Fresh-session read of the LEF and
                                                     Liberty in build/handoff
-make handoff                                        The read, then the LEF, Liberty and
-                                                    list copied to handoff/ for commit
+make check-views HANDOFF=build/handoff_eco          The same read of the fixed layout's
+make handoff                                        The read of both folders, then the
+                                                    LEF, Liberty and list of
+                                                    build/handoff copied to
+                                                    handoff/base/ and those of
+                                                    build/handoff_eco to handoff/, for
+                                                    commit
 make cell-pictures                                  doc/units.png, doc/clock_tree.png
 =================================================== ===================================
 
 The read check loads the kit's technology LEF, the block LEF and one Liberty
 view in a fresh OpenROAD session for each corner. It fails on any warning or
-error, a missing file, a crash or a time-out of 300 s. On the views of
-s6 and s7 all three sessions read without a warning. A Liberty view cut
-short at 60,000 bytes failed with a syntax error, and a LEF with an unknown
-layer failed on its warning.
+error, a missing file, a crash or a time-out of 300 s. On the views of both
+layouts of runs r1 and r2 all three sessions read without a warning. A
+Liberty view cut short at 60,000 bytes failed with a syntax error, and a LEF
+with an unknown layer failed on its warning.
 
 10. Spare cells
 ===============
 
 The block carries spare cells for a logic fix in the metal and via layers
 alone. They stand in clusters over the standard-cell area, which the
-specification gives in section 7.6 with the cells of each cluster. The table
-below gives the counts and distances of the final database of run s7
-(``make spare-report``, runs/18), the layout of release 1.2: 617 logic spares
-in 45 clusters, or 2.0% of the logic cells, with 192 tie cells and 90
-diodes. Runs s4 and s5 of record 17 had the same.
+specification gives in section 7.6 with the cells of each cluster. The base
+layout of run r1 carries 617 logic spares in 45 clusters, or 2.0% of the
+logic cells, with 192 tie cells and 90 diodes, as release 1.2 (runs s6 and
+s7) and runs s4 and s5 of record 17 did. The FRAME_ERROR fix of section 10.1
+uses nine of the logic spares and one diode. The table below gives the counts
+of the base layout, the spares that the fix uses, and the counts and
+distances of those left in the fixed layout of run r1 (``make spare-report``
+with SPARE_USED=1, record 22).
 
-================ ============ ============ ====================
-Cell             Count        Within 60 um Largest distance to
-                              of status    the nearest (um)
-================ ============ ============ ====================
-sg13g2_inv_2     94           18           249.6
-sg13g2_nand2_1   106          30           248.8
-sg13g2_nor2_1    90           14           245.7
-sg13g2_a21oi_1   49           11           244.3
-sg13g2_o21ai_1   45           7            245.8
-sg13g2_mux2_1    45           7            246.0
-sg13g2_xor2_1    45           7            248.6
-sg13g2_buf_2     45           7            246.5
-sg13g2_buf_8     45           7            247.8
-sg13g2_sdfrbpq_1 49 clk,      11 clk,      248.2
-                 4 hclk       4 hclk
-================ ============ ============ ====================
+================ ============ ====== ============ ====================
+Cell             Count        Used   Left within  Largest distance to
+                                     60 um of     the nearest left
+                                     status       (um)
+================ ============ ====== ============ ====================
+sg13g2_inv_2     94           2      16           249.3
+sg13g2_nand2_1   106          3      27           248.8
+sg13g2_nor2_1    90           0      14           245.7
+sg13g2_a21oi_1   49           1      10           243.6
+sg13g2_o21ai_1   45           0      7            245.7
+sg13g2_mux2_1    45           0      7            244.0
+sg13g2_xor2_1    45           0      7            248.6
+sg13g2_buf_2     45           0      7            248.2
+sg13g2_buf_8     45           0      7            247.8
+sg13g2_sdfrbpq_1 49 clk,      2 clk, 9 clk,       247.6
+                 4 hclk       1 hclk 3 hclk
+================ ============ ====== ============ ====================
 
 Every input of a spare gate, and D, SCD and SCE of a spare flop, is tied low
 through an sg13g2_tielo beside it (at most seven inputs to a tie cell), and
@@ -450,7 +488,7 @@ its RESET_B on that domain's reset tree: clk flops below the core gate, with
 the core reset, and hclk flops on the hclk tree, with hresetn. The clk spares
 stop with the core clock in idle, and the four hclk spares and their group
 buffer run in idle. The clk spares sit below the core gate and count as gated
-in the gated-flop share, which is 99.4% on run s7 (10,025 of 10,081 flops).
+in the gated-flop share, which is 99.4% on run r1 (10,025 of 10,081 flops).
 The spare flops are in no scan chain.
 
 A metal-only fix starts from the release's final database:
@@ -463,29 +501,39 @@ A metal-only fix starts from the release's final database:
 3. Meet the antenna rule without new cells: connect one of the cluster's two
    sg13g2_antennanp diodes to the gate pin of a long new net, or route the net
    up to a higher layer just ahead of its gates. check_antennas must then pass.
-4. Extract and sign off with a [frozen] table that keeps the base layers and
-   lists the spares that changed under ``except``.
+4. Extract and sign off with a [frozen] table that holds the layout to the
+   base's final database, as section 10.1 gives.
 
 10.1 FRAME_ERROR fix
 --------------------
 
 The fix of the two FRAME_ERROR cases of the interface specification, section
 2.3, is made this way on the spares of the base layout (specification, section
-7.7). ``make eco-layout`` runs eco/frame_error.tcl on the base's final
-database and finishes the result as the flow variant eco
+7.7), and release 1.3 carries it. ``make eco-layout`` runs eco/frame_error.tcl
+on the base's final database and finishes the result as the flow variant eco
 (build/flow/results/ihp-sg13g2/tikopia_suu/eco), and ``make eco-views``
 writes its views into build/handoff_eco, with the same files as section 9.1.
-Nothing changes at the ports, the pins or the outline, so the chip floorplan
-and its connections stay as they are. Its timing views are written from the
-fixed layout. Once a release carries the fix, its hand-off views are the
-fixed layout's, and handoff/ then holds them.
+On run r1 the script took the nine logic spares and the diode that the
+specification lists in section 7.7, as on run m1. It changed the pins of 21
+nets and connected the diode to status_pulse, whose new route broke the
+antenna rule at one gate. The router rerouted 573 nets in all, and no cell
+was added, removed, moved or resized.
+
+Nothing changes at the ports, the pins, the outline or the supplies. The
+fixed layout's LEF is the same file as the base layout's, so the chip
+floorplan and its connections stay as they are. Every hand-off view of
+release 1.3, the timing views included, is written from the fixed layout,
+and the chip takes the views that section 9.1 names. The fix's three
+registers are spare flops, so they are in no scan chain and no scan pattern
+tests them.
 
 signoff/tikopia_suu_eco.toml signs the fix off beside the base. It holds the
 fixed layout to the base's final database (no cell added, removed, moved or
 resized, the same ports, pins, outline, clock tree and placement, and
 contacts, TopMetal1 and TopMetal2 unchanged), compares the netlist with the
-patched RTL and its synthesis, and runs the patched bench, whose new runs
-cover both cases and each reset alone in mid-traffic.
+patched RTL and its synthesis, runs the patched bench, whose new runs cover
+both cases and each reset alone in mid-traffic, and holds the views under
+handoff/ to those in build/handoff_eco.
 
 11. Estimates and open items
 ============================
@@ -506,8 +554,18 @@ The following items are open:
   The block's own wires passed its antenna check.
 * The timing views hold no power data. Chip power analysis takes section 8 or
   the netlist with its parasitics.
-* Workload power is 25.12 mW, 2.03 mW above release 1.1 (23.09 mW), of it
-  1.70 mW of clock power (section 8).
+* The three registers of the FRAME_ERROR fix are spare flops in no scan
+  chain, so no scan pattern tests them (section 10.1).
+* Workload power is 25.03 mW (section 8), 1.94 mW above release 1.1 (23.09
+  mW), of it 1.60 mW of clock power, and 0.09 mW below release 1.2 (25.12
+  mW).
+
+Release 1.3 is not made yet. Its layouts are those of runs r1 and r2, two
+clean runs of flow commit b409776 that gave the same base and fixed layouts
+(record 22), and the views under handoff/ are r1's fixed layout's. The
+record run of the fix's configuration on r1's results ended SIGNOFF PASS
+with 31 checks passed, but its release runs have not ended, so these views
+carry no release verdict. Until they do, the latest release is 1.2.
 
 Release 1.2 is commit d215189 with the layout of runs s6 and s7, two clean
 runs of flow commit 2910d77 that gave the same layout (record 18). Its

@@ -232,10 +232,9 @@ come from an earlier form of the script, which checked the base layout alone.
   compile jobs each beside the sign-off command. With two runs side by side
   the load average reached about 70 on 15 cores, and r1's base sign-off run
   took over 80 minutes against 23 on m1 (runs/22).
-- The integration notes (doc/integration.rst) still give release 1.2's
-  figures (runs s6 and s7) and its hand-off layout; they are to take the
-  fixed layout's figures of r1 and the views under `handoff/` with release
-  1.3.
+- The integration notes (doc/integration.rst) give the fixed layout's
+  figures of run r1 and the views under `handoff/`, which carry no release
+  verdict until release 1.3's release runs end.
 - scripts/signoff.sh counted 16 summary lines where it runs 14 checks, so
   `make signoff` failed in r1 after its checks; the count is 14 now, and no
   run has passed the whole script since (design review E10).
