@@ -60,7 +60,7 @@ Edge   Layer     Pins  Span (um)                    Ports
 ====== ========= ===== ============================ =================================
 West   Metal3    36    y = 1,265.36 to 1,402.48     s_left_*, s_right_*
 East   Metal3    28    y = 1,265.36 to 1,288.24     m_depth_*
-South  Metal2    108   x = 1,629.50 to 2,433.22     clk, hclk, rst_n, hresetn,
+South  Metal2    108   x = 1,629.50 to 2,435.14     clk, hclk, rst_n, hresetn,
                                                     AHB-Lite, scan_en, scan_mode,
                                                     scan_in, scan_out
 North  none      0

@@ -187,7 +187,7 @@ a frames-ended-early count received from the core differs from the one
 received before it and is not 0, so the 256th early end and an early end
 before the first status capture after hresetn are not flagged. Release 1.3
 adds the flag by a metal-only change on the spare cells (specification,
-section 7.6).
+sections 7.6 and 7.7).
 
 2.4 FRAME_COUNT
 ---------------

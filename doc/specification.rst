@@ -1030,29 +1030,37 @@ it with the extracted parasitics at the typical corner (typ_1p20V_25C). The
 load window runs from 643 to 997,632 ns, over the frames, and the idle window
 from 1,000,752 to 1,020,752 ns, after the core has gone to sleep (the bench's
 wake monitor asserts that the core gate stays closed through it). Each
-window's power is split by kind of instance below, for run s7 (record 18,
-the layout of release 1.2), run clean6 (record 16) and run clean_a777694
-before the core gate. Runs clean4 and clean5 (records 13 and 15) gave
-clean6's figures within 0.01 mW.
+window's power is split by kind of instance below, for the fixed layout of
+run r1 (record 22, the layout of release 1.3, with the FRAME_ERROR fix's
+patched bench), run s7 (record 18, the layout of release 1.2) and run
+clean_a777694 before the core gate. r1's base layout gave the same figures
+within 0.001 mW (2.65%, 0.517 of 19.555 mW), and runs clean4, clean5 and
+clean6 (records 13, 15 and 16) gave 2.87% to 2.89% (clean6: 0.509 of 17.614
+mW).
 
 =========================== ========= ========= ========= ========= =============
-Kind of instance (mW)       s7 load   s7 idle   clean6    clean6    clean_a777694
-                                                load      idle      idle
+Kind of instance (mW)       r1 fixed  r1 fixed  s7 load   s7 idle   clean_a777694
+                            load      idle                          idle
 =========================== ========= ========= ========= ========= =============
-Clock buffers               8.933     0.083     7.360     0.074     2.69
-Balancing delay cells       0.713     0.019     0.573     0.015     0.54
+Clock buffers               8.791     0.083     8.933     0.083     2.69
+Balancing delay cells       0.748     0.018     0.713     0.019     0.54
 Core gate                   0.007     0.002     0.007     0.002     n/a
 Group gates                 0.476     0.003     0.476     0.003     0.42
-Wake branch                 0.195     0.195     0.208     0.208     n/a
-Flops                       6.720     0.202     6.491     0.193     1.32
-Other logic                 2.602     0.015     2.500     0.014     0.02
-Standard cells, total       19.645    0.518     17.614    0.509     4.99
-Idle to load                          2.63%               2.89%     30.8%
+Wake branch                 0.195     0.195     0.195     0.195     n/a
+Flops                       6.715     0.202     6.720     0.202     1.32
+Other logic                 2.625     0.015     2.602     0.015     0.02
+Standard cells, total       19.556    0.518     19.645    0.518     4.99
+Idle to load                          2.65%               2.63%     30.8%
 SRAMs                       5.422     0.008     5.422     0.008     0.30
 =========================== ========= ========= ========= ========= =============
 
-The idle ratio is 2.63% on s7 (0.518 of 19.65 mW) and was 2.89% on clean6
-(0.509 of 17.61 mW), against 15%. The load window's clock buffers draw 1.57
+The idle ratio is 2.65% on r1's fixed layout (0.518 of 19.56 mW), against
+15%. On r1, the clock buffers draw 0.14 mW less than on s7 and the balancing
+delay cells 0.03 mW more; r1's flow differs from s7's in the margins of record
+20 and the diode prune of record 19, and the difference is not traced further.
+The fix's nine spares add 0.001 mW of clock buffer power in the load window
+and 0.0003 mW in idle (r1's base against its fixed layout). On s7 the ratio
+was 2.63% (0.518 of 19.65 mW). The load window's clock buffers draw 1.57
 mW more on s7 than on clean6: 0.21 mW in the spare flops' group buffers,
 0.40 mW in the routed repair's clock-net splits, and the rest in the tree
 builder's leaf buffers, not traced further (record 18). The wake branch
