@@ -398,9 +398,10 @@ and in the two clean runs of release 1.3 (record 22).
        drove the load average to about 70 on 15 cores, and r1's base
        sign-off run took over 80 minutes.
      - Note
-     - Open. The compile jobs of the power benches are to be limited so that
-       two runs fit the machine.
-     - Nothing yet (record 22).
+     - The power bench compiles with POWER_JOBS jobs, 2 by default
+       (commit 1348368), so one make signoff compiles with 4 beside the
+       sign-off command.
+     - Not yet: no make signoff has run with the setting (record 22).
    * - E10
      - scripts/signoff.sh required 16 lines in its summary where it runs 14
        checks, so make signoff failed after every check had passed. It was

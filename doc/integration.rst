@@ -26,8 +26,8 @@ two clean runs of one commit. Their base layouts are the same at every stage
 and the same as that of run m1 (record 20), and their fixed layouts and views
 are the same as well. The committed hand-off views are those of r1. The
 supply straps and the layers over the block were read from run
-clean_a777694, whose grid script and outline are the same. The release run's
-verdict is given in section 11.
+clean_a777694, whose grid script and outline are the same. The release runs'
+verdicts are given in section 11.
 
 2. Outline and pins
 ===================
@@ -560,12 +560,15 @@ The following items are open:
   mW), of it 1.60 mW of clock power, and 0.09 mW below release 1.2 (25.12
   mW).
 
-Release 1.3 is not made yet. Its layouts are those of runs r1 and r2, two
-clean runs of flow commit b409776 that gave the same base and fixed layouts
-(record 22), and the views under handoff/ are r1's fixed layout's. The
-record run of the fix's configuration on r1's results ended SIGNOFF PASS
-with 31 checks passed, but its release runs have not ended, so these views
-carry no release verdict. Until they do, the latest release is 1.2.
+Release 1.3 is commit 43a8350 (tag release-1.3) with the layouts of runs r1
+and r2, two clean runs of flow commit b409776 that gave the same base and
+fixed layouts (record 22); the views under handoff/ are r1's fixed layout's,
+and those under handoff/base/ its base layout's. Its release runs, ``signoff
+run --release`` on both configurations with r2's results, ended SIGNOFF PASS:
+the fix's configuration with 33 checks passed (setup +0.375 ns at the slow
+corner, hold +0.048 ns at the fast corner, clk port skew 0.157 ns, no cell
+added, removed, moved or resized against the base, 573 nets rerouted), the
+base configuration with 31. The chip takes the fixed layout's views.
 
 Release 1.2 is commit d215189 with the layout of runs s6 and s7, two clean
 runs of flow commit 2910d77 that gave the same layout (record 18). Its

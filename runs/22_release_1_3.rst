@@ -178,9 +178,67 @@ Release runs
 ------------
 
 ``signoff run --release`` on both configurations, in a clean checkout of
-commit 18bec14 whose build folder is r2's, was started at 15:33 and had not
-ended when this record was written; it was stopped with the session. Release
-1.3 is therefore not made: no tag, and no release verdict for the views under
-handoff/. Its release runs are the next step, on r2's results if they are
-kept, or else on a new clean run of the same flow.
+commit 43a8350 whose build folder was r2's, ran side by side from 16:07 and
+ended at 16:43 (base) and 16:46 (fix), with a clean run r3 of the flow
+beside them. Both ended SIGNOFF PASS, so release 1.3 is commit 43a8350 (tag
+release-1.3). The base configuration (release_r2_base):
 
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    PASS  electrical   19 of 19 items passed, 224 s
+    PASS  slack        42 of 42 items passed, 230 s
+    PASS  lvs          10 of 10 items passed, 1663 s
+    PASS  rtl          7 of 7 items passed, 1960 s
+    PASS  drc          3 of 3 items passed, 2107 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS tikopia_suu: 31 passed; not applicable: frozen, levels, faults
+
+The fix's configuration (release_r2_eco):
+
+::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    PASS  bench        16 of 16 items passed, 175 s
+    PASS  electrical   19 of 19 items passed, 272 s
+    PASS  slack        42 of 42 items passed, 290 s
+    PASS  frozen       12 of 12 items passed, 462 s
+    PASS  lvs          10 of 10 items passed, 2013 s
+    PASS  drc          3 of 3 items passed, 2147 s
+    PASS  gatesim      24 of 24 items passed, 2154 s
+    PASS  rtl          7 of 7 items passed, 2182 s
+    PASS  goals        7 of 7 items passed, 0 s
+            note: nets_rerouted = 573, with no bound
+    PASS  faults       2 of 2 items passed, 136 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS tikopia_suu_eco: 33 passed; not applicable: levels
+
+Figures of the two release runs (the worst slew is at an SRAM's A_ADDR pin,
+the worst capacitance at an SRAM's A_DOUT pin, on both layouts):
+
+=========================== ================= =================
+Figure                      Base              Fixed
+=========================== ================= =================
+Setup, func, slow           +0.377 ns         +0.375 ns
+Setup, typical and fast     +1.927, +2.690 ns +1.928, +2.691 ns
+Hold, fast                  +0.049 ns         +0.048 ns
+Recovery, removal           +4.863, +0.326 ns +4.861, +0.327 ns
+Worst slew, slow            0.455 of 0.595 ns 0.455 of 0.595 ns
+Worst capacitance, slow     51.6 of 64 fF     51.6 of 64 fF
+Port skew clk, hclk, slow   0.156, 0.028 ns   0.157, 0.029 ns
+Clock-pin slew, typical     105.0 ps          105.0 ps
+IR drop                     0.077%            0.077%
+Workload power, typical     25.03 mW          25.03 mW
+rtl points on random cycles 9 of 32,809       9 of 32,818
+Cells (sign-off count)      30,522            30,662
+=========================== ================= =================
+
+The frozen check held the fixed layout to the base's final database of the
+same build, r2's (the [frozen] start): ports, clock tree, placement, base
+layers, pins, pin order, outline, and the contact, TopVia1, TopMetal1, TopVia2 and TopMetal2 layers without a
+change; the goals gave 0 cells added, removed, moved and resized. The faults
+item caught both cases: the fault without the fix failed the bench's
+error_wrap and error_first_capture runs. The kit's extra DRC rules were not
+run (a release of over 10,000 cells), and density was not checked.

@@ -50,6 +50,7 @@ Rec Commit     Stage          LANES  WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC 
 20  7ed639e    GDS, sign-off  8      +0.377    0.000     +0.049    0        0     2.166
 21  70e5604    GDS, sign-off  8      +0.375    0.000     +0.048    0        0     2.166
 22  b409776    GDS, sign-off  8      +0.377    0.000     +0.049    0        0     2.166
+22  43a8350    release        8      +0.375    0.000     +0.048    0        0     2.166
 === ========== ============== ====== ========= ========= ========= ======== ===== =========
 
 Placement figures use estimated parasitics and ideal clocks; hold at
@@ -106,4 +107,5 @@ final database, with the sign-off command's figures on the fix's
 configuration.
 Record 22's row is run r1, a clean clone of b409776, with the sign-off
 command's figures on the base configuration; r2 built the same layouts, and
-the base is the same as m1's.
+the base is the same as m1's. Its second row is the release run of the fix's
+configuration (release 1.3, commit 43a8350) on r2's fixed layout.

@@ -32,56 +32,31 @@ The FRAME_ERROR fix of specification 7.7 is a patch of that RTL
 (`eco/rtl.patch`), which make applies to a copy under build/eco, and a
 metal-only change of the base layout on its spare cells (runs/21).
 
-**Release 1.2 (commit d215189, tag release-1.2) is the latest release.** It
-holds the layout of runs s6 and s7, with spare cells for metal-only fixes, and
-its flow (commit 2910d77) builds that layout again exactly (runs/18). In
-release 1.2, FRAME_ERROR is not set in the two cases that interface 2.3 names.
+**Release 1.3 (commit 43a8350, tag release-1.3) is the latest release.** It
+hands off the fixed layout: the base layout of runs r1 and r2 with the
+FRAME_ERROR fix made on its spare cells in the metal and via layers alone.
+`make signoff` in clean clones of commit b409776, side by side at 8 threads
+each, built the base layout with the slew and capacitance margins of runs/20
+and the diode prune of runs/19, then the fix in the flow variant eco.
+`scripts/compare_runs.sh` found the two runs the same at every stage of the
+base (DEF, and the order of cells and nets), in the final netlists and GDS,
+shape by shape, of both layouts, and in every view of both (LEF, Liberty, SDC
+and netlist file by file, SPEF but for the date of extraction, GDS shape by
+shape); r1's base layout is also the same as run m1's (runs/22). Commit
+43a8350 differs from b409776 in r1's views and record, the pictures, the
+documents and the count of lines in scripts/signoff.sh.
 
-**Release 1.3 is under way and not made.** Its layouts are those of runs r1
-and r2 (runs/22): `make signoff` in clean clones of commit b409776, side by
-side at 8 threads each, built the base layout with the slew and capacitance
-margins of runs/20 and the diode prune of runs/19, then the FRAME_ERROR fix on
-its spares in the flow variant eco. `scripts/compare_runs.sh` found the two
-runs the same at every stage of the base (DEF, and the order of cells and
-nets), in the final netlists and GDS, shape by shape, of both layouts, and in
-every view of both (LEF, Liberty, SDC and netlist file by file, SPEF but for
-the date of extraction, GDS shape by shape). r1's base layout is also the same as run m1's (runs/20). The views of
-r1 are committed: the fixed layout's LEF and Liberty under `handoff/`, the
-block's hand-off, and the base layout's under `handoff/base/`, its record.
-runs/signoff.csv holds r1's figures of both layouts: the base's from r1's
-`make signoff` with SIGNOFF_FLAGS=--record, and the fixed layout's from a
-record run on r1's results, since r1's own sign-off run of the fix was stopped
-to free the machine (runs/22). The release runs, `signoff run --release` on both configurations
-with r2's results, were started but had not ended when this state was
-committed, so release 1.3 has no release verdict yet and the views under
-`handoff/` are not signed off as a release.
+The release runs, `signoff run --release` on both configurations in a clean
+checkout of 43a8350 with r2's results, both ended SIGNOFF PASS: the base
+configuration with 31 checks passed, the fix's with 33 (section Release 1.3
+below). The hand-off views under `handoff/` are the fixed layout's, and
+those under `handoff/base/` the base layout's, its record. In release 1.2
+and earlier, FRAME_ERROR is not set in the two cases that interface 2.3
+names; release 1.3 sets it in both.
 
-r1's sign-off command on the base configuration ended SIGNOFF OPEN with 28
-checks passed and only rebuilt open, since r1's checkout still held release
-1.2's views, which the pending list named. Its figures are those of m1: setup
-+0.377 ns (func, slow), hold +0.049 ns (fast), clk port skew 0.156 ns,
-clock-pin slew 105.0 ps, IR drop 0.077%, workload power 25.03 mW, mutants
-29 of 30 and 90% of control; the worst capacitance at the slow corner is 51.6
-of 64 fF and the worst slew 0.455 of 0.595 ns (runs/20). With r1's views
-committed, rebuilt passed 4 of 4 items on both configurations against r2's
-views (`signoff run --only rebuilt`).
-
-The record run of the fix's configuration on r1's fixed layout ended SIGNOFF
-PASS with 31 checks passed (lock not applicable in a checkout with no lock to
-compare with). Its frozen check held the fixed layout to r1's base with no
-cell added, removed, moved or resized and 573 nets rerouted; equiv and rtl
-passed against the patched synthesis and RTL, gatesim and the bench with the
-fix's runs, both faults, crossings, drc, lvs and antenna. Setup is +0.375 ns
-(func, slow), hold +0.048 ns (fast), clk port skew 0.157 ns, clock-pin slew
-105.0 ps, IR drop 0.077%, workload power 25.03 mW. r1's own checks on the
-base layout (scan shift, four-state, clock report, spare report, power
-ratio 2.65%) and on the fixed one (scan shift, four-state on the patched RTL
-and the netlist, clock report with 99.4% of flops gated, spare report with 10
-spares used, power ratio 2.65%) all passed. r1's `make signoff` still exited
-with an error: its fix sign-off line was FAIL, since that run was stopped,
-and scripts/signoff.sh counted 16 lines where it runs 14 checks, so it would
-have failed in any case; the count is 14 now, and no run has passed the
-whole script yet.
+Release 1.2 (commit d215189, tag release-1.2) holds the layout of runs s6 and
+s7, with the spare cells, and its flow (commit 2910d77) builds that layout
+again exactly (runs/18).
 
 Release 1.1 (commit 54575ac, run clean6) passed its release run, but its
 commit does not build that layout again: clean6's fill stage ran in two
@@ -93,35 +68,38 @@ each release run showed.
 The kit's extra DRC rules are left out because the command leaves them out at a
 release of a block of over 10,000 cells.
 
-The targets are listed below against the layout of release 1.2 (runs s6 and
-s7), from its release run release_s7 unless another source is named; the own
-checks ran in s7's `make signoff`. Release 1.3's figures are given above
-until its release runs have ended.
+The targets are listed below against the fixed layout of release 1.3, from
+its release run release_r2_eco (`signoff run signoff/tikopia_suu_eco.toml
+--release` on run r2's results) unless another source is named; the base
+layout's release run release_r2_base gave the same figures within 3 ps of
+slack and port skew and 0.01 mW of power (Release 1.3). The own checks ran in run r1's `make
+signoff`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, 8.51 ns, func and shift | >= 0 | +0.271 ns (func, slow); typical +1.819, fast +2.664 | release_s7 |
-| Hold, slow, typical and fast | >= 0 | +0.040 ns (func and shift, fast) | release_s7 |
-| Recovery, removal | >= 0 | +4.747 ns, +0.291 ns | release_s7 |
-| Slew, capacitance, fanout | Liberty and kit limits | met (worst capacitance 300 of 300 fF at a census flop's output at slow, 54.2 of 64 fF at an SRAM output at typical; fanout 8 of 8) | release_s7 |
-| Clock-pin slew, typical | <= 150 ps | 108.3 ps | release_s7 |
-| Port skew, clk and hclk, slow | <= 0.5 ns, 0.6 ns | 0.124 ns, 0.064 ns | release_s7 |
-| Antenna ratio | <= 200 | no net over | release_s7 |
-| DRC (main rules), LVS | clean | both pass; extra rules left out at this size | release_s7 |
-| Netlist against RTL (rtl, equiv) | proved | both pass; 9 of 32,809 rtl compare points rest on 20,000 random cycles | release_s7 |
-| Throughput, workload run | >= 9.2 Mpixel/s | 12.966 Mpixel/s | release_s7 |
-| Size | about 31,000 cells | 30,522 cells (sign-off count), 10,028 flops; 617 spare cells, 192 spare ties and 90 spare diodes beside them | release_s7, runs/18 |
-| Outline | frozen, die 4,187,000 to 4,189,000 um2 | 4,187,860 um2 (goal passes) | release_s7 |
-| Bench, coverage | all pass, 90% | every bench item; lines 99.8%, branches 98.7% | release_s7 |
-| Mutants | 85% of all, 70% of control | 29 of 30, 18 of 20 | release_s7 |
-| Gate-level bench | every run | 24 of 24 on the synthesized and final netlists | release_s7 |
-| Static IR drop | 3% per rail | 0.115% (1.37 mV, VDD) | release_s7 |
-| Workload power (typical) | recorded | 25.12 mW, of it clock 10.32 mW and SRAMs 5.43 mW | release_s7 |
-| Scan chains | 8, clk chains within 5% | 10,028 flops in 8 chains, clk chains 1,398 to 1,399; shift and capture through the core gate pass, and fail on the broken netlists | s7, make scan-shift |
-| SRAM clocks ahead of I/O flops | about 0.5 ns | 0.43 to 0.55 ns | s7, make clock-report |
-| Flops behind clock gates | >= 90% | 99.4% (10,025 of 10,081, spare flops included) | s7, make clock-report |
-| Idle to load standard-cell power | <= 15% | 2.63% (0.518 of 19.65 mW, typical) | s7, make power-ratio |
-| Clock latency, slow | recorded | clk mean register arrival 2.662 ns, hclk 1.152 ns | release_s7 |
+| Setup, 8.51 ns, func and shift | >= 0 | +0.375 ns (func, slow); typical +1.928, fast +2.691 | release_r2_eco |
+| Hold, slow, typical and fast | >= 0 | +0.048 ns (func and shift, fast) | release_r2_eco |
+| Recovery, removal | >= 0 | +4.861 ns, +0.327 ns | release_r2_eco |
+| Slew, capacitance, fanout | Liberty and kit limits | met; worst slew 0.455 of 0.595 ns and worst capacitance 51.6 of 64 fF at SRAM pins (slow), both over 19% under their limits at every corner; fanout 8 of 8 | release_r2_eco |
+| Clock-pin slew, typical | <= 150 ps | 105.0 ps | release_r2_eco |
+| Port skew, clk and hclk, slow | <= 0.5 ns, 0.6 ns | 0.157 ns, 0.029 ns | release_r2_eco |
+| Antenna ratio | <= 200 | no net over | release_r2_eco |
+| DRC (main rules), LVS | clean | both pass; extra rules left out at this size | release_r2_eco |
+| Netlist against RTL (rtl, equiv) | proved | both pass against the patched RTL and its synthesis; 9 of 32,818 rtl compare points rest on 20,000 random cycles | release_r2_eco |
+| Frozen to the base layout | no cell added, removed, moved or resized | 0, 0, 0, 0; 573 nets rerouted; ports, pins, outline, clock tree, placement, base layers, contacts, TopMetal1 and TopMetal2 unchanged | release_r2_eco |
+| FRAME_ERROR cases (faults) | each case's test fails without the fix | both faults caught (error_wrap, error_first_capture) | release_r2_eco |
+| Throughput, workload run | >= 9.2 Mpixel/s | 12.966 Mpixel/s | release_r2_eco |
+| Size | about 31,000 cells | 30,662 cells (sign-off count; 30,522 in the base), 10,031 registers; 899 spares with 10 used by the fix | release_r2_eco, r1 spare report |
+| Outline | frozen, die 4,187,000 to 4,189,000 um2 | 4,187,860 um2 (goal passes) | release_r2_eco |
+| Bench, coverage | all pass, 90% | every bench item with the fix's runs; lines 99.8%, branches 98.8% | release_r2_eco |
+| Mutants | 85% of all, 70% of control | 29 of 30, 18 of 20 | release_r2_eco |
+| Gate-level bench | every run | 24 of 24 on the synthesized and final netlists | release_r2_eco |
+| Static IR drop | 3% per rail | 0.077% (0.92 mV, VDD) | release_r2_eco |
+| Workload power (typical) | recorded | 25.03 mW, of it clock 10.22 mW and SRAMs 5.43 mW (estimate: kit SRAM views) | release_r2_eco |
+| Scan chains | 8, clk chains within 5% | 10,028 flops in 8 chains, clk chains 1,398 to 1,399; shift and capture through the core gate pass, and fail on the broken netlists; the fix's 3 spare flops are in no chain | r1, make scan-shift |
+| Flops behind clock gates | >= 90% | 99.4% (10,025 of 10,081, spare flops included) | r1, make clock-report |
+| Idle to load standard-cell power | <= 15% | 2.65% (0.518 of 19.56 mW, typical) | r1, make power-ratio |
+| Clock latency, slow | recorded | clk mean register arrival 2.680 ns, hclk 1.143 ns | release_r2_eco |
 
 ## Test command
 
@@ -221,20 +199,16 @@ come from an earlier form of the script, which checked the base layout alone.
   head takes off the diodes that a routed net does not need
   (flow/diode_prune.tcl). Run p1 started the routed repair with no net over
   the limit, and runs m1, r1 and r2 with one, which their first round mended.
-  It has been through the two clean runs r1 and r2 but not through a release
-  run (Status). Release 1.2's split pass that finds only a
+  It has been through the two clean runs r1 and r2 and release 1.3's release
+  runs. Release 1.2's split pass that finds only a
   clock net still routes once with nothing changed; at the head such a pass
   ends without a route.
-- The margins of runs/20 and the FRAME_ERROR fix have been through two clean
-  runs of one commit (r1 and r2, runs/22), which built the same layouts and
-  views, but not through a release run: release 1.3 is not made (Status).
-- In `make signoff`, the two power benches build their Verilator models with 8
-  compile jobs each beside the sign-off command. With two runs side by side
-  the load average reached about 70 on 15 cores, and r1's base sign-off run
-  took over 80 minutes against 23 on m1 (runs/22).
-- The integration notes (doc/integration.rst) give the fixed layout's
-  figures of run r1 and the views under `handoff/`, which carry no release
-  verdict until release 1.3's release runs end.
+- In `make signoff` of release 1.3's flow, the two power benches built their
+  Verilator models with 8 compile jobs each beside the sign-off command. With
+  two runs side by side the load average reached about 70 on 15 cores, and
+  r1's base sign-off run took over 80 minutes against 23 on m1 (runs/22).
+  Since commit 1348368 they compile with 2 jobs each (POWER_JOBS); no
+  `make signoff` has run with that setting yet.
 - scripts/signoff.sh counted 16 summary lines where it runs 14 checks, so
   `make signoff` failed in r1 after its checks; the count is 14 now, and no
   run has passed the whole script since (design review E10).
@@ -286,8 +260,7 @@ come from an earlier form of the script, which checked the base layout alone.
 - In release 1.2 and in the base layout, FRAME_ERROR is not set by the 256th
   early end, where the count wraps to 0, nor by an early end between the end
   of hresetn and the first status capture after it (interface 2.3). The fix
-  (specification 7.7) sets it in both, and its layout is in the committed
-  hand-off views, but no release run has passed on it yet.
+  (specification 7.7) sets it in both, and release 1.3 carries it.
 - The fix's route of status_pulse needed a spare diode, which brings that net
   to the fanout limit of 8, and the detailed router rerouted nets that the fix
   did not touch (design review E2, E4). The script takes its spares nearest
@@ -310,6 +283,64 @@ come from an earlier form of the script, which checked the base layout alone.
   no longer reach the case.
 - Verilator drops the clock's activity from its trace unless its gate and DFG
   passes are off, so the power bench builds without them (about 15 minutes).
+
+## Release 1.3
+
+Release 1.3 is commit 43a8350 (tag release-1.3). It holds the base RTL
+frozen at 7fbb9dd with the FRAME_ERROR fix's patch (`eco/rtl.patch`,
+specification 7.7), the flow of commit b409776, which built runs r1 and r2,
+the fixed layout's LEF and Liberty views of r1 under `handoff/` and the base
+layout's under `handoff/base/` (each listed with their hashes in its
+`views.txt`), and runs/signoff.csv with r1's figures of both layouts. The
+chip takes the fixed layout's views; its LEF is the same file as the base
+layout's, so nothing changes at the ports (doc/integration.rst, section
+10.1).
+
+The release runs, in a clean checkout of 43a8350 whose build folder held run
+r2's results, ended (runs/22):
+
+    signoff run signoff/tikopia_suu.toml --release
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    PASS  lvs          10 of 10 items passed, 1663 s
+    PASS  rtl          7 of 7 items passed, 1960 s
+    PASS  drc          3 of 3 items passed, 2107 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS tikopia_suu: 31 passed; not applicable: frozen, levels, faults
+
+    signoff run signoff/tikopia_suu_eco.toml --release
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    PASS  frozen       12 of 12 items passed, 462 s
+    PASS  lvs          10 of 10 items passed, 2013 s
+    PASS  drc          3 of 3 items passed, 2147 s
+    PASS  rtl          7 of 7 items passed, 2182 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 136 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS tikopia_suu_eco: 33 passed; not applicable: levels
+
+On the base layout: setup +0.377 ns (func, slow), hold +0.049 ns (fast),
+recovery +4.863 ns, removal +0.326 ns, clk port skew 0.156 ns, clock-pin
+slew 105.0 ps, IR drop 0.077%, workload power 25.03 mW. On the fixed layout:
+setup +0.375 ns, hold +0.048 ns, recovery +4.861 ns, removal +0.327 ns, clk
+port skew 0.157 ns, the same slew, IR drop and power, no cell added, removed,
+moved or resized and 573 nets rerouted. On both, the worst slew is 0.455 of
+0.595 ns and the worst capacitance 51.6 of 64 fF (slow), and release 1.2's
+census flop output at 300 of 300 fF is gone (runs/20). Against release 1.2,
+setup is 0.104 ns better and hold 0.008 ns better, the clk port skew 0.033
+ns more, workload power 0.09 mW less. Figures that rest on the kit's SRAM
+views (SRAM power, IR drop, SRAM path slack) are estimates.
+
+r1's `make signoff` ran the sign-off command on the base configuration with
+`--record` (SIGNOFF OPEN: 28 passed, rebuilt open against release 1.2's
+views, which were committed then) and every own check on both layouts, all
+passing: scan shift, four-state (the fixed layout with the patched RTL),
+clock report with 99.4% of flops gated, spare report (10 spares used on the
+fixed layout), power ratio 2.65% on both. Its sign-off run of the fix's
+configuration was stopped to free the machine, and a record run on r1's
+results ended SIGNOFF PASS with 31 checks passed. With r1's views
+committed, rebuilt passed 4 of 4 items on both configurations against r2's
+views. The script as a whole has not passed in one run: r1's run counted 16
+lines where it runs 14 checks (Open items).
 
 ## Release 1.2
 
