@@ -13,7 +13,7 @@ while no frame is in progress.
 
 The picture shows the placed cells of run r1 (runs/22, RTL commit 7fbb9dd
 with the FRAME_ERROR fix's patch, flow commit b409776), the fixed layout that
-release 1.3 is to hand off, by unit, the seven SRAMs and the pins by edge,
+release 1.3 hands off, by unit, the seven SRAMs and the pins by edge,
 drawn from its final database by `flow/unit_image.py` (`make cell-pictures`).
 The fix moved no cell, so the base layout's placement is the same.
 `doc/clock_tree.png` shows the same run's clock tree, and `doc/layout.png`
@@ -43,8 +43,11 @@ base (DEF, and the order of cells and nets), in the final netlists and GDS,
 shape by shape, of both layouts, and in every view of both (LEF, Liberty, SDC
 and netlist file by file, SPEF but for the date of extraction, GDS shape by
 shape); r1's base layout is also the same as run m1's (runs/22). Commit
-43a8350 differs from b409776 in r1's views and record, the pictures, the
-documents and the count of lines in scripts/signoff.sh.
+43a8350 differs from b409776 in r1's views and record, the hand-off folders
+(`make handoff` and the [[rebuilt]] entries of both configurations, with the
+base layout's views under `handoff/base/`), the emptied pending list, the
+pictures, the documents and the count of lines in scripts/signoff.sh; none
+of these changes what the flow builds.
 
 The release runs, `signoff run --release` on both configurations in a clean
 checkout of 43a8350 with r2's results, both ended SIGNOFF PASS: the base
