@@ -401,11 +401,13 @@ and in the two clean runs of release 1.3 (record 22).
      - The power bench compiles with POWER_JOBS jobs, 2 by default
        (commit 1348368), so one make signoff compiles with 4 beside the
        sign-off command.
-     - Not yet: no make signoff has run with the setting (record 22).
+     - Run r3 (record 22): alone on the machine, load near 19, each model
+       compiled in 46 minutes. Two runs side by side not tried.
    * - E10
      - scripts/signoff.sh required 16 lines in its summary where it runs 14
        checks, so make signoff failed after every check had passed. It was
        first run as a whole in run r1.
      - Serious
      - The count is 14.
-     - Not yet: no run has passed the whole script since (record 22).
+     - Run r3, make signoff in a clean clone of commit 1348368: all 14
+       lines PASS and make exited without error (record 22).

@@ -242,3 +242,48 @@ change; the goals gave 0 cells added, removed, moved and resized. The faults
 item caught both cases: the fault without the fix failed the bench's
 error_wrap and error_first_capture runs. The kit's extra DRC rules were not
 run (a release of over 10,000 cells), and density was not checked.
+
+Run r3
+------
+
+Run r3 is ``make signoff`` in a clean clone of commit 1348368 (release 1.3
+with the power benches' compile jobs limited to 2 each, POWER_JOBS), at 8
+threads, started at 16:09 beside the release runs and, from 17:21 to 17:39,
+a CI trial. The flow built the base and fixed layouts by 19:21 (3 h 11 min),
+the two sign-off runs took 24 and 25 minutes, and the power benches, whose
+models now compiled in 46 minutes each (2,775 s wall, 182 s CPU for
+Verilator itself), ended the script at 20:43. The routed repair's rounds gave
+the same figures as r1's to the picosecond (round 4 before: setup 0.377 ns,
+hold 0.049 ns). Its summary (build/logs/signoff_summary.txt), the first run
+of scripts/signoff.sh that passed as a whole, and make exited without error:
+
+::
+
+    PASS views PASS fast: views read: tikopia_suu.lef, tikopia_suu_fast.lib
+    PASS views_eco PASS fast: views read: tikopia_suu.lef, tikopia_suu_fast.lib
+    PASS signoff SIGNOFF PASS tikopia_suu: 30 passed; not applicable: lock, frozen, levels, faults
+    PASS signoff_eco SIGNOFF PASS tikopia_suu_eco: 32 passed; not applicable: lock, levels
+    PASS scan_shift SCAN PASS: the broken chain was found
+    PASS four_state FOUR-STATE PASS: no unknown control output in 200 cycles after reset
+    PASS clock_report gated flops 10025 of 10081 (99.4%), registers in the design 10081
+    PASS spare_report Spare report: 899 spares, 0 used, 0 broken, 0 failures.
+    PASS scan_shift_eco SCAN PASS: the broken chain was found
+    PASS four_state_eco FOUR-STATE PASS: no unknown control output in 200 cycles after reset
+    PASS clock_report_eco gated flops 10025 of 10081 (99.4%), registers in the design 10081
+    PASS spare_report_eco Spare report: 899 spares, 10 used, 0 broken, 0 failures.
+    PASS power_ratio_eco POWER PASS: idle 0.5177 mW, load 19.5560 mW, idle-to-load 2.65% (limit 15%)
+    PASS power_ratio POWER PASS: idle 0.5174 mW, load 19.5550 mW, idle-to-load 2.65% (limit 15%)
+
+Both sign-off runs passed rebuilt (r3's views against r1's committed ones)
+and record (against r1's figures in runs/signoff.csv); lock was not
+applicable in a clone with no lock to compare with. ``scripts/compare_runs.sh``
+found r3 the same as r1 at every stage of the base, in the final netlists
+and GDS, shape by shape, of both layouts, and in every view of both (SPEF
+but for the date of extraction). So three clean runs, r1, r2 and r3, build
+release 1.3's layouts identically.
+
+With one run on the machine, the load average stayed near 19 while the
+sign-off command ran its benches beside the two model compiles. The compile
+now takes 46 minutes against about 15 at 8 jobs, and the power benches ended
+the script 16 minutes after the last other check; two runs side by
+side have not been tried with the setting.

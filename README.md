@@ -57,6 +57,11 @@ those under `handoff/base/` the base layout's, its record. In release 1.2
 and earlier, FRAME_ERROR is not set in the two cases that interface 2.3
 names; release 1.3 sets it in both.
 
+The head differs from release 1.3 in the power benches' compile jobs
+(POWER_JOBS, commit 1348368) and in documents. Run r3, `make signoff` in a
+clean clone of commit 1348368, built the same layouts and views as r1 and
+passed scripts/signoff.sh as a whole (runs/22).
+
 Release 1.2 (commit d215189, tag release-1.2) holds the layout of runs s6 and
 s7, with the spare cells, and its flow (commit 2910d77) builds that layout
 again exactly (runs/18).
@@ -177,7 +182,7 @@ flat level.
 | `scripts/power_ratio.sh` (`make power-ratio`) | Idle-to-load standard-cell power from the workload's windows on the final netlist, split by kind of instance | passes: 2.65% on r1's base and fixed layouts, 2.63% (s7), 2.89% (clean6), 2.87% on clean4 and clean5; 30.8% (clean_a777694) and up to 46.6% for the trees before the core clock gate |
 | `scripts/check_views.sh` (`make check-views`, run by `make views`) | Each Liberty view and the LEF read in a fresh OpenROAD session with the kit's technology LEF, failing on any warning | passes (r1 and r2, both layouts; s6, s7); failed on a cut Liberty and on a LEF with an unknown layer |
 | `scripts/spare_report.tcl` (`make spare-report`) | Spare cells by kind, count within 60 um of the status logic, largest distance to the nearest spare of each kind, and their ties, open outputs, locked places and clock and reset nets; with `SPARE_USED=1`, on the fixed layout, the spares used are listed and the rest must still meet the need | passes on m1's and s7's final databases and in CI on the placed database; failed on run s5's final database (three spare flops left PLACED), on clean6, which has no spares, and with `SPARE_USED=1` on p3's base, where no spare is used; passes on the fixed layouts of m1e and r1 with 10 spares used, and on r1's base |
-| `scripts/compare_runs.sh` | Two runs' stage databases (DEF, order of cells and nets), final netlist, GDS shape by shape and views | passes on runs r1 and r2 (base and fixed layouts with views), m1 and r2 (base), s6 and s7, s4 and s5; failed on runs s2 and s3 (order of cells and nets from 3_5_place_dp) and on a copy of s7's views whose GDS lacked one Metal1 shape |
+| `scripts/compare_runs.sh` | Two runs' stage databases (DEF, order of cells and nets), final netlist, GDS shape by shape and views | passes on runs r1 and r2 and on r1 and r3 (base and fixed layouts with views), m1 and r2 (base), s6 and s7, s4 and s5; failed on runs s2 and s3 (order of cells and nets from 3_5_place_dp) and on a copy of s7's views whose GDS lacked one Metal1 shape |
 | `scripts/diode_report.tcl` | Antenna diodes on a routed database, by net, with the loads and the diodes that each net keeps when those it passes check_antennas without are taken off | a report, not a check (runs/19); stops on a database without detailed routes |
 | `scripts/trunk_power.tcl` | Estimate of the clock power that runs in idle, with placement parasitics, to compare trees before routing | an estimate, not a check (runs/12) |
 | `scripts/mutant_proofs.sh` (`make mutant-proofs`) | Equivalence of the three mutants that survive the draw (block_winner.v:66, phase_delay.v:35, subpixel_divider.v:55) at the level that reaches the ports, by k-induction | three proved on the RTL of commit 104b024 (LANES 8, under the assumptions in Open items); a caught mutant is reported as differing |
@@ -210,11 +215,10 @@ come from an earlier form of the script, which checked the base layout alone.
   Verilator models with 8 compile jobs each beside the sign-off command. With
   two runs side by side the load average reached about 70 on 15 cores, and
   r1's base sign-off run took over 80 minutes against 23 on m1 (runs/22).
-  Since commit 1348368 they compile with 2 jobs each (POWER_JOBS); no
-  `make signoff` has run with that setting yet.
-- scripts/signoff.sh counted 16 summary lines where it runs 14 checks, so
-  `make signoff` failed in r1 after its checks; the count is 14 now, and no
-  run has passed the whole script since (design review E10).
+  Since commit 1348368 they compile with 2 jobs each (POWER_JOBS). Run r3,
+  alone on the machine, then took 46 minutes to compile each model (about 15
+  at 8 jobs) and the load stayed near 19; two runs side by side have not
+  been tried with the setting.
 - Release 1.2's final database has gaps in its diode names (ANTENNA_93 is
   the first free name; 161 diodes numbered up to 174). repair_antennas in a
   new session on it would take a name that is in use and stop with signal 11
@@ -342,8 +346,13 @@ fixed layout), power ratio 2.65% on both. Its sign-off run of the fix's
 configuration was stopped to free the machine, and a record run on r1's
 results ended SIGNOFF PASS with 31 checks passed. With r1's views
 committed, rebuilt passed 4 of 4 items on both configurations against r2's
-views. The script as a whole has not passed in one run: r1's run counted 16
-lines where it runs 14 checks (Open items).
+views. r1's script then failed on its count of lines (16 where it runs 14
+checks); with the count at 14, run r3, `make signoff` in a clean clone of
+commit 1348368 (release 1.3 with the power benches' compile jobs limited),
+passed as a whole: both sign-off runs SIGNOFF PASS (30 and 32 checks, lock
+not applicable in that clone) and all 14 lines PASS, and
+`scripts/compare_runs.sh` found r3's layouts and views the same as r1's
+(runs/22).
 
 ## Release 1.2
 
