@@ -121,7 +121,8 @@ nothing, illegal macros, unconnected supplies), `signoff run --early` on the
 placed database, the floorplan and scan check, and the spare report on the
 placed database. It took about 1,030 s in a clean clone of commit 70e5604
 with an empty HOME, beside a sign-off run and a power bench (the fix's bench
-79 s of it), 1,198 s in one of f215428, and 661 s in CI at commit f3aca13.
+79 s of it), 1,198 s in one of f215428, about 1,070 s in one of cf07526 beside run r3,
+and 661 s in CI at commit f3aca13.
 
 ## Tools
 
