@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. 22_release_1_3.rst    runs r1 and r2, release 1.3
+.. 22_release_1_3.rst    runs r1, r2 and r3, release 1.3
 .. ===========================================================================
 
 Release 1.3
@@ -8,8 +8,8 @@ Release 1.3
 Release 1.3 carries the slew and capacitance margins of record 20 and the
 FRAME_ERROR fix of record 21, made on the spares of its own base layout in
 the metal and via layers alone. This record gives the two clean runs of one
-commit from which it is made, and the record and release runs of both
-sign-off configurations.
+commit from which it is made, the record and release runs of both
+sign-off configurations, and a third clean run r3 of the head.
 
 =============== ========== ======================================================
 Run             Commit     What it is
@@ -22,6 +22,12 @@ rebuilt_r2      30fb736    ``signoff run --only rebuilt`` on r2's views, on each
                            configuration, with r1's views committed
 record_r1_eco   5251e88    ``signoff run --record`` on r1's fixed layout, in a
                            clone whose pending list was emptied
+release_r2_base 43a8350    ``signoff run --release``, base configuration, on
+                           r2's results
+release_r2_eco  43a8350    ``signoff run --release``, fix's configuration, on
+                           r2's results
+r3              1348368    ``make signoff`` in a clean clone, 8 threads, with
+                           the power benches' compile jobs limited to 2
 =============== ========== ======================================================
 
 Commit b409776 differs from 7ed639e, which built run m1 (record 20), in no
