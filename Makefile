@@ -73,9 +73,8 @@ early: place
 # Sign-off
 # ---------------------------------------------------------------------------
 
-# The base layout, the fix on its spares (eco/) and the patched netlist, then
-# the sign-off command on both and the project's own checks of both layouts
-signoff: gds eco-synth eco-layout
+# The layout, then the sign-off command and the project's own checks of it
+signoff: gds
 	scripts/signoff.sh
 
 # ---------------------------------------------------------------------------
@@ -172,24 +171,14 @@ views: $(if $(OWN_RESULTS),gds)
 check-views:
 	scripts/check_views.sh $(HANDOFF)
 
-# The LEF, the Liberty views and their list, for commit: the base layout's
-# (make views) under handoff/base/, the fixed layout's (make eco-views), the
-# block's hand-off, under handoff/. ECO_HANDOFF comes from eco/flow.mk.
+# The LEF, the Liberty views and their list, for commit: the block's hand-off
+# views that make views wrote, under handoff/
 HANDOFF_VIEWS = tikopia_suu.lef tikopia_suu_slow.lib tikopia_suu_typ.lib tikopia_suu_fast.lib views.txt
 
 handoff:
 	scripts/check_views.sh $(HANDOFF)
-	scripts/check_views.sh $(ECO_HANDOFF)
-	mkdir -p handoff/base
-	cp $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS)) handoff/base/
-	cp $(addprefix $(ECO_HANDOFF)/,$(HANDOFF_VIEWS)) handoff/
-
-# ---------------------------------------------------------------------------
-# FRAME_ERROR fix
-# ---------------------------------------------------------------------------
-
-include eco/sources.mk
-include eco/flow.mk
+	mkdir -p handoff
+	cp $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS)) handoff/
 
 # ---------------------------------------------------------------------------
 # Pictures

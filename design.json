@@ -67,11 +67,11 @@
       "+test=backpressure +seed=1",
       "+test=single_frame",
       "+test=frame_sizes",
-      "+test=stream_errors",
-      "+test=core_reset",
-      "+test=handshake_resets",
+      "+test=stream_errors +then=error_wrap",
+      "+test=core_reset +then=error_core_reset",
+      "+test=handshake_resets +then=error_first_capture",
       "+test=fetch_resets +hclk_ns=31",
-      "+test=ahb_after_reset",
+      "+test=ahb_after_reset +then=error_resets",
       "+test=min_resets +seed=2",
       "+test=config",
       "+test=winner_edges"

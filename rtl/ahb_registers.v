@@ -33,7 +33,8 @@ module ahb_registers (
     output reg         status_refresh,
     input  wire        status_snapshot_busy,
     input  wire [15:0] status_snapshot_frames,
-    input  wire [7:0]  status_snapshot_errors
+    input  wire [7:0]  status_snapshot_errors,
+    input  wire        status_snapshot_error_flag
 );
 
     // =======================================================================
@@ -330,7 +331,10 @@ module ahb_registers (
     reg [15:0] frames;
     reg [7:0]  errors;
     reg [7:0]  previous_errors;
+    reg        error_flag;
 
+    // error_flag is the core's early end flag, captured with the counts that
+    // it travels with, so that each capture judges its own status
     clock_gate u_status_gate (
         .clk       (hclk),
         .enable    (status_capture),
@@ -346,6 +350,7 @@ module ahb_registers (
             frames            <= 16'd0;
             errors            <= 8'd0;
             previous_errors   <= 8'd0;
+            error_flag        <= 1'b0;
         end else begin
             status_received   <= 1'b1;
             previous_received <= status_received;
@@ -353,6 +358,7 @@ module ahb_registers (
             frames            <= status_snapshot_frames;
             errors            <= status_snapshot_errors;
             previous_errors   <= errors;
+            error_flag        <= status_snapshot_error_flag;
         end
     end
 
@@ -375,7 +381,9 @@ module ahb_registers (
 
     // The comparison runs one cycle after the capture, on registers of this
     // domain only. The first status after hresetn only sets the reference.
-    assign frame_error_set = status_updated & previous_received & (errors != previous_errors) & (errors != 8'd0);
+    // The early end flag sets the bit from any capture, the first included.
+    assign frame_error_set = status_updated & previous_received & (errors != previous_errors) & (errors != 8'd0)
+                           | (status_updated & error_flag);
 
     // A set wins over a clear in the same cycle
     always @(posedge hclk or negedge hresetn) begin

@@ -19,6 +19,7 @@ module settings_sync (
     input  wire        status_busy,
     input  wire [15:0] status_frames,
     input  wire [7:0]  status_errors,
+    input  wire        status_error_step,
 
     output reg         settings_request,
     input  wire        settings_acknowledge,
@@ -34,6 +35,7 @@ module settings_sync (
     output reg         status_snapshot_busy,
     output reg  [15:0] status_snapshot_frames,
     output reg  [7:0]  status_snapshot_errors,
+    output reg         status_snapshot_error_flag,
 
     output wire        busy,
     output wire        handshake_active
@@ -191,11 +193,34 @@ module settings_sync (
     end
 
     // =======================================================================
+    // Early end flag
+    // =======================================================================
+
+    // Set by each step of status_errors and cleared by each status pulse, so
+    // that a step which leaves the count at 0 still reaches FRAME_ERROR. A
+    // step in the pulse's cycle misses that snapshot and keeps the flag set.
+    // The flag changes on a step or a pulse, which no gate of this unit
+    // covers, and a gate of its own would load the tree as much as the one
+    // flop it gates, so it runs on clk and loads by its set and clear. Its
+    // snapshot bit loads with the other snapshot bits, behind u_status_gate.
+    reg status_error_flag;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            status_error_flag <= 1'b0;
+        else
+            status_error_flag <= status_error_step | (status_error_flag & ~status_pulse);
+    end
+
+    // =======================================================================
     // Status snapshot
     // =======================================================================
 
     // The snapshot loads with the rising request and holds until the next
-    // request, so it is stable whenever the hclk side can capture it
+    // request, so it is stable whenever the hclk side can capture it. It has
+    // no reset: a core reset after the load leaves the snapshot that the hclk
+    // side may still capture (section 3.4 of the interface) whole, the early
+    // end flag with the counts that it belongs to.
     wire status_clk;
 
     clock_gate u_status_gate (
@@ -206,9 +231,10 @@ module settings_sync (
     );
 
     always @(posedge status_clk) begin
-        status_snapshot_busy   <= status_busy;
-        status_snapshot_frames <= status_frames;
-        status_snapshot_errors <= status_errors;
+        status_snapshot_busy       <= status_busy;
+        status_snapshot_frames     <= status_frames;
+        status_snapshot_errors     <= status_errors;
+        status_snapshot_error_flag <= status_error_flag;
     end
 
     // =======================================================================

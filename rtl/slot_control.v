@@ -31,6 +31,7 @@ module slot_control #(
     output reg         status_busy,
     output reg  [15:0] status_frames,
     output reg  [7:0]  status_errors,
+    output wire        status_error_step,
 
     input  wire        out_room,
     input  wire        frame_done,
@@ -353,5 +354,7 @@ module slot_control #(
             status_errors <= status_errors + {7'd0, error_seen};
         end
     end
+
+    assign status_error_step = frame_end & error_seen;
 
 endmodule

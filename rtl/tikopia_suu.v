@@ -142,6 +142,7 @@ module tikopia_suu #(
     wire        status_busy;
     wire [15:0] status_frames;
     wire [7:0]  status_errors;
+    wire        status_error_step;
 
     wire        left_ready;
     wire        right_ready;
@@ -211,6 +212,7 @@ module tikopia_suu #(
         .status_busy    (status_busy),
         .status_frames  (status_frames),
         .status_errors  (status_errors),
+        .status_error_step (status_error_step),
         .out_room       (out_room),
         .frame_done     (frame_done),
         .slot_go        (slot_go),
@@ -431,6 +433,7 @@ module tikopia_suu #(
     wire        status_snapshot_busy;
     wire [15:0] status_snapshot_frames;
     wire [7:0]  status_snapshot_errors;
+    wire        status_snapshot_error_flag;
 
     settings_sync u_settings_sync (
         .clk                      (core_clk),
@@ -447,6 +450,7 @@ module tikopia_suu #(
         .status_busy              (status_busy),
         .status_frames            (status_frames),
         .status_errors            (status_errors),
+        .status_error_step        (status_error_step),
         .settings_request         (settings_request),
         .settings_acknowledge     (settings_acknowledge),
         .settings_snapshot_valid  (settings_snapshot_valid),
@@ -460,6 +464,7 @@ module tikopia_suu #(
         .status_snapshot_busy     (status_snapshot_busy),
         .status_snapshot_frames   (status_snapshot_frames),
         .status_snapshot_errors   (status_snapshot_errors),
+        .status_snapshot_error_flag (status_snapshot_error_flag),
         .busy                     (handshake_busy),
         .handshake_active         (handshake_active)
     );
@@ -491,7 +496,8 @@ module tikopia_suu #(
         .status_refresh           (status_refresh),
         .status_snapshot_busy     (status_snapshot_busy),
         .status_snapshot_frames   (status_snapshot_frames),
-        .status_snapshot_errors   (status_snapshot_errors)
+        .status_snapshot_errors   (status_snapshot_errors),
+        .status_snapshot_error_flag (status_snapshot_error_flag)
     );
 
     // =======================================================================

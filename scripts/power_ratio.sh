@@ -56,9 +56,10 @@ yosys -q -p "read_liberty -ignore_miss_func -ignore_miss_data_latch $lib/sg13g2_
 
 # Verilator's gate and DFG passes merge the clock tree's buffers into the
 # clock port and then trace none of them, so both passes are turned off.
-# Two compile jobs by default (POWER_JOBS): make signoff runs two of these
-# benches beside the sign-off command, and two such runs may share the machine.
-verilator --binary --timing --trace-saif --trace-underscore -fno-gate -fno-dfg -Wno-fatal -Wno-lint -Wno-style -j ${POWER_JOBS:-2} \
+# Four compile jobs by default (POWER_JOBS): make signoff runs one of these
+# benches beside the sign-off command, and two such runs may share the
+# machine, so two benches take eight of its fifteen cores at most.
+verilator --binary --timing --trace-saif --trace-underscore -fno-gate -fno-dfg -Wno-fatal -Wno-lint -Wno-style -j ${POWER_JOBS:-4} \
     --Mdir "$work/obj_dir" -o power --top-module power_window \
     tb/ahb_master.sv tb/axis_source.sv tb/axis_sink.sv tb/tikopia_suu_tb.sv tb/power_window.sv \
     "$netlist" "$work/cells.v" tb/models/sg13g2_slgcp_1.v \

@@ -110,8 +110,9 @@ reason = "the snapshot loads only while the acknowledge is low, and the shadow r
 [[crossing]]
 scheme = "qualified"
 from   = ["u_settings_sync.status_snapshot_*"]
-to     = ["u_ahb_registers.core_busy", "u_ahb_registers.frames", "u_ahb_registers.errors"]
-reason = "the status snapshot loads with the rising request and holds until the next request, and the hclk side captures it on the synchronized request"
+to     = ["u_ahb_registers.core_busy", "u_ahb_registers.frames", "u_ahb_registers.errors",
+          "u_ahb_registers.error_flag"]
+reason = "the status snapshot, the early end flag's bit included, loads with the rising request and holds until the next request, and has no reset, so a core reset leaves it whole; the hclk side captures it behind u_status_gate on the synchronized request"
 
 # ----------------------------------------------------------------------------
 # Structure
@@ -162,28 +163,40 @@ from_ns  = "load_start_ns"
 to_ns    = "load_end_ns"
 
 # ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+
+# FRAME_ERROR's set without the early end flag, as in release 1.2 and earlier
+[[fault]]
+name  = "flag_dropped_wrap"
+patch = "tests/faults/flag_dropped.patch"
+fails = "bench:run/test=stream_errors,then=error_wrap"
+
+[[fault]]
+name  = "flag_dropped_first_capture"
+patch = "tests/faults/flag_dropped.patch"
+fails = "bench:run/test=handshake_resets,then=error_first_capture"
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# make views writes these from the base layout's final database before the
-# sign-off command runs, and make handoff copies them to handoff/base/ for
-# commit. They are the base layout's record, not the hand-off: the block is
-# handed off with the fixed layout's views under handoff/
-# (signoff/tikopia_suu_eco.toml)
+# make views writes these from the final database before the sign-off
+# command runs, and make handoff copies them to handoff/ for commit
 [[rebuilt]]
-committed = "handoff/base/tikopia_suu.lef"
+committed = "handoff/tikopia_suu.lef"
 built     = "build/handoff/tikopia_suu.lef"
 
 [[rebuilt]]
-committed = "handoff/base/tikopia_suu_slow.lib"
+committed = "handoff/tikopia_suu_slow.lib"
 built     = "build/handoff/tikopia_suu_slow.lib"
 
 [[rebuilt]]
-committed = "handoff/base/tikopia_suu_typ.lib"
+committed = "handoff/tikopia_suu_typ.lib"
 built     = "build/handoff/tikopia_suu_typ.lib"
 
 [[rebuilt]]
-committed = "handoff/base/tikopia_suu_fast.lib"
+committed = "handoff/tikopia_suu_fast.lib"
 built     = "build/handoff/tikopia_suu_fast.lib"
 
 # ----------------------------------------------------------------------------
