@@ -13,7 +13,7 @@ export TMPDIR := /tmp
 
 .PHONY: synth floorplan global-place place cts route gds signoff early checks floorplan-check place-report picture \
         scan-shift four-state clock-report power-ratio views handoff check-views own-checks routed-picture \
-        cell-pictures mutant-proofs spare-report
+        cell-pictures mutant-proofs spare-report clock-power-split
 
 # ---------------------------------------------------------------------------
 # Stages
@@ -106,6 +106,16 @@ clock-report: $(if $(OWN_RESULTS),gds)
 # Idle-to-load standard-cell power from the bench's windows on the final netlist
 power-ratio: $(if $(OWN_RESULTS),gds)
 	scripts/power_ratio.sh $(FINAL_V) $(FINAL_ODB) $(FINAL_SPEF)
+
+# Load-window power of the clock network by tree level, unit and clock gate,
+# from the activity that power-ratio leaves
+CLOCK_SPLIT_ODB    ?= $(FINAL_ODB)
+CLOCK_SPLIT_SPEF   ?= $(FINAL_SPEF)
+CLOCK_SPLIT_SAIF   ?= build/power_ratio/load.saif
+CLOCK_SPLIT_REPORT ?= build/clock_power_split.txt
+
+clock-power-split:
+	scripts/clock_power_split.sh $(CLOCK_SPLIT_ODB) $(CLOCK_SPLIT_SPEF) $(CLOCK_SPLIT_SAIF) $(CLOCK_SPLIT_REPORT)
 
 # Spare cells by kind, their reach and connections (flow/spares.tcl). The
 # largest distance allows for the legalization after the spares are placed
