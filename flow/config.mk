@@ -249,5 +249,5 @@ $(STAGE_RESULTS)/3_4_place_resized.odb: $(addprefix $(FLOW_DIR)/,pre_resize.tcl 
 $(STAGE_RESULTS)/3_5_place_dp.odb: $(addprefix $(FLOW_DIR)/,place_repair.tcl supplies.tcl modes.tcl port_buffers.tcl reset_tree.tcl reset_nets.tcl)
 $(STAGE_RESULTS)/4_1_cts.odb: $(addprefix $(FLOW_DIR)/,clock_groups.tcl clock_tree.tcl post_cts.tcl cts_repair.tcl modes.tcl reset_nets.tcl)
 $(STAGE_RESULTS)/5_1_grt.odb: $(addprefix $(FLOW_DIR)/,route_layers.tcl route_repair.tcl modes.tcl reset_nets.tcl placement_hold.tcl)
-$(STAGE_RESULTS)/5_2_route.odb: $(addprefix $(FLOW_DIR)/,pre_detail_route.tcl post_detail_route.tcl placement_hold.tcl)
-$(STAGE_RESULTS)/6_1_fill.odb: $(addprefix $(FLOW_DIR)/,clock_groups.tcl eco.tcl eco_extract.tcl electrical_margin.tcl modes.tcl port_buffers.tcl reset_nets.tcl placement_hold.tcl)
+$(STAGE_RESULTS)/5_2_route.odb: $(addprefix $(FLOW_DIR)/,pre_detail_route.tcl post_detail_route.tcl diode_prune.tcl placement_hold.tcl)
+$(STAGE_RESULTS)/6_1_fill.odb: $(addprefix $(FLOW_DIR)/,clock_groups.tcl eco.tcl eco_extract.tcl diode_prune.tcl electrical_margin.tcl modes.tcl port_buffers.tcl reset_nets.tcl placement_hold.tcl)

@@ -40,6 +40,69 @@ proc diode_iterms {net} {
   return $diodes
 }
 
+proc diode_iterm_key {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# The driver of a net whose other pins are all diodes, or "" for any other
+# net
+proc diode_only_driver {net diodes} {
+  if {[llength [$net getBTerms]]} {
+    return ""
+  }
+  set names [lmap iterm $diodes {diode_iterm_key $iterm}]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[diode_iterm_key $iterm] in $names} {
+      continue
+    }
+    if {$driver eq "" && [$iterm isOutputSignal]} {
+      set driver $iterm
+      continue
+    }
+    return ""
+  }
+  return $driver
+}
+
+# The global-route stage's fanout repair counts diodes as loads, and can give
+# a group of them a buffer of their own: on runs r4 and r5 (record 23)
+# fanout18557 drove the four diodes of net18546 and nothing else. Such a net
+# has no gate for its diodes to protect. Taking them off alone would leave a
+# net of one pin that no route guide visits, and the detailed router stops on
+# it (DRT-0222), so the diodes, the buffer and its output net all go, and
+# the buffer's input net loses its wire, so that the next detailed route
+# connects what is left. A driver that is not a plain buffer is left as it is.
+proc diode_only_net_remove {net diodes driver} {
+  set name [$net getName]
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  set input_iterm [$inst findITerm A]
+  if {![regexp {^sg13g2_buf_[0-9]+$} $master] || [$inst isDoNotTouch] || $input_iterm eq "NULL"} {
+    utl::warn FLW 55 "Diode prune: $name drives only its [llength $diodes] diodes from [$inst getName] ($master), which is no plain buffer; left as it is."
+    return 0
+  }
+  set input [$input_iterm getNet]
+  foreach iterm $diodes {
+    odb::dbInst_destroy [$iterm getInst]
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set buffer [$inst getName]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  set input_name "no net"
+  if {$input ne "NULL"} {
+    set input_name [$input getName]
+    if {[$input getWire] ne "NULL"} {
+      odb::dbWire_destroy [$input getWire]
+    }
+  }
+  utl::info FLW 56 "Diode prune: $name drove only its [llength $diodes] diodes; they, the net and its buffer $buffer ($master) are taken off, and $input_name is routed again."
+  return [llength $diodes]
+}
+
 # Number of diodes taken off the net
 proc diode_prune_net {net} {
   set diodes [diode_iterms $net]
@@ -50,6 +113,10 @@ proc diode_prune_net {net} {
     if {[[$iterm getInst] isDoNotTouch]} {
       return 0
     }
+  }
+  set driver [diode_only_driver $net $diodes]
+  if {$driver ne ""} {
+    return [diode_only_net_remove $net $diodes $driver]
   }
   set name [$net getName]
   if {[check_antennas -net $name]} {
