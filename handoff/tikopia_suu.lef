@@ -25,7 +25,7 @@ MACRO tikopia_suu
     ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal2 ;
-        RECT  1636.22 0 1636.42 0.72 ;
+        RECT  1632.38 0 1632.58 0.72 ;
     END
   END haddr[0]
   PIN haddr[10]
@@ -61,7 +61,7 @@ MACRO tikopia_suu
     ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal2 ;
-        RECT  1689.02 0 1689.22 0.72 ;
+        RECT  1676.54 0 1676.74 0.72 ;
     END
   END haddr[2]
   PIN haddr[3]
@@ -70,7 +70,7 @@ MACRO tikopia_suu
     ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal2 ;
-        RECT  1663.1 0 1663.3 0.72 ;
+        RECT  1687.1 0 1687.3 0.72 ;
     END
   END haddr[3]
   PIN haddr[4]
@@ -79,7 +79,7 @@ MACRO tikopia_suu
     ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal2 ;
-        RECT  1633.34 0 1633.54 0.72 ;
+        RECT  1659.26 0 1659.46 0.72 ;
     END
   END haddr[4]
   PIN haddr[5]
@@ -88,7 +88,7 @@ MACRO tikopia_suu
     ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal2 ;
-        RECT  1704.38 0 1704.58 0.72 ;
+        RECT  1718.78 0 1718.98 0.72 ;
     END
   END haddr[5]
   PIN haddr[6]
@@ -97,7 +97,7 @@ MACRO tikopia_suu
     ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal2 ;
-        RECT  1688.06 0 1688.26 0.72 ;
+        RECT  1633.34 0 1633.54 0.72 ;
     END
   END haddr[6]
   PIN haddr[7]
@@ -106,7 +106,7 @@ MACRO tikopia_suu
     ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal2 ;
-        RECT  1631.42 0 1631.62 0.72 ;
+        RECT  1705.34 0 1705.54 0.72 ;
     END
   END haddr[7]
   PIN haddr[8]
@@ -124,7 +124,7 @@ MACRO tikopia_suu
     ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal2 ;
-        RECT  1705.34 0 1705.54 0.72 ;
+        RECT  1707.26 0 1707.46 0.72 ;
     END
   END haddr[9]
   PIN hclk
@@ -151,7 +151,7 @@ MACRO tikopia_suu
     ANTENNADIFFAREA 2.8272 ;
     PORT
       LAYER Metal2 ;
-        RECT  1645.82 0 1646.02 0.72 ;
+        RECT  1636.22 0 1636.42 0.72 ;
     END
   END hrdata[10]
   PIN hrdata[11]
@@ -169,7 +169,7 @@ MACRO tikopia_suu
     ANTENNADIFFAREA 2.8272 ;
     PORT
       LAYER Metal2 ;
-        RECT  1714.94 0 1715.14 0.72 ;
+        RECT  1680.38 0 1680.58 0.72 ;
     END
   END hrdata[12]
   PIN hrdata[13]
@@ -178,7 +178,7 @@ MACRO tikopia_suu
     ANTENNADIFFAREA 2.8272 ;
     PORT
       LAYER Metal2 ;
-        RECT  1634.3 0 1634.5 0.72 ;
+        RECT  1717.82 0 1718.02 0.72 ;
     END
   END hrdata[13]
   PIN hrdata[14]
@@ -187,7 +187,7 @@ MACRO tikopia_suu
     ANTENNADIFFAREA 2.8272 ;
     PORT
       LAYER Metal2 ;
-        RECT  1668.86 0 1669.06 0.72 ;
+        RECT  1638.14 0 1638.34 0.72 ;
     END
   END hrdata[14]
   PIN hrdata[15]
@@ -196,7 +196,7 @@ MACRO tikopia_suu
     ANTENNADIFFAREA 2.8272 ;
     PORT
       LAYER Metal2 ;
-        RECT  1707.26 0 1707.46 0.72 ;
+        RECT  1714.94 0 1715.14 0.72 ;
     END
   END hrdata[15]
   PIN hrdata[16]
@@ -214,7 +214,7 @@ MACRO tikopia_suu
     ANTENNADIFFAREA 2.8272 ;
     PORT
       LAYER Metal2 ;
-        RECT  1630.46 0 1630.66 0.72 ;
+        RECT  1642.94 0 1643.14 0.72 ;
     END
   END hrdata[17]
   PIN hrdata[18]
@@ -259,7 +259,7 @@ MACRO tikopia_suu
     ANTENNADIFFAREA 2.8272 ;
     PORT
       LAYER Metal2 ;
-        RECT  1651.58 0 1651.78 0.72 ;
+        RECT  1641.98 0 1642.18 0.72 ;
     END
   END hrdata[21]
   PIN hrdata[22]
@@ -286,7 +286,7 @@ MACRO tikopia_suu
     ANTENNADIFFAREA 2.8272 ;
     PORT
       LAYER Metal2 ;
-        RECT  1635.26 0 1635.46 0.72 ;
+        RECT  1630.46 0 1630.66 0.72 ;
     END
   END hrdata[24]
   PIN hrdata[25]
@@ -322,7 +322,7 @@ MACRO tikopia_suu
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal2 ;
-        RECT  1715.9 0 1716.1 0.72 ;
+        RECT  1635.26 0 1635.46 0.72 ;
     END
   END hrdata[28]
   PIN hrdata[29]
@@ -340,7 +340,7 @@ MACRO tikopia_suu
     ANTENNADIFFAREA 2.8272 ;
     PORT
       LAYER Metal2 ;
-        RECT  1641.02 0 1641.22 0.72 ;
+        RECT  1715.9 0 1716.1 0.72 ;
     END
   END hrdata[2]
   PIN hrdata[30]
@@ -349,7 +349,7 @@ MACRO tikopia_suu
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal2 ;
-        RECT  1711.1 0 1711.3 0.72 ;
+        RECT  1668.86 0 1669.06 0.72 ;
     END
   END hrdata[30]
   PIN hrdata[31]
@@ -358,7 +358,7 @@ MACRO tikopia_suu
     ANTENNADIFFAREA 0.2992 ;
     PORT
       LAYER Metal2 ;
-        RECT  1687.1 0 1687.3 0.72 ;
+        RECT  1711.1 0 1711.3 0.72 ;
     END
   END hrdata[31]
   PIN hrdata[3]
@@ -376,7 +376,7 @@ MACRO tikopia_suu
     ANTENNADIFFAREA 2.8272 ;
     PORT
       LAYER Metal2 ;
-        RECT  1629.5 0 1629.7 0.72 ;
+        RECT  1643.9 0 1644.1 0.72 ;
     END
   END hrdata[4]
   PIN hrdata[5]
@@ -385,7 +385,7 @@ MACRO tikopia_suu
     ANTENNADIFFAREA 2.8272 ;
     PORT
       LAYER Metal2 ;
-        RECT  1712.06 0 1712.26 0.72 ;
+        RECT  1688.06 0 1688.26 0.72 ;
     END
   END hrdata[5]
   PIN hrdata[6]
@@ -394,7 +394,7 @@ MACRO tikopia_suu
     ANTENNADIFFAREA 2.8272 ;
     PORT
       LAYER Metal2 ;
-        RECT  1638.14 0 1638.34 0.72 ;
+        RECT  1629.5 0 1629.7 0.72 ;
     END
   END hrdata[6]
   PIN hrdata[7]
@@ -403,7 +403,7 @@ MACRO tikopia_suu
     ANTENNADIFFAREA 2.8272 ;
     PORT
       LAYER Metal2 ;
-        RECT  1670.78 0 1670.98 0.72 ;
+        RECT  1712.06 0 1712.26 0.72 ;
     END
   END hrdata[7]
   PIN hrdata[8]
@@ -412,7 +412,7 @@ MACRO tikopia_suu
     ANTENNADIFFAREA 2.8272 ;
     PORT
       LAYER Metal2 ;
-        RECT  1716.86 0 1717.06 0.72 ;
+        RECT  1689.02 0 1689.22 0.72 ;
     END
   END hrdata[8]
   PIN hrdata[9]
@@ -421,7 +421,7 @@ MACRO tikopia_suu
     ANTENNADIFFAREA 2.8272 ;
     PORT
       LAYER Metal2 ;
-        RECT  1650.62 0 1650.82 0.72 ;
+        RECT  1640.06 0 1640.26 0.72 ;
     END
   END hrdata[9]
   PIN hready
@@ -430,7 +430,7 @@ MACRO tikopia_suu
     ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal2 ;
-        RECT  1713.02 0 1713.22 0.72 ;
+        RECT  1651.58 0 1651.78 0.72 ;
     END
   END hready
   PIN hreadyout
@@ -448,7 +448,7 @@ MACRO tikopia_suu
     ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal2 ;
-        RECT  1642.94 0 1643.14 0.72 ;
+        RECT  1652.54 0 1652.74 0.72 ;
     END
   END hresetn
   PIN hresp
@@ -457,7 +457,7 @@ MACRO tikopia_suu
     ANTENNADIFFAREA 0.2992 ;
     PORT
       LAYER Metal2 ;
-        RECT  1640.06 0 1640.26 0.72 ;
+        RECT  1634.3 0 1634.5 0.72 ;
     END
   END hresp
   PIN hsel
@@ -475,7 +475,7 @@ MACRO tikopia_suu
     ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal2 ;
-        RECT  1632.38 0 1632.58 0.72 ;
+        RECT  1716.86 0 1717.06 0.72 ;
     END
   END hsize[0]
   PIN hsize[1]
@@ -501,7 +501,7 @@ MACRO tikopia_suu
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1724.54 0 1724.74 0.72 ;
+        RECT  1723.58 0 1723.78 0.72 ;
     END
   END htrans[0]
   PIN htrans[1]
@@ -537,7 +537,7 @@ MACRO tikopia_suu
     ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal2 ;
-        RECT  1718.78 0 1718.98 0.72 ;
+        RECT  1645.82 0 1646.02 0.72 ;
     END
   END hwdata[11]
   PIN hwdata[12]
@@ -573,7 +573,7 @@ MACRO tikopia_suu
     ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal2 ;
-        RECT  1677.5 0 1677.7 0.72 ;
+        RECT  1631.42 0 1631.62 0.72 ;
     END
   END hwdata[15]
   PIN hwdata[16]
@@ -582,7 +582,7 @@ MACRO tikopia_suu
     ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal2 ;
-        RECT  1659.26 0 1659.46 0.72 ;
+        RECT  1694.78 0 1694.98 0.72 ;
     END
   END hwdata[16]
   PIN hwdata[17]
@@ -591,7 +591,7 @@ MACRO tikopia_suu
     ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal2 ;
-        RECT  1694.78 0 1694.98 0.72 ;
+        RECT  1641.02 0 1641.22 0.72 ;
     END
   END hwdata[17]
   PIN hwdata[18]
@@ -609,7 +609,7 @@ MACRO tikopia_suu
     ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal2 ;
-        RECT  1680.38 0 1680.58 0.72 ;
+        RECT  1677.5 0 1677.7 0.72 ;
     END
   END hwdata[19]
   PIN hwdata[1]
@@ -645,7 +645,7 @@ MACRO tikopia_suu
     ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal2 ;
-        RECT  1696.7 0 1696.9 0.72 ;
+        RECT  1653.5 0 1653.7 0.72 ;
     END
   END hwdata[22]
   PIN hwdata[23]
@@ -654,7 +654,7 @@ MACRO tikopia_suu
     ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal2 ;
-        RECT  1697.66 0 1697.86 0.72 ;
+        RECT  1663.1 0 1663.3 0.72 ;
     END
   END hwdata[23]
   PIN hwdata[24]
@@ -663,7 +663,7 @@ MACRO tikopia_suu
     ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal2 ;
-        RECT  1641.98 0 1642.18 0.72 ;
+        RECT  1696.7 0 1696.9 0.72 ;
     END
   END hwdata[24]
   PIN hwdata[25]
@@ -671,7 +671,7 @@ MACRO tikopia_suu
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1726.46 0 1726.66 0.72 ;
+        RECT  1724.54 0 1724.74 0.72 ;
     END
   END hwdata[25]
   PIN hwdata[26]
@@ -679,7 +679,7 @@ MACRO tikopia_suu
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1728.38 0 1728.58 0.72 ;
+        RECT  1726.46 0 1726.66 0.72 ;
     END
   END hwdata[26]
   PIN hwdata[27]
@@ -687,7 +687,7 @@ MACRO tikopia_suu
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1723.58 0 1723.78 0.72 ;
+        RECT  1721.66 0 1721.86 0.72 ;
     END
   END hwdata[27]
   PIN hwdata[28]
@@ -695,7 +695,7 @@ MACRO tikopia_suu
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1721.66 0 1721.86 0.72 ;
+        RECT  1720.7 0 1720.9 0.72 ;
     END
   END hwdata[28]
   PIN hwdata[29]
@@ -703,7 +703,7 @@ MACRO tikopia_suu
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1729.34 0 1729.54 0.72 ;
+        RECT  1727.42 0 1727.62 0.72 ;
     END
   END hwdata[29]
   PIN hwdata[2]
@@ -720,7 +720,7 @@ MACRO tikopia_suu
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1720.7 0 1720.9 0.72 ;
+        RECT  1729.34 0 1729.54 0.72 ;
     END
   END hwdata[30]
   PIN hwdata[31]
@@ -728,7 +728,7 @@ MACRO tikopia_suu
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1727.42 0 1727.62 0.72 ;
+        RECT  1725.5 0 1725.7 0.72 ;
     END
   END hwdata[31]
   PIN hwdata[3]
@@ -737,7 +737,7 @@ MACRO tikopia_suu
     ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal2 ;
-        RECT  1643.9 0 1644.1 0.72 ;
+        RECT  1637.18 0 1637.38 0.72 ;
     END
   END hwdata[3]
   PIN hwdata[4]
@@ -746,7 +746,7 @@ MACRO tikopia_suu
     ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal2 ;
-        RECT  1701.5 0 1701.7 0.72 ;
+        RECT  1697.66 0 1697.86 0.72 ;
     END
   END hwdata[4]
   PIN hwdata[5]
@@ -773,7 +773,7 @@ MACRO tikopia_suu
     ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal2 ;
-        RECT  1676.54 0 1676.74 0.72 ;
+        RECT  1670.78 0 1670.98 0.72 ;
     END
   END hwdata[7]
   PIN hwdata[8]
@@ -869,7 +869,7 @@ MACRO tikopia_suu
   PIN m_depth_tdata[16]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 2.8272 ;
+    ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
         RECT  2505.84 1284.68 2506.56 1284.88 ;
@@ -1031,7 +1031,7 @@ MACRO tikopia_suu
   PIN m_depth_tready
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.3146 ;
+    ANTENNAGATEAREA 0.2132 ;
     PORT
       LAYER Metal3 ;
         RECT  2505.84 1283 2506.56 1283.2 ;
@@ -1061,7 +1061,7 @@ MACRO tikopia_suu
     ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal2 ;
-        RECT  1637.18 0 1637.38 0.72 ;
+        RECT  1700.54 0 1700.74 0.72 ;
     END
   END rst_n
   PIN s_left_tdata[0]
@@ -1070,7 +1070,7 @@ MACRO tikopia_suu
     ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1382.96 0.72 1383.16 ;
+        RECT  0 1395.56 0.72 1395.76 ;
     END
   END s_left_tdata[0]
   PIN s_left_tdata[10]
@@ -1079,7 +1079,7 @@ MACRO tikopia_suu
     ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1402.28 0.72 1402.48 ;
+        RECT  0 1397.24 0.72 1397.44 ;
     END
   END s_left_tdata[10]
   PIN s_left_tdata[11]
@@ -1088,7 +1088,7 @@ MACRO tikopia_suu
     ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1391.36 0.72 1391.56 ;
+        RECT  0 1381.28 0.72 1381.48 ;
     END
   END s_left_tdata[11]
   PIN s_left_tdata[12]
@@ -1097,7 +1097,7 @@ MACRO tikopia_suu
     ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1378.76 0.72 1378.96 ;
+        RECT  0 1385.48 0.72 1385.68 ;
     END
   END s_left_tdata[12]
   PIN s_left_tdata[13]
@@ -1106,7 +1106,7 @@ MACRO tikopia_suu
     ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1360.28 0.72 1360.48 ;
+        RECT  0 1334.24 0.72 1334.44 ;
     END
   END s_left_tdata[13]
   PIN s_left_tdata[14]
@@ -1115,7 +1115,7 @@ MACRO tikopia_suu
     ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1348.52 0.72 1348.72 ;
+        RECT  0 1369.52 0.72 1369.72 ;
     END
   END s_left_tdata[14]
   PIN s_left_tdata[15]
@@ -1124,7 +1124,7 @@ MACRO tikopia_suu
     ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1288.88 0.72 1289.08 ;
+        RECT  0 1293.08 0.72 1293.28 ;
     END
   END s_left_tdata[15]
   PIN s_left_tdata[16]
@@ -1151,7 +1151,7 @@ MACRO tikopia_suu
     ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1336.76 0.72 1336.96 ;
+        RECT  0 1296.44 0.72 1296.64 ;
     END
   END s_left_tdata[18]
   PIN s_left_tdata[19]
@@ -1160,7 +1160,7 @@ MACRO tikopia_suu
     ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1384.64 0.72 1384.84 ;
+        RECT  0 1359.44 0.72 1359.64 ;
     END
   END s_left_tdata[19]
   PIN s_left_tdata[1]
@@ -1169,7 +1169,7 @@ MACRO tikopia_suu
     ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1393.88 0.72 1394.08 ;
+        RECT  0 1389.68 0.72 1389.88 ;
     END
   END s_left_tdata[1]
   PIN s_left_tdata[2]
@@ -1178,7 +1178,7 @@ MACRO tikopia_suu
     ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1383.8 0.72 1384 ;
+        RECT  0 1393.88 0.72 1394.08 ;
     END
   END s_left_tdata[2]
   PIN s_left_tdata[3]
@@ -1187,7 +1187,7 @@ MACRO tikopia_suu
     ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1401.44 0.72 1401.64 ;
+        RECT  0 1382.12 0.72 1382.32 ;
     END
   END s_left_tdata[3]
   PIN s_left_tdata[4]
@@ -1196,7 +1196,7 @@ MACRO tikopia_suu
     ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1395.56 0.72 1395.76 ;
+        RECT  0 1399.76 0.72 1399.96 ;
     END
   END s_left_tdata[4]
   PIN s_left_tdata[5]
@@ -1205,7 +1205,7 @@ MACRO tikopia_suu
     ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1367.84 0.72 1368.04 ;
+        RECT  0 1376.24 0.72 1376.44 ;
     END
   END s_left_tdata[5]
   PIN s_left_tdata[6]
@@ -1214,7 +1214,7 @@ MACRO tikopia_suu
     ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1366.16 0.72 1366.36 ;
+        RECT  0 1384.64 0.72 1384.84 ;
     END
   END s_left_tdata[6]
   PIN s_left_tdata[7]
@@ -1223,7 +1223,7 @@ MACRO tikopia_suu
     ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1358.6 0.72 1358.8 ;
+        RECT  0 1367 0.72 1367.2 ;
     END
   END s_left_tdata[7]
   PIN s_left_tdata[8]
@@ -1232,7 +1232,7 @@ MACRO tikopia_suu
     ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1355.24 0.72 1355.44 ;
+        RECT  0 1346.84 0.72 1347.04 ;
     END
   END s_left_tdata[8]
   PIN s_left_tdata[9]
@@ -1241,7 +1241,7 @@ MACRO tikopia_suu
     ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1368.68 0.72 1368.88 ;
+        RECT  0 1393.04 0.72 1393.24 ;
     END
   END s_left_tdata[9]
   PIN s_left_tlast
@@ -1250,7 +1250,7 @@ MACRO tikopia_suu
     ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1271.24 0.72 1271.44 ;
+        RECT  0 1270.4 0.72 1270.6 ;
     END
   END s_left_tlast
   PIN s_left_tready
@@ -1274,10 +1274,10 @@ MACRO tikopia_suu
   PIN s_left_tvalid
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.1807 ;
+    ANTENNAGATEAREA 0.2132 ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1265.36 0.72 1265.56 ;
+        RECT  0 1267.88 0.72 1268.08 ;
     END
   END s_left_tvalid
   PIN s_right_tdata[0]
@@ -1286,7 +1286,7 @@ MACRO tikopia_suu
     ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1298.12 0.72 1298.32 ;
+        RECT  0 1336.76 0.72 1336.96 ;
     END
   END s_right_tdata[0]
   PIN s_right_tdata[1]
@@ -1295,7 +1295,7 @@ MACRO tikopia_suu
     ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1335.92 0.72 1336.12 ;
+        RECT  0 1293.92 0.72 1294.12 ;
     END
   END s_right_tdata[1]
   PIN s_right_tdata[2]
@@ -1304,7 +1304,7 @@ MACRO tikopia_suu
     ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1298.96 0.72 1299.16 ;
+        RECT  0 1344.32 0.72 1344.52 ;
     END
   END s_right_tdata[2]
   PIN s_right_tdata[3]
@@ -1313,7 +1313,7 @@ MACRO tikopia_suu
     ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1292.24 0.72 1292.44 ;
+        RECT  0 1298.12 0.72 1298.32 ;
     END
   END s_right_tdata[3]
   PIN s_right_tdata[4]
@@ -1322,7 +1322,7 @@ MACRO tikopia_suu
     ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1347.68 0.72 1347.88 ;
+        RECT  0 1297.28 0.72 1297.48 ;
     END
   END s_right_tdata[4]
   PIN s_right_tdata[5]
@@ -1331,7 +1331,7 @@ MACRO tikopia_suu
     ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1296.44 0.72 1296.64 ;
+        RECT  0 1288.88 0.72 1289.08 ;
     END
   END s_right_tdata[5]
   PIN s_right_tdata[6]
@@ -1340,7 +1340,7 @@ MACRO tikopia_suu
     ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1280.48 0.72 1280.68 ;
+        RECT  0 1294.76 0.72 1294.96 ;
     END
   END s_right_tdata[6]
   PIN s_right_tdata[7]
@@ -1349,7 +1349,7 @@ MACRO tikopia_suu
     ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1297.28 0.72 1297.48 ;
+        RECT  0 1298.96 0.72 1299.16 ;
     END
   END s_right_tdata[7]
   PIN s_right_tlast
@@ -1358,7 +1358,7 @@ MACRO tikopia_suu
     ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1267.88 0.72 1268.08 ;
+        RECT  0 1269.56 0.72 1269.76 ;
     END
   END s_right_tlast
   PIN s_right_tready
@@ -1367,7 +1367,7 @@ MACRO tikopia_suu
     ANTENNADIFFAREA 2.8272 ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1269.56 0.72 1269.76 ;
+        RECT  0 1265.36 0.72 1265.56 ;
     END
   END s_right_tready
   PIN s_right_tuser
@@ -1376,13 +1376,13 @@ MACRO tikopia_suu
     ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1270.4 0.72 1270.6 ;
+        RECT  0 1271.24 0.72 1271.44 ;
     END
   END s_right_tuser
   PIN s_right_tvalid
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.1807 ;
+    ANTENNAGATEAREA 0.2132 ;
     PORT
       LAYER Metal3 ;
         RECT  0 1268.72 0.72 1268.92 ;
@@ -1391,11 +1391,10 @@ MACRO tikopia_suu
   PIN scan_en
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.3614 ;
-    ANTENNADIFFAREA 2.0154 ;
+    ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal2 ;
-        RECT  1725.5 0 1725.7 0.72 ;
+        RECT  1728.38 0 1728.58 0.72 ;
     END
   END scan_en
   PIN scan_in[0]
@@ -1413,7 +1412,7 @@ MACRO tikopia_suu
     ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal2 ;
-        RECT  1653.5 0 1653.7 0.72 ;
+        RECT  1713.02 0 1713.22 0.72 ;
     END
   END scan_in[1]
   PIN scan_in[2]
@@ -1440,7 +1439,7 @@ MACRO tikopia_suu
     ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
-        RECT  1700.54 0 1700.74 0.72 ;
+        RECT  1704.38 0 1704.58 0.72 ;
     END
   END scan_in[4]
   PIN scan_in[5]
@@ -1449,16 +1448,16 @@ MACRO tikopia_suu
     ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal2 ;
-        RECT  1652.54 0 1652.74 0.72 ;
+        RECT  1650.62 0 1650.82 0.72 ;
     END
   END scan_in[5]
   PIN scan_in[6]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.1807 ;
+    ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
-        RECT  1980.86 0 1981.06 0.72 ;
+        RECT  1995.26 0 1995.46 0.72 ;
     END
   END scan_in[6]
   PIN scan_in[7]
@@ -1474,7 +1473,7 @@ MACRO tikopia_suu
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAGATEAREA 1.5496 ;
-    ANTENNADIFFAREA 8.0616 ;
+    ANTENNADIFFAREA 4.0308 ;
     PORT
       LAYER Metal2 ;
         RECT  1722.62 0 1722.82 0.72 ;
@@ -1504,13 +1503,13 @@ MACRO tikopia_suu
     ANTENNADIFFAREA 2.8272 ;
     PORT
       LAYER Metal2 ;
-        RECT  1717.82 0 1718.02 0.72 ;
+        RECT  1701.5 0 1701.7 0.72 ;
     END
   END scan_out[2]
   PIN scan_out[3]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 2.8272 ;
+    ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal2 ;
         RECT  1685.18 0 1685.38 0.72 ;
@@ -1531,7 +1530,7 @@ MACRO tikopia_suu
     ANTENNADIFFAREA 2.8272 ;
     PORT
       LAYER Metal2 ;
-        RECT  1971.26 0 1971.46 0.72 ;
+        RECT  1951.1 0 1951.3 0.72 ;
     END
   END scan_out[5]
   PIN scan_out[6]
@@ -1540,7 +1539,7 @@ MACRO tikopia_suu
     ANTENNADIFFAREA 2.8272 ;
     PORT
       LAYER Metal2 ;
-        RECT  2434.94 0 2435.14 0.72 ;
+        RECT  2421.5 0 2421.7 0.72 ;
     END
   END scan_out[6]
   PIN scan_out[7]
@@ -1741,10 +1740,10 @@ MACRO tikopia_suu
       RECT 1726.870 0.000 1727.210 0.930 ;
       RECT 1727.830 0.000 1728.170 0.930 ;
       RECT 1728.790 0.000 1729.130 0.930 ;
-      RECT 1729.750 0.000 1971.050 0.930 ;
-      RECT 1971.670 0.000 1980.650 0.930 ;
-      RECT 1981.270 0.000 2434.730 0.930 ;
-      RECT 2435.350 0.000 2506.560 0.930 ;
+      RECT 1729.750 0.000 1950.890 0.930 ;
+      RECT 1951.510 0.000 1995.050 0.930 ;
+      RECT 1995.670 0.000 2421.290 0.930 ;
+      RECT 2421.910 0.000 2506.560 0.930 ;
       RECT 0.000 0.930 2506.560 1670.760 ;
     LAYER Metal3 ;
       RECT 0.000 0.000 2506.560 1265.150 ;
@@ -1784,7 +1783,7 @@ MACRO tikopia_suu
       RECT 0.000 1279.210 2506.560 1279.430 ;
       RECT 0.000 1279.430 2505.630 1280.050 ;
       RECT 0.000 1280.050 2506.560 1280.270 ;
-      RECT 0.930 1280.270 2505.630 1280.890 ;
+      RECT 0.000 1280.270 2505.630 1280.890 ;
       RECT 0.000 1280.890 2506.560 1281.110 ;
       RECT 0.000 1281.110 2505.630 1281.730 ;
       RECT 0.000 1281.730 2506.560 1281.950 ;
@@ -1805,9 +1804,13 @@ MACRO tikopia_suu
       RECT 0.000 1287.830 2505.630 1288.450 ;
       RECT 0.000 1288.450 2506.560 1288.670 ;
       RECT 0.930 1288.670 2506.560 1289.290 ;
-      RECT 0.000 1289.290 2506.560 1292.030 ;
-      RECT 0.930 1292.030 2506.560 1292.650 ;
-      RECT 0.000 1292.650 2506.560 1295.390 ;
+      RECT 0.000 1289.290 2506.560 1292.870 ;
+      RECT 0.930 1292.870 2506.560 1293.490 ;
+      RECT 0.000 1293.490 2506.560 1293.710 ;
+      RECT 0.930 1293.710 2506.560 1294.330 ;
+      RECT 0.000 1294.330 2506.560 1294.550 ;
+      RECT 0.930 1294.550 2506.560 1295.170 ;
+      RECT 0.000 1295.170 2506.560 1295.390 ;
       RECT 0.930 1295.390 2506.560 1296.010 ;
       RECT 0.000 1296.010 2506.560 1296.230 ;
       RECT 0.930 1296.230 2506.560 1296.850 ;
@@ -1819,45 +1822,43 @@ MACRO tikopia_suu
       RECT 0.930 1298.750 2506.560 1299.370 ;
       RECT 0.000 1299.370 2506.560 1299.590 ;
       RECT 0.930 1299.590 2506.560 1300.210 ;
-      RECT 0.000 1300.210 2506.560 1335.710 ;
-      RECT 0.930 1335.710 2506.560 1336.330 ;
-      RECT 0.000 1336.330 2506.560 1336.550 ;
+      RECT 0.000 1300.210 2506.560 1334.030 ;
+      RECT 0.930 1334.030 2506.560 1334.650 ;
+      RECT 0.000 1334.650 2506.560 1336.550 ;
       RECT 0.930 1336.550 2506.560 1337.170 ;
-      RECT 0.000 1337.170 2506.560 1347.470 ;
-      RECT 0.930 1347.470 2506.560 1348.090 ;
-      RECT 0.000 1348.090 2506.560 1348.310 ;
-      RECT 0.930 1348.310 2506.560 1348.930 ;
-      RECT 0.000 1348.930 2506.560 1355.030 ;
-      RECT 0.930 1355.030 2506.560 1355.650 ;
-      RECT 0.000 1355.650 2506.560 1358.390 ;
-      RECT 0.930 1358.390 2506.560 1359.010 ;
-      RECT 0.000 1359.010 2506.560 1360.070 ;
-      RECT 0.930 1360.070 2506.560 1360.690 ;
-      RECT 0.000 1360.690 2506.560 1365.950 ;
-      RECT 0.930 1365.950 2506.560 1366.570 ;
-      RECT 0.000 1366.570 2506.560 1367.630 ;
-      RECT 0.930 1367.630 2506.560 1368.250 ;
-      RECT 0.000 1368.250 2506.560 1368.470 ;
-      RECT 0.930 1368.470 2506.560 1369.090 ;
-      RECT 0.000 1369.090 2506.560 1378.550 ;
-      RECT 0.930 1378.550 2506.560 1379.170 ;
-      RECT 0.000 1379.170 2506.560 1382.750 ;
-      RECT 0.930 1382.750 2506.560 1383.370 ;
-      RECT 0.000 1383.370 2506.560 1383.590 ;
-      RECT 0.930 1383.590 2506.560 1384.210 ;
-      RECT 0.000 1384.210 2506.560 1384.430 ;
+      RECT 0.000 1337.170 2506.560 1344.110 ;
+      RECT 0.930 1344.110 2506.560 1344.730 ;
+      RECT 0.000 1344.730 2506.560 1346.630 ;
+      RECT 0.930 1346.630 2506.560 1347.250 ;
+      RECT 0.000 1347.250 2506.560 1359.230 ;
+      RECT 0.930 1359.230 2506.560 1359.850 ;
+      RECT 0.000 1359.850 2506.560 1366.790 ;
+      RECT 0.930 1366.790 2506.560 1367.410 ;
+      RECT 0.000 1367.410 2506.560 1369.310 ;
+      RECT 0.930 1369.310 2506.560 1369.930 ;
+      RECT 0.000 1369.930 2506.560 1376.030 ;
+      RECT 0.930 1376.030 2506.560 1376.650 ;
+      RECT 0.000 1376.650 2506.560 1381.070 ;
+      RECT 0.930 1381.070 2506.560 1381.690 ;
+      RECT 0.000 1381.690 2506.560 1381.910 ;
+      RECT 0.930 1381.910 2506.560 1382.530 ;
+      RECT 0.000 1382.530 2506.560 1384.430 ;
       RECT 0.930 1384.430 2506.560 1385.050 ;
-      RECT 0.000 1385.050 2506.560 1391.150 ;
-      RECT 0.930 1391.150 2506.560 1391.770 ;
-      RECT 0.000 1391.770 2506.560 1393.670 ;
+      RECT 0.000 1385.050 2506.560 1385.270 ;
+      RECT 0.930 1385.270 2506.560 1385.890 ;
+      RECT 0.000 1385.890 2506.560 1389.470 ;
+      RECT 0.930 1389.470 2506.560 1390.090 ;
+      RECT 0.000 1390.090 2506.560 1392.830 ;
+      RECT 0.930 1392.830 2506.560 1393.450 ;
+      RECT 0.000 1393.450 2506.560 1393.670 ;
       RECT 0.930 1393.670 2506.560 1394.290 ;
       RECT 0.000 1394.290 2506.560 1395.350 ;
       RECT 0.930 1395.350 2506.560 1395.970 ;
-      RECT 0.000 1395.970 2506.560 1401.230 ;
-      RECT 0.930 1401.230 2506.560 1401.850 ;
-      RECT 0.000 1401.850 2506.560 1402.070 ;
-      RECT 0.930 1402.070 2506.560 1402.690 ;
-      RECT 0.000 1402.690 2506.560 1670.760 ;
+      RECT 0.000 1395.970 2506.560 1397.030 ;
+      RECT 0.930 1397.030 2506.560 1397.650 ;
+      RECT 0.000 1397.650 2506.560 1399.550 ;
+      RECT 0.930 1399.550 2506.560 1400.170 ;
+      RECT 0.000 1400.170 2506.560 1670.760 ;
     LAYER Metal4 ;
       RECT 0.000 0.000 2506.560 1670.760 ;
     LAYER Metal5 ;
