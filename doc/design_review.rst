@@ -316,8 +316,9 @@ runs core_reset and stream_errors.
 ==================================
 
 The findings below came up while the FRAME_ERROR fix of specification 7.7
-was written, tested and laid out on the spares of run m1 (records 20 and 21)
-and in the two clean runs of release 1.3 (record 22).
+was written, tested and laid out on the spares of run m1 (records 20 and 21),
+in the two clean runs of release 1.3 (record 22), and when the fix moved into
+the RTL for release 1.4 (record 23).
 
 .. list-table::
    :header-rows: 1
@@ -334,10 +335,13 @@ and in the two clean runs of release 1.3 (record 22).
        48.5 ns in which hclk may still capture a request that rst_n has
        cleared.
      - Note
-     - None. Either value is correct there, since the core reset also clears
-       the counts, and the spare flop that carries the bit has a reset.
+     - None at release 1.3, on the reasoning that either value is correct
+       there, since the core reset also clears the counts. That reasoning is
+       wrong (E11): the capture takes the counts that the snapshot kept.
      - Bench run ahb_after_reset with error_resets (rst_n alone in
-       mid-frame). The sign-off command does not judge reset crossings.
+       mid-frame), which puts rst_n before the count and so never in a
+       transfer that carries the flag. The sign-off command does not judge
+       reset crossings. Superseded by E11.
    * - E2
      - The route of status_pulse to its new loads broke the antenna rule at
        one gate (cumulative Metal4 ratio 357 against 200), and the spare diode
@@ -349,8 +353,11 @@ and in the two clean runs of release 1.3 (record 22).
      - The spare flops of the fix are in no scan chain, so no scan pattern
        tests the flag's three registers.
      - Note
-     - Listed as a test gap, as section 7.6 foresaw.
-     - The bench's new runs on the final netlist (gate-level bench).
+     - Listed as a test gap at release 1.3, as section 7.6 foresaw. In
+       release 1.4 the three registers are RTL flops, stitched like any
+       other (E13).
+     - The bench's new runs on the final netlist (gate-level bench); in
+       release 1.4 make scan-shift through every chain.
    * - E4
      - The detailed router reroutes nets that the fix did not touch: 541 of
        562 rerouted nets on run p3's trial, some of them clock nets on Via4
@@ -402,7 +409,12 @@ and in the two clean runs of release 1.3 (record 22).
        (commit 1348368), so one make signoff compiles with 4 beside the
        sign-off command.
      - Run r3 (record 22): alone on the machine, load near 19, each model
-       compiled in 46 minutes. Two runs side by side not tried.
+       compiled in 46 minutes. With one power bench from release 1.4 on, the
+       default is 4 jobs: r4's model compiled in 26 minutes beside its
+       sign-off run and the release run on r5's results, the load average
+       between 8 and 17 (record 23). Two make signoff runs with their power
+       benches side by side were not tried, since r5 was stopped after its
+       views.
    * - E10
      - scripts/signoff.sh required 16 lines in its summary where it runs 14
        checks, so make signoff failed after every check had passed. It was
@@ -411,3 +423,70 @@ and in the two clean runs of release 1.3 (record 22).
      - The count is 14.
      - Run r3, make signoff in a clean clone of commit 1348368: all 14
        lines PASS and make exited without error (record 22).
+   * - E11
+     - After hresetn an early end is counted, the core loads the status
+       snapshot with the flag set, and rst_n falls before the hclk capture,
+       which interface 3.4 allows up to 48.5 ns after rst_n. In release 1.3
+       the snapshot bit is reset by rst_n, so the capture takes the kept
+       counts with the flag cleared: FRAME_COUNT[23:16] shows the early end
+       and FRAME_ERROR stays 0 (the 256th early end is lost the same way),
+       and a clear inside the capture window leaves error_flag sampling a
+       changing input.
+     - Serious
+     - In release 1.4 the snapshot bit loads behind u_status_gate with the
+       other snapshot bits and has no reset (specification 7.7), so a
+       capture after rst_n takes the snapshot whole. Interface 2.3 and 3.4
+       state the outcome: FRAME_ERROR is set exactly when FRAME_COUNT has
+       shown the early end.
+     - Bench run core_reset with error_core_reset: rst_n at its minimum
+       length in each clk cycle from the count to ten cycles after it, alone
+       and with hresetn, reads of FRAME_COUNT and STATUS in every hclk cycle.
+       It passes on the RTL and both netlists of release 1.4 and fails on
+       release 1.3's patched RTL at offsets 3 to 6 (record 23).
+   * - E12
+     - The crossing entry of the status snapshot named core_busy, frames and
+       errors as its targets, and release 1.3's fix configuration gave
+       error_flag a qualified entry of its own, with a second entry in shift
+       because the spare flops were in no chain.
+     - Note
+     - u_ahb_registers.error_flag joins the targets of the status snapshot's
+       qualified entry, since it now sits behind the same gate with the same
+       enable. The shift entry is not carried over: its reason (spare flops
+       in no chain) no longer holds.
+     - The sign-off command's crossings check.
+   * - E13
+     - The three new flops must be scan flops in chains that keep the chain
+       criterion of specification 5: chains 0 to 6 of clk flops within 5% of
+       each other, chain 7 the hclk domain.
+     - Note
+     - None needed in the flow: scan replacement takes every flop, and
+       flow/scan_stitch.tcl cuts the clk flops into seven strips of equal
+       count and puts every hclk flop in chain 7. The two clk flops join
+       chains 0 to 6, error_flag chain 7.
+     - make scan-shift through every chain, and the scan chain report of
+       the flow (record 23).
+   * - E14
+     - The global-route stage's fanout repair counts antenna diodes as loads
+       and gave two groups of four diodes a buffer of their own (fanout18557
+       and fanout18559, sg13g2_buf_1), whose nets drove nothing else. The
+       detailed-route stage's diode prune took all four diodes off each net
+       and left a net of one pin, which no route guide visits, and the
+       detailed router stopped with DRT-0222 in both runs r4 and r5.
+     - Serious
+     - The prune takes such a net off whole: its diodes, the net and its
+       buffer, and the buffer's input net is routed again (flow/diode_prune.tcl,
+       commit b11ef03). A driver that is not a plain buffer is left as it is,
+       with a warning. The fanout repair's grouping itself is not changed.
+     - Runs r4 and r5 resumed at the detailed-route stage (record 23).
+   * - E15
+     - Release 1.4 was to change nothing at the ports. The pin placer places
+       the pins after the first global placement, near the cells that they
+       connect, so a layout built again in every layer moves them: 89 of the
+       172 signal pins of run r4 lie elsewhere on their edges than in release
+       1.3, by up to 84.5 um (58 south, 31 west).
+     - Serious
+     - None in release 1.4: the ports, edges, layers, shapes and outline are
+       the same, and the integration notes (section 2.2) say that the chip
+       must take release 1.4's LEF. Holding the pins to a given LEF in the
+       flow is open.
+     - A comparison of the LEF of release 1.3 and that of run r4 (record 23).

@@ -17,17 +17,21 @@ depth stream from its east edge, and has its AHB-Lite port, clocks, resets and
 scan ports on its south edge. Its function, registers and handshakes are given
 in the design specification and the interface specification.
 
-Release 1.3 hands off the fixed layout, which is the base layout with the
-FRAME_ERROR fix of section 10.1 made on its spare cells in the metal and via
-layers alone. Every measured figure in these notes is of the fixed layout of
-runs r1 and r2 (records 20 to 22, RTL frozen at 7fbb9dd with the fix's patch
-eco/rtl.patch, flow commit b409776), unless another run is named. These are
-two clean runs of one commit. Their base layouts are the same at every stage
-and the same as that of run m1 (record 20), and their fixed layouts and views
-are the same as well. The committed hand-off views are those of r1. The
-supply straps and the layers over the block were read from run
-clean_a777694, whose grid script and outline are the same. The release runs'
-verdicts are given in section 11.
+Release 1.4 hands off one layout, built in every layer from the RTL that
+carries the FRAME_ERROR fix (interface specification, section 2.3;
+specification, section 7.7). Every measured figure in these notes is of the
+layout of runs r4 and r5 (record 23), unless another run is named. These are
+two runs side by side in clean clones of commit 40fdc86, resumed by make at
+the detailed-route stage with the flow fix of commit b11ef03, and their
+layouts and views are the same at every stage. The committed hand-off views
+are those of r4. The supply straps and the layers over the block were read
+from run clean_a777694, whose grid script and outline are the same. The
+release run's verdict is given in section 11.
+
+The ports, their edges and layers, the outline, the supplies and the layers
+over the block are those of release 1.3, but 89 of the 172 signal pins lie
+elsewhere along their edges (section 2.2), so the chip takes release 1.4's
+views of section 9.1, its LEF included, in place of release 1.3's.
 
 2. Outline and pins
 ===================
@@ -58,25 +62,33 @@ that touches the boundary. They are listed by edge below.
 ====== ========= ===== ============================ =================================
 Edge   Layer     Pins  Span (um)                    Ports
 ====== ========= ===== ============================ =================================
-West   Metal3    36    y = 1,265.36 to 1,402.48     s_left_*, s_right_*
+West   Metal3    36    y = 1,265.36 to 1,399.96     s_left_*, s_right_*
 East   Metal3    28    y = 1,265.36 to 1,288.24     m_depth_*
-South  Metal2    108   x = 1,629.50 to 2,435.14     clk, hclk, rst_n, hresetn,
+South  Metal2    108   x = 1,629.50 to 2,421.70     clk, hclk, rst_n, hresetn,
                                                     AHB-Lite, scan_en, scan_mode,
                                                     scan_in, scan_out
 North  none      0
 ====== ========= ===== ============================ =================================
 
+The pin placer places the pins after the first global placement, each near
+the cells it connects, so their order and places along an edge follow the
+placement. Against release 1.3 (run r1), 89 of the 172 pins of release 1.4
+(run r4) lie elsewhere on the same edge and layer, by up to 84.5 um: 58 on the
+south edge and 31 on the west edge. The east pins, the edges, layers, shapes
+and the outline are unchanged. The chip's connections to the block must
+follow release 1.4's LEF.
+
 The streams enter at the mouth of the census channel and the depth stream
 leaves at the mouth of the phase channel, at the same height, so the warp
 engine abuts the west edge and the depth wires cross to the packer from the
 east edge. The picture below shows the pins by edge with the placed cells of
-the fixed layout of run r1, coloured by unit, drawn from its final database
-by flow/unit_image.py (``make cell-pictures``).
+run r4, coloured by unit, drawn from its final database by
+flow/unit_image.py (``make cell-pictures``).
 
 .. figure:: units.png
    :width: 900
 
-   Placed cells of run r1 by unit, the seven SRAMs and the pins
+   Placed cells of run r4 by unit, the seven SRAMs and the pins
 
 3. Supplies and layers
 ======================
@@ -134,13 +146,15 @@ Each signal pin of the LEF carries the antenna areas of the cells on its net
 inside the block, the gate area of the cells that it drives (ANTENNAGATEAREA)
 and the diffusion area of its driver and diodes (ANTENNADIFFAREA), taken from
 the cells' LEF, because OpenROAD's abstract writes none. In the LEF of run
-r1, 93 inputs carry a gate area (2 of them a diode as well), 71 outputs a
-diffusion area, and the 8 unread inputs neither. Against release 1.2 the LEF
-differs only in the antenna areas of 20 inputs, which follow the flow changes
-of records 19 and 20. The gate area of s_left_tdata[19:8], s_left_tvalid,
-s_left_tuser, s_left_tlast, s_right_tvalid, s_right_tuser and s_right_tlast
-fell from 0.2132 to 0.1807 um2, that of scan_en rose from 0.1807 to 0.3614
-um2, and the diffusion area of scan_mode fell from 28.2156 to 8.0616 um2.
+r4, 93 inputs carry a gate area (scan_mode a diode as well), 71 outputs a
+diffusion area, and the 8 unread inputs neither. Against release 1.3 the
+antenna areas of eight pins differ, since the cells on their nets inside the
+block changed: the gate area of s_left_tvalid and s_right_tvalid rose from
+0.1807 to 0.2132 um2, that of m_depth_tready fell from 0.3146 to 0.2132 um2,
+that of scan_en from 0.3614 to 0.1807 um2 (its diode gone) and that of
+scan_in[6] from 0.1807 to 0.1092 um2; the diffusion area of scan_mode fell
+from 8.0616 to 4.0308 um2, and that of m_depth_tdata[16] and scan_out[3] from
+2.8272 to 0.7086 um2.
 
 4. Clocks
 =========
@@ -166,8 +180,8 @@ block's constraints. In shift mode both run at 25 MHz (40 ns).
 -------------------
 
 The chip's clock tree must balance its own registers at each interface against
-the block's insertion delay. The figures below are of the fixed layout of run
-r1. The mean register arrival comes from the sign-off command, which measures
+the block's insertion delay. The figures below are of run r4. The mean
+register arrival comes from the sign-off command, which measures
 the port budgets from it. The Liberty figures are the min_clock_tree_path and
 max_clock_tree_path arcs of the timing views, rising edge, which a chip timer
 takes as the block's insertion delay.
@@ -177,27 +191,27 @@ Figure (ns)                   clk                     hclk
 ----------------------------- ----------------------- -----------------------
                               slow    typ     fast    slow    typ     fast
 ============================= ======= ======= ======= ======= ======= =======
-Mean register arrival         2.680   1.731   1.187   1.143   0.720   0.481
-Liberty, min clock tree path  2.146   1.381   0.951   1.063   0.672   0.450
-Liberty, max clock tree path  3.057   2.024   1.428   1.114   0.702   0.473
-Port skew                     0.157   0.128   0.108   0.029   0.013   0.012
+Mean register arrival         2.609   1.680   1.148   1.228   0.774   0.518
+Liberty, min clock tree path  1.873   1.233   0.864   1.124   0.707   0.472
+Liberty, max clock tree path  3.012   1.998   1.410   1.210   0.764   0.518
+Port skew                     0.330   0.230   0.170   0.038   0.034   0.025
 ============================= ======= ======= ======= ======= ======= =======
 
 Port skew is the largest distance of a port register's arrival from the mean
 (0.5 ns allowed on clk, 0.6 ns on hclk). At every corner the clk figure is
-set by u_unwrap.u_phase_delay.gen_lane[1].value[11], a core-branch flop that
-arrives after the mean. On release 1.2 (run s7) u_stream_input.left_last set
-it at the slow corner and awake at the fast corner, and on release 1.1 (run
-clean6) awake set it at 0.422 ns, since the wake branch then arrived after
-the core branch's mean. With the flow's extraction at the slow corner, the
-core branch's 9,817 registers (spare flops included) arrive from 2.545 to
-3.185 ns (mean 2.757 ns), the wake branch's 21 from 2.841 to 2.869 ns and the
-243 hclk registers from 1.161 to 1.210 ns, and the SRAM clocks come 0.41 to
-0.59 ns ahead of their I/O flops (r1, make clock-report on the fixed layout).
-clk first reaches u_core_gate at the root (0.148 ns at its CLK pin, 0.362 ns
+set by u_unwrap.u_depth_fifo.output_data[12], a core-branch flop of the depth
+port that arrives after the mean (2.938 ns against 2.609 ns at the slow
+corner). On release 1.3 (run r1) u_unwrap.u_phase_delay.gen_lane[1].value[11]
+set it at 0.157 ns; the tree is built again with the layout, and the figure
+moves with it. With the flow's extraction at the slow corner, the core
+branch's 9,817 registers (spare flops included) arrive from 2.464 to 3.133 ns
+(mean 2.685 ns), the wake branch's 21 from 2.729 to 2.804 ns and the 244 hclk
+registers from 1.218 to 1.306 ns, and the SRAM clocks come 0.26 to 0.58 ns
+ahead of their I/O flops (r4, make clock-report).
+clk first reaches u_core_gate at the root (0.149 ns at its CLK pin, 0.362 ns
 at GCLK), which stops the core branch while the core is idle.
 
-The tree of the fixed layout of run r1 is shown below, with each clock net
+The tree of run r4 is shown below, with each clock net
 drawn as lines from its driver to the clock cells and SRAM clock pins that it
 feeds. Both trunks start at the clock pins on the south edge. The picture is
 drawn from the final database by flow/unit_image.py (``make cell-pictures``).
@@ -205,7 +219,7 @@ drawn from the final database by flow/unit_image.py (``make cell-pictures``).
 .. figure:: clock_tree.png
    :width: 900
 
-   Clock tree of run r1
+   Clock tree of run r4
 
 5. Port budgets
 ===============
@@ -307,14 +321,15 @@ while shifting, since scan_mode routes it straight to every core flop.
 ----------
 
 The chains are stitched by position without clock mixing, and each starts and
-ends near the south edge. Their lengths in the fixed layout of run r1 are
-listed below.
+ends near the south edge. Their lengths in run r4 are listed below. The
+FRAME_ERROR fix's three flops are in them: status_error_flag and
+status_snapshot_error_flag in chains 0 to 6, error_flag in chain 7.
 
 ========= ====== =============== =====================================
 Chains    Clock  Flops each      Scan ports
 ========= ====== =============== =====================================
 0 to 6    clk    1,398 or 1,399  scan_in[0] to [6], scan_out[0] to [6]
-7         hclk   239             scan_in[7], scan_out[7]
+7         hclk   240             scan_in[7], scan_out[7]
 ========= ====== =============== =====================================
 
 The shift simulation passes a pattern through every chain of the final
@@ -326,33 +341,33 @@ from awake to the gate's enable.
 8. Power
 ========
 
-The power figures of the fixed layout of run r1 are listed below, at the
-typical corner with the extracted parasitics. The workload streams three
-128 x 32 frames back to back. Idle means the core clock running with no frame
-in progress and quiet ports, and the core gate is then closed. The load window
-runs from 643 to 997,632 ns of the workload run and the idle window from
-1,000,752 to 1,020,752 ns.
+The power figures of run r4 are listed below, at the typical corner with the
+extracted parasitics. The workload streams three 128 x 32 frames back to
+back. Idle means the core clock running with no frame in progress and quiet
+ports, and the core gate is then closed. The load window runs from 643 to
+997,632 ns of the workload run and the idle window from 1,000,752 to
+1,020,752 ns.
 
 ==================================== ============== =========================
 Figure                               Value          Source
 ==================================== ============== =========================
-Workload, block total                25.03 mW       Sign-off command
+Workload, block total                24.89 mW       Sign-off command
 Workload, SRAMs                      5.43 mW        Sign-off command
-Load window, standard cells          19.56 mW       scripts/power_ratio.sh
-Idle window, standard cells          0.518 mW       scripts/power_ratio.sh
-Idle to load, standard cells         2.65%          scripts/power_ratio.sh
+Load window, standard cells          19.41 mW       scripts/power_ratio.sh
+Idle window, standard cells          0.506 mW       scripts/power_ratio.sh
+Idle to load, standard cells         2.61%          scripts/power_ratio.sh
 SRAMs, idle and load windows         0.008, 5.42 mW scripts/power_ratio.sh
 Flops behind clock gates             99.4%          scripts/clock_report.tcl
-                                     (10,025 of
-                                     10,081)
-Static IR drop, VDD                  0.077%         Sign-off command
-                                     (0.918 mV)
-Static IR drop, VSS                  0.065%         Sign-off command
-                                     (0.774 mV)
+                                     (10,026 of
+                                     10,082)
+Static IR drop, VSS                  0.077%         Sign-off command
+                                     (0.920 mV)
+Static IR drop, VDD                  0.066%         Sign-off command
+                                     (0.792 mV)
 ==================================== ============== =========================
 
-In idle the wake branch draws 0.195 mW, the flops 0.202 mW and the clock
-buffers up to the core gate and of hclk 0.083 mW. The split of each window by
+In idle the wake branch draws 0.188 mW, the flops 0.202 mW and the clock
+buffers up to the core gate and of hclk 0.080 mW. The split of each window by
 kind of instance is given in the specification, section 8.3. The IR drop is
 the block's own, with ideal supplies on all 33 straps of each net. The chip
 grid's drop down to the straps adds to it, and the two must share the 3% limit
@@ -364,16 +379,11 @@ of each rail.
 9.1 Views
 ---------
 
-The block is handed off with the views of the fixed layout. ``make
-eco-views`` writes them from the fixed layout's final database into
-build/handoff_eco, and ``make views`` writes those of the base layout into
+``make views`` writes the hand-off views from the final database into
 build/handoff, one OpenROAD session for each timing corner and for each mode.
-The files are listed below. The fixed layout's LEF, three Liberty views and
-list are committed under handoff/, and the base layout's under handoff/base/
-as the record of the layout that the fix starts from. The sign-off command
-checks that each equals the view just rebuilt. signoff/tikopia_suu_eco.toml
-holds handoff/ to build/handoff_eco, and signoff/tikopia_suu.toml holds
-handoff/base/ to build/handoff.
+The files are listed below. The LEF, the three Liberty views and the list are
+committed under handoff/ (``make handoff``), and the sign-off command checks
+that each equals the view just rebuilt.
 
 ===================== ============ =========================================== =========
 File                  View         Corner or mode, source                      Committed
@@ -396,56 +406,43 @@ Each Liberty view holds library tikopia_suu_CORNER with cell tikopia_suu. It is
 written by write_timing_model from the functional constraints without driving
 cells, since a driving cell on the clock ports would count into every arc, and
 with the source latency set to 0. Its tables hold timing only, no power. The
-slow and fast extractions of the fixed layout are those that
-eco/frame_error.tcl makes after the fix, and those of the base layout are the
-routed-database repair's, both made as the sign-off command makes them. The
-typical one is the flow's. Each SDC is written by write_sdc after reading the
+slow and fast extractions are the routed-database repair's last, made as the
+sign-off command makes them, and the typical one is the flow's. Each SDC is written by write_sdc after reading the
 mode's constraints on the final database, so its port delays refer to a
 register clock pin of this netlist.
 The reasons for its exceptions stand in the project's own constraints.
 
 Each committed view starts with a line that names its generator, and the list
-names the run and the commit that the database came from. The fixed layout's
-list names its run as eco, the flow variant.
+names the run and the commit that the database came from.
 
-The chip takes the LEF and Liberty views under handoff/ and the fixed
-layout's GDS, netlist, SPEF and SDC from ``make eco-views``
-(build/handoff_eco). The views under handoff/base/ and build/handoff are of
-the base layout, which lacks the fix, and are not for the chip.
+The chip takes the LEF and Liberty views under handoff/ and the GDS, netlist,
+SPEF and SDC from ``make views`` (build/handoff) of the release commit.
 
 9.2 Rebuilding
 --------------
 
-``make signoff`` writes the views of both layouts from its own build before
-the sign-off command runs. The commands listed below rebuild or check them
-alone.
+``make signoff`` writes the views from its own build before the sign-off
+command runs. The commands listed below rebuild or check them alone.
 
 =================================================== ===================================
 Command                                             Result
 =================================================== ===================================
-make views                                          Base layout's views of build/flow's
-                                                    final database, in build/handoff
+make views                                          Views of build/flow's final
+                                                    database, in build/handoff
 make views RESULTS=FOLDER RUN_NAME=NAME             Views of another run's results,
 RUN_COMMIT=HASH                                     without running the flow
-make eco-views                                      Fixed layout's views of the flow
-                                                    variant eco (make eco-layout), in
-                                                    build/handoff_eco
 make check-views                                    Fresh-session read of the LEF and
                                                     Liberty in build/handoff
-make check-views HANDOFF=build/handoff_eco          The same read of the fixed layout's
-make handoff                                        The read of both folders, then the
-                                                    LEF, Liberty and list of
-                                                    build/handoff copied to
-                                                    handoff/base/ and those of
-                                                    build/handoff_eco to handoff/, for
-                                                    commit
+make handoff                                        The read, then the LEF, Liberty
+                                                    and list of build/handoff copied
+                                                    to handoff/, for commit
 make cell-pictures                                  doc/units.png, doc/clock_tree.png
 =================================================== ===================================
 
 The read check loads the kit's technology LEF, the block LEF and one Liberty
 view in a fresh OpenROAD session for each corner. It fails on any warning or
-error, a missing file, a crash or a time-out of 300 s. On the views of both
-layouts of runs r1 and r2 all three sessions read without a warning. A
+error, a missing file, a crash or a time-out of 300 s. On the views of runs
+r4 and r5 all three sessions read without a warning. A
 Liberty view cut short at 60,000 bytes failed with a syntax error, and a LEF
 with an unknown layer failed on its warning.
 
@@ -454,32 +451,30 @@ with an unknown layer failed on its warning.
 
 The block carries spare cells for a logic fix in the metal and via layers
 alone. They stand in clusters over the standard-cell area, which the
-specification gives in section 7.6 with the cells of each cluster. The base
-layout of run r1 carries 617 logic spares in 45 clusters, or 2.0% of the
-logic cells, with 192 tie cells and 90 diodes, as release 1.2 (runs s6 and
-s7) and runs s4 and s5 of record 17 did. The FRAME_ERROR fix of section 10.1
-uses nine of the logic spares and one diode. The table below gives the counts
-of the base layout, the spares that the fix uses, and the counts and
-distances of those left in the fixed layout of run r1 (``make spare-report``
-with SPARE_USED=1, record 22).
+specification gives in section 7.6 with the cells of each cluster. The layout
+of run r4 carries 591 logic spares, 51 of them flops, in 43 clusters, with
+184 tie cells and 86 diodes (release 1.3's base layout, runs r1 and r2: 617 in
+45 clusters, since the number of grid clusters follows the placement), and
+none is used: the FRAME_ERROR fix is in the RTL. The table below
+gives the counts and the largest distance from any placed cell to the nearest
+spare of each kind, on run r4 (``make spare-report``, record 23).
 
-================ ============ ====== ============ ====================
-Cell             Count        Used   Left within  Largest distance to
-                                     60 um of     the nearest left
-                                     status       (um)
-================ ============ ====== ============ ====================
-sg13g2_inv_2     94           2      16           249.3
-sg13g2_nand2_1   106          3      27           248.8
-sg13g2_nor2_1    90           0      14           245.7
-sg13g2_a21oi_1   49           1      10           243.6
-sg13g2_o21ai_1   45           0      7            245.7
-sg13g2_mux2_1    45           0      7            244.0
-sg13g2_xor2_1    45           0      7            248.6
-sg13g2_buf_2     45           0      7            248.2
-sg13g2_buf_8     45           0      7            247.8
-sg13g2_sdfrbpq_1 49 clk,      2 clk, 9 clk,       247.6
-                 4 hclk       1 hclk 3 hclk
-================ ============ ====== ============ ====================
+================ ======= ============ ====================
+Cell             Count   Within 60 um Largest distance to
+                         of status    the nearest (um)
+================ ======= ============ ====================
+sg13g2_inv_2     90      15           243.9
+sg13g2_nand2_1   102     24           246.5
+sg13g2_nor2_1    86      12           248.8
+sg13g2_a21oi_1   47      9            249.2
+sg13g2_o21ai_1   43      6            248.2
+sg13g2_mux2_1    43      6            249.6
+sg13g2_xor2_1    43      6            246.2
+sg13g2_buf_2     43      6            245.7
+sg13g2_buf_8     43      7            246.6
+sg13g2_sdfrbpq_1 47 clk, 9 clk,       248.2
+                 4 hclk  3 hclk
+================ ======= ============ ====================
 
 Every input of a spare gate, and D, SCD and SCE of a spare flop, is tied low
 through an sg13g2_tielo beside it (at most seven inputs to a tie cell), and
@@ -488,8 +483,8 @@ its RESET_B on that domain's reset tree: clk flops below the core gate, with
 the core reset, and hclk flops on the hclk tree, with hresetn. The clk spares
 stop with the core clock in idle, and the four hclk spares and their group
 buffer run in idle. The clk spares sit below the core gate and count as gated
-in the gated-flop share, which is 99.4% on run r1 (10,025 of 10,081 flops).
-The spare flops are in no scan chain.
+in the gated-flop share (99.4%, 10,026 of 10,082 flops, on run r4). The spare flops are in no scan
+chain, so the register of a later metal fix is not tested by scan.
 
 A metal-only fix starts from the release's final database:
 
@@ -502,38 +497,11 @@ A metal-only fix starts from the release's final database:
    sg13g2_antennanp diodes to the gate pin of a long new net, or route the net
    up to a higher layer just ahead of its gates. check_antennas must then pass.
 4. Extract and sign off with a [frozen] table that holds the layout to the
-   base's final database, as section 10.1 gives.
+   base's final database.
 
-10.1 FRAME_ERROR fix
---------------------
-
-The fix of the two FRAME_ERROR cases of the interface specification, section
-2.3, is made this way on the spares of the base layout (specification, section
-7.7), and release 1.3 carries it. ``make eco-layout`` runs eco/frame_error.tcl
-on the base's final database and finishes the result as the flow variant eco
-(build/flow/results/ihp-sg13g2/tikopia_suu/eco), and ``make eco-views``
-writes its views into build/handoff_eco, with the same files as section 9.1.
-On run r1 the script took the nine logic spares and the diode that the
-specification lists in section 7.7, as on run m1. It changed the pins of 21
-nets and connected the diode to status_pulse, whose new route broke the
-antenna rule at one gate. The router rerouted 573 nets in all, and no cell
-was added, removed, moved or resized.
-
-Nothing changes at the ports, the pins, the outline or the supplies. The
-fixed layout's LEF is the same file as the base layout's, so the chip
-floorplan and its connections stay as they are. Every hand-off view of
-release 1.3, the timing views included, is written from the fixed layout,
-and the chip takes the views that section 9.1 names. The fix's three
-registers are spare flops, so they are in no scan chain and no scan pattern
-tests them.
-
-signoff/tikopia_suu_eco.toml signs the fix off beside the base. It holds the
-fixed layout to the base's final database (no cell added, removed, moved or
-resized, the same ports, pins, outline, clock tree and placement, and
-contacts, TopMetal1 and TopMetal2 unchanged), compares the netlist with the
-patched RTL and its synthesis, runs the patched bench, whose new runs cover
-both cases and each reset alone in mid-traffic, and holds the views under
-handoff/ to those in build/handoff_eco.
+Release 1.3 made the FRAME_ERROR fix this way on nine logic spares and one
+diode of its base layout (specification, section 7.7). Its script, make
+targets and frozen configuration are kept at commit 43a8350.
 
 11. Estimates and open items
 ============================
@@ -554,11 +522,23 @@ The following items are open:
   The block's own wires passed its antenna check.
 * The timing views hold no power data. Chip power analysis takes section 8 or
   the netlist with its parasitics.
-* The three registers of the FRAME_ERROR fix are spare flops in no scan
-  chain, so no scan pattern tests them (section 10.1).
-* Workload power is 25.03 mW (section 8), 1.94 mW above release 1.1 (23.09
-  mW), of it 1.60 mW of clock power, and 0.09 mW below release 1.2 (25.12
-  mW).
+* Release 1.3's snapshot bit of the early end flag is reset by rst_n, so a
+  core reset between the snapshot load and the hclk capture can leave
+  FRAME_COUNT showing an early end that FRAME_ERROR does not (interface
+  specification, section 2.3). Release 1.4 mends it; a chip that keeps
+  release 1.3 keeps the fault.
+* Workload power is 24.89 mW (section 8), 1.80 mW above release 1.1 (23.09
+  mW) and 0.14 mW below release 1.3 (25.03 mW).
+* 89 of the 172 signal pins lie elsewhere on their edges than in release 1.3
+  (section 2.2), since the pin placer follows the placement.
+
+Release 1.4 is commit 66c6d69 (tag release-1.4) with the layout of runs r4
+and r5 (record 23); the views under handoff/ are r4's. Its release run,
+``signoff run signoff/tikopia_suu.toml --release`` in a clean checkout of
+66c6d69 with r5's results, ended SIGNOFF PASS with 32 checks passed, lock,
+rebuilt and record among them: setup +0.194 ns at the slow corner, hold
++0.051 ns at the fast corner, clk port skew 0.330 ns, workload power 24.89 mW,
+no spare used. The chip takes its views.
 
 Release 1.3 is commit 43a8350 (tag release-1.3) with the layouts of runs r1
 and r2, two clean runs of flow commit b409776 that gave the same base and

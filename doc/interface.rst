@@ -182,12 +182,31 @@ most 315.7 ns, section 3.4). A core reset clears the flag with the counts, so
 their return to 0 sets nothing. An early end whose status was captured before
 hresetn is not flagged again after it.
 
+A core reset inside a status transfer, after the core has loaded the status
+snapshot and before the hclk side has captured it, leaves the snapshot whole:
+it has no reset, and the flag is one of its bits. If the hclk side has already
+taken the request into its synchronizer when rst_n clears it, it captures the
+snapshot up to 48.5 ns after rst_n (section 3.4): FRAME_COUNT shows the counts
+with the early end, and FRAME_ERROR is set in the next cycle. If it has not,
+it captures nothing, and neither field shows the early end. Either way
+FRAME_ERROR is set exactly when FRAME_COUNT[23:16] has shown the early end,
+and the status that the core sends after rst_n (counts 0, flag clear) brings
+FRAME_COUNT to 0 and sets nothing. With hresetn at the same time, both sides
+reset, nothing of the transfer is captured, and both fields read 0. The bench
+run error_core_reset asserts rst_n at its minimum length in each clk cycle from
+the count of an early end to ten cycles after it, alone and with hresetn.
+
 Release 1.2 and earlier have no such flag. There FRAME_ERROR is set only when
 a frames-ended-early count received from the core differs from the one
 received before it and is not 0, so the 256th early end and an early end
 before the first status capture after hresetn are not flagged. Release 1.3
-adds the flag by a metal-only change on the spare cells (specification,
-sections 7.6 and 7.7).
+adds the flag by a metal-only change on the spare cells, in which the flag's
+snapshot bit is reset by rst_n: a core reset between the snapshot load and the
+hclk capture then clears the bit before the capture, so that FRAME_COUNT shows
+an early end that FRAME_ERROR does not, when that early end is the first after
+hresetn or the 256th, and the capture can sample the bit while it clears.
+Release 1.4 has the flag in the RTL, with the snapshot bit behind the status
+snapshot's gate and without a reset, as above.
 
 2.4 FRAME_COUNT
 ---------------
@@ -255,20 +274,22 @@ wakes it.
 The core asks for the published set through settings_sync, and ahb_registers
 answers. The core side has the signals below.
 
-=============== ===== ===== ====================================================
-Signal          Dir   Width Meaning
-=============== ===== ===== ====================================================
-fetch           in    1     One-cycle pulse that asks for the published set
-fetched         out   1     One-cycle pulse, active_* hold the fetched set
-active_valid    out   1     ACTIVE_VALID of the fetched set
-active_width    out   10    W of the fetched set
-active_height   out   9     H
-active_range    out   14    R
-active_focal    out   24    K
-status_busy     in    1     BUSY for STATUS
-status_frames   in    16    Frames ended for FRAME_COUNT
-status_errors   in    8     Frames ended early for FRAME_COUNT
-=============== ===== ===== ====================================================
+================= ===== ===== ====================================================
+Signal            Dir   Width Meaning
+================= ===== ===== ====================================================
+fetch             in    1     One-cycle pulse that asks for the published set
+fetched           out   1     One-cycle pulse, active_* hold the fetched set
+active_valid      out   1     ACTIVE_VALID of the fetched set
+active_width      out   10    W of the fetched set
+active_height     out   9     H
+active_range      out   14    R
+active_focal      out   24    K
+status_busy       in    1     BUSY for STATUS
+status_frames     in    16    Frames ended for FRAME_COUNT
+status_errors     in    8     Frames ended early for FRAME_COUNT
+status_error_step in    1     One-cycle pulse with each step of status_errors,
+                              which sets the early end flag (section 2.3)
+================= ===== ===== ====================================================
 
 The core fetches while it is idle, before each frame, and starts the frame only
 after fetched with active_valid set. A start of frame that arrives during a
@@ -289,8 +310,8 @@ next handshake, with its own fetched.
 3.2 Status
 ----------
 
-settings_sync sends a snapshot of status_busy, status_frames and status_errors,
-all taken in the same clk cycle, whenever one of them differs from the snapshot
+settings_sync sends a snapshot of status_busy, status_frames, status_errors
+and its early end flag (section 2.3), all taken in the same clk cycle, whenever one of them differs from the snapshot
 last sent, once after rst_n, and when ahb_registers asks by status_refresh. The
 hclk side captures it into STATUS.BUSY and FRAME_COUNT. status_refresh rises in
 the first hclk cycle after hresetn, because hresetn has cleared STATUS.BUSY and
@@ -347,9 +368,10 @@ the synchronized status request high and the acknowledge low.
      - settings_sync u_status_refresh_sync
      - Synchronizer
    * - status_snapshot_busy, status_snapshot_frames[15:0],
-       status_snapshot_errors[7:0]
+       status_snapshot_errors[7:0], status_snapshot_error_flag
      - settings_sync (clk)
-     - ahb_registers core_busy, frames, errors (gate u_status_gate)
+     - ahb_registers core_busy, frames, errors, error_flag (gate
+       u_status_gate)
      - Qualified data
    * - core_reset_n
      - Core reset synchronizer (clk)
@@ -433,7 +455,10 @@ snapshot loads again at the fourth hclk edge at the earliest, at least 3Th
 after hresetn falls. The core branch's first edge after rst_n is the second clk
 edge after the reset synchronizer releases the core, since awake rises at the
 first, and settings_sync holds its first status pulse back by 15 core cycles,
-so its next status load comes 18 clk cycles after that release.
+so its next status load comes 18 clk cycles after that release. The status
+snapshot has no reset, so the capture of the last row, up to 48.5 ns after
+rst_n, takes the snapshot that the core loaded before rst_n, whole, the early
+end flag with the counts (section 2.3).
 
 The capture edge of a fetch comes 10 to 14 clk cycles after the edge that takes
 fetch: at least 3Th + 2T = 77.0 ns and at most 2d + 4Th + 3T = 122.6 ns,
@@ -486,9 +511,11 @@ each reset clears and what the other domain sees.
      - In settings_sync: the settings request, a waiting fetch, the request
        low-time count, fetched, active_valid, the status pulse, request, sent
        flag and hold-off count, and the three synchronizers. In wake_control:
-       awake, the quiet and start counts and the port valid copies.
-       active_width, active_height, active_range, active_focal and the status
-       snapshot are kept.
+       awake, the quiet and start counts and the port valid copies. In
+       slot_control and settings_sync: the frame and early end counts and the
+       early end flag. active_width, active_height, active_range,
+       active_focal and the status snapshot, its early end flag bit included,
+       are kept.
      - CORE_RESET reads 1. The settings and status requests fall. The core
        sends its status after the hold-off, so BUSY and FRAME_COUNT read 0
        within 18T + d + 3Th = 221.7 ns of the release, and FRAME_ERROR is not

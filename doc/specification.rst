@@ -457,7 +457,8 @@ each scan flop. Both are held constant in each mode.
 The flops are replaced by scan flops at the floorplan step and stitched after
 the first global placement into eight chains without clock mixing. Chains 0 to
 6 hold the clk flops, cut by position into seven vertical strips of equal count
-(1,396 or 1,397 flops each), and chain 7 holds the 241 hclk flops. Each chain
+(1,398 or 1,399 flops each at release 1.4, runs r4 and r5), and chain 7 holds
+the 240 hclk flops. Each chain
 snakes up and down its strip in 40 um columns, so that it starts and ends near
 the south edge, where the scan ports are placed. A synchronizer's second stage
 follows its first in the chain, so that no chain ends on a first stage. The
@@ -590,6 +591,10 @@ and the RTL was frozen again at commit 9423aab with the same outline. Commit
 7fbb9dd then took the right census unit's code_go out of core_busy (section
 8.4), which changes no behaviour, and the RTL is frozen at that commit with
 the same outline. The figures of the three netlists are listed below.
+Release 1.4 changes the RTL once more, for the FRAME_ERROR fix of section
+7.7, with the same outline: its synthesis in runs r4 and r5 counted 10,031
+flops, three more than 7fbb9dd's, and 32,527 cells with the SRAMs against
+32,433 for 7fbb9dd in run r3, the same flow (synth_stat.txt).
 
 ================================== ================== ================== ==================
 Item                               001d714 (full2)    9423aab (clean3)   7fbb9dd (clean5)
@@ -840,8 +845,11 @@ The clusters are placed in three sets:
 3. Further grid clusters, each at the cell that is then farthest from any
    cluster, until every cell lies within 250 um of one (SPARE_REACH_UM).
 
-The status clusters are sized against the two FRAME_ERROR cases that the
-interface specification leaves open in section 2.3. The first is the 256th
+The status clusters are sized against the two FRAME_ERROR cases that release
+1.2 and earlier leave open (interface specification, section 2.3), which
+release 1.3 fixed on these spares and release 1.4 fixes in the RTL (section
+7.7), so that a fix of that size can still be made three times over in the
+metal layers. The first is the 256th
 early end, which wraps the 8-bit count in u_slot_control.status_errors to 0,
 so that the status compare in u_ahb_registers sees no change. The second is an
 early end before the first status capture after hresetn, since that capture
@@ -888,31 +896,51 @@ largest distance from any other placed cell to the nearest spare of each kind,
 and fails on a missing kind, a distance over 275 um, a status count short of
 three times the two fixes' need, or a spare that is not tied, open, locked and
 on its domain's clock and reset trees as above. It fails on the layout of run
-clean6, which has no spares.
+clean6, which has no spares. In release 1.4 no spare is used: the report runs
+without SPARE_USED, which makes it fail on any spare whose pins are not tied
+or open.
 
 7.7 FRAME_ERROR fix
 -------------------
 
 The second fix of section 7.6 is made, since it covers both cases alone and
 keeps FRAME_COUNT[23:16] a plain count of early ends. The first would make
-that field run from 1 after each wrap. The change is a patch of the frozen
-RTL (eco/rtl.patch), and the base design's RTL, bench and flow stay as they
-are, so that make rebuilds the base layout.
+that field run from 1 after each wrap. Release 1.3 (commit 43a8350) carries it
+as a metal-only change on the spare cells of the layout frozen at RTL commit
+7fbb9dd; release 1.4 carries it in the RTL, on a layout built again in every
+layer by the same flow, with no spare used.
 
-In clk, status_error_flag is set by each step of status_errors (frame_end and
-error_seen) and cleared by each status_pulse, the set winning. Each
-status_pulse also loads status_snapshot_error_flag, which holds until the next
-pulse like the other snapshot bits. In hclk, error_flag loads that bit with
-status_capture, and FRAME_ERROR is set in the cycle after the capture
-(status_updated) when error_flag is 1. All three registers are reset with
-their domain and load by enable on a free-running clock, as the spare flops
-that carry them do.
+In clk, settings_sync's status_error_flag is set by each step of status_errors
+(status_error_step from slot_control, frame_end and error_seen) and cleared by
+each status_pulse, the set winning. It is reset by rst_n with the counts. Each
+status_pulse also loads status_snapshot_error_flag with the other status
+snapshot bits, behind u_status_gate, and like them it has no reset, so that a
+core reset after the load leaves the snapshot whole for a capture that the hclk
+side may still make (interface specification, sections 2.3 and 3.4). In hclk,
+error_flag loads that bit with the other captured status registers, behind
+ahb_registers' u_status_gate on status_capture, and is reset by hresetn like
+them. FRAME_ERROR is set in the cycle after the capture (status_updated) when
+error_flag is 1, besides the compare of the counts.
 
-The fix is mapped on the spares nearest the nets it taps by
-eco/frame_error.tcl, which runs on the base's final database (make
-eco-layout). A spare flop's scan select serves as the load enable, with the
-flop's own output on D. On the layout of run m1 (record 21), and on the same
-base layout in runs r1 and r2 (record 22), it took the cells listed below,
+status_error_flag stays on the core branch without a gate of its own: it
+changes on a count step or a status pulse, which no gate of settings_sync
+covers, and a gate for one flop would load the tree as much as the flop does.
+The three flops are scan flops like any other of their domains: the two clk
+flops in chains 0 to 6 and error_flag in chain 7 with the hclk domain (section
+5).
+
+In release 1.3 all three registers were spare flops on free-running clock
+branches, each loaded by enable through its scan select, and the snapshot bit
+was reset by rst_n. That reset is a fault of release 1.3: a core reset between
+the snapshot load and the hclk capture clears the bit before the capture, so
+that FRAME_COUNT shows an early end that FRAME_ERROR does not, where only the
+flag can set it (the first capture after hresetn, the 256th early end), and
+the capture can sample the bit while it clears. The bench run error_core_reset
+fails on release 1.3's patched RTL in this way (run record 23).
+
+Release 1.3 mapped the fix on the spares nearest the nets it taps with a
+script on the base's final database, kept at commit 43a8350 with its make
+targets. On the layouts of runs m1, r1 and r2 it took the cells listed below,
 and one spare diode on status_pulse, whose new route broke the antenna rule.
 
 =================== ================ ==========================================
@@ -932,10 +960,6 @@ spare_29_a21oi_1_1  sg13g2_a21oi_1   AND of status_updated and error_flag,
 spare_29_inv_2_2    sg13g2_inv_2     FRAME_ERROR's new next state
 spare_20_diode_1    sg13g2_antennanp Diode on status_pulse
 =================== ================ ==========================================
-
-After the fix the status clusters still hold the spares for three more fixes
-of both kinds within 60 um of the status logic (make spare-report with
-SPARE_USED=1, which lists the used spares and leaves them out of the counts).
 
 8. Power and clock gating
 =========================
@@ -962,9 +986,14 @@ block_winner      171   Tree stages, running result, neighbours, offset, positio
 unwrap            32    Settings, position, stages A to C, 10 phase lanes, pointers,
                         fetch, SRAM port, two read-ahead buffers, pop, 8 FIFO
                         entries, FIFO control, output register
-settings_sync     2     Active set, status snapshot
+settings_sync     2     Active set, status snapshot (with the early end flag's bit)
 ahb_registers     4     Staging set, published set, settings snapshot, status
+                        capture (with error_flag)
 ================= ===== ==============================================================
+
+The FRAME_ERROR fix of section 7.7 adds no gate: its snapshot bit and
+error_flag load with the status snapshot and the status capture behind the
+gates that were there, and status_error_flag runs on the core branch.
 
 The flops of the core branch that are behind no group gate are the frame and
 slot state, the slot spacing and position counters, the stage strobes, valid
@@ -993,11 +1022,16 @@ disparity_search  1,836    1,834         2
 cost_accumulator  2,239    2,230         9
 block_winner      3,575    3,520         55
 unwrap            898      886           12
-settings_sync     100      83            17
-ahb_registers     241      208           33
+settings_sync     102      84            18
+ahb_registers     242      209           33
 reset_sync        2        0             2
-Total             10,148   9,910 (97.7%) 238
+Total             10,151   9,912 (97.6%) 239
 ================= ======== ============= =========
+
+The counts of settings_sync and ahb_registers include the FRAME_ERROR fix's
+three flops (section 7.7), added to the counts of RTL commit 7fbb9dd by
+reading the RTL: status_snapshot_error_flag and error_flag behind the status
+gates, status_error_flag free.
 
 The table counts group gates only, as the RTL was before the core gate of
 section 8.4. The core gate stops every free flop of the core branch as well,
@@ -1016,7 +1050,8 @@ section 3.2).
 
 The targets are idle standard-cell power at most 15% of the workload's, and at
 least 90% of flops behind clock gates. scripts/clock_report.tcl counts a flop
-as gated when a group gate or the core gate lies on its clock path, and finds
+as gated when a group gate or the core gate lies on its clock path. It finds
+10,026 of 10,082 (99.4%) on run r4 (record 23), and
 9,976 of 10,028 flops gated (99.5%) on the final netlists of runs clean4
 (record 13), clean5 (record 15) and clean6 (record 16), and 10,025 of 10,081
 (99.4%) on runs s6 and s7 (record 18), whose 53 spare flops are on the
@@ -1030,49 +1065,41 @@ it with the extracted parasitics at the typical corner (typ_1p20V_25C). The
 load window runs from 643 to 997,632 ns, over the frames, and the idle window
 from 1,000,752 to 1,020,752 ns, after the core has gone to sleep (the bench's
 wake monitor asserts that the core gate stays closed through it). Each
-window's power is split by kind of instance below, for the fixed layout of
-run r1 (record 22, the layout of release 1.3, with the FRAME_ERROR fix's
-patched bench), run s7 (record 18, the layout of release 1.2) and run
-clean_a777694 before the core gate. r1's base layout gave the same figures
-within 0.001 mW (2.65%, 0.517 of 19.555 mW), and runs clean4, clean5 and
+window's power is split by kind of instance below, for run r4 (record 23,
+the layout of release 1.4), the fixed layout of run r1 (record 22, release
+1.3) and run clean_a777694 before the core gate. Runs clean4, clean5 and
 clean6 (records 13, 15 and 16) gave 2.87% to 2.89% (clean6: 0.509 of 17.614
-mW).
+mW), and run s7 (record 18, release 1.2) 2.63%.
 
 =========================== ========= ========= ========= ========= =============
-Kind of instance (mW)       r1 fixed  r1 fixed  s7 load   s7 idle   clean_a777694
-                            load      idle                          idle
+Kind of instance (mW)       r4 load   r4 idle   r1 fixed  r1 fixed  clean_a777694
+                                                load      idle      idle
 =========================== ========= ========= ========= ========= =============
-Clock buffers               8.791     0.083     8.933     0.083     2.69
-Balancing delay cells       0.748     0.018     0.713     0.019     0.54
+Clock buffers               8.642     0.080     8.791     0.083     2.69
+Balancing delay cells       0.700     0.017     0.748     0.018     0.54
 Core gate                   0.007     0.002     0.007     0.002     n/a
-Group gates                 0.476     0.003     0.476     0.003     0.42
-Wake branch                 0.195     0.195     0.195     0.195     n/a
-Flops                       6.715     0.202     6.720     0.202     1.32
-Other logic                 2.625     0.015     2.602     0.015     0.02
-Standard cells, total       19.556    0.518     19.645    0.518     4.99
-Idle to load                          2.65%               2.63%     30.8%
+Group gates                 0.475     0.003     0.476     0.003     0.42
+Wake branch                 0.188     0.188     0.195     0.195     n/a
+Flops                       6.719     0.202     6.715     0.202     1.32
+Other logic                 2.679     0.015     2.625     0.015     0.02
+Standard cells, total       19.409    0.506     19.556    0.518     4.99
+Idle to load                          2.61%               2.65%     30.8%
 SRAMs                       5.422     0.008     5.422     0.008     0.30
 =========================== ========= ========= ========= ========= =============
 
-The idle ratio is 2.65% on r1's fixed layout (0.518 of 19.56 mW), against
-15%. On r1, the clock buffers draw 0.14 mW less than on s7 and the balancing
-delay cells 0.03 mW more; r1's flow differs from s7's in the margins of record
-20 and the diode prune of record 19, and the difference is not traced further.
-The fix's nine spares add 0.001 mW of clock buffer power in the load window
-and 0.0003 mW in idle (r1's base against its fixed layout). On s7 the ratio
-was 2.63% (0.518 of 19.65 mW). The load window's clock buffers draw 1.57
-mW more on s7 than on clean6: 0.21 mW in the spare flops' group buffers,
-0.40 mW in the routed repair's clock-net splits, and the rest in the tree
-builder's leaf buffers, not traced further (record 18). The wake branch
-(its 21 flops with their clock buffers and delay cells, and the feed from the
-root) is the largest part of what remains, followed by the leakage and clock
-pins of the flops and the hclk domain. In the load window the core trunk keeps
-the tree builder's sg13g2_buf_16 (section 7.5), so clock buffers draw 7.36 mW
-against the smaller trunk of run clean_a777694, and the sign-off command's
-workload power rose from 21.67 to 23.08 mW. Earlier trees without the core
-gate measured 46.6%, 34.7%, 30.7% and 30.8% (records 07, 09 and 10): their
-trunk, gate clock pins and free-running flops switched in idle, and no tree
-could stop them.
+The idle ratio is 2.61% on r4 (0.506 of 19.41 mW), against 15%. Against r1,
+r4's clock buffers draw 0.15 mW less and its delay cells 0.05 mW less in the
+load window; the tree is built again with the layout and the difference is
+not traced further. scripts/clock_power_split.sh splits r4's load window by
+clock-tree level, unit and gate (record 23): of the 10.01 mW of the clock
+network, the leaf buffers draw 4.24 mW, the core trunk 2.85 mW and the
+free-running group buffers 1.06 mW, and the group gates are open 6.16% of the
+cycles, weighted by their registers. The wake branch (its 21 flops with their
+clock buffers and delay cells, and the feed from the root) is the largest part
+of what remains in idle, followed by the leakage and clock pins of the flops
+and the hclk domain. Earlier trees without the core gate measured 46.6%,
+34.7%, 30.7% and 30.8% (records 07, 09 and 10): their trunk, gate clock pins
+and free-running flops switched in idle, and no tree could stop them.
 
 Standard-cell power leaves out the SRAMs. Their figures, and the block totals
 that include them, rest on the kit's SRAM Liberty and are estimates.

@@ -51,6 +51,9 @@ Rec Commit     Stage          LANES  WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC 
 21  70e5604    GDS, sign-off  8      +0.375    0.000     +0.048    0        0     2.166
 22  b409776    GDS, sign-off  8      +0.377    0.000     +0.049    0        0     2.166
 22  43a8350    release        8      +0.375    0.000     +0.048    0        0     2.166
+23  40fdc86    global route   8      +0.299    0.000     +0.050    0        n/a   n/a
+23  b11ef03    GDS, sign-off  8      +0.194    0.000     +0.051    0        0     2.167
+23  66c6d69    release        8      +0.194    0.000     +0.051    0        0     2.167
 === ========== ============== ====== ========= ========= ========= ======== ===== =========
 
 Placement figures use estimated parasitics and ideal clocks; hold at
@@ -109,3 +112,10 @@ Record 22's row is run r1, a clean clone of b409776, with the sign-off
 command's figures on the base configuration; r2 built the same layouts, and
 the base is the same as m1's. Its second row is the release run of the fix's
 configuration (release 1.3, commit 43a8350) on r2's fixed layout.
+Record 23's rows are runs r4 and r5, the same at every stage: at the end of
+the global-route stage (func, global-route parasitics) in clean clones of
+40fdc86, and, after both were resumed at the detailed-route stage at
+b11ef03, with the sign-off command's figures of r4's record run, DRC as the
+kit's main rules and area as the sign-off command's cell area with the SRAMs.
+Its third row is the release run (release 1.4, commit 66c6d69) on r5's
+results.

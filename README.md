@@ -5,460 +5,218 @@ dimensioner's depth processor. It takes rectified left (amplitude and phase)
 and right (amplitude) streams from the warp engine, matches 5x5 census codes
 over 64 disparities, turns each 4x4 block's disparity into a coarse depth, and
 gives every pixel the 60 MHz wrap count whose depth lies nearest it. It is one
-flat block in IHP SG13G2 with seven 512x64 SRAMs, built for 117.5 MHz at the
-slow corner, with LANES = 8 Hamming lanes. A core clock gate stops the core
+flat block in IHP SG13G2 with seven 512x64 SRAMs, built for 117.5 MHz
+(8.51 ns) at the slow corner, with LANES = 8 Hamming lanes, an AHB-Lite
+register port on its own clock and a core clock gate that stops the core
 while no frame is in progress.
 
-![Placed cells by unit, SRAMs and pins of run r1](doc/units.png)
+![Placed cells by unit, SRAMs and pins of run r4](doc/units.png)
 
-The picture shows the placed cells of run r1 (runs/22, RTL commit 7fbb9dd
-with the FRAME_ERROR fix's patch, flow commit b409776), the fixed layout that
-release 1.3 hands off, by unit, the seven SRAMs and the pins by edge,
+The picture shows the placed cells of run r4 (record 23, commit b11ef03),
+release 1.4's layout, by unit, with the seven SRAMs and the pins by edge,
 drawn from its final database by `flow/unit_image.py` (`make cell-pictures`).
-The fix moved no cell, so the base layout's placement is the same.
-`doc/clock_tree.png` shows the same run's clock tree, and `doc/layout.png`
-its routed layout (Metal4, Metal5 and TopMetal1, `flow/gds_image.py`,
-`make routed-picture`).
+`doc/clock_tree.png` shows the same run's clock tree and `doc/layout.png` its
+routed layout (`make routed-picture`).
 
 ## Status
 
-The RTL is **frozen** at commit 7fbb9dd, with the outline of the first freeze
-(commit 001d714): core 2,486.40 x 1,648.08 um, die 2,506.56 x 1,670.76 um.
-That commit took the right census unit's strobe out of core_busy (a term equal
-to the left one's) after the core clock gate of specification 8.4, so that the
-final netlist could be proved equal to the RTL (runs/15).
+**Release 1.4 is commit 66c6d69 (tag release-1.4), the latest release.**
+It carries the FRAME_ERROR fix of interface specification 2.3 in the RTL
+(specification 7.7), with the early end flag's snapshot bit behind the status
+snapshot's gate and without a reset, so that a core reset inside a status
+transfer can no longer leave FRAME_COUNT showing an early end that
+FRAME_ERROR does not. Its layout is built in every layer by release 1.3's
+flow, without the metal-only stages, and no spare cell is used.
 
-The FRAME_ERROR fix of specification 7.7 is a patch of that RTL
-(`eco/rtl.patch`), which make applies to a copy under build/eco, and a
-metal-only change of the base layout on its spare cells (runs/21).
-
-**Release 1.3 (commit 43a8350, tag release-1.3) is the latest release.** It
-hands off the fixed layout: the base layout of runs r1 and r2 with the
-FRAME_ERROR fix made on its spare cells in the metal and via layers alone.
-`make signoff` in clean clones of commit b409776, side by side at 8 threads
-each, built the base layout with the slew and capacitance margins of runs/20
-and the diode prune of runs/19, then the fix in the flow variant eco.
-`scripts/compare_runs.sh` found the two runs the same at every stage of the
-base (DEF, and the order of cells and nets), in the final netlists and GDS,
-shape by shape, of both layouts, and in every view of both (LEF, Liberty, SDC
-and netlist file by file, SPEF but for the date of extraction, GDS shape by
-shape); r1's base layout is also the same as run m1's (runs/22). Commit
-43a8350 differs from b409776 in r1's views and record, the hand-off folders
-(`make handoff` and the [[rebuilt]] entries of both configurations, with the
-base layout's views under `handoff/base/`), the emptied pending list, the
-pictures, the documents and the count of lines in scripts/signoff.sh; none
-of these changes what the flow builds.
-
-The release runs, `signoff run --release` on both configurations in a clean
-checkout of 43a8350 with r2's results, both ended SIGNOFF PASS: the base
-configuration with 31 checks passed, the fix's with 33 (section Release 1.3
-below). The hand-off views under `handoff/` are the fixed layout's, and
-those under `handoff/base/` the base layout's, its record. In release 1.2
-and earlier, FRAME_ERROR is not set in the two cases that interface 2.3
-names; release 1.3 sets it in both.
-
-The head differs from release 1.3 in the power benches' compile jobs
-(POWER_JOBS, commit 1348368) and in documents. Run r3, `make signoff` in a
-clean clone of commit 1348368, built the same layouts and views as r1 and
-passed scripts/signoff.sh as a whole (runs/22).
-
-Release 1.2 (commit d215189, tag release-1.2) holds the layout of runs s6 and
-s7, with the spare cells, and its flow (commit 2910d77) builds that layout
-again exactly (runs/18).
-
-Release 1.1 (commit 54575ac, run clean6) passed its release run, but its
-commit does not build that layout again: clean6's fill stage ran in two
-sessions over four commits, and a clean run of the same flow,
-rebuild_714faab, routed differently and failed rebuilt on the committed
-Liberty views (runs/17 gives the cause). The release sections below give what
-each release run showed.
-
-The kit's extra DRC rules are left out because the command leaves them out at a
-release of a block of over 10,000 cells.
-
-The targets are listed below against the fixed layout of release 1.3, from
-its release run release_r2_eco (`signoff run signoff/tikopia_suu_eco.toml
---release` on run r2's results) unless another source is named; the base
-layout's release run release_r2_base gave the same figures within 3 ps of
-slack and port skew and 0.01 mW of power (Release 1.3). The own checks ran in run r1's `make
-signoff`.
+Runs r4 and r5, `make signoff` in clean clones of commit 40fdc86, side by
+side at 8 threads each, stopped in detailed routing on a fault of the flow's
+diode prune (DRT-0222, design review E14); with the fix (commit b11ef03)
+make resumed both at that stage. They built the same layout at every stage
+and in every view (`scripts/compare_runs.sh`). No run has yet built the
+layout from an empty build folder at b11ef03; the stages before detailed
+routing have the same inputs at both commits. The release run, `signoff run
+signoff/tikopia_suu.toml --release` in a clean checkout of 66c6d69 on
+r5's results, ended **SIGNOFF PASS** with 32 checks passed (runs/23).
+The figures below come from that run (release_r5) unless another source is
+named; the hand-off views under `handoff/` are r4's. The commits after
+66c6d69 change documents and records only. Figures that rest on the
+kit's SRAM views (SRAM power, IR drop, SRAM path slack) are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, 8.51 ns, func and shift | >= 0 | +0.375 ns (func, slow); typical +1.928, fast +2.691 | release_r2_eco |
-| Hold, slow, typical and fast | >= 0 | +0.048 ns (func and shift, fast) | release_r2_eco |
-| Recovery, removal | >= 0 | +4.861 ns, +0.327 ns | release_r2_eco |
-| Slew, capacitance, fanout | Liberty and kit limits | met; worst slew 0.455 of 0.595 ns and worst capacitance 51.6 of 64 fF at SRAM pins (slow), both over 19% under their limits at every corner; fanout 8 of 8 | release_r2_eco |
-| Clock-pin slew, typical | <= 150 ps | 105.0 ps | release_r2_eco |
-| Port skew, clk and hclk, slow | <= 0.5 ns, 0.6 ns | 0.157 ns, 0.029 ns | release_r2_eco |
-| Antenna ratio | <= 200 | no net over | release_r2_eco |
-| DRC (main rules), LVS | clean | both pass; extra rules left out at this size | release_r2_eco |
-| Netlist against RTL (rtl, equiv) | proved | both pass against the patched RTL and its synthesis; 9 of 32,818 rtl compare points rest on 20,000 random cycles | release_r2_eco |
-| Frozen to the base layout | no cell added, removed, moved or resized | 0, 0, 0, 0; 573 nets rerouted; ports, pins, outline, clock tree, placement, base layers, contacts, TopMetal1 and TopMetal2 unchanged | release_r2_eco |
-| FRAME_ERROR cases (faults) | each case's test fails without the fix | both faults caught (error_wrap, error_first_capture) | release_r2_eco |
-| Throughput, workload run | >= 9.2 Mpixel/s | 12.966 Mpixel/s | release_r2_eco |
-| Size | about 31,000 cells | 30,662 cells (sign-off count; 30,522 in the base), 10,031 registers; 899 spares with 10 used by the fix | release_r2_eco, r1 spare report |
-| Outline | frozen, die 4,187,000 to 4,189,000 um2 | 4,187,860 um2 (goal passes) | release_r2_eco |
-| Bench, coverage | all pass, 90% | every bench item with the fix's runs; lines 99.8%, branches 98.8% | release_r2_eco |
-| Mutants | 85% of all, 70% of control | 29 of 30, 18 of 20 | release_r2_eco |
-| Gate-level bench | every run | 24 of 24 on the synthesized and final netlists | release_r2_eco |
-| Static IR drop | 3% per rail | 0.077% (0.92 mV, VDD) | release_r2_eco |
-| Workload power (typical) | recorded | 25.03 mW, of it clock 10.22 mW and SRAMs 5.43 mW (estimate: kit SRAM views) | release_r2_eco |
-| Scan chains | 8, clk chains within 5% | 10,028 flops in 8 chains, clk chains 1,398 to 1,399; shift and capture through the core gate pass, and fail on the broken netlists; the fix's 3 spare flops are in no chain | r1, make scan-shift |
-| Flops behind clock gates | >= 90% | 99.4% (10,025 of 10,081, spare flops included) | r1, make clock-report |
-| Idle to load standard-cell power | <= 15% | 2.65% (0.518 of 19.56 mW, typical) | r1, make power-ratio |
-| Clock latency, slow | recorded | clk mean register arrival 2.680 ns, hclk 1.143 ns | release_r2_eco |
+| Setup, 8.51 ns, func and shift | >= 0; this release >= +0.144 ns | +0.194 ns (func, slow); typical +1.948, fast +2.695 | release_r5 |
+| Hold, slow, typical and fast | >= 0 | +0.051 ns (func and shift, fast) | release_r5 |
+| Recovery, removal | >= 0 | +4.791 ns, +0.301 ns | release_r5 |
+| Slew, capacitance, fanout | Liberty and kit limits, 5% margin | worst slew 0.450 of 0.595 ns (SRAM address pin, slow) and worst capacitance 54.2 of 64 fF (SRAM data output, slow), at least 15% under their limits at every corner; fanout 8 of 8 | release_r5 |
+| Clock-pin slew, typical | <= 150 ps | 102.3 ps | release_r5 |
+| Port skew, clk and hclk, slow | <= 0.5 ns, 0.6 ns | 0.330 ns, 0.038 ns | release_r5 |
+| Antenna ratio | <= 200 | no net over | release_r5 |
+| DRC (main rules), LVS | clean | both pass; extra rules left out at this size | release_r5 |
+| Netlist against RTL (rtl, equiv) | proved | both pass; 9 of 32,818 rtl compare points rest on 20,000 random cycles | release_r5 |
+| FRAME_ERROR (faults) | each case's test fails without the fix | both faults caught (error_wrap, error_first_capture) | release_r5 |
+| Throughput, workload run | >= 9.2 Mpixel/s | 12.966 Mpixel/s | release_r5 |
+| Size | about 31,000 cells | 30,626 cells, 10,031 registers; 899 spare cells, none used | release_r5, r4 spare report |
+| Outline | frozen, die 4,187,000 to 4,189,000 um2 | 4,187,860 um2 | release_r5 |
+| Bench, coverage | all pass, 90% | 16 of 16 bench items, error_core_reset included; lines 99.8%, branches 98.7% | release_r5 |
+| Mutants | 85% of all, 70% of control | 29 of 30, 18 of 20 | release_r5 |
+| Gate-level bench | every run | 24 of 24 on the synthesized and final netlists | release_r5 |
+| Static IR drop | 3% per rail | 0.077% (0.92 mV, VSS) | release_r5 |
+| Workload power (typical) | recorded | 24.89 mW, of it clock 10.01 mW and SRAMs 5.43 mW (estimate: kit SRAM views) | release_r5 |
+| Scan chains | 8, clk chains within 5% | 10,031 flops; clk chains 1,398 to 1,399, hclk chain 240; shift and capture pass, and fail on the broken netlists | r4, make scan-shift |
+| Flops behind clock gates | >= 90% | 99.4% (10,026 of 10,082, spare flops included) | r4, make clock-report |
+| Idle to load standard-cell power | <= 15% | 2.61% (0.506 of 19.41 mW, typical) | r4, make power-ratio |
+| Clock latency, slow | recorded | clk mean register arrival 2.609 ns, hclk 1.228 ns | release_r5 |
+
+Release 1.3 (commit 43a8350, tag release-1.3) made the same fix as a
+metal-only change on spare cells; that commit keeps its script, make targets
+and sign-off configuration. It has a known fault that release 1.4 mends: its
+snapshot bit is reset by rst_n, so a core reset between the snapshot load and
+the hclk capture leaves FRAME_COUNT[23:16] showing an early end, the first
+after hresetn or the 256th, with FRAME_ERROR 0 (interface 2.3; the bench run
+error_core_reset fails on its RTL). Earlier releases, the own checks' results
+over the runs and the items open at release 1.3 are in
+`doc/release_notes.md`.
+
+## Closed and open
+
+Closed at release 1.4: every check of the sign-off command and every own
+check of `make signoff` on the layout (scan shift, four-state, clock report,
+spare report, power ratio, views) and the floorplan and scan check; the
+FRAME_ERROR cases of
+interface 2.3 (bench runs error_wrap, error_first_capture, error_resets and
+error_core_reset on the RTL and both netlists, and two faults that take the
+fix out of the RTL caught); the fix's three registers in the scan chains;
+two runs that build the same layout (but see the first open item).
+
+Open:
+
+- The two runs of release 1.4 were clean clones of 40fdc86 through global
+  routing and were resumed by make at the detailed-route stage after the
+  diode prune fix (b11ef03). A run of b11ef03 or later from an empty build
+  folder has not been made, so it is not yet shown that a clean make builds
+  release 1.4's layout; the stages before detailed routing have the same
+  inputs at both commits.
+- The pin placer follows the placement, so 89 of the 172 signal pins moved
+  along their edges against release 1.3, by up to 84.5 um (design review E15,
+  integration notes 2.2). Nothing else changed at the ports; holding the pins
+  to a given LEF in the flow is not done.
+- Setup slack is +0.194 ns, against +0.375 ns in release 1.3 and the bar of
+  +0.144 ns: the routed repair stops once 0.10 ns are to spare, and ended
+  after two rounds; the clk port skew is 0.330 ns against 0.157 ns (limit
+  0.5 ns).
+- The global-route stage's fanout repair counts diodes as loads and can give
+  a group of diodes a buffer of their own; the prune now takes such a net
+  off whole, but the grouping itself is not changed (design review E14).
+- Three mutants of the draw survive (block_winner.v:66, phase_delay.v:35,
+  subpixel_divider.v:55). `make mutant-proofs` proves each equivalent at the
+  level that reaches the ports, but only under written assumptions on the
+  reset, the slot bus and block spacing, at LANES = 8, with ideal clock gates
+  and the kit's behavioural SRAM model (proved again on the RTL of 40fdc86,
+  runs/23).
+- No scan pattern tests the path from awake to the core gate's enable, since
+  scan_mode holds the gate open in capture; every bench run needs the core to
+  wake, so the functional bench covers it.
+- The SRAM wrapper drives A_REN through an inverter and A_MEN through an AND
+  with scan_mode, so two SRAM inputs are one gate from their flops.
+- The kit's extra DRC rules are left out, because the command leaves them out
+  at a release of a block of over 10,000 cells; the DRC verdict covers the
+  main rules.
+- The bench's twelve runs take 36 s of CPU in all on an idle machine and 45
+  to 48 s on a loaded one (r4's and the release run), over the sign-off
+  command's guide of 40 s, which it notes as slow for gatesim and mutants;
+  error_wrap's 256 frames take about 17 s of it.
+- Two `make signoff` runs side by side with their power benches (4 compile
+  jobs each) have not been tried: r5 was stopped after its views.
+- The spare flops are in no scan chain, so the register of a later metal fix
+  would not be tested by scan. The metal-only fix's script, whose handling of
+  DRT-1231 has never been exercised, is kept at commit 43a8350 and not at the
+  head.
+- Release 1.3 keeps its fault (Status); a chip that stays on release 1.3 keeps
+  it.
+- Each routed-repair round judges the nets it makes or changes by wire-load
+  models (EST-0027); the global-route stage does the bulk of the repair, so
+  the rounds change little.
+- Workload power is 1.80 mW above release 1.1's (24.89 against 23.09 mW), mostly clock power.
+  `make clock-power-split` now splits the load window by clock-tree level, by
+  unit and by gate (runs/23); the power work that follows starts from it.
+- fetch_resets reaches the case of a settings acknowledge raised for a request
+  that rst_n has cleared only at an hclk period of 31 ns, and rests on the
+  core's fetch at the fourth edge after the release; if that latency moves it
+  still passes but may no longer reach the case.
+- The GDS files of two runs differ in the dates in their headers, so runs are
+  compared shape by shape, not byte for byte.
 
 ## Test command
 
     bash .ci/run
 
-It runs the sign-off command's lock, design, bench, mutant and coverage checks,
-its lock, design and bench checks on the fix's configuration (patched RTL
-and bench, `make eco-sources`), the bench with the wake monitor bound in (`tb/run_bench.sh`), the flow through
-placement with its checks (unconstrained endpoints, constraints that match
-nothing, illegal macros, unconnected supplies), `signoff run --early` on the
-placed database, the floorplan and scan check, and the spare report on the
-placed database. It took about 1,030 s in a clean clone of commit 70e5604
-with an empty HOME, beside a sign-off run and a power bench (the fix's bench
-79 s of it), 1,198 s in one of f215428, about 1,070 s in one of cf07526 beside run r3,
-and 661 s in CI at commit f3aca13.
+It runs the sign-off command's lock, design, bench, mutant and coverage
+checks, the bench with the wake monitor bound in (`tb/run_bench.sh`), the flow
+through placement with its checks, `signoff run --early` on the placed
+database, the floorplan and scan check, and the spare report on the placed
+database. A trial in a clean clone of 40fdc86 with an empty HOME, beside
+two layout runs, passed in 1,207 s.
+
+`make signoff` builds the layout from a clean checkout (about 3 hours at 8
+threads) and
+runs `scripts/signoff.sh`: the hand-off views (`make views` into
+`build/handoff`: GDS, netlist, LEF, SPEF, SDC and Liberty at slow, typical and
+fast), the sign-off command on `signoff/tikopia_suu.toml`, and the own checks
+of the layout. `make signoff SIGNOFF_FLAGS=--record` also writes the figures
+into `runs/signoff.csv`. `make handoff` copies the LEF, Liberty and list for
+commit.
 
 ## Tools
 
 The project needs these installed tools: `signoff` (the sign-off command, which
 judges every check), OpenROAD-flow-scripts with OpenROAD and Yosys
-(read_slang), Verilator 5, Icarus Verilog, KLayout, Python 3 with NumPy, and
-the IHP SG13G2 PDK with its SRAM views in `$PDK_ROOT`. Nothing else is fetched.
+(read_slang), Verilator 5, Icarus Verilog, sby with Yices (mutant proofs),
+KLayout, Python 3 with NumPy, and the IHP SG13G2 PDK with its SRAM views in
+`$PDK_ROOT`. Nothing else is fetched.
 
 ## Contents
 
 | Path | Contents |
 |---|---|
-| `doc/specification.rst` | Function (bit-exact), microarchitecture, budgets, floorplan, clock tree, power |
+| `doc/specification.rst` | Function (bit-exact), microarchitecture, budgets, floorplan, clock tree, spares, power |
 | `doc/interface.rst` | Ports, registers, crossings and resets |
+| `doc/integration.rst` | Integration notes for the chip: outline, pins, supplies, clocks, port budgets, scan, power, views |
 | `doc/design_review.rst` | Review findings and what covers each |
+| `doc/release_notes.md` | Releases 1.0 to 1.4, own checks' history, items open at release 1.3 |
 | `model/` | Bit-exact Python reference model |
-| `tests/gen_cases.py`, `tests/cases/` | Vector generator and the vectors it writes |
+| `tests/` | Vector generator and vectors, the fault patch of the sign-off configuration |
 | `rtl/` | Verilog, one module per file |
 | `tb/` | Self-checking testbench and its scripts, the scan, four-state and power benches |
-| `constraints/` | SDC for modes func and shift, the flow's functional SDC and the views' SDC |
-| `flow/`, `Makefile` | Flow settings and hook scripts: floorplan, pins, grid, scan stitching, reset trees, clock tree with the core gate, repair by mode, global-route repair, routed-database ECO with the split of nets over the fanout limit by their diodes |
-| `handoff/` | The hand-off LEF and Liberty views, the fixed layout's of run r1 (`make eco-views`), and under `handoff/base/` the base layout's (`make views`); `make handoff` copies both, and the sign-off command holds each to its rebuilt views |
-| `eco/` | The FRAME_ERROR fix: RTL and bench patches, the patched copy's design description, the layout script on the spares (`frame_error.tcl`) and their make targets |
-| `scripts/` | Own checks (below) |
-| `signoff/` | Sign-off configurations of the base layout and of the fix, the specification's limits and the pending list |
-| `runs/` | Run records |
-
-`make place`, `make cts`, `make route`, `make gds` run the flow stages, each
-restarting from the one whose inputs changed. `make signoff` builds from a
-clean checkout to GDS, then the fix (`make eco-synth`, the patched netlist,
-and `make eco-layout`, the fixed layout in the flow variant eco), and runs
-`scripts/signoff.sh`: the hand-off views of both layouts (`make views` into
-`build/handoff` and `make eco-views` into `build/handoff_eco`: GDS, netlist,
-LEF, SPEF, SDC, and Liberty at slow, typical and fast), the whole sign-off
-command on `signoff/tikopia_suu.toml` and on `signoff/tikopia_suu_eco.toml`,
-and every own check on both layouts. Each Liberty view is written in an
-OpenROAD session of its own with only its corner loaded, from the functional
-constraints without driving cells (`constraints/views.sdc`) and that corner's
-own extraction. The build folder is `build/`. `make signoff
-SIGNOFF_FLAGS=--record` also writes both configurations' figures into
-runs/signoff.csv, the two sign-off runs going one after the other for that
-reason.
+| `constraints/` | SDC for modes func and shift, the flow's SDC and the views' SDC |
+| `flow/`, `Makefile` | Flow settings and hook scripts: floorplan, pins, grid, spares, scan stitching, reset trees, clock tree with the core gate, repair by mode, routed-database repair |
+| `handoff/` | The hand-off LEF and Liberty views and their list (`make handoff`), held to the rebuilt views by the sign-off command |
+| `scripts/` | Own checks and reports |
+| `signoff/` | Sign-off configuration, the specification's limits and the pending list |
+| `runs/` | Run records and the recorded figures |
 
 ## Own checks
 
 The sign-off command makes every check it names; the project's own scripts
-cover the rest. Flat timing across a hierarchy does not apply: the block is one
-flat level.
+cover the rest. Results are of run r4 unless named; their history is in
+`doc/release_notes.md`.
 
-| Script | Checks | Last result |
+| Script | Checks | Result on r4 |
 |---|---|---|
 | `flow/checks.tcl` (`make checks`) | Constraints, SRAMs, supplies of the placed design, both modes | passes, in CI |
-| `scripts/check_floorplan.tcl` | Frozen core, utilization, aspect, keep-outs, pin sides, macro orientation, routing layers, scan chains | passes, in CI |
-| `tb/run_bench.sh` with `tb/wake_monitor.sv` | The bench runs with probes that the sign-off bench may not hold: every stream handshake on an edge that reaches the core, no sleep with work pending, status latency within 315.7 ns, the core gate closed through the idle window | passes, in CI; each probe failed once on a broken copy of the RTL |
-| `scripts/scan_shift.sh` (`make scan-shift`) | A pattern through every chain of the final netlist in Icarus, then awake shifted to 0 and one capture pulse through the core gate; `--broken` and `--broken-gate` must fail | passes, and fails on both broken netlists (s7, m1; m1e and r1's base and fixed layouts with the broken chain) |
-| `scripts/four_state.sh` (`make four-state`) | No unknown control output, awake and TREADY included, for 200 cycles after reset, RTL and final netlist | passes (s7, m1, r1's base; m1e and r1's fixed layout with the patched RTL) |
-| `scripts/clock_report.tcl` (`make clock-report`) | Insertion delay per branch and group, SRAM clock lead, gated-flop share | figures above (s7); gated 99.4% on m1, m1e and r1's base and fixed layouts |
-| `scripts/power_ratio.sh` (`make power-ratio`) | Idle-to-load standard-cell power from the workload's windows on the final netlist, split by kind of instance | passes: 2.65% on r1's base and fixed layouts, 2.63% (s7), 2.89% (clean6), 2.87% on clean4 and clean5; 30.8% (clean_a777694) and up to 46.6% for the trees before the core clock gate |
-| `scripts/check_views.sh` (`make check-views`, run by `make views`) | Each Liberty view and the LEF read in a fresh OpenROAD session with the kit's technology LEF, failing on any warning | passes (r1 and r2, both layouts; s6, s7); failed on a cut Liberty and on a LEF with an unknown layer |
-| `scripts/spare_report.tcl` (`make spare-report`) | Spare cells by kind, count within 60 um of the status logic, largest distance to the nearest spare of each kind, and their ties, open outputs, locked places and clock and reset nets; with `SPARE_USED=1`, on the fixed layout, the spares used are listed and the rest must still meet the need | passes on m1's and s7's final databases and in CI on the placed database; failed on run s5's final database (three spare flops left PLACED), on clean6, which has no spares, and with `SPARE_USED=1` on p3's base, where no spare is used; passes on the fixed layouts of m1e and r1 with 10 spares used, and on r1's base |
-| `scripts/compare_runs.sh` | Two runs' stage databases (DEF, order of cells and nets), final netlist, GDS shape by shape and views | passes on runs r1 and r2 and on r1 and r3 (base and fixed layouts with views), m1 and r2 (base), s6 and s7, s4 and s5; failed on runs s2 and s3 (order of cells and nets from 3_5_place_dp) and on a copy of s7's views whose GDS lacked one Metal1 shape |
-| `scripts/diode_report.tcl` | Antenna diodes on a routed database, by net, with the loads and the diodes that each net keeps when those it passes check_antennas without are taken off | a report, not a check (runs/19); stops on a database without detailed routes |
-| `scripts/trunk_power.tcl` | Estimate of the clock power that runs in idle, with placement parasitics, to compare trees before routing | an estimate, not a check (runs/12) |
-| `scripts/mutant_proofs.sh` (`make mutant-proofs`) | Equivalence of the three mutants that survive the draw (block_winner.v:66, phase_delay.v:35, subpixel_divider.v:55) at the level that reaches the ports, by k-induction | three proved on the RTL of commit 104b024 (LANES 8, under the assumptions in Open items); a caught mutant is reported as differing |
-| `tb/run_lanes.sh` | Bench at LANES 8 and 32 with assertions on | passes on commit 7fbb9dd (12.966 and 36.263 Mpixel/s) |
+| `scripts/check_floorplan.tcl` (`make floorplan-check`) | Frozen core, utilization, aspect, keep-outs, pin sides, macro orientation, routing layers, scan chains | passes (r5's placed database, the same as r4's) |
+| `tb/run_bench.sh` with `tb/wake_monitor.sv` | The bench runs with probes that the sign-off bench may not hold: stream handshakes, no sleep with work pending, status latency within 315.7 ns, the core gate closed through the idle window | passes, in CI |
+| `scripts/scan_shift.sh` (`make scan-shift`) | A pattern through every chain of the final netlist, then one capture pulse through the core gate; `--broken` and `--broken-gate` must fail | passes, and fails on the broken netlists |
+| `scripts/four_state.sh` (`make four-state`) | No unknown control output for 200 cycles after reset, RTL and final netlist | passes |
+| `scripts/clock_report.tcl` (`make clock-report`) | Insertion delay per branch and group, SRAM clock lead, gated-flop share | 99.4% gated; SRAM clocks 0.26 to 0.58 ns early |
+| `scripts/power_ratio.sh` (`make power-ratio`) | Idle-to-load standard-cell power from the workload's windows on the final netlist | passes: 2.61% (0.506 of 19.41 mW) |
+| `scripts/spare_report.tcl` (`make spare-report`) | Spare cells by kind, reach, ties and clocks, and the status area's count | passes: 861 spares, none used |
+| `scripts/check_views.sh` (`make check-views`) | Each Liberty view and the LEF read in a fresh OpenROAD session, failing on any warning | passes |
+| `scripts/compare_runs.sh` | Two runs' stage databases, final netlist, GDS shape by shape and views | r4 and r5 the same |
+| `scripts/mutant_proofs.sh` (`make mutant-proofs`) | Equivalence of the three surviving mutants at the level that reaches the ports | three proved on the RTL of 40fdc86, under the assumptions in Open |
+| `scripts/clock_power_split.sh` (`make clock-power-split`) | Load-window power by clock-tree level, unit and gate, with each gate's open fraction | a report, not a check (runs/23) |
+| `scripts/diode_report.tcl`, `scripts/trunk_power.tcl` | Diodes by net on a routed database; idle clock power estimate before routing | reports, not checks |
+| `tb/run_lanes.sh` | Bench at LANES 8 and 32 with assertions on | passes on the RTL of 40fdc86: 12.966 and 36.263 Mpixel/s |
 
-`scripts/signoff.sh` runs the power benches of both layouts beside the
-sign-off command, then the hand-off views and the other own checks of the
-base layout and of the fixed one (scan shift, four-state with the patched RTL,
-clock report, spare report with the used spares), and fails unless all 14
-wrote a passing line (build/logs/signoff_summary.txt). Run m1's figures above
-come from an earlier form of the script, which checked the base layout alone.
-
-## Open items
-
-- Antenna diodes count as loads at sign-off, and in release 1.2 the antenna
-  repair still gives some nets many diodes: s6 and s7 started the routed
-  repair with five nets over the fanout limit by their diodes, which the
-  split of flow/eco.tcl then mended (runs/18). The cause is found (runs/19):
-  the repair gives each gate of a violation diodes of its own, placed at the
-  global-route stage for wires that the detailed route does not follow, and
-  of the 138 diodes on s7's routed database 32 were needed. The flow at the
-  head takes off the diodes that a routed net does not need
-  (flow/diode_prune.tcl). Run p1 started the routed repair with no net over
-  the limit, and runs m1, r1 and r2 with one, which their first round mended.
-  It has been through the two clean runs r1 and r2 and release 1.3's release
-  runs. Release 1.2's split pass that finds only a
-  clock net still routes once with nothing changed; at the head such a pass
-  ends without a route.
-- In `make signoff` of release 1.3's flow, the two power benches built their
-  Verilator models with 8 compile jobs each beside the sign-off command. With
-  two runs side by side the load average reached about 70 on 15 cores, and
-  r1's base sign-off run took over 80 minutes against 23 on m1 (runs/22).
-  Since commit 1348368 they compile with 2 jobs each (POWER_JOBS). Run r3,
-  alone on the machine, then took 46 minutes to compile each model (about 15
-  at 8 jobs) and the load stayed near 19; two runs side by side have not
-  been tried with the setting.
-- Release 1.2's final database has gaps in its diode names (ANTENNA_93 is
-  the first free name; 161 diodes numbered up to 174). repair_antennas in a
-  new session on it would take a name that is in use and stop with signal 11
-  (runs/19). A metal-only fix adds no diodes; a fix that did would first
-  close the gaps as flow/diode_prune.tcl does (diode_names_compact).
-- Each routed-repair round still judges the nets it makes or changes by
-  wire-load models (EST-0027). Since the global-route stage does the bulk of
-  the repair, the rounds change little: on s6 the extraction after each round
-  read 0.021 ns (round 1) and 0.001 ns (round 2) below its repaired figure,
-  and the repair ended after two rounds (runs/18). The placement estimate
-  tried ahead of each extraction stopped the second round with EST-0104
-  (runs/17).
-- The standard-cell area of release 1.2 is 38,630 um2 (3.6%) above release 1.1's. The
-  spare cells, their ties and diodes are 11,146 um2 of it; the rest comes from
-  the flow changes of records 17 and 18 (repairs to seven loads, reset trees of
-  seven loads, diode splits), but release 1.1's final database was not kept,
-  so the rest is not split by kind.
-- Workload power is 25.12 mW against 23.09 mW on release 1.1, of it clock
-  power 10.32 against 8.62 mW. The power-ratio split (s7, load window, typical) puts 8.93 mW in clock
-  buffers against 7.36 mW on clean6, 0.71 against 0.57 mW in balancing
-  delay cells and 6.72 against 6.49 mW in flops. Of the clock buffers, the
-  spare flops' six group buffers draw 0.21 mW and the 46 sg13g2_buf_16 of
-  the routed repair's clock-net splits 0.40 mW; the tree builder's leaf
-  buffers, mostly sg13g2_buf_16, draw most of the rest. Release 1.1's final
-  database was not kept, so the rise is not traced further (runs/18).
-- The GDS files of two runs differ in the dates in their library and cell
-  headers (414 bytes on s6 and s7), so they are compared shape by shape, not
-  byte for byte.
-- The spare flops are free-running registers in groups of their own: the 49
-  clk spares sit below the core gate and count as gated, and the 4 hclk
-  spares and their group buffer run in idle. They are in no scan chain, so
-  the three registers of the FRAME_ERROR fix (status_error_flag,
-  status_snapshot_error_flag, error_flag) are not covered by scan (design
-  review E3).
-- Three mutants of the draw survive: u_block_winner.pair_valid never reset
-  (block_winner.v:66), the prefetch lane compare inverted (phase_delay.v:35)
-  and the divider's start stuck at 0 for magnitude (subpixel_divider.v:55).
-  `scripts/mutant_proofs.sh` proves each equivalent at the level that reaches
-  the ports, under written assumptions on the reset, the slot bus and block
-  spacing, at LANES = 8, with ideal clock gates and the kit's behavioural SRAM
-  model. block_winner's busy output is compared only outside reset there,
-  since wake_control, its one reader, is held in reset by the same core reset.
-- No scan pattern tests the path from awake to the core gate's enable, since
-  scan_mode holds the gate open in capture (design review V6). Every bench run
-  needs the core to wake, so the functional bench covers it.
-- In release 1.2 and in the base layout, FRAME_ERROR is not set by the 256th
-  early end, where the count wraps to 0, nor by an early end between the end
-  of hresetn and the first status capture after it (interface 2.3). The fix
-  (specification 7.7) sets it in both, and release 1.3 carries it.
-- The fix's route of status_pulse needed a spare diode, which brings that net
-  to the fanout limit of 8, and the detailed router rerouted nets that the fix
-  did not touch (design review E2, E4). The script takes its spares nearest
-  first, one at a time (E5), and met no DRT-1231, so its handling of it is
-  untested.
-- The SRAM wrapper drives A_REN through an inverter and A_MEN through an AND
-  with scan_mode, so two SRAM inputs are one gate from their flops.
-- The bench's twelve runs took 30.7 s of CPU in the release run of release
-  1.1 and 37.3 s in that of release 1.0, under 40 s, but 43.6 s inside a
-  combined bench and mutant run on a loaded machine. The patched bench of the
-  fix adds 256 early-ended frames (error_wrap, 14 to 21 s) and took about 43 s,
-  which the sign-off command notes as slow for gatesim and mutants.
-- The settings request's 16-cycle low time changes what the ports see only
-  where the hclk period exceeds 29.8 ns: ahb_registers can then raise an
-  acknowledge for a request that rst_n has cleared, between the core's third
-  and fourth samples after the release. fetch_resets places rst_n against
-  both clocks to reach that case at an hclk period of 31 ns, and fails with
-  the low time removed. Its three frames rest on the core's fetch at the
-  fourth edge after the release; if that latency moves they still pass but may
-  no longer reach the case.
-- Verilator drops the clock's activity from its trace unless its gate and DFG
-  passes are off, so the power bench builds without them (about 15 minutes).
-
-## Release 1.3
-
-Release 1.3 is commit 43a8350 (tag release-1.3). It holds the base RTL
-frozen at 7fbb9dd with the FRAME_ERROR fix's patch (`eco/rtl.patch`,
-specification 7.7), the flow of commit b409776, which built runs r1 and r2,
-the fixed layout's LEF and Liberty views of r1 under `handoff/` and the base
-layout's under `handoff/base/` (each listed with their hashes in its
-`views.txt`), and runs/signoff.csv with r1's figures of both layouts. The
-chip takes the fixed layout's views; its LEF is the same file as the base
-layout's, so nothing changes at the ports (doc/integration.rst, section
-10.1).
-
-The release runs, in a clean checkout of 43a8350 whose build folder held run
-r2's results, ended (runs/22):
-
-    signoff run signoff/tikopia_suu.toml --release
-    PASS  rebuilt      4 of 4 items passed, 0 s
-    PASS  lvs          10 of 10 items passed, 1663 s
-    PASS  rtl          7 of 7 items passed, 1960 s
-    PASS  drc          3 of 3 items passed, 2107 s
-    PASS  record       21 of 21 items passed, 0 s
-    SIGNOFF PASS tikopia_suu: 31 passed; not applicable: frozen, levels, faults
-
-    signoff run signoff/tikopia_suu_eco.toml --release
-    PASS  rebuilt      4 of 4 items passed, 0 s
-    PASS  frozen       12 of 12 items passed, 462 s
-    PASS  lvs          10 of 10 items passed, 2013 s
-    PASS  drc          3 of 3 items passed, 2147 s
-    PASS  rtl          7 of 7 items passed, 2182 s
-    PASS  goals        7 of 7 items passed, 0 s
-    PASS  faults       2 of 2 items passed, 136 s
-    PASS  record       21 of 21 items passed, 0 s
-    SIGNOFF PASS tikopia_suu_eco: 33 passed; not applicable: levels
-
-On the base layout: setup +0.377 ns (func, slow), hold +0.049 ns (fast),
-recovery +4.863 ns, removal +0.326 ns, clk port skew 0.156 ns, clock-pin
-slew 105.0 ps, IR drop 0.077%, workload power 25.03 mW. On the fixed layout:
-setup +0.375 ns, hold +0.048 ns, recovery +4.861 ns, removal +0.327 ns, clk
-port skew 0.157 ns, the same slew, IR drop and power, no cell added, removed,
-moved or resized and 573 nets rerouted. On both, the worst slew is 0.455 of
-0.595 ns and the worst capacitance 51.6 of 64 fF (slow), and release 1.2's
-census flop output at 300 of 300 fF is gone (runs/20). Against release 1.2,
-setup is 0.104 ns better and hold 0.008 ns better, the clk port skew 0.033
-ns more, workload power 0.09 mW less. Figures that rest on the kit's SRAM
-views (SRAM power, IR drop, SRAM path slack) are estimates.
-
-r1's `make signoff` ran the sign-off command on the base configuration with
-`--record` (SIGNOFF OPEN: 28 passed, rebuilt open against release 1.2's
-views, which were committed then) and every own check on both layouts, all
-passing: scan shift, four-state (the fixed layout with the patched RTL),
-clock report with 99.4% of flops gated, spare report (10 spares used on the
-fixed layout), power ratio 2.65% on both. Its sign-off run of the fix's
-configuration was stopped to free the machine, and a record run on r1's
-results ended SIGNOFF PASS with 31 checks passed. With r1's views
-committed, rebuilt passed 4 of 4 items on both configurations against r2's
-views. r1's script then failed on its count of lines (16 where it runs 14
-checks); with the count at 14, run r3, `make signoff` in a clean clone of
-commit 1348368 (release 1.3 with the power benches' compile jobs limited),
-passed as a whole: both sign-off runs SIGNOFF PASS (30 and 32 checks, lock
-not applicable in that clone) and all 14 lines PASS, and
-`scripts/compare_runs.sh` found r3's layouts and views the same as r1's
-(runs/22).
-
-## Release 1.2
-
-Release 1.2 is commit d215189 (tag release-1.2). It holds the RTL frozen at
-7fbb9dd, the flow of commit 2910d77, which built runs s6 and s7, the
-hand-off LEF and Liberty views of s6 under `handoff/` (listed with their
-hashes in `handoff/views.txt`) and runs/signoff.csv written from s6's results
-by the record run. Commit d215189 differs from 2910d77 only in those views,
-the record, the pictures and scripts/compare_runs.sh. Against release 1.1 it
-adds 617 spare cells in 45 clusters with their 192 tie cells and 90 diodes,
-the spare report, the placement hold through antenna repair and the repeated
-diode split, and it builds the same layout again: runs s6 and s7 (clean
-clones of 2910d77, 8 threads each) match at every stage and in every view,
-and their GDS files are the same shape by shape, differing only in the dates
-in their headers (runs/18).
-
-The release run, `signoff run signoff/tikopia_suu.toml --release` in a clean
-checkout of d215189 on s7's results and views, ended:
-
-    PASS  lock         2 of 2 items passed, 0 s
-    PASS  rebuilt      4 of 4 items passed, 0 s
-    PASS  rtl          7 of 7 items passed, 1565 s
-    PASS  drc          3 of 3 items passed, 1639 s
-    PASS  record       21 of 21 items passed, 0 s
-    SIGNOFF PASS tikopia_suu: 31 passed; not applicable: frozen, levels, faults
-
-s7's own `make signoff` (a second run of the command, in a checkout with no
-lock to compare with, so lock was not applicable) passed rebuilt
-and record against s6's committed views and record, and every own check
-(build/logs/signoff_summary.txt, runs/18). Its main figures are setup +0.271
-ns and hold +0.040 ns at the worst corners, port skew 0.124 ns on clk,
-clock-pin slew 108.3 ps, IR drop 0.115%, workload power 25.12 mW (typical).
-Against release 1.1, setup is 0.127 ns better, hold 0.007 ns less, the clk
-port skew 0.298 ns less, and workload power 2.03 mW more, of it 1.70 mW of
-clock power (runs/18). The standard-cell area grew by 38,630 um2 (3.6%), of which the
-spare cells, their ties and diodes are 11,146 um2; release 1.1's final
-database was not kept, so the rest is not split by kind (Open items). Figures
-that rest on the kit's SRAM views (SRAM power, IR drop, SRAM path slack) are
-estimates.
-
-## Release 1.1
-
-Release 1.1 is commit 54575ac. It holds the RTL frozen at 7fbb9dd, the flow
-that built run clean6 (its routed repair that of commit fdeebae), the bench
-with the fetch_resets frames of runs/16, the hand-off LEF and Liberty views
-of clean6 under `handoff/` (listed with their hashes in `handoff/views.txt`)
-and runs/signoff.csv written from clean6's results. Against release 1.0 its
-routed repair starts near the global-route figure and adds less area, and it
-ends with less setup slack (+0.144 against +0.249 ns) and more clk port skew
-(0.422 against 0.368 ns), both within their limits. Its commit does not build
-its layout and views again. Clean6's fill stage ran in two sessions over four
-commits, and run rebuild_714faab, `make signoff` in a clean checkout of
-714faab (whose flow inputs equal 54575ac's), routed differently from the
-start of detailed routing (setup -0.007 ns at its first extraction against
-+0.037 ns), ended at +0.198 ns, and failed rebuilt on the committed Liberty
-views (up to 2% apart) while every other check passed. runs/17 gives the
-cause.
-
-The release run, `signoff run signoff/tikopia_suu.toml --release` in a clean
-checkout of 54575ac on clean6's results, ended:
-
-    PASS  lock         2 of 2 items passed, 0 s
-    PASS  rebuilt      4 of 4 items passed, 0 s
-    PASS  drc          3 of 3 items passed, 977 s
-        note: the kit's extra rules were not run: this is a release of over 10,000 cells
-    PASS  rtl          7 of 7 items passed, 1003 s
-    PASS  record       21 of 21 items passed, 0 s
-    SIGNOFF PASS tikopia_suu: 31 passed; not applicable: frozen, levels, faults
-
-Its main figures are setup +0.144 ns and hold +0.047 ns at the worst corners,
-port skew 0.422 ns on clk, clock-pin slew 103.0 ps, IR drop 0.078%, workload
-power 23.09 mW (typical). The own checks of clean6 gave idle 2.89% of the
-workload's standard-cell power and 99.5% of flops behind gates. The open items
-are listed above. Figures
-that rest on the kit's SRAM views (SRAM power, IR drop, SRAM path slack) are
-estimates.
-
-## Release 1.0
-
-Release 1.0 is commit 5599b8d. It holds the RTL frozen at 7fbb9dd, the
-flow that built run clean5, the hand-off LEF and Liberty views of clean5 under
-`handoff/` (listed with their hashes in `handoff/views.txt`), the
-specification, the interface specification, the integration notes and
-runs/signoff.csv written from clean5's results. Run clean5 was `make signoff`
-in a clean clone of that commit's flow, but no second run of the commit was
-made, so it was never shown that the commit builds the same layout again. The
-detailed-routing fault of record 17 (cells and nets of the core reset tree
-placed in the database in an order that follows memory addresses) is in that
-commit's flow too, so a second run would most likely have routed differently.
-
-The release run, `signoff run signoff/tikopia_suu.toml --release` in a clean
-checkout of 5599b8d on clean5's results, ended:
-
-    PASS  lock         2 of 2 items passed, 0 s
-    PASS  rebuilt      4 of 4 items passed, 0 s
-    PASS  rtl          7 of 7 items passed, 1036 s
-    PASS  drc          3 of 3 items passed, 1116 s
-    PASS  record       21 of 21 items passed, 0 s
-    SIGNOFF PASS tikopia_suu: 31 passed; not applicable: frozen, levels, faults
-
-Its main figures are setup +0.249 ns and hold +0.050 ns at the worst corners,
-port skew 0.368 ns on clk, clock-pin slew 92.7 ps, IR drop 0.080%, workload
-power 23.09 mW (typical), and idle 2.87% of the workload's
-standard-cell power with 99.5% of flops behind gates. The open items are
-listed in runs/15: the routed repair's first step, whose fix came after
-that release, and the items of the design's behaviour that the documents state. Figures that
-rest on the kit's SRAM views (SRAM power, IR drop, SRAM path slack) are
-estimates.
+`scripts/signoff.sh` runs the power bench beside the sign-off command, then
+the views and the other own checks, and fails unless all seven wrote a
+passing line (build/logs/signoff_summary.txt).
