@@ -187,7 +187,8 @@ The bench's twelve runs took 40 s of CPU in all (``tb/run_bench.sh``: 35.8 s
 on an idle machine), at the sign-off command's guide of 40 s.
 
 A CI trial of 40fdc86 in a clean clone with an empty HOME, beside runs r4 and
-r5, passed in 1,207 s.
+r5, passed in 1,207 s, and one of 1306df5 (release 1.4 with its documents),
+alone on the machine, in 1,103 s.
 
 Routed repair and the layout
 ----------------------------

@@ -154,8 +154,9 @@ It runs the sign-off command's lock, design, bench, mutant and coverage
 checks, the bench with the wake monitor bound in (`tb/run_bench.sh`), the flow
 through placement with its checks, `signoff run --early` on the placed
 database, the floorplan and scan check, and the spare report on the placed
-database. A trial in a clean clone of 40fdc86 with an empty HOME, beside
-two layout runs, passed in 1,207 s.
+database. A trial in a clean clone of 1306df5 with an empty HOME passed in
+1,103 s on an idle machine, and one of 40fdc86, beside two layout runs, in
+1,207 s.
 
 `make signoff` builds the layout from a clean checkout (about 3 hours at 8
 threads) and
