@@ -99,8 +99,11 @@ four-state: $(if $(OWN_RESULTS),gds)
 	scripts/four_state.sh $(FINAL_V)
 
 # Insertion delay and skew per register group, and the gated-flop share
+# against its bar (requirement 7: at least 90% of flops behind clock gates)
+CLOCK_GATED_MIN ?= 90
 clock-report: $(if $(OWN_RESULTS),gds)
 	$(ORFS) FLOW_VARIANT=$(notdir $(RESULTS)) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report \
+	  CLOCK_GATED_MIN=$(CLOCK_GATED_MIN) \
 	  CLOCK_ODB=6_final.odb CLOCK_SDC=6_final.sdc CLOCK_SPEF=$(CURDIR)/$(FINAL_SPEF)
 
 # Idle-to-load standard-cell power from the bench's windows on the final netlist

@@ -4,8 +4,13 @@
 
 # Runs in the flow's environment (make clock-report) on CLOCK_ODB, at the
 # slow corner, with the flow's extracted parasitics when CLOCK_SPEF is given
-# and estimated ones otherwise. Writes REPORTS_DIR/clock_groups.rpt.
+# and estimated ones otherwise. Writes REPORTS_DIR/clock_groups.rpt. Fails
+# when the gated share of the flops is under CLOCK_GATED_MIN percent
+# (requirement 7: at least 90).
 
+if {![info exists ::env(CLOCK_GATED_MIN)] || ![string is double -strict $::env(CLOCK_GATED_MIN)]} {
+  error "clock_report: CLOCK_GATED_MIN (gated-flop bar in percent) is not set to a number"
+}
 source $::env(SCRIPTS_DIR)/load.tcl
 set ::env(CORNERS) slow
 load_design $::env(CLOCK_ODB) $::env(CLOCK_SDC)
@@ -115,12 +120,19 @@ foreach inst [[ord::get_db_block] getInsts] {
     incr registers
   }
 }
-set line [format "gated flops %d of %d (%.1f%%), registers in the design %d" $gated $flops \
-  [expr {100.0 * $gated / max(1, $flops)}] $registers]
+set share [expr {100.0 * $gated / max(1, $flops)}]
+set line [format "gated flops %d of %d (%.1f%%), registers in the design %d" $gated $flops $share $registers]
 puts $record $line
 puts $line
+set bar_line [format "gated-flop share %.2f%% against a bar of %s%%: %s" $share $::env(CLOCK_GATED_MIN) \
+  [expr {$flops > 0 && $share >= $::env(CLOCK_GATED_MIN) ? "PASS" : "FAIL"}]]
+puts $record $bar_line
+puts $bar_line
 close $record
 
 if {$missing || $registers != $flops} {
   error "clock_report: $missing groups or sinks without an arrival, $flops of $registers registers found below the roots"
+}
+if {$flops == 0 || $share < $::env(CLOCK_GATED_MIN)} {
+  error "clock_report: gated-flop share [format %.2f $share]% is under the bar of $::env(CLOCK_GATED_MIN)%"
 }
