@@ -62,9 +62,12 @@ and m_depth_tvalid are 0.
 In a running core a transfer completes on the second edge after the first
 edge that samples its TVALID. That edge registers the port, the next raises
 TREADY from a flop, and the one after completes the handshake. Inside a frame
-this needs a transfer on both ports and room in the output FIFO. Outside a
-frame a transfer without TUSER is taken and dropped on its own, and a TUSER
-transfer waits for its pair.
+this needs a transfer on both ports and room in the pair buffer, which holds
+two pairs and gives one to each pixel slot, at most one every S cycles while
+the output FIFO has room. At the input a frame ends with its last pixel or at
+an early end. Outside a frame, also while the frame's remaining slots run, a
+transfer without TUSER is taken and dropped on its own, and a TUSER transfer
+waits for its pair.
 
 The core's clock stops while it is idle (specification 8.4). s_left_tready and
 s_right_tready are then 0 and a transfer waits on its port. TVALID at either
@@ -173,8 +176,8 @@ CORE_RESET reads 1 in the first two hclk cycles after hresetn ends, while its
 synchronizer fills, and then follows the core. BUSY and FRAME_COUNT are sent by
 the core on each change (section 3.2).
 
-FRAME_ERROR is set in the hclk cycle after a status capture that reports an
-early end. The core holds a flag that each early end sets and each status
+FRAME_ERROR is set at the hclk edge after the capture edge of a status capture
+that reports an early end, so a W1C clear at either edge leaves it set. The core holds a flag that each early end sets and each status
 update it sends clears, and the flag travels with the counts. Every early end
 is therefore flagged, the 256th included, where the 8-bit count wraps to 0, as
 is one between the end of hresetn and the first status capture after it (at
@@ -291,8 +294,9 @@ status_error_step in    1     One-cycle pulse with each step of status_errors,
                               which sets the early end flag (section 2.3)
 ================= ===== ===== ====================================================
 
-The core fetches while it is idle, before each frame, and starts the frame only
-after fetched with active_valid set. A start of frame that arrives during a
+The core fetches once it is idle and a TUSER transfer waits on both ports, so
+a commit made before the TUSER pair is offered applies to that frame. It starts
+the frame only after fetched with active_valid set. A start of frame that arrives during a
 drain therefore waits until the drain has ended and the fetch is done. fetched
 is high in the cycle after the capture edge, and active_* then hold the set
 until the next capture. The fetched set is the one published just before the

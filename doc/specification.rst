@@ -24,7 +24,9 @@ status are reached over an AHB-Lite port on a 50 MHz fabric clock that is
 asynchronous to the core.
 
 The sizing parameter LANES (8, 16 or 32) sets the number of Hamming lanes. A
-pixel pair takes one slot of S = 64 / LANES core cycles.
+pixel pair takes max(S, 3) core cycles, with S = 64 / LANES, since each input
+port takes at most one transfer every three cycles. At LANES = 32 pixel slots
+therefore wait for their pair.
 
 2. Function
 ===========
@@ -127,10 +129,10 @@ transfer i of a frame form pixel i, at x = i mod W and y = i / W.
 * In a frame, pixel i (i > 0) is checked on both streams before either transfer is
   taken: TUSER must be 0, and TLAST must be 1 exactly when x = W - 1.
 * A failed check on either stream ends the frame early at pixel i. Neither
-  transfer of pixel i is taken. The frame error count rises by one, and both
-  streams discard up to their next TUSER, so that an early TUSER transfer
-  starts the next frame. A frame that ended early counts both as a frame
-  ended and as a frame ended early.
+  transfer of pixel i is taken. Both streams discard up to their next TUSER,
+  so that an early TUSER transfer starts the next frame. A frame that ended
+  early counts both as a frame ended and as a frame ended early when it ends
+  with its last output slot (section 4.5), not at the failed check.
 
 A frame that ended early still gives W x H output transfers. Pixel (x, y) of
 block (bx, by) is complete when the pixels received before the error include
@@ -460,8 +462,9 @@ the first global placement into eight chains without clock mixing. Chains 0 to
 (1,398 or 1,399 flops each at release 1.4, runs r4 and r5), and chain 7 holds
 the 240 hclk flops. Each chain
 snakes up and down its strip in 40 um columns, so that it starts and ends near
-the south edge, where the scan ports are placed. A synchronizer's second stage
-follows its first in the chain, so that no chain ends on a first stage. The
+the south edge, where the scan ports are placed. Chains follow position alone,
+so a second stage need not follow its first, and the stitch stops if a chain
+would end on a synchronizer's first stage. The
 scan ports are timed against their own chain's clock, in shift at 10 ns and in
 func at half a period. The RTL ties scan_out low, and stitching replaces the
 ties.
@@ -1050,13 +1053,10 @@ section 3.2).
 
 The targets are idle standard-cell power at most 15% of the workload's, and at
 least 90% of flops behind clock gates. scripts/clock_report.tcl counts a flop
-as gated when a group gate or the core gate lies on its clock path. It finds
-10,026 of 10,082 (99.4%) on run r4 (record 23), and
-9,976 of 10,028 flops gated (99.5%) on the final netlists of runs clean4
-(record 13), clean5 (record 15) and clean6 (record 16), and 10,025 of 10,081
-(99.4%) on runs s6 and s7 (record 18), whose 53 spare flops are on the
-trees, 49 of them below the core gate. Before the core gate it found 9,745 of
-10,018 (97.3%, record 10).
+as gated when a group gate or the core gate lies on its clock path, and fails
+when the gated share is under 90% (CLOCK_GATED_MIN). It finds 10,026 of 10,082
+(99.4%) on run r4 (record 23); the spare flops are on the trees, most of them
+below the core gate.
 
 scripts/power_ratio.sh simulates the workload run (test=workload, three
 cropped frames of 128 x 32 sent back to back) on the final netlist with cell

@@ -53,8 +53,8 @@ foreach inst [$block getInsts] {
 # Order
 # ---------------------------------------------------------------------------
 
-# A synchronizer's second stage follows its first in the chain, so that the
-# first stage feeds only its own second stage and never ends a chain
+# Synchronizer stages. Chains follow position alone (with_second_stages is not
+# called), and the stitch stops if a chain would end on a first stage
 proc is_first_stage {inst} {
   return [regexp {\.stage1(\$|$)} [$inst getName]]
 }
