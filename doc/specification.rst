@@ -1055,8 +1055,8 @@ The targets are idle standard-cell power at most 15% of the workload's, and at
 least 90% of flops behind clock gates. scripts/clock_report.tcl counts a flop
 as gated when a group gate or the core gate lies on its clock path, and fails
 when the gated share is under 90% (CLOCK_GATED_MIN). It finds 10,026 of 10,082
-(99.4%) on run r4 (record 23); the spare flops are on the trees, most of them
-below the core gate.
+(99.4%) on runs r4, r6 and r7 (records 23 and 24); the spare flops are on the
+trees, most of them below the core gate.
 
 scripts/power_ratio.sh simulates the workload run (test=workload, three
 cropped frames of 128 x 32 sent back to back) on the final netlist with cell

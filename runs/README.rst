@@ -54,6 +54,9 @@ Rec Commit     Stage          LANES  WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC 
 23  40fdc86    global route   8      +0.299    0.000     +0.050    0        n/a   n/a
 23  b11ef03    GDS, sign-off  8      +0.194    0.000     +0.051    0        0     2.167
 23  66c6d69    release        8      +0.194    0.000     +0.051    0        0     2.167
+24  f9425d2    global route   8      +0.299    0.000     +0.050    0        n/a   n/a
+24  f9425d2    GDS, sign-off  8      +0.194    0.000     +0.051    0        0     2.167
+24  fc67dc3    release        8      +0.194    0.000     +0.051    0        0     2.167
 === ========== ============== ====== ========= ========= ========= ======== ===== =========
 
 Placement figures use estimated parasitics and ideal clocks; hold at
@@ -119,3 +122,9 @@ b11ef03, with the sign-off command's figures of r4's record run, DRC as the
 kit's main rules and area as the sign-off command's cell area with the SRAMs.
 Its third row is the release run (release 1.4, commit 66c6d69) on r5's
 results.
+Record 24's rows are runs r6 and r7, clean clones of f9425d2 with empty
+build folders, the same at every stage: at the end of the global-route stage
+(func, global-route parasitics), and with the sign-off command's figures of
+r6's sign-off run, DRC as the kit's main rules and area as the sign-off
+command's cell area with the SRAMs. Its third row is the release run of the
+head's configuration (fc67dc3) on r6's results.

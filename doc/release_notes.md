@@ -17,6 +17,10 @@ of run r4 under `handoff/` and runs/signoff.csv with r4's figures. Runs r4 and
 r5 built the same layout at every stage and in every view; both were clean
 clones of 40fdc86 through global routing, stopped in detailed routing on
 DRT-0222 and were resumed by make at b11ef03 (runs/23).
+Runs r6 and r7, `make signoff` in clean clones of f9425d2 from empty build
+folders, built the same layout again: the same as each other at every stage,
+LEF and Liberty byte for byte release 1.4's, the same netlist hash, and
+figures equal to release 1.4's recorded ones (runs/24).
 
 The release run, `signoff run signoff/tikopia_suu.toml --release` in a clean
 checkout of 66c6d69 (under the project folder, so that lock applies) whose
