@@ -477,7 +477,8 @@ the RTL for release 1.4 (record 23).
        buffer, and the buffer's input net is routed again (flow/diode_prune.tcl,
        commit b11ef03). A driver that is not a plain buffer is left as it is,
        with a warning. The fanout repair's grouping itself is not changed.
-     - Runs r4 and r5 resumed at the detailed-route stage (record 23).
+     - Runs r4 and r5 resumed at the detailed-route stage (record 23); runs
+       r6 and r7 from empty build folders (record 24).
    * - E15
      - Release 1.4 was to change nothing at the ports. The pin placer places
        the pins after the first global placement, near the cells that they

@@ -23,7 +23,9 @@ specification, section 7.7). Every measured figure in these notes is of the
 layout of runs r4 and r5 (record 23), unless another run is named. These are
 two runs side by side in clean clones of commit 40fdc86, resumed by make at
 the detailed-route stage with the flow fix of commit b11ef03, and their
-layouts and views are the same at every stage. The committed hand-off views
+layouts and views are the same at every stage. Runs r6 and r7, from empty
+build folders at commit f9425d2 (record 24), built the same layout again,
+with the same netlist, LEF and Liberty views. The committed hand-off views
 are those of r4. The supply straps and the layers over the block were read
 from run clean_a777694, whose grid script and outline are the same. The
 release run's verdict is given in section 11.

@@ -157,8 +157,9 @@ database. A trial in a clean clone of fc67dc3 with an empty HOME passed in
 1,434 s beside a release run and two power benches; one of 1306df5 passed in
 1,103 s on an idle machine.
 
-`make signoff` builds the layout from a clean checkout (about 3 hours at 8
-threads) and
+`make signoff` builds the layout from a clean checkout (2 hours 33 minutes
+to the final database at 8 threads, 4 hours 13 minutes with the checks, in
+run r6 beside r7) and
 runs `scripts/signoff.sh`: the hand-off views (`make views` into
 `build/handoff`: GDS, netlist, LEF, SPEF, SDC and Liberty at slow, typical and
 fast), the sign-off command on `signoff/tikopia_suu.toml`, and the own checks
